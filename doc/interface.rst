@@ -289,9 +289,11 @@ Both clocks run during either reset. A reset of one domain alone:
 
 - ``rst_n`` alone clears every core register with a reset value: engine
   configuration and status, FIFO pointers and credits, the crossbar and the
-  network port. Bank contents are kept. ``arr_tile_ready``,
-  ``net_req_ready`` go low at once (asynchronously) and stay low until the
-  release has passed the synchronizer. The ring keeps running: frames for
+  network port. Bank contents are kept. ``arr_tile_ready`` and
+  ``net_req_ready`` go low in the cycle in which the core logic enters
+  reset (two ``clk`` cycles after ``rst_n`` asserts) and stay low until
+  that logic is released. They are driven from the aligned reset, so no
+  timing path runs from a reset pin to an output pin. The ring keeps running: frames for
   tile or column registers are passed on not taken, and the ring side's
   "core in reset" bit (``REG_RING_STATUS[0]``) is set from the moment the
   reset asserts until the ring side has seen its release. A handshake
@@ -299,7 +301,10 @@ Both clocks run during either reset. A reset of one domain alone:
   dropped; it is never applied twice or with mixed data.
 - ``ring_rst_n`` alone clears the ring nodes, the ring master and the
   request and acknowledge registers on both sides of every crossing.
-  ``ring_in_ready`` is low and no frame moves. The core keeps its
+  ``ring_in_ready`` is low from the cycle in which the ring logic enters
+  reset, and no frame moves. A command accepted in the two ``ring_clk``
+  cycles between the assertion and that cycle is dropped without an
+  answer. The core keeps its
   configuration and its running streams. A transfer in flight is applied or
   dropped; ``REG_APPLIED`` tells which.
 
@@ -379,9 +384,10 @@ is bits [15:0] of the word, unsigned, and::
 
 A load address whose tile field equals ``tile_id`` reads a local bank;
 any other goes out through the gather port. The store engine never writes
-another tile. Its source may be ``load0`` or ``load1``; source values 2 and
-3 select ``load1`` for the store engine, and value 3 selects the store port
-for a load engine.
+another tile. Its source may be ``load0`` or ``load1``. Source value 0 is
+``load0``, 1 is ``load1`` and 2 is the store port. Value 3 selects the store
+port for a load engine, and values 2 and 3 select ``load1`` for the store
+engine.
 
 A load engine reserves the FIFO slot of each word at issue, so returns may
 arrive in any order and the words leave in issue order. It issues only when a
@@ -432,9 +438,11 @@ Requesters 0 to 7 are the tiles' gather ports, requester 8 is the network
 port, targets 0 to 7 are the tiles' fill ports.
 
 - Each requester has a 4-entry input buffer at the crossbar and returns one
-  ``gather_req_credit`` per entry that leaves it. A credit leaves the
-  crossbar 2 cycles after its entry is granted, so a requester that spends a
-  credit in cycle s can reuse it in cycle s+4.
+  ``gather_req_credit`` per entry that leaves it. A request at the
+  crossbar's pins in cycle t that is granted at once returns its credit on
+  ``gather_req_credit`` in cycle t+2 (registered at the grant), and the tile
+  can send a new request on that credit in cycle t+4. The loop is 4 cycles,
+  so 4 entries carry one request per cycle.
 - Each target grants one request per cycle, round robin over the heads of
   the nine buffers; only the head of a buffer competes. A request at the
   crossbar's pins in cycle t reaches the target's ``fill_req`` pins in cycle
@@ -499,7 +507,12 @@ matches ``tile_id`` and whose ``taken`` is 0:
   the frame. Otherwise the node starts that read over the crossing if it is
   idle, and passes the frame on not taken.
 - ``REG_RING_STATUS`` is answered by the node itself, also during
-  ``rst_n``.
+  ``rst_n``. A write to it is taken and ignored, and is not counted in
+  ``REG_APPLIED``. ``TILE_INFO`` goes through the crossing like every other
+  register, so it cannot be read during ``rst_n``.
+- The master answers a write once its frame comes back taken, which means
+  that the transfer into ``clk`` has started. A ``rst_n`` after that can
+  still drop it, and ``REG_APPLIED`` tells which.
 
 The master takes one command at a time from ``ring_in_*``, sends it around
 the ring, and sends it again, lap after lap, until it comes back taken or 64

@@ -1,0 +1,179 @@
+Wastwater-MC design review
+==========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and worked only from the requirements and the plan. Each finding below is
+a failing case that was shown step by step. Findings 1 to 13 come from that
+first review, which looked at ordinary operation, limits and mode changes,
+and the budgets. Findings 14 to 16 come from a second review of the plan. Every fix is now part of *Wastwater-MC
+specification* or *Wastwater-MC interface*.
+
+A run marked "planned" does not exist yet or has not passed. The bench runs
+are named as the column bench selects them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The array pops the head word from the registered east-edge output and
+       the tile learns of it a cycle later, so the port either sends the word
+       twice or idles every other cycle, giving 2 words per tile and cycle
+       instead of 3.
+     - high
+     - ``valid`` is a transfer sent only against a link credit. The array
+       keeps a 4-word receive buffer per load port, and each pop credit
+       restores a link credit and frees the FIFO slot. Pop to pop is 6
+       cycles, inside 8 entries.
+     - bench run ``stream`` (``stream_words_per_cycle``) and the bench's
+       check that every word arrives once, planned
+   * - 2
+     - Load1 gathers through indices from load0's FIFO while the array pops
+       only load1. Load0's slots are never freed, so load1 starves after 8
+       words. The store port as an index source has the same flaw.
+     - high
+     - Each FIFO names one consumer in its configuration, and the consumer's
+       take frees the slot. A load port that feeds an engine keeps ``valid``
+       low. A store credit returns for every word taken, by either engine.
+     - Murphi pipeline model, and bench runs ``indirect_from_fifo`` and
+       ``indirect_from_store`` with more than twice ``LOAD_FIFO_DEPTH``
+       indices, planned
+   * - 3
+     - A remote return and a local return reach one FIFO in the same cycle,
+       and neither can wait.
+     - medium
+     - The slot storage has two write ports, one for local returns and one
+       for gather responses.
+     - bench run ``mixed_gather`` against the reference model, with a check
+       that no return is dropped, planned
+   * - 4
+     - The bilateral filter sends intensity differences as indices through
+       the store port, which leaves no port for the results.
+     - medium
+     - A sideband bit on the store port marks index words, which go to the
+       indirect engine, while data words go to the store engine.
+     - bench run ``bilateral``, which uses both in every tile, planned
+   * - 5
+     - The crossbar's input credit returns 4 cycles after it is spent, so a
+       single input register caps a requester at 0.25 requests per cycle.
+     - medium
+     - A 4-entry input buffer per requester, about 1,000 flops in the
+       column.
+     - bench run ``remote_rate``, one tile reading remote words at one per
+       cycle, with the rate measured, planned
+   * - 6
+     - A clock gate whose enable is the handshake capture is held off in
+       reset, so the shadow registers behind it never see their synchronous
+       reset and keep X or a stale mode.
+     - high
+     - Each gate's enable includes the synchronized reset.
+     - four-state simulation with no control output unknown after reset, and
+       bench run ``reset_traffic``, planned
+   * - 7
+     - During ``rst_n`` the ring node takes a write and reports it taken,
+       but the core drops it. Writes are also lost for some cycles after the
+       release, until the ring side has seen it.
+     - high
+     - A "core in reset" bit on the ring side is set at once and cleared only
+       after the ring side has seen the release. Frames for core registers
+       pass not taken meanwhile, so the master retries them. The bit is
+       readable.
+     - bench run ``ring_reset``, with writes during ``rst_n`` and in the
+       first cycles after it, each outcome checked, planned
+   * - 8
+     - ``rst_n`` falls just before a ring edge that captures a status word,
+       and the core-side held register clears while it is being sampled.
+     - medium
+     - Held data registers have no reset and change only while their own
+       request is low. A reset clears only the request and acknowledge
+       registers. A transfer is applied or dropped, never corrupted or
+       repeated, and ``APPLIED`` counts the writes.
+     - bench run ``reset_sweep``, a reset of each domain in each cycle of a
+       transfer in both directions, planned
+   * - 9
+     - ``rst_n`` alone in mid-traffic leaves the array holding 5 store
+       credits, and the tile hands out 8 more, so 13 words can be sent into
+       8 entries. An array released late loses its first credits and the
+       port stays dead.
+     - medium
+     - A ready output per tile and a ready input from the array. Credits
+       flow only while both are high, and both sides clear their credit
+       state when either falls.
+     - bench runs ``array_reset`` (each reset with the array held and
+       running) and ``array_late``, planned
+   * - 10
+     - About 1,000 crossbar wires pass the cut beside tile 3, where a 12 um
+       spine has 770 vertical tracks before straps, and a wire over a tile
+       can only run on vertical M7.
+     - high
+     - Channels of up to 12 um between tiles, the crossbar in the channel
+       between tiles 3 and 4, no tags on the lanes (221 wires per tile), and
+       tracks counted net of straps. Wires that do not fit turn east in a
+       channel and run on M7 over the tiles.
+     - the column's global route before the outline is frozen, and the
+       channel width in the floorplan check, planned
+   * - 11
+     - With the tiles against the east edge, every column ``arr_`` port lands
+       on a tile pin and has no room for the buffer that sign-off requires.
+     - high
+     - A 4 um strip of rows along the east edge for those buffers, and a
+       tile ``arr_`` budget of 0.46 ns that counts the buffer.
+     - sign-off's electrical check at the column and the floorplan check,
+       planned
+   * - 12
+     - The remote latency count left out the ``fill_`` input register, so
+       the FIFO write comes in cycle 11, not 10, and a select built on 10
+       would give each requester another target's data.
+     - medium
+     - 11 cycles, five spare against 16, and the crossbar's select delay
+       derived from the fixed fill latency.
+     - bench run ``gather_latency``, which checks 11 and at most 16 across
+       the column and at most 7 within a tile, and the Murphi message
+       model, planned
+   * - 13
+     - At a tile pitch of 107 um each tile shifts against the M4 and M6
+       tracks, so one abstract's pins land off the tracks in seven places.
+     - medium
+     - The tile outline and every tile origin on multiples of 0.576 um.
+     - the floorplan check (tile origins on the grid) and the column's
+       detailed route, planned
+   * - 14
+     - The array restarts with 4 sent words in its receive buffer. Their pop
+       credits never come, so their FIFO slots leak, or the initial credits
+       after the restart free slots a second time. Store credits handed out
+       for every entry at link-up can overflow the 8-word store FIFO.
+     - high
+     - The initial credits after a restart restore link credits only. When
+       either ready falls, the slots of all sent words are freed. Store
+       credits are handed out only for empty entries (*Wastwater-MC
+       interface*, Array load ports and Array store port).
+     - bench run ``array_restart`` and the Murphi message model, planned
+   * - 15
+     - The column's IR-drop check has no figure for the tiles' current. The
+       3 mW per SRAM applies only in the tile's own sign-off, the column's
+       limits have no power entry, and the SRAMs alone draw 96 mW (152 mA
+       at 0.63 V).
+     - medium
+     - The column's sign-off configuration takes each tile's power from its
+       own run, or 12 mW of SRAM plus the tile's logic at full activity
+       before that run exists. The M7 to M9 straps are sized for the whole
+       column. A power entry in the locked limits stays a request, listed as
+       pending.
+     - the column's IR-drop check in sign-off, planned
+   * - 16
+     - ``rst_n`` falls in the setup window of a ``clk`` edge while a write
+       goes to a bank. Some address flops clear and the write-valid flop
+       still samples 1, so a wrong row is written.
+     - high
+     - Asynchronous assertion stays inside the reset synchronizer wrapper.
+       Synchronous resets and clock-gate enables are driven through two
+       further flops, so assertion is aligned to the clock. Those cycles are
+       counted in the minimum reset length (*Wastwater-MC interface*,
+       Resets).
+     - bench runs ``reset_traffic`` and ``reset_sweep``, and the crossings
+       check on the layout, planned

@@ -1,0 +1,668 @@
+Wastwater-MC specification
+==========================
+
+Wastwater-MC is the stream memory column that sits beside one quadrant of the
+accelerator's PE array. It holds 64 KB of operands in eight identical tiles and
+streams them to the array through per-tile load and store ports. A gather
+crossbar in the column lets any indirect stream read any bank, and the chip
+network fills and drains the banks through the same crossbar. The column is
+built in ASAP7 as two levels: the tile (``tile``), hardened once and placed
+eight times from one abstract, and the flat top level (``column``), whose logic
+forms a spine on the west side of the tiles.
+
+The pins, the protocols and the register map are specified in *Wastwater-MC
+interface*, which is the reference for verification. This document covers the
+design behind them: the units, the pipelines, the floorplan, clocks, resets,
+scan, power and the timing budgets.
+
+Targets
+-------
+
+Every target holds at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - target
+   * - clocks
+     - ``clk`` 900 MHz (1.111 ns), ``ring_clk`` 200 MHz (5.0 ns) asynchronous
+       to ``clk``, scan shift 100 MHz on both
+   * - modes
+     - functional (``func``) and scan shift (``shift``)
+   * - uncertainty
+     - setup 30 ps, hold 8 ps
+   * - column I/O delays
+     - ``arr_`` 390 ps, ``net_`` 560 ps, ``ring_in_`` and ``ring_out_`` 2.2 ns,
+       in and out
+   * - utilization
+     - tile 56%, column channels at most 12 um wide
+   * - Vt
+     - SLVT at most 25% of cells, LVT open
+   * - routing layers
+     - tile M1 to M6, column M2 to M7, M8 and M9 for power only
+   * - static IR drop
+     - 3% per rail, with 3 mW per SRAM at full activity
+   * - latency
+     - registered pop to issue logic in one cycle, indirect index to FIFO
+       data in at most 7 cycles within a tile and 16 across the column
+   * - throughput
+     - three words per tile per cycle for conflict-free streams
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - item
+     - name
+   * - levels and top modules
+     - ``tile`` (hardened), ``column`` (top)
+   * - tile instances
+     - ``u_tile0`` to ``u_tile7``, south to north
+   * - clocks (the SDC name is the port name)
+     - ``clk``, ``ring_clk``
+   * - resets, active low
+     - ``rst_n`` (core), ``ring_rst_n`` (ring)
+   * - modes
+     - ``func``, ``shift``
+   * - SRAM
+     - ``fakeram_256x64`` from the ASAP7 platform, behind a wrapper, four per
+       tile
+   * - sizing parameter
+     - ``LOAD_FIFO_DEPTH`` in the shared package, 8 as built, 6 to 12
+       accepted
+
+Tile
+----
+
+A tile holds 1,024 words of 64 bits in four word-interleaved banks of 256
+words. The units are listed below in data-flow order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - unit
+     - function
+   * - array load ports (2)
+     - east-edge output registers, link credits, credit registers
+   * - array store port
+     - east-edge input register and the 8-word store FIFO, with the index
+       sideband kept per word
+   * - stream engines (3)
+     - ``load0``, ``load1`` and ``store``, each walking an affine or indirect
+       pattern, with slot reservation for loads
+   * - load FIFOs (2)
+     - ``LOAD_FIFO_DEPTH`` words each, two write ports (local and gather
+       returns), one read port
+   * - bank arbiters (4)
+     - one grant per bank and cycle, fill port first, then round robin
+   * - 3-by-4 crossbar
+     - addresses and store data to the banks, read data back to the FIFOs
+   * - banks (4)
+     - ``fakeram_256x64`` behind the SRAM wrapper
+   * - gather port
+     - one remote request per cycle, 4 crossbar credits, an order queue of
+       engine and slot per outstanding request
+   * - fill port
+     - registered request and response, fixed latency
+   * - ring node and crossing
+     - ring-domain registers, request and acknowledge handshake into ``clk``
+   * - reset, clock-gate and synchronizer wrappers
+     - per domain
+
+The engines issue ahead of the array. A load reserves its FIFO slot at issue,
+so returns may land in any order while words leave in issue order. Both local
+and remote returns can land in one FIFO in the same cycle, so the slot storage
+has two write ports and neither return ever waits. The store port carries an
+index sideband bit, so one tile can take lookup indices from the array and
+store results in the same stream. Each FIFO has exactly one consumer, named in
+the engine configuration, and the consumer's take frees the slot. The stream
+rules, the arbitration order and the outcomes where requests meet are given in
+*Wastwater-MC interface*, sections Stream engines and Outcomes where requests
+meet.
+
+Column
+------
+
+The column holds three units besides the tiles.
+
+- The gather crossbar is 9 by 8. Requesters 0 to 7 are the tiles' gather
+  ports and requester 8 is the network port. Targets 0 to 7 are the tiles'
+  fill ports. Each requester has a 4-entry input buffer returned by credits,
+  and each target has a round-robin arbiter over the buffer heads. Every
+  target answers after the same fixed latency, so responses reach a requester
+  in grant order. The response side therefore needs no arbiter and no tag,
+  only a select delayed from the grant.
+- The network port splits a 128-bit fill beat into two word writes to one
+  tile and joins two word reads into one drain beat. It takes a drain only
+  when its 4-beat response buffer has room for every beat still outstanding,
+  because crossbar responses cannot be stalled.
+- The ring master sits at the south end of the spine. It sends each command
+  around the ring, from ``u_tile0`` to ``u_tile7`` and back, lap after lap
+  until a node takes it. It also holds the column's own registers, which
+  cross into ``clk`` by the same handshake as in the tiles.
+
+Address map
+-----------
+
+Every address counts 64-bit words. The fields are given in *Wastwater-MC
+interface*, section Addresses, and the registers in its sections Tile
+registers and Column registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - space
+     - size
+     - reached by
+   * - tile words
+     - 1,024 words, 8 KB
+     - the tile's own engines, and the crossbar through its fill port
+   * - column words
+     - 8,192 words, 64 KB, tile k at words 1,024k to 1,024k + 1,023
+     - indirect load engines of any tile, the network port (in beats of two
+       words)
+   * - tile registers
+     - 64 addresses of 32 bits per tile
+     - ring targets 0 to 7
+   * - column registers
+     - 64 addresses of 32 bits
+     - ring target 8
+
+Pipelines
+---------
+
+Cycles are counted as in *Wastwater-MC interface*. A value on a pin is in the
+cycle where it is present, and a register loaded in cycle t holds the value
+from cycle t+1. The latencies that verification checks are stated there
+(Array load ports, Stream engines, Fill port and Gather crossbar). The tables
+below show which station does what in each cycle, without contention.
+
+Note that the plan counted the credit loop and the gather latency by the cycle
+in which each register is loaded, and its tables label some rows one cycle
+apart from the count above. The totals did not change. Where the two differ,
+the interface's count holds.
+
+Local stream and credit loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The array pops a word and returns its credit in cycle t.
+
+======  ======================  ===============================================
+cycle   station                 step
+======  ======================  ===============================================
+t       east edge               credit on ``arr_ldX_credit``, credit register
+                                loaded
+t+1     engine                  slot of the oldest sent word freed, next read
+                                issued into it
+t+2     bank arbiter            bank granted, SRAM samples address and enable
+t+3     bank, 3-by-4 crossbar   SRAM read (218 ps in the typical view),
+                                bank-to-port select, return register
+t+4     load FIFO               slot written, and the east-edge output register
+                                loaded when the word is next to go and a link
+                                credit is held
+t+5     east pins               word on ``arr_ldX_data`` with valid, loaded into
+                                the array's receive buffer
+t+6     array                   word can be popped
+======  ======================  ===============================================
+
+The credit register and the issue logic are placed within about 40 um of each
+other east of the tile's centre, because the registered pop must reach the
+issue logic in the next cycle.
+
+The link credit has a shorter loop. A word on the pins in cycle s can be popped
+in s+1, and its credit is registered in s+1 and used to send in s+2, so the
+next word is on the pins in s+3. The array's 4-word receive buffer covers it.
+
+Store port
+~~~~~~~~~~
+
+A word sent by the array in cycle t is taken into the east-edge input register
+and written into the store FIFO. The head goes to the store engine when it is
+a data word and to the indirect load engine that reads the store port when it
+is an index word. Each take returns one store credit. The FIFO holds 8 words,
+and every credit is handed out only for an empty entry, so the array can never
+overrun it.
+
+Local gather
+~~~~~~~~~~~~
+
+An index sits at the head of its source in cycle 0.
+
+=====  ===================  ====================================================
+cycle  station              step
+=====  ===================  ====================================================
+0      source FIFO head     index at the head, or in the store-port register
+1      engine               index taken, address base + (index << scale) in the
+                            address register, tile field compared with
+                            ``tile_id``
+2      bank arbiter         bank granted, SRAM samples
+3      bank                 SRAM read, return register
+4      load FIFO            slot written
+=====  ===================  ====================================================
+
+Remote gather
+~~~~~~~~~~~~~
+
+The request leaves through the gather port and reaches the target tile
+through its fill port. Every leg has the same number of stations whatever its
+length, because the response select depends on one fixed latency for every
+pair.
+
+=====  =========================  ===============================================
+cycle  place                      step
+=====  =========================  ===============================================
+0      requesting tile            index at the head of its source
+1      requesting tile            address register, remote tile found
+2      requesting tile, west      ``gather_`` output register
+3      crossbar                   input buffer
+4      crossbar                   target arbitration, output register
+5      target tile, west          ``fill_`` input register
+6      target tile                bank arbitration (fill port first), SRAM
+                                  samples
+7      target tile                SRAM read, ``fill_`` output register
+8      crossbar                   response input register
+9      crossbar                   response select, output register
+10     requesting tile, west      ``gather_`` input register
+11     requesting tile            load FIFO slot written
+=====  =========================  ===============================================
+
+The fixed fill latency (``FILL_LATENCY`` in the shared package) is the
+distance from a request at a tile's ``fill_req`` pins to its data at
+``fill_rsp``. The crossbar derives its select delay from it. Eleven cycles
+leave five spare against the limit of 16.
+
+Fill port and network port
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fill request is registered at the tile's west edge, wins its bank in the
+next cycle and is answered from the ``fill_`` output register. The network
+port is the crossbar's ninth requester. A fill beat becomes two word writes to
+one tile, even word first, and a drain beat two word reads, whose data the
+port joins in its response buffer before ``net_rsp``. Both use the stations of
+the remote gather from the crossbar input buffer on.
+
+Configuration ring
+~~~~~~~~~~~~~~~~~~
+
+A frame moves one node per ``ring_clk`` cycle. A node that takes a write holds
+the register address and data in ring-domain registers and raises its
+request. The request passes a two-flop synchronizer into ``clk``, where the
+write is applied from the held data, and the acknowledge returns through a
+synchronizer on ``ring_clk``. The held data change only while their own
+request is low, so the receiving side never samples a changing word. Reads
+cross the same way, and the node answers the frame on a later lap.
+
+Throughput
+----------
+
+A local load stream runs at one word per cycle when its FIFO covers the whole
+credit loop of 6 cycles. A remote gather adds the 7 cycles between the local
+and the remote FIFO write, so its loop is 13 cycles by the count above. The
+plan rounded this to about 14 and gave ``LOAD_FIFO_DEPTH``/14 as the remote
+rate of one load port. We keep that as the planning figure and expect up to
+``LOAD_FIFO_DEPTH``/13 without contention.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 22 22
+
+   * - ``LOAD_FIFO_DEPTH``
+     - local stream, words per cycle
+     - remote, depth/14
+     - remote, depth/13
+   * - 6
+     - 1.0, no spare slot
+     - 0.43
+     - 0.46
+   * - 8
+     - 1.0, 2 spare slots
+     - 0.57
+     - 0.62
+   * - 12
+     - 1.0, 6 spare slots
+     - 0.86
+     - 0.92
+
+Spare slots absorb bank conflicts without a bubble at the array. With two load
+ports gathering remotely, a tile wants 1.14 to 1.23 requests per cycle at 8 entries,
+but the gather port sends at most one, so the port and not the FIFO sets the
+remote rate of the tile. The crossbar's 4-entry input buffer covers its own
+credit loop of 4 cycles, which allows one request per cycle.
+
+Conflict-free streams move two load words and one store word per tile and
+cycle. The bench reports this as ``FIGURE stream_words_per_cycle``, the mean
+over the eight tiles in words per tile per cycle.
+
+The throughput workload is a 5x5 bilateral filter on 8-bit pixels, with the
+range weight taken from a table indexed by the intensity difference, as in "A
+survey of algorithm and hardware architecture for bilateral filter and
+application", section 2.1 (the spatial and range weights) and section 3.2
+(the 5x5 mask with look-up tables). In each tile one load engine streams the
+pixel window, the array sends the intensity differences as index words on the
+store port to the indirect engine that reads the weight table, and results
+return as data words to the store engine. The bench reports ``FIGURE
+bilateral_words_per_cycle`` in the same unit.
+
+Floorplan
+---------
+
+The sizes below follow from the planning figures: 24,000 cells per tile at
+about 0.12 um2 each after scan and repair, 15,000 cells in the column, and the
+SRAM's LEF outline of 16.72 x 42.00 um. The floorplan scripts compute the same
+from the synthesized netlist, and the outline is frozen at RTL freeze.
+
+Grid
+~~~~
+
+The tile's outline and every tile origin in the column lie on multiples of
+0.576 um, the least common multiple of the M1 to M7 pitches (36, 48 and
+64 nm). One abstract then keeps its pins on the column's tracks in all eight
+places. Channel and spine widths are multiples of the same step.
+
+Tile
+~~~~
+
+=====================================  ==========================
+quantity                               value
+=====================================  ==========================
+cell area, 24,000 x 0.12 um2           2,880 um2
+macro area, 4 x 16.72 x 42.00 um       2,809 um2
+core area at 56%                       10,160 um2
+core, 49 groups of 8 rows high         96.012 x 105.840 um
+core margin on each side               1.080 um
+outline, rounded up to 0.576 um        98.496 x 108.288 um
+=====================================  ==========================
+
+The core height is set for a height-to-width ratio of 1.06 and rounded up to a
+whole number of 8-row groups (2.16 um), and the width follows from the area.
+Each further 1,000 cells add 214 um2 of core, about 2.2 um of tile height and
+18 um of column height.
+
+- The four banks sit in the core's corners, flush with its edges. The west
+  pair is mirrored so that every bank's pin edge (M4, west side of the
+  macro) faces the centre. That leaves a central band 62.6 um wide from south
+  to north and a band 21.8 um tall from west to east.
+- The ``gather_`` and ``fill_`` pins, ``clk``, ``ring_clk``, both resets and
+  ``tile_id`` sit in the middle of the west edge, about 228 pins on every
+  other M4 track, which spans about 22 um.
+- The ``arr_`` pins sit in the middle of the east edge (201 pins), load0,
+  load1, the ready pair and the store port from south to north.
+- The ring and scan inputs sit in the middle of the south edge and their
+  outputs on the north edge, on M5.
+- The fill logic lies west of centre, the bank arbiters and the 3-by-4
+  crossbar in the centre, and the engines, FIFOs and array-port registers
+  east of centre.
+
+Column
+~~~~~~
+
+The tiles are stacked in one file, every one placed without rotation, so
+array ports face east, ``gather_`` and ``fill_`` face the spine, and the ring
+runs from each tile's north edge to the next tile's south edge.
+
+========================================  ========================
+quantity                                  value
+========================================  ========================
+channel between tiles, 20 x 0.576 um      11.52 um
+spine on the west side                    11.52 um
+strip for port buffers on the east side   4.032 um
+strip at the south and north ends         3.456 um
+tile pitch                                119.808 um
+width, 11.52 + 98.496 + 4.032             114.048 um
+height, 8 tiles, 7 channels, 2 strips     953.856 um
+aspect                                    1 : 8.4
+========================================  ========================
+
+- The crossbar fills the channel between tiles 3 and 4 and the spine beside
+  it. Its longest leg runs from the middle of ``u_tile0`` or ``u_tile7`` to
+  that channel, about 420 um, and its shortest, from ``u_tile3`` or
+  ``u_tile4``, about 60 um.
+- The ring master and the scan inputs sit at the spine's south end. The ring
+  and the scan chains come back from ``u_tile7``'s north edge down the spine.
+  The end strips carry the ring and scan between the spine and the tiles'
+  south and north edges.
+- The ``net_``, ``clk`` and ``ring_clk`` pins are on the west edge in the
+  middle, beside the crossbar.
+- The column's ``arr_`` pins leave the east edge in tile order, beside each
+  tile's own ``arr_`` pins. Sign-off requires a buffer at every port, and the
+  east strip holds them. Its 1,608 buffers need about 140 um2 of its
+  3,850 um2.
+- The column has standard-cell rows only in the spine, in the crossbar
+  channel and in the east strip, about 16,000 um2 in all for about 1,800 um2
+  of cells. The other channels and the end strips are for routing.
+- Rows in the spine and the east strip are narrower than 14 um. Tap insertion
+  skips such rows beside a macro by default, so the column's floorplan places
+  their taps itself.
+
+Routing through the crossbar cut
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A tile's lanes to the crossbar are 14 wires of gather request, 1 of gather
+credit, 65 of gather response, 76 of fill request and 65 of fill response, so
+221 wires. Beside ``u_tile3`` and beside ``u_tile4``, the lanes of four tiles
+and the returning ring and scan wires pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - place
+     - wires
+     - tracks
+   * - spine beside ``u_tile3`` or ``u_tile4`` (vertical, M3, M5, M7)
+     - 4 x 221 + 46 = 930
+     - 320 + 240 + 180 = 740 gross, about 700 net of straps
+   * - a channel, 11.52 um (horizontal, M2, M4, M6)
+     - up to 221 turning east
+     - 298 + 240 + 180 = 718 gross (M2 has 7 tracks per 0.27 um row)
+   * - over a tile (M7 only, vertical)
+     - the rest, about 230
+     - 1,539 gross
+
+About 230 wires on each side do not fit in the spine. They turn east in a
+channel north or south of their tile and run on M7 over the tiles to the
+crossbar channel. Over a tile the column has only M7, which is vertical, so a
+wire can change track only in a channel. A channel is narrowed below 11.52 um
+only where the column's global route shows room.
+
+Clocks
+------
+
+=============  ========  ==========================================
+clock          period    reaches
+=============  ========  ==========================================
+``clk``        1.111 ns  every tile's core logic and SRAMs, the
+                         crossbar, the network port, column registers
+``ring_clk``   5.0 ns    ring nodes, ring master
+both, shift    10 ns     scan chains
+=============  ========  ==========================================
+
+``clk`` enters at the middle of the column's west edge. A balanced trunk runs
+north and south in the spine to the crossbar registers and to each tile's
+``clk`` pin. The tiles' insertion delay, taken from their timing views, is
+balanced against the column's own registers, so the crossbar registers and
+the tiles' port registers see the same edge within the budget's skew. Inside a
+tile the SRAM clock pins hang on the register tree rather than a separate
+macro tree, so the banks are not clocked early against the flops around them.
+``ring_clk`` runs the same way to the ring master and to each tile's
+``ring_clk`` pin. Its hops between tiles are short, so hold on the ring
+depends on the skew between neighbours rather than on the wire.
+
+Clock gates, each an ICG behind a wrapper, cover the FIFO storage and the
+configuration shadow registers. A gate's enable includes the synchronized
+reset, so every register with a reset value sees clock edges during reset.
+
+The two clocks are asynchronous. Every crossing is a request or acknowledge
+bit through a two-flop synchronizer wrapper, with the data held and qualified
+by it. Crossing paths carry a maximum delay of one ``clk`` period, ignoring
+clock latency, so that the held data settle before the synchronized request
+can qualify them. They are exempt from hold because the receiving domain never
+samples the held data in the cycle they change.
+
+Resets
+------
+
+Each reset asserts asynchronously into a synchronizer wrapper in each tile and
+in the column, and is released through it. Every other flop has a synchronous
+reset, because the ASAP7 scan flops have no reset pin. Asynchronous assertion
+stays inside the wrapper. Synchronous resets and clock-gate enables are driven
+through two further flops on their own clock, so the reset reaches the
+functional logic aligned to the clock. An SRAM write in progress when
+``rst_n`` falls therefore sees its address and enable flops all cleared on one
+edge, never some of them.
+
+The minimum lengths are given in *Wastwater-MC interface*, section Resets.
+They cover the following, with margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - reset
+     - must cover
+     - lower bound
+   * - ``rst_n``
+     - synchronizer and two aligning flops on ``clk``, one gated edge with
+       every pipeline cleared on it, and the ring side's own view of the core
+       reset through its synchronizer and aligning flops, which clears the
+       ring-side request and acknowledge registers
+     - 5 ``clk`` and 5 ``ring_clk`` cycles, about 25 ns
+   * - ``ring_rst_n``
+     - the same on ``ring_clk``, and the core side's request and acknowledge
+       registers cleared through their synchronizers on ``clk``
+     - 5 ``ring_clk`` and 5 ``clk`` cycles, about 25 ns
+
+A reset of one domain alone leaves the other running.
+
+- ``rst_n`` alone clears the engines, FIFO pointers and credits, the crossbar
+  and the network port, in every tile and in the column. The banks keep their
+  contents, since no write enable can be active during reset. The ready
+  outputs fall with the reset, the ring side sets its "core in reset" bit at
+  once and keeps it until it has seen the release, and ring frames for core
+  registers pass on not taken.
+- ``ring_rst_n`` alone clears the ring nodes, the ring master and both sides'
+  request and acknowledge registers. Running streams and their configuration
+  are kept.
+- A handshake transfer caught by either reset is applied or dropped, never
+  applied twice or with mixed data, and the ``APPLIED`` count shows which.
+
+Scan
+----
+
+Scan uses one chain per clock domain: chain 0 on ``clk`` and chain 1 on
+``ring_clk``. The flops are swapped for scan flops after the floorplan and
+stitched by location after the first global placement. Chains enter a tile at
+its south edge and leave at its north edge, so the column's chains run
+through ``u_tile0`` to ``u_tile7`` in order and then through the column's own
+registers to ``scan_out``. The ASAP7 scan flop has only an inverted output, so
+the chains invert. In ``shift``, ``scan_en`` and ``scan_mode`` are held at 1
+by case analysis and ``scan_mode`` bypasses the reset synchronizers. No chain
+ends on the first stage of a synchronizer.
+
+Power grid and IR drop
+----------------------
+
+The tile's grid has M1 and M2 rails, M5 straps, and M6 straps that are the
+tile's supply pins. The banks' supply pins are M4 bars across their width,
+which M5 straps over each bank join.
+
+The column has the same rails and M5 and M6 straps wherever it has rows.
+Above them M7 straps cover the whole column and join the tiles' M6 pins, and
+M8 and M9 carry the supply to the column's pins, which are the M9 straps. The
+M7 to M9 straps carry the current of all eight tiles and are sized for it.
+
+The 3% static drop per rail is shared between the levels, because their drops
+add.
+
+=======  =====  ===================================================
+level    share  measured from
+=======  =====  ===================================================
+tile     2.0%   the tile's M6 pins to its cells and banks
+column   1.0%   the column's M9 pins to the tiles' M6 pins and the
+                column's own cells
+=======  =====  ===================================================
+
+The tile's own sign-off counts 3 mW per SRAM. At the column the SRAMs are
+inside the tile abstract, so the column's sign-off takes each tile's power
+from the tile's own run. Where a figure is needed before that run, a tile
+counts 12 mW of SRAM plus its logic at full activity. The 32 SRAMs alone draw
+96 mW, 152 mA at 0.63 V. The column's locked limits carry no power entry for
+the tiles. Such an entry is a request to the owner of those limits, and the
+gap stays on the pending list until it is made.
+
+Vt policy
+---------
+
+Cells are LVT by default. SLVT is used only where timing needs it, at most
+25% of the cells at each level, so the column as a whole meets the same
+bound. RVT is allowed.
+
+Port budgets
+------------
+
+One tile constraint set and one abstract serve all eight placements, with no
+per-instance exception. The first revision of the tile's budgets is derived
+from the worst leg. The column's own budgets are the targets above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 52
+
+   * - tile ports
+     - input delay
+     - output delay
+     - basis
+   * - ``arr_``
+     - 0.46 ns
+     - 0.46 ns
+     - 390 ps at the column, plus the port buffer in the east strip (about
+       45 ps at SS) and 25 ps for wire and clock skew
+   * - ``gather_``, ``fill_``
+     - 0.60 ns
+     - 0.70 ns
+     - about 420 um of repeated wire between the tile's port register and
+       the crossbar register for ``u_tile0`` and ``u_tile7``
+   * - ``ring_in_``, ``ring_out_``
+     - 2.5 ns
+     - 2.5 ns
+     - half the ``ring_clk`` period on each side of a short hop
+
+Inside the tile this leaves 0.62 ns after an ``arr_`` input and before an
+``arr_`` output, 0.48 ns after a ``gather_`` or ``fill_`` input and 0.38 ns
+before an output, and 2.47 ns on the ring, each net of the 30 ps setup
+uncertainty. Every port named here is registered at the tile's edge, so these
+shares hold a clock-to-output or a setup time and one buffered wire to the
+pin. The minimum delays are 0 for hold. The fall of ``arr_tile_ready`` with
+``rst_n`` is asynchronous and is bounded as a reset path, not by the port
+budget.
+
+``tile_id`` is a strap tied at the column and never switches, so paths from it
+are not timed. ``rst_n`` and ``ring_rst_n`` enter synchronizers and are timed
+as crossings. The scan ports are timed in ``shift`` only.
+
+Flat timing runs on the column's and the eight tiles' routed netlists, each
+with its own parasitics, at SS for setup and FF for hold, in both modes. It
+reports each tile port's budget against its worst slack over the eight
+instances, and the budgets are then revised once from the worst context.
+Revision 2 and the flat slacks are recorded with the runs. The flat run has
+not been made yet.
+
+Verification
+------------
+
+The reference model is a set of SystemVerilog classes that the benches use as
+the scoreboard. The ordering and credit rules (slot reservation, returns out
+of order, crossbar credits, fixed-latency fill responses, the network drain
+and the array link across an array-only restart) are model-checked in Murphi,
+in a message model and a pipeline model. The column bench is self-checking and written from *Wastwater-MC
+interface*. Its runs cover the bilateral filter workload, the conflict-free
+stream, gather latency, resets and network fill and drain. The cases that the
+design reviews found, and the run that covers each, are listed in *Wastwater-MC
+design review*.
