@@ -1,0 +1,170 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := ci-flow
+
+include tools/tools.mk
+-include $(wildcard mk/*.mk)
+
+# KIT
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SLOW_VTS := LVT SLVT
+SLOW_LIBS := $(foreach vt,$(SLOW_VTS),$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+  $(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))) \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib
+# LVT is the default threshold and SLVT is taken where timing needs it. The
+# RVT sequential view is read for the clock gate that the RTL instantiates.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDF* \
+  DFF*_ASAP7_75t_R ASYNC*_ASAP7_75t_R
+
+# SOURCES
+PACKAGE := rtl/wwmc_pkg.sv
+RTL := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*.sv)))
+TILE_SDC ?= constraints/tile_func.sdc
+COLUMN_SDC ?= constraints/column_func.sdc
+TILE_CONSTRAINTS = $(TILE_SDC) $(wildcard constraints/tile*.sdc)
+COLUMN_CONSTRAINTS = $(COLUMN_SDC) $(wildcard constraints/column*.sdc)
+SDC_HELPER_DIR := /opt/signoff
+FLOW_COMMON := flow/common.tcl flow/settings.tcl
+
+# Each stage depends on a hash of its inputs' contents and of the tools'
+# versions, which is rewritten only when that changes, so a fresh checkout
+# with new file dates redoes nothing that is already built.
+define hash_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(1) $(TOOL_VERSIONS)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# TILE
+build/tile/synth.hash: $(RTL) $(TILE_CONSTRAINTS) tools/synth.tcl FORCE
+	$(call hash_inputs,$(SLOW_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT))
+
+build/tile/synth.v: build/tile/synth.hash
+	$(call synthesize,tile,$(abspath $(RTL)),$(abspath $(TILE_SDC)),,build/tile)
+
+build/tile/floorplan.hash: build/tile/synth.v $(TILE_CONSTRAINTS) $(FLOW_COMMON) flow/tile/floorplan.tcl FORCE
+	$(call hash_inputs)
+
+build/tile/1_floorplan.odb: build/tile/floorplan.hash
+	$(call layout,flow/tile/floorplan.tcl,build/tile,$(abspath build/tile/synth.v),1_floorplan,$(abspath $(TILE_SDC)),,)
+
+build/tile/pdn.hash: build/tile/1_floorplan.odb $(FLOW_COMMON) flow/tile/pdn.tcl FORCE
+	$(call hash_inputs)
+
+build/tile/2_pdn.odb: build/tile/pdn.hash
+	$(call layout,flow/tile/pdn.tcl,build/tile,$(abspath build/tile/1_floorplan.odb),2_pdn,$(abspath $(TILE_SDC)),,)
+
+build/tile/scan.hash: build/tile/2_pdn.odb $(FLOW_COMMON) flow/scan_swap.tcl FORCE
+	$(call hash_inputs)
+
+build/tile/3_scan.odb: build/tile/scan.hash
+	$(call layout,flow/scan_swap.tcl,build/tile,$(abspath build/tile/2_pdn.odb),3_scan,$(abspath $(TILE_SDC)),,)
+
+build/tile/place.hash: build/tile/3_scan.odb $(TILE_CONSTRAINTS) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl FORCE
+	$(call hash_inputs)
+
+build/tile/4_place.odb: build/tile/place.hash
+	$(call layout,flow/place.tcl,build/tile,$(abspath build/tile/3_scan.odb),4_place,$(abspath $(TILE_SDC)),,)
+
+build/tile/abstract.hash: build/tile/4_place.odb $(TILE_CONSTRAINTS) $(FLOW_COMMON) flow/tile/abstract.tcl FORCE
+	$(call hash_inputs)
+
+build/tile/tile.lef build/tile/tile_slow.lib &: build/tile/abstract.hash
+	$(call layout,flow/tile/abstract.tcl,build/tile,$(abspath build/tile/4_place.odb),5_abstract,$(abspath $(TILE_SDC)),,)
+
+
+.PHONY: synth-tile place-tile
+synth-tile: build/tile/synth.v
+place-tile: build/tile/4_place.odb
+
+# LOAD FIFO DEPTH
+# Trial syntheses of the tile at each depth that the requirements accept,
+# on copies of the package, so rtl/ stays as it is.
+FIFO_DEPTHS := 6 8 10 12
+
+build/flow/depth%/wwmc_pkg.sv: $(PACKAGE)
+	@mkdir -p $(@D)
+	sed -E 's/(LOAD_FIFO_DEPTH = )[0-9]+;/\1$*;/' $< > $@
+	grep -q 'LOAD_FIFO_DEPTH = $*;' $@
+
+build/flow/depth%/synth.v: build/flow/depth%/wwmc_pkg.sv $(RTL) $(TILE_CONSTRAINTS) tools/synth.tcl
+	$(call synthesize,tile,$(abspath $< $(filter-out $(PACKAGE),$(RTL))),$(abspath $(TILE_SDC)),,$(@D))
+
+build/flow/fifo_depth.txt: $(foreach depth,$(FIFO_DEPTHS),build/flow/depth$(depth)/synth.v)
+	for depth in $(FIFO_DEPTHS); do \
+	  sed -nE "s/.*FLOW-040\] ([0-9]+) cells, ([0-9]+) of them registers, area ([0-9.]+).*/$$depth \1 \2 \3/p" \
+	    build/flow/depth$$depth/synth.log; \
+	done > $@
+	@echo "depth cells registers area_um2"; cat $@
+
+.PHONY: sweep-fifo-depth
+sweep-fifo-depth: build/flow/fifo_depth.txt
+
+.SECONDARY: $(foreach depth,$(FIFO_DEPTHS),build/flow/depth$(depth)/wwmc_pkg.sv)
+
+# COLUMN
+# The column is built around the tile's placed abstract and timing view.
+COLUMN_BOXES := tile
+COLUMN_VIEWS := build/tile/tile.lef build/tile/tile_slow.lib
+
+build/column/synth.hash: $(RTL) $(COLUMN_CONSTRAINTS) tools/synth.tcl build/tile/tile_slow.lib FORCE
+	$(call hash_inputs,$(SLOW_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT))
+
+build/column/synth.v: build/column/synth.hash
+	$(call synthesize,column,$(abspath $(RTL)),$(abspath $(COLUMN_SDC)),$(COLUMN_BOXES),build/column,$(abspath build/tile/tile_slow.lib))
+
+build/column/floorplan.hash: build/column/synth.v $(COLUMN_VIEWS) $(COLUMN_CONSTRAINTS) $(FLOW_COMMON) flow/column/floorplan.tcl FORCE
+	$(call hash_inputs)
+
+build/column/1_floorplan.odb: build/column/floorplan.hash
+	$(call layout,flow/column/floorplan.tcl,build/column,$(abspath build/column/synth.v),1_floorplan,$(abspath $(COLUMN_SDC)),$(abspath build/tile/tile.lef),$(abspath build/tile/tile_slow.lib))
+
+build/column/pdn.hash: build/column/1_floorplan.odb $(FLOW_COMMON) flow/column/pdn.tcl FORCE
+	$(call hash_inputs)
+
+build/column/2_pdn.odb: build/column/pdn.hash
+	$(call layout,flow/column/pdn.tcl,build/column,$(abspath build/column/1_floorplan.odb),2_pdn,$(abspath $(COLUMN_SDC)),$(abspath build/tile/tile.lef),$(abspath build/tile/tile_slow.lib))
+
+build/column/scan.hash: build/column/2_pdn.odb $(FLOW_COMMON) flow/scan_swap.tcl FORCE
+	$(call hash_inputs)
+
+build/column/3_scan.odb: build/column/scan.hash
+	$(call layout,flow/scan_swap.tcl,build/column,$(abspath build/column/2_pdn.odb),3_scan,$(abspath $(COLUMN_SDC)),$(abspath build/tile/tile.lef),$(abspath build/tile/tile_slow.lib))
+
+build/column/place.hash: build/column/3_scan.odb $(COLUMN_CONSTRAINTS) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl FORCE
+	$(call hash_inputs)
+
+build/column/4_place.odb: build/column/place.hash
+	$(call layout,flow/place.tcl,build/column,$(abspath build/column/3_scan.odb),4_place,$(abspath $(COLUMN_SDC)),$(abspath build/tile/tile.lef),$(abspath build/tile/tile_slow.lib))
+
+
+.PHONY: synth-column place-column
+synth-column: build/column/synth.v
+place-column: build/column/4_place.odb
+
+# PICTURES
+PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+runs/tile_place.png: build/tile/4_place.odb
+	$(call picture,build/tile/4_place.def,build/tile/4_place.png,$(PICTURE_LEFS))
+	cp build/tile/4_place.png $@
+
+runs/column_place.png: build/column/4_place.odb
+	$(call picture,build/column/4_place.def,build/column/4_place.png,$(PICTURE_LEFS) build/tile/tile.lef)
+	cp build/column/4_place.png $@
+
+.PHONY: pictures
+pictures: runs/tile_place.png runs/column_place.png
+
+# CI
+# The tile is the main partition: CI takes it through global placement.
+.PHONY: ci-flow
+ci-flow: place-tile

@@ -1,0 +1,49 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# The constraints are not read here: they name flops that the swap replaces.
+open_stage $::env(IN_DB) 0
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+set scan_enable [$block findNet scan_en]
+if {$scan_enable eq "NULL"} {
+  set scan_enable [odb::dbNet_create $block scan_en]
+  [$block findBTerm scan_en] connect $scan_enable
+}
+
+# SWAP
+# Each plain flop becomes the scan flop of the same drive and threshold.
+# SI stays open until the chains are stitched after placement. Flops with
+# an asynchronous reset have no scan twin and stay out of the chains.
+array set twin $scan_swap
+set swapped 0
+set kept 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^(DFF[A-Z]*x\d)_(ASAP7_75t_[A-Z]+)$} $master_name -> kind suffix]} {
+    continue
+  }
+  if {![info exists twin($kind)]} {
+    incr kept
+    continue
+  }
+  set name [$inst getName]
+  set data [[$inst findITerm D] getNet]
+  set clock [[$inst findITerm CLK] getNet]
+  set output [[$inst findITerm QN] getNet]
+  odb::dbInst_destroy $inst
+
+  set scan_inst [odb::dbInst_create $block [$db findMaster $twin($kind)_$suffix] $name]
+  [$scan_inst findITerm D] connect $data
+  [$scan_inst findITerm CLK] connect $clock
+  if {$output ne "NULL"} {
+    [$scan_inst findITerm QN] connect $output
+  }
+  [$scan_inst findITerm SE] connect $scan_enable
+  incr swapped
+}
+puts "scan swap: $swapped flops swapped, $kept flops without a scan twin"
+
+global_connect
+save_stage 3_scan

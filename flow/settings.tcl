@@ -1,0 +1,59 @@
+# LIBRARIES
+set platform_dir $::env(PLATFORM_DIR)
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set macro_lefs [list $platform_dir/lef/fakeram_256x64.lef]
+set liberty_files $::env(SLOW_LIBS)
+set rc_script $platform_dir/setRC.tcl
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* DFF*_ASAP7_75t_R SDF*_ASAP7_75t_R}
+
+# GRID
+# Every outline and origin is a multiple of 0.576 um, the least common
+# multiple of the M4 to M7 pitches.
+set outline_grid 0.576
+set site_width 0.054
+set row_height 0.270
+set row_group 2.160 ;# eight rows, also a multiple of the M4 pitch
+
+# FLOORPLAN
+set tile_utilization 0.56
+set tile_aspect 1.06 ;# core height over width
+set core_margin 1.080
+set macro_halo 1.000
+set macro_pin_halo 2.000 ;# room for hold buffers at the SRAM pins
+set min_row_width 14.0 ;# shorter row pieces get no tap, so none are kept
+
+# TAPS
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25.0
+set tap_reach 30.0
+
+# PINS
+set pin_layers_horizontal {M4}
+set pin_layers_vertical {M5}
+set pin_step 2 ;# tracks between neighbouring pins on one layer
+set pin_length 0.384
+
+# ROUTING LAYERS
+set tile_signal_layers M1-M6
+set column_signal_layers M2-M7
+
+# SCAN
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_band 5.4 ;# height of one serpentine band of a chain
+
+# PLACEMENT
+set place_density 0.70
+
+# COLUMN
+set tile_count 8
+set spine_width 11.520
+set channel_height 11.520
+set end_channel_height 5.760
+set east_strip_width 4.032
+set tile_halo 1.000
+set column_min_row_width 2.0 ;# the spine and the east strip are narrow
+set crossbar_spine_reach 120.0 ;# spine rows for the crossbar on either side of its channel

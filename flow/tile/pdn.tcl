@@ -1,0 +1,40 @@
+source [file join [file dirname [info script]] .. common.tcl]
+
+open_stage $::env(IN_DB)
+
+# TAPS
+# Every bank is flush with the core on its outer sides, so the horizontal
+# halo lies only at its pin edge, which gets the wider one. Row pieces under
+# min_row_width would get no tap, so they are dropped.
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_pin_halo -halo_width_y $macro_halo -row_min_width $min_row_width
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# CORE GRID
+# The M6 straps are the tile's supply pins, which the column's M7 straps
+# cross.
+define_pdn_grid -name core -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.760 -offset 0.288
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.760 -offset 0.576
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# BANK GRID
+# The banks' supply pins are M4 bars across their width, joined by M5
+# straps over each bank.
+define_pdn_grid -name banks -macro -cells fakeram_256x64 -halo 0.5
+add_pdn_stripe -grid banks -layer M5 -width 0.120 -spacing 0.072 -pitch 2.880 -offset 0.720
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
+
+pdngen
+
+save_stage 2_pdn
