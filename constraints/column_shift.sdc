@@ -1,0 +1,29 @@
+# CLOCKS
+# The tester runs both clocks at 10 ns during scan shift.
+set core_period 10000
+set ring_period 10000
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+
+# TEST CONTROLS
+# Shift holds scan_en and scan_mode high, so every flop takes its scan input
+# and the reset synchronizers are bypassed.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+source [file join [file dirname [info script]] column.sdc]
+
+# PORTS
+# Every port has half the period of its own domain's clock on either side.
+set core_inputs [get_ports -filter "direction == input" {arr_* net_* scan_in[0]}]
+set core_outputs [get_ports -filter "direction == output" {arr_* net_* scan_out[0]}]
+set ring_inputs [get_ports -filter "direction == input" {ring_in_* ring_out_* scan_in[1]}]
+set ring_outputs [get_ports -filter "direction == output" {ring_in_* ring_out_* scan_out[1]}]
+set_input_delay {*}$core_clock -max [expr {$core_period / 2}] $core_inputs
+set_input_delay {*}$core_clock -min 0 $core_inputs
+set_output_delay {*}$core_clock -max [expr {$core_period / 2}] $core_outputs
+set_output_delay {*}$core_clock -min 0 $core_outputs
+set_input_delay {*}$ring_clock -max [expr {$ring_period / 2}] $ring_inputs
+set_input_delay {*}$ring_clock -min 0 $ring_inputs
+set_output_delay {*}$ring_clock -max [expr {$ring_period / 2}] $ring_outputs
+set_output_delay {*}$ring_clock -min 0 $ring_outputs

@@ -1,0 +1,61 @@
+# CONTINUOUS INTEGRATION
+CI_OUT := build/ci
+comma := ,
+
+# Mutants join the function checks once the bench passes: make ci CI_MUTANTS=1.
+CI_MUTANTS ?= 0
+CI_CHECKS := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+
+CI_TILE_DEF := build/tile/4_place.def
+CI_COLUMN_NETLIST := build/column/synth.v
+CI_LIBS = $(SLOW_LIBS) $(MACRO_LIBS)
+
+.PHONY: ci ci-lock ci-function-tile ci-function-column ci-placed-tile eqcheck-tile \
+  ci-early-tile ci-early-column ci-floorplan-tile ci-cases
+
+ci: ci-lock ci-function-tile ci-function-column ci-flow ci-placed-tile eqcheck-tile \
+  ci-early-tile ci-early-column ci-floorplan-tile ci-cases
+
+ci-lock:
+	signoff lock
+
+ci-function-tile ci-function-column: ci-function-%:
+	signoff run signoff/$*.toml --only $(CI_CHECKS) --out $(CI_OUT)/$*-function
+
+# Unconstrained endpoints, constraints that match nothing, illegal macros and
+# open supplies of the placed tile, in both modes.
+ci-placed-tile:
+	PLATFORM_DIR='$(PLATFORM_DIR)' SLOW_LIBS='$(CI_LIBS)' python3 scripts/check_placed.py \
+	  --def $(CI_TILE_DEF) --sdc constraints/tile_func.sdc --sdc constraints/tile_shift.sdc \
+	  --out $(CI_OUT)/tile-placed
+
+eqcheck-tile:
+	$(if $(EQCHECK_TILE_CMD),,$(error EQCHECK_TILE_CMD is not set by tools/tools.mk))
+	$(EQCHECK_TILE_CMD)
+
+ci-early-tile:
+	signoff run signoff/tile.toml --early $(CI_TILE_DEF) --out $(CI_OUT)/tile-early
+
+# The tile has only its slow view by then, which stands in at every corner.
+ci-early-column: $(CI_COLUMN_NETLIST)
+	signoff run signoff/column.toml --early $(CI_COLUMN_NETLIST) -D tile_typical=slow -D tile_fast=slow \
+	  --out $(CI_OUT)/column-early
+
+ci-floorplan-tile:
+	PLATFORM_DIR='$(PLATFORM_DIR)' python3 scripts/check_floorplan.py --level tile --def $(CI_TILE_DEF)
+
+# The floorplan and placement checks must fail on the bad cases and pass on
+# the good ones.
+ci-cases:
+	PLATFORM_DIR='$(PLATFORM_DIR)' python3 scripts/check_floorplan.py --level tile \
+	  --def tests/cases/floorplan_tile_good.def --settings tests/cases/floorplan_settings.tcl
+	! PLATFORM_DIR='$(PLATFORM_DIR)' python3 scripts/check_floorplan.py --level tile \
+	  --def tests/cases/floorplan_tile_bad.def --settings tests/cases/floorplan_settings.tcl
+	PLATFORM_DIR='$(PLATFORM_DIR)' python3 scripts/check_floorplan.py --level column \
+	  --def tests/cases/floorplan_column_good.def --settings tests/cases/floorplan_settings.tcl \
+	  --lef tests/cases/floorplan_tile_abstract.lef
+	! PLATFORM_DIR='$(PLATFORM_DIR)' python3 scripts/check_floorplan.py --level column \
+	  --def tests/cases/floorplan_column_bad.def --settings tests/cases/floorplan_settings.tcl \
+	  --lef tests/cases/floorplan_tile_abstract.lef
+	! PLATFORM_DIR='$(PLATFORM_DIR)' SLOW_LIBS='$(CI_LIBS)' python3 scripts/check_placed.py \
+	  --def tests/cases/placed_bad.def --sdc tests/cases/placed_bad.sdc --out $(CI_OUT)/placed-bad

@@ -1,0 +1,115 @@
+include = "signoff/tile.limits.toml"
+design = "designs/tile.json"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tile_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
+
+# PORT BUDGETS, REVISION 1
+# A drive-4 buffer stands for the column's port buffer or crossbar repeater
+# that drives each input, and 5 fF for one such input with about 25 um of wire
+# behind an output.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "arr_*"
+modes = ["func"]
+input_ns = [0.0, 0.46]
+output_ns = [0.0, 0.46]
+
+[[timing.port]]
+name = "gather_*"
+modes = ["func"]
+input_ns = [0.0, 0.60]
+output_ns = [0.0, 0.70]
+
+[[timing.port]]
+name = "fill_*"
+modes = ["func"]
+input_ns = [0.0, 0.60]
+output_ns = [0.0, 0.70]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["func"]
+output_ns = [0.0, 2.5]
+
+# Scan chain 0 runs on clk and chain 1 on ring_clk. In func each scan port has
+# half the period of its chain's clock on either side.
+[[timing.port]]
+name = "scan_*[0]"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "scan_*[1]"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# In shift every port has half of the 10 ns period on either side.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both resets assert asynchronously and are released through the reset synchronizers, one per clock that each must reach"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan_mode takes the reset synchronizers out of the reset paths, and the tester holds both resets high through shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_source.request*", "u_control.u_target.acknowledge*", "u_control.u_core_reset.align_stage[1]*"]
+reason = "request and acknowledge of the register handshake, and the core's aligned release as the ring side sees it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_source.held_*", "u_control.u_target.response_held*"]
+reason = "held command and response words, stable while their request or acknowledge is high and captured after it is synchronized"
+
+[[crossing]]
+scheme = "static"
+from = ["tile_id"]
+reason = "strap tied at the column to the tile's index, constant while the clocks run"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched by location after global placement"
+
+# LAYOUT
+[files]
+synth = "build/tile/synth.v"
+def = "build/tile/6_final.def"
+gds = "build/tile/6_final.gds"

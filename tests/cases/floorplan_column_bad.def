@@ -1,0 +1,109 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN column ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 116352 916992 ) ;
+ROW ROW_0 asap7sc7p5t 1152 1152 N DO 2112 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 1152 915570 N DO 2112 BY 1 STEP 54 0 ;
+COMPONENTS 8 ;
+- u_tile0 tile + FIXED ( 12672 1152 ) N ;
+- u_tile1 tile + FIXED ( 12672 116928 ) N ;
+- u_tile2 tile + FIXED ( 12672 232704 ) N ;
+- u_tile3 tile + FIXED ( 12672 348480 ) N ;
+- u_tile4 tile + FIXED ( 12672 466256 ) N ;
+- u_tile5 tile + FIXED ( 12672 582032 ) N ;
+- u_tile6 tile + FIXED ( 12672 697808 ) N ;
+- u_tile7 tile + FIXED ( 12672 813584 ) N ;
+END COMPONENTS
+PINS 17 ;
+- clk + NET clk + DIRECTION INPUT + USE SIGNAL
+  + PORT
+    + LAYER M4 ( -192 -12 ) ( 192 12 )
+    + PLACED ( 192 458496 ) N ;
+- ring_clk + NET ring_clk + DIRECTION INPUT + USE SIGNAL
+  + PORT
+    + LAYER M4 ( -192 -12 ) ( 192 12 )
+    + PLACED ( 192 459496 ) N ;
+- net_req_valid + NET net_req_valid + DIRECTION INPUT + USE SIGNAL
+  + PORT
+    + LAYER M4 ( -192 -12 ) ( 192 12 )
+    + PLACED ( 192 457496 ) N ;
+- ring_in_valid + NET ring_in_valid + DIRECTION INPUT + USE SIGNAL
+  + PORT
+    + LAYER M4 ( -192 -12 ) ( 192 12 )
+    + PLACED ( 192 20000 ) N ;
+- ring_out_valid + NET ring_out_valid + DIRECTION OUTPUT + USE SIGNAL
+  + PORT
+    + LAYER M4 ( -192 -12 ) ( 192 12 )
+    + PLACED ( 192 21000 ) N ;
+- scan_in\[0\] + NET scan_in\[0\] + DIRECTION INPUT + USE SIGNAL
+  + PORT
+    + LAYER M4 ( -192 -12 ) ( 192 12 )
+    + PLACED ( 192 22000 ) N ;
+- scan_in\[1\] + NET scan_in\[1\] + DIRECTION INPUT + USE SIGNAL
+  + PORT
+    + LAYER M4 ( -192 -12 ) ( 192 12 )
+    + PLACED ( 192 23000 ) N ;
+- scan_out\[0\] + NET scan_out\[0\] + DIRECTION OUTPUT + USE SIGNAL
+  + PORT
+    + LAYER M4 ( -192 -12 ) ( 192 12 )
+    + PLACED ( 192 24000 ) N ;
+- scan_out\[1\] + NET scan_out\[1\] + DIRECTION OUTPUT + USE SIGNAL
+  + PORT
+    + LAYER M4 ( -192 -12 ) ( 192 12 )
+    + PLACED ( 192 25000 ) N ;
+- arr_ld0_valid\[0\] + NET arr_ld0_valid\[0\] + DIRECTION OUTPUT + USE SIGNAL
+  + PORT
+    + LAYER M4 ( -192 -12 ) ( 192 12 )
+    + PLACED ( 116160 53280 ) N ;
+- arr_ld0_valid\[1\] + NET arr_ld0_valid\[1\] + DIRECTION OUTPUT + USE SIGNAL
+  + PORT
+    + LAYER M4 ( -192 -12 ) ( 192 12 )
+    + PLACED ( 116160 169056 ) N ;
+- arr_ld0_valid\[2\] + NET arr_ld0_valid\[2\] + DIRECTION OUTPUT + USE SIGNAL
+  + PORT
+    + LAYER M4 ( -192 -12 ) ( 192 12 )
+    + PLACED ( 116160 284832 ) N ;
+- arr_ld0_valid\[3\] + NET arr_ld0_valid\[3\] + DIRECTION OUTPUT + USE SIGNAL
+  + PORT
+    + LAYER M4 ( -192 -12 ) ( 192 12 )
+    + PLACED ( 116160 400608 ) N ;
+- arr_ld0_valid\[4\] + NET arr_ld0_valid\[4\] + DIRECTION OUTPUT + USE SIGNAL
+  + PORT
+    + LAYER M4 ( -192 -12 ) ( 192 12 )
+    + PLACED ( 116160 516384 ) N ;
+- arr_ld0_valid\[5\] + NET arr_ld0_valid\[5\] + DIRECTION OUTPUT + USE SIGNAL
+  + PORT
+    + LAYER M4 ( -192 -12 ) ( 192 12 )
+    + PLACED ( 116160 632160 ) N ;
+- arr_ld0_valid\[6\] + NET arr_ld0_valid\[6\] + DIRECTION OUTPUT + USE SIGNAL
+  + PORT
+    + LAYER M4 ( -192 -12 ) ( 192 12 )
+    + PLACED ( 116160 400608 ) N ;
+- arr_ld0_valid\[7\] + NET arr_ld0_valid\[7\] + DIRECTION OUTPUT + USE SIGNAL
+  + PORT
+    + LAYER M4 ( -192 -12 ) ( 192 12 )
+    + PLACED ( 116160 863712 ) N ;
+END PINS
+NETS 18 ;
+- scan_in\[0\] ( PIN scan_in\[0\] ) ( u_tile0 scan_in\[0\] ) ;
+- chain0_0 ( u_tile0 scan_out\[0\] ) ( u_tile1 scan_in\[0\] ) ;
+- chain0_1 ( u_tile1 scan_out\[0\] ) ( u_tile2 scan_in\[0\] ) ;
+- chain0_2 ( u_tile2 scan_out\[0\] ) ( u_tile3 scan_in\[0\] ) ;
+- chain0_3 ( u_tile3 scan_out\[0\] ) ( u_tile4 scan_in\[0\] ) ;
+- chain0_4 ( u_tile4 scan_out\[0\] ) ( u_tile5 scan_in\[0\] ) ;
+- chain0_5 ( u_tile5 scan_out\[0\] ) ( u_tile6 scan_in\[0\] ) ;
+- chain0_6 ( u_tile6 scan_out\[0\] ) ( u_tile7 scan_in\[0\] ) ;
+- scan_out\[0\] ( PIN scan_out\[0\] ) ( u_tile7 scan_out\[0\] ) ;
+- scan_in\[1\] ( PIN scan_in\[1\] ) ( u_tile0 scan_in\[1\] ) ;
+- chain1_0 ( u_tile0 scan_out\[1\] ) ( u_tile1 scan_in\[1\] ) ;
+- chain1_1 ( u_tile1 scan_out\[1\] ) ( u_tile2 scan_in\[1\] ) ;
+- chain1_2 ( u_tile2 scan_out\[1\] ) ( u_tile4 scan_in\[1\] ) ;
+- chain1_4 ( u_tile4 scan_out\[1\] ) ( u_tile3 scan_in\[1\] ) ;
+- chain1_3 ( u_tile3 scan_out\[1\] ) ( u_tile5 scan_in\[1\] ) ;
+- chain1_5 ( u_tile5 scan_out\[1\] ) ( u_tile6 scan_in\[1\] ) ;
+- chain1_6 ( u_tile6 scan_out\[1\] ) ( u_tile7 scan_in\[1\] ) ;
+- scan_out\[1\] ( PIN scan_out\[1\] ) ( u_tile7 scan_out\[1\] ) ;
+END NETS
+END DESIGN
