@@ -319,7 +319,14 @@ receive buffer of 4 words per load port and returns one credit per word that
 it pops.
 
 Credits are exchanged only while ``arr_tile_ready`` and
-``arr_array_ready`` are both high (the link is up).
+``arr_array_ready`` are both high (the link is up). Both sides judge a
+cycle by the pins: a word, a link credit or a store credit is transferred
+only in a cycle in which both readies are high at the pins. The tile
+samples ``arr_array_ready`` through a register, so it drives
+``arr_ldX_valid`` and ``arr_st_credit`` only in a cycle whose previous
+cycle also had both readies high. Without that rule a ready that falls for
+a single cycle would let the word in the output register reach the array
+after the tile had written it off.
 
 - When the link comes up the tile holds no link credit. The array sends 4
   initial credits, at most one per cycle, from the first cycle in which it
@@ -335,7 +342,14 @@ Credits are exchanged only while ``arr_tile_ready`` and
 - When either ready is low, the tile sends nothing, ignores credits, clears
   its link credits, and frees the slots of all words already sent and not
   popped. Those words are lost to the stream, which goes on with the next
-  unsent word when the link comes up again.
+  unsent word when the link comes up again. A word in the east-edge output
+  register at the fall counts as sent and is lost. A credit already in the
+  east-edge credit register at the fall is used in the next cycle, before
+  the slots are freed, so no slot is freed twice.
+- The array discards its receive buffer and the pop credits it owes when
+  either ready falls. Its 4 initial credits and its pop credits may come in
+  any order after the link comes up, because the tile counts the first 4
+  credits of each link period as initial.
 - A load port whose FIFO feeds an engine (``CTRL.feeds_engine`` = 1) keeps
   its ``valid`` low.
 
@@ -346,9 +360,9 @@ The store port is the mirror image. The array sends a word only while it
 holds a store credit; the tile takes every word sent while the link is up,
 into an 8-word store FIFO that keeps ``arr_st_index`` with each word.
 
-- When the link comes up the tile hands out one credit per empty FIFO entry,
-  at most one per cycle, and from then one credit per word taken from the
-  FIFO (by either engine). The array thus never holds more credits than the
+- When the link comes up the tile hands out one credit per empty FIFO entry
+  that no credit already covers, at most one per cycle, and from then one
+  credit per word taken from the FIFO (by either engine). The array thus never holds more credits than the
   FIFO has free entries.
 - When either ready is low the array's credits are void. Words already in
   the FIFO stay and are taken as usual. A word sent while the link is down is
@@ -392,8 +406,9 @@ engine.
 A load engine reserves the FIFO slot of each word at issue, so returns may
 arrive in any order and the words leave in issue order. It issues only when a
 slot is free, and a remote read only with a gather credit. An index is taken
-from its source in the cycle its read is issued, and that take frees the
-source's slot.
+from its source one cycle before its address register is loaded, and that
+take frees the source's slot at the end of the cycle, so the source can
+reuse the slot from the next cycle on.
 
 Each FIFO has one consumer. A load FIFO with ``CTRL.feeds_engine`` = 0 is
 consumed by the array; with 1, by the indirect engine whose source names it
@@ -456,7 +471,11 @@ port, targets 0 to 7 are the tiles' fill ports.
   that beat together with every beat still outstanding, because responses
   cannot be stalled. ``net_rsp`` beats come in drain-request order.
 - ``net_req_ready`` is low during ``rst_n``, while ``NET_CTRL.enable`` is 0,
-  and while the port cannot take the request.
+  and while the port cannot take the request. It is registered and does not
+  look at ``net_req_write``, so it is also low for fills while the response
+  buffer has no room for another drain beat.
+- Every requester must keep to its credits. The crossbar does not detect a
+  request sent without one, and its buffer would be corrupted.
 
 Outcomes where requests meet
 ----------------------------

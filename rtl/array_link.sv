@@ -11,8 +11,8 @@ module array_link (
 
   // The array's ready and its credits are registered at the east edge, so
   // the tile's own ready is delayed by one cycle to line up with them. It
-  // falls with the core reset, two cycles after arr_tile_ready, and the
-  // array-side outputs are gated with arr_tile_ready to cover those cycles.
+  // falls one cycle after arr_tile_ready, and the array-side outputs are
+  // gated with arr_tile_ready to cover that cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       array_ready_q <= 1'b0;

@@ -85,6 +85,8 @@ module array_load_port
     end
   end
 
-  assign valid = valid_q & tile_ready;
+  // A word goes out only after a cycle with the link up at the pins, so a
+  // one-cycle drop of the array's ready cannot pass a word already written off.
+  assign valid = valid_q & link_up & tile_ready;
 
 endmodule

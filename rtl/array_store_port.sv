@@ -65,6 +65,7 @@ module array_store_port
     end
   end
 
-  assign credit = credit_q & tile_ready;
+  // As for load words, a credit goes out only after a cycle with the link up.
+  assign credit = credit_q & link_up & tile_ready;
 
 endmodule

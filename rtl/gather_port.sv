@@ -36,6 +36,7 @@ module gather_port
   logic [CREDIT_BITS-1:0] credits;
   logic                   prefer_second;
   logic                   spend;
+  logic                   have_credit;
   logic                   rsp_valid_q;
 
   logic [SLOT_BITS:0]     queue [QUEUE_DEPTH];   // engine and slot of each request
@@ -46,8 +47,11 @@ module gather_port
   logic                   pop;
 
   // REQUEST ARBITRATION
-  assign grant[0] = (credits != '0) & request[0] & (!request[1] | !prefer_second);
-  assign grant[1] = (credits != '0) & request[1] & (!request[0] | prefer_second);
+  // A credit just registered at the pin can be spent in the same cycle, which
+  // keeps the crossbar's credit loop at four cycles.
+  assign have_credit = (credits != '0) | credit_q;
+  assign grant[0] = have_credit & request[0] & (!request[1] | !prefer_second);
+  assign grant[1] = have_credit & request[1] & (!request[0] | prefer_second);
   assign spend = grant[0] | grant[1];
 
   always_ff @(posedge clk) begin

@@ -10,7 +10,7 @@ package wwmc_pkg;
   localparam int NUM_BANKS = 4;
   localparam int NUM_TILES = 8;
   localparam int NUM_ENGINES = 3;
-  localparam int LOAD_FIFO_DEPTH = 8;
+  localparam int LOAD_FIFO_DEPTH = 12;
   localparam int STORE_FIFO_DEPTH = 8;
   localparam int ARRAY_BUFFER_WORDS = 4;
   localparam int XBAR_BUFFER_DEPTH = 4;
