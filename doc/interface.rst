@@ -342,8 +342,13 @@ after the tile had written it off.
 - When either ready is low, the tile sends nothing, ignores credits, clears
   its link credits, and frees the slots of all words already sent and not
   popped. Those words are lost to the stream, which goes on with the next
-  unsent word when the link comes up again. A word in the east-edge output
-  register at the fall counts as sent and is lost. A credit already in the
+  unsent word when the link comes up again. Because the tile sees
+  ``arr_array_ready`` one cycle late, the word on the pins in the first
+  cycle with ``arr_array_ready`` low, and the word loaded behind it into
+  the east-edge output register at the end of that cycle (if any), also
+  count as sent and are lost. After the restart the stream therefore
+  resumes with the first or the second word after the last word on the
+  pins, never later. A credit already in the
   east-edge credit register at the fall is used in the next cycle, before
   the slots are freed, so no slot is freed twice.
 - The array discards its receive buffer and the pop credits it owes when
