@@ -1,0 +1,183 @@
+Wastwater-MC project checks
+===========================
+
+Sign-off judges function, timing, layout and power at each level, but it
+does not shift the scan chains, does not look for unknown values after reset,
+and does not measure some of the targets in the specification. We cover those
+with short checks of our own. Each is a make target, writes only under
+``build/checks``, and fails when it cannot run: a missing netlist, DEF or
+report, a parse error, a crash or a missing pass line is a failure, never a
+pass or a skip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - target
+     - reads
+     - passes when
+   * - ``xcheck``
+     - the column RTL
+     - every control output of the column is 0 or 1 in every sampled cycle
+   * - ``xcheck-tile``, ``xcheck-tile-netlist``
+     - the tile RTL, or the placed tile netlist (``TILE_NETLIST``)
+     - the same for the tile's control outputs
+   * - ``scan-tile``, ``scan-column``
+     - the placed, scan-stitched tile netlist, and for the column its
+       netlist with the tile's
+     - every chain delivers the pattern after exactly its traced length, with
+       its traced inversion
+   * - ``targets-tile``, ``targets-column``
+     - the newest DEF of the level that is not older than its placement, the
+       flow's settings and each level's sign-off report
+     - utilization, SLVT share, channels, routing layers and the IR split
+       are all within their targets
+   * - ``flat-timing``
+     - the routed netlists and parasitics of both levels
+     - no negative setup or hold slack across the hierarchy in either mode
+   * - ``checks``
+     - all of the above but flat timing
+     -
+   * - ``checks-cases``
+     - the bad inputs in ``tests/cases``
+     - every check fails on its bad input, for the reason it was written for
+
+Four-state simulation
+---------------------
+
+The bench instantiates ``column`` (``tb/xcheck_tb.sv``) or ``tile``
+(``tb/xcheck_tile_tb.sv``) and starts every register at X. Both resets
+assert at time 0 and are released after their minimum lengths from the
+interface specification (80 ns for ``rst_n``, 40 ns for ``ring_rst_n``).
+After 100 idle ``clk`` cycles, ``rst_n`` is asserted alone for 80 ns, then
+``ring_rst_n`` alone for 40 ns, each followed by 100 idle cycles. Inputs are
+held at known idle values: no request, no credit, no ring frame, scan off,
+``arr_array_ready`` and ``net_rsp_ready`` high.
+
+The control outputs are every one-bit output and every valid, ready and
+credit pin, all ``ring_out_*`` pins and ``scan_out``. They are sampled on the
+falling edge of their own clock. A reset reaches the functional logic two
+edges after it asserts and a register takes its reset value on the third, so
+each output is judged from the fourth edge of its clock after the first reset
+asserts, and in every cycle after that, including the later resets.
+
+The netlist runs on the kit's cell models with their specify blocks off. The
+kit ships RVT models only, so the check writes renamed copies for the LVT and
+SLVT cells into ``build/checks/models``. The SRAM is the project's own model,
+the same as the testbench uses.
+
+Scan shift simulation
+---------------------
+
+``scripts/scan_chains.py`` reads the netlist and follows each chain from
+``scan_in[c]`` to ``scan_out[c]``. It passes through buffers and inverters,
+counts the scan flops, enters a hardened tile at its ``scan_in[c]`` pin and
+leaves at its ``scan_out[c]`` pin, and keeps the parity of the chain from the
+inverted flop outputs and the inverters. It fails when a chain breaks,
+branches or loops, or when a scan flop of the top module is on no chain. The
+number of chains is read from the package (``SCAN_CHAINS``).
+
+``tb/scan_tb.sv`` then holds ``scan_en`` and ``scan_mode`` at 1 and the
+resets inactive, and shifts both chains at 100 MHz on both clocks. It drives
+0011 repeated for the chain's length plus 16 cycles, then a single one
+followed by zeros for as long again. Every sample from the chain's length on
+must equal the bit driven that many cycles earlier, inverted where the parity
+says so, and the single one must come out after exactly the traced length.
+
+The column chains run through the tile netlist eight times, so both netlists
+are read together. The run is zero-delay, which judges connection and clock
+gating in shift, not shift timing. Sign-off's shift mode covers the timing.
+
+Targets
+-------
+
+- Tile utilization is the area of every cell, tap and macro over the core.
+  The core is the box of the rows and the macros. It passes within one point
+  of 56%, above or below, because the outline is rounded to the track grid.
+  Filler and decap cells are not counted.
+- The SLVT share counts standard cells without taps, fillers, decaps and
+  macros. It must be at most 25% in the tile, in the column's own logic and
+  in the whole column (the column's cells plus eight times the tile's).
+- Channels are measured between the placed tiles in the column's DEF: the
+  seven channels between tiles, the spine to the west edge, the strip to the
+  east edge and the two end strips. Each must be at most 12 um wide.
+- Routing layers. Once a level is routed, every signal wire and signal pin
+  must lie on M1 to M6 in the tile and on M2 to M7 in the column, and supply
+  wires may reach M6 in the tile and M9 in the column. Before routing, the
+  flow's own layer setting of the level is checked instead, with the supply
+  wires that the DEF already holds.
+- IR split. The static drop of the tile's sign-off run must be at most 2.0%
+  and the column's at most 1.0%, and together at most 3%. The figure is
+  ``ir_drop_pct`` in each level's sign-off report. Without a sign-off power
+  run the check fails with "no IR figure".
+
+Flat timing
+-----------
+
+``make flat-timing`` reads the column's and the tile's routed netlists and
+parasitics (``FLAT_COLUMN_NETLIST``, ``FLAT_TILE_NETLIST``,
+``FLAT_COLUMN_SPEF``, ``FLAT_TILE_SPEF``), annotates the tile's parasitics on
+each of the eight instances, and times each mode with propagated clocks, SS
+for setup and FF for hold (``scripts/flat_timing.tcl``). It writes the worst
+setup and hold slack of every tile port over the eight instances to
+``build/checks/flat/MODE/flat_timing.rpt``. It passes when no slack is
+negative and every net has parasitics.
+
+It cannot run before both levels are routed and extracted, and it fails
+until then. The column's functional constraints also disable arcs of the tile
+instances from their reset pins, which a flat design does not have, so that
+section needs a flat variant before the first run. The port budgets are not
+compared with the slack yet.
+
+Bad inputs
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - case
+     - target
+     - fails because
+   * - ``xcheck_reset_open.sv``, in place of the reset synchronizer
+     - ``xcheck-cases``
+     - the aligned reset never asserts, so valid, credit and ready outputs
+       stay unknown
+   * - ``scan_good.v``
+     - ``scan-cases``
+     - must pass: three flops on ``clk`` (one behind a clock gate, one after
+       an inverter) and two on ``ring_clk``
+   * - ``scan_gated_bad.v``
+     - ``scan-cases``
+     - its clock gate is shut in shift, so the pattern never arrives
+   * - ``scan_open_bad.v``
+     - ``scan-cases``
+     - a scan input is tied low, so tracing stops with "chain breaks"
+   * - ``targets_tile_bad.def`` with ``targets_ir_bad.json``
+     - ``targets-cases``
+     - 0.9% utilization, half the cells SLVT, a signal wire on M7 and a tile
+       drop of 2.4%
+   * - ``targets_column_bad.def`` with ``targets_tile_abstract.lef``
+     - ``targets-cases``
+     - a 14.4 um channel, a signal wire on M8, too many SLVT cells in the
+       whole column and no IR figure
+   * - ``flat_bad.v`` with ``flat_bad_column.spef``, ``flat_bad_tile.spef``
+       and ``flat_bad.sdc``
+     - ``flat-timing-cases``
+     - forty inverters inside each tile miss a 300 ps clock from a column
+       register, and most nets have no parasitics
+
+What the checks do not cover
+----------------------------
+
+- The four-state run holds the inputs idle. It does not look for unknown
+  values during traffic, and it judges only the pins, not internal state.
+- Netlist runs are zero-delay. Races in a netlist with a clock tree are not
+  modelled, and neither are setup and hold in shift.
+- The scan check shifts only. Capture, the reset bypass in ``scan_mode`` and
+  fault coverage are not tested.
+- The utilization, SLVT and channel figures read the newest DEF, which may
+  be placed rather than routed. Channels are the space between tiles, not the
+  room that the router found in them.
+- The IR split reads the figure that sign-off reports for each level. It does
+  not check the drop per rail or the current density.

@@ -1,0 +1,184 @@
+include tools/checks.mk
+
+# PROJECT CHECKS
+CHECKS_OUT := build/checks
+CHECK_KIT = $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
+CHECK_PACKAGE := rtl/wwmc_pkg.sv
+CHECK_RTL := $(CHECK_PACKAGE) $(filter-out $(CHECK_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+CHECK_MACRO_MODELS := tb/fakeram_256x64.sv
+CHECK_CHAINS := $(shell sed -nE 's/.*SCAN_CHAINS = ([0-9]+);.*/\1/p' $(CHECK_PACKAGE))
+CELL_MODELS := $(CHECKS_OUT)/models/cells.v
+
+# The newest stage of each level whose DEF is not older than its placement.
+latest_def = $(shell for stage in 7_route 5_cts 4_place; do \
+  file=build/$(1)/$$stage.def; [ -f $$file ] && [ ! build/$(1)/4_place.def -nt $$file ] && { echo $$file; break; }; done)
+
+TILE_NETLIST ?= build/tile/4_place.v
+COLUMN_NETLIST ?= build/column/4_place.v
+TILE_DEF ?= $(call latest_def,tile)
+COLUMN_DEF ?= $(call latest_def,column)
+TILE_SIGNOFF_REPORT ?= build/signoff/tile/report.json
+COLUMN_SIGNOFF_REPORT ?= build/signoff/column/report.json
+
+.PHONY: checks checks-cases xcheck xcheck-tile xcheck-tile-netlist xcheck-cases \
+  scan-tile scan-column scan-cases targets-tile targets-column targets-cases
+
+checks: xcheck xcheck-tile xcheck-tile-netlist scan-tile scan-column targets-tile targets-column
+checks-cases: xcheck-cases scan-cases targets-cases flat-timing-cases
+
+# $(call expect_pass,top,sources,log,defines,plusargs,marker)
+define expect_pass
+	@mkdir -p $(dir $(3))
+	@echo "$(1) in $(3)"
+	@$(call check_simulate,$(1),$(2),$(3),$(4),$(5)) && grep -q '$(6) PASS' $(3) \
+	  || { grep -qE '^$(6) ' $(3) && grep -E '^$(6) ' $(3) | head -30 || tail -5 $(3); echo "$(1): FAIL, see $(3)"; exit 1; }
+	@grep -E '^$(6) ' $(3)
+endef
+
+# $(call expect_fail,top,sources,log,defines,plusargs,marker)
+define expect_fail
+	@mkdir -p $(dir $(3))
+	@$(call check_simulate,$(1),$(2),$(3),$(4),$(5)); status=$$?; \
+	  if [ $$status -eq 0 ] || ! grep -q '$(6) FAIL' $(3); then \
+	    tail -5 $(3); echo "$(3): the case did not fail as it should"; exit 1; fi
+	@echo "$(3) fails as it should: $$(grep -m1 '$(6) FAIL' $(3) | sed 's/^.*$(6) FAIL/$(6) FAIL/')"
+endef
+
+# $(call need,file,target that builds it)
+need = @test -n '$(strip $(1))' -a -f '$(strip $(1))' || { echo "checks: '$(strip $(1))' is missing, run make $(2) first"; exit 1; }
+
+# CELL MODELS
+# The kit has RVT models only. Copies renamed to the LVT and SLVT cells stand
+# in for them, since the function is the same, and they stay in the build
+# folder.
+$(CELL_MODELS): mk/checks.mk
+	@mkdir -p $(@D)
+	@for group in AO INVBUF OA SEQ SIMPLE; do \
+	  count=$$(ls $(CHECK_KIT)/verilog/stdcell/asap7sc7p5t_$${group}_RVT_TT_*.v 2>/dev/null | wc -l); \
+	  [ $$count -eq 1 ] || { echo "checks: $$count $$group models in $(CHECK_KIT)/verilog/stdcell"; exit 1; }; \
+	done
+	for vt in R L SL; do \
+	  for file in $(CHECK_KIT)/verilog/stdcell/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_RVT_TT_*.v $(CHECK_KIT)/verilog/stdcell/empty.v; do \
+	    sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file || exit 1; \
+	  done; \
+	done > $@.new
+	mv $@.new $@
+
+# FOUR-STATE SIMULATION
+XCHECK_OUT := $(CHECKS_OUT)/xcheck
+XCHECK_CELLS := $(CHECK_MACRO_MODELS) $(CELL_MODELS)
+
+xcheck: $(CELL_MODELS)
+	$(call expect_pass,xcheck_tb,$(CHECK_RTL) $(XCHECK_CELLS) tb/xcheck_tb.sv,$(XCHECK_OUT)/column.log,,,XCHECK)
+
+xcheck-tile: $(CELL_MODELS)
+	$(call expect_pass,xcheck_tile_tb,$(CHECK_RTL) $(XCHECK_CELLS) tb/xcheck_tile_tb.sv,$(XCHECK_OUT)/tile.log,,,XCHECK)
+
+xcheck-tile-netlist: $(CELL_MODELS)
+	$(call need,$(TILE_NETLIST),place-tile)
+	@mkdir -p $(XCHECK_OUT)
+	cp $(TILE_NETLIST) $(XCHECK_OUT)/tile_netlist.v
+	$(call expect_pass,xcheck_tile_tb,$(XCHECK_OUT)/tile_netlist.v $(XCHECK_CELLS) tb/xcheck_tile_tb.sv,$(XCHECK_OUT)/tile_netlist.log,,,XCHECK)
+
+# A reset synchronizer that never asserts its output must leave outputs unknown.
+xcheck-cases: $(CELL_MODELS)
+	$(call expect_fail,xcheck_tb,$(subst rtl/reset_sync.sv,tests/cases/xcheck_reset_open.sv,$(CHECK_RTL)) $(XCHECK_CELLS) tb/xcheck_tb.sv,$(XCHECK_OUT)/case_reset_open.log,,,XCHECK)
+
+# SCAN SHIFT
+SCAN_OUT := $(CHECKS_OUT)/scan
+SCAN_SOURCES := $(CHECK_PACKAGE) $(CHECK_MACRO_MODELS) $(CELL_MODELS) tb/scan_tb.sv
+
+# $(call trace_chains,netlists,top,chain file)
+trace_chains = python3 scripts/scan_chains.py $(addprefix --netlist ,$(1)) --top $(2) --chains $(CHECK_CHAINS) --out $(3)
+
+scan-tile: $(CELL_MODELS)
+	$(call need,$(TILE_NETLIST),place-tile)
+	@mkdir -p $(SCAN_OUT)/tile
+	cp $(TILE_NETLIST) $(SCAN_OUT)/tile/tile.v
+	$(call trace_chains,$(SCAN_OUT)/tile/tile.v,tile,$(SCAN_OUT)/tile/chains.txt)
+	$(call expect_pass,scan_tb,$(SCAN_OUT)/tile/tile.v $(SCAN_SOURCES),$(SCAN_OUT)/tile/shift.log,SCAN_TOP=tile,chains=$(SCAN_OUT)/tile/chains.txt,SCAN)
+
+# The column's chains run through the eight tiles, so both netlists are read.
+scan-column: $(CELL_MODELS)
+	$(call need,$(COLUMN_NETLIST),place-column)
+	$(call need,$(TILE_NETLIST),place-tile)
+	@mkdir -p $(SCAN_OUT)/column
+	cp $(COLUMN_NETLIST) $(SCAN_OUT)/column/column.v
+	cp $(TILE_NETLIST) $(SCAN_OUT)/column/tile.v
+	$(call trace_chains,$(SCAN_OUT)/column/column.v $(SCAN_OUT)/column/tile.v,column,$(SCAN_OUT)/column/chains.txt)
+	$(call expect_pass,scan_tb,$(SCAN_OUT)/column/column.v $(SCAN_OUT)/column/tile.v $(SCAN_SOURCES),$(SCAN_OUT)/column/shift.log,SCAN_TOP=column,chains=$(SCAN_OUT)/column/chains.txt,SCAN)
+
+# A small netlist shifts clean, the same with a clock gate shut in shift must
+# fail in simulation, and one with an open scan input must fail in tracing.
+scan-cases: $(CELL_MODELS)
+	@mkdir -p $(SCAN_OUT)/cases
+	$(call trace_chains,tests/cases/scan_good.v,tile,$(SCAN_OUT)/cases/good.txt)
+	$(call expect_pass,scan_tb,tests/cases/scan_good.v $(SCAN_SOURCES),$(SCAN_OUT)/cases/good.log,SCAN_TOP=tile,chains=$(SCAN_OUT)/cases/good.txt,SCAN)
+	$(call trace_chains,tests/cases/scan_gated_bad.v,tile,$(SCAN_OUT)/cases/gated_bad.txt)
+	$(call expect_fail,scan_tb,tests/cases/scan_gated_bad.v $(SCAN_SOURCES),$(SCAN_OUT)/cases/gated_bad.log,SCAN_TOP=tile,chains=$(SCAN_OUT)/cases/gated_bad.txt,SCAN)
+	! $(call trace_chains,tests/cases/scan_open_bad.v,tile,$(SCAN_OUT)/cases/open_bad.txt) > $(SCAN_OUT)/cases/open_bad.log
+	grep 'FAIL: chain breaks' $(SCAN_OUT)/cases/open_bad.log
+
+# TARGETS
+TARGET_LEFS = $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L SL R,$(CHECK_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(CHECK_KIT)/lef/fakeram_256x64.lef
+check_targets = python3 scripts/check_targets.py $(addprefix --lef ,$(TARGET_LEFS)) --settings flow/settings.tcl
+
+targets-tile:
+	$(call need,$(TILE_DEF),place-tile)
+	$(check_targets) --level tile --def $(TILE_DEF) --ir-tile $(TILE_SIGNOFF_REPORT)
+
+targets-column:
+	$(call need,$(COLUMN_DEF),place-column)
+	$(call need,$(TILE_DEF),place-tile)
+	$(call need,build/tile/tile.lef,views-tile)
+	$(check_targets) --lef build/tile/tile.lef --level column --def $(COLUMN_DEF) --tile-def $(TILE_DEF) \
+	  --ir-tile $(TILE_SIGNOFF_REPORT) --ir-column $(COLUMN_SIGNOFF_REPORT)
+
+# Each bad case must fail on the items that it breaks.
+targets-cases:
+	@mkdir -p $(CHECKS_OUT)/targets
+	! $(check_targets) --level tile --def tests/cases/targets_tile_bad.def \
+	  --ir-tile tests/cases/targets_ir_bad.json > $(CHECKS_OUT)/targets/tile_bad.log
+	grep -c -E '^FAIL (utilization|slvt_share|routing_layers|ir_split) ' $(CHECKS_OUT)/targets/tile_bad.log | grep -qx 4
+	! $(check_targets) --lef tests/cases/targets_tile_abstract.lef --level column --def tests/cases/targets_column_bad.def \
+	  --tile-def tests/cases/targets_tile_bad.def --ir-tile $(CHECKS_OUT)/targets/none.json \
+	  --ir-column $(CHECKS_OUT)/targets/none.json > $(CHECKS_OUT)/targets/column_bad.log
+	grep -c -E '^FAIL (slvt_column|channels|routing_layers) |^FAIL ir_split +no IR figure' $(CHECKS_OUT)/targets/column_bad.log | grep -qx 4
+	@echo "targets: both bad cases fail on every item they break"
+
+# FLAT TIMING
+# The column and its eight tiles from their routed netlists and parasitics,
+# SS for setup and FF for hold, one mode a run.
+FLAT_OUT := $(CHECKS_OUT)/flat
+FLAT_MODES := func shift
+FLAT_COLUMN_NETLIST ?= build/column/7_route.v
+FLAT_TILE_NETLIST ?= build/tile/7_route.v
+FLAT_COLUMN_SPEF ?= build/column/7_route.spef
+FLAT_TILE_SPEF ?= build/tile/7_route.spef
+
+# $(call flat_timing,column netlist,tile netlist,column spef,tile spef,sdc,output folder)
+flat_timing = FLAT_COLUMN_NETLIST='$(strip $(1))' FLAT_TILE_NETLIST='$(strip $(2))' FLAT_COLUMN_SPEF='$(strip $(3))' \
+  FLAT_TILE_SPEF='$(strip $(4))' FLAT_SDC='$(strip $(5))' FLAT_OUT='$(abspath $(6))' SLOW_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' FAST_LIBS='$(FAST_LIBS) $(MACRO_LIBS)' \
+  $(call check_timing,scripts/flat_timing.tcl,$(6)/flat_timing.log)
+
+.PHONY: flat-timing flat-timing-cases $(FLAT_MODES:%=flat-timing-%)
+flat-timing: $(FLAT_MODES:%=flat-timing-%)
+
+$(FLAT_MODES:%=flat-timing-%): flat-timing-%:
+	$(call need,$(FLAT_COLUMN_NETLIST),route-column)
+	$(call need,$(FLAT_TILE_NETLIST),route-tile)
+	$(call need,$(FLAT_COLUMN_SPEF),route-column)
+	$(call need,$(FLAT_TILE_SPEF),route-tile)
+	@mkdir -p $(FLAT_OUT)/$*
+	$(call flat_timing,$(FLAT_COLUMN_NETLIST),$(FLAT_TILE_NETLIST),$(FLAT_COLUMN_SPEF),$(FLAT_TILE_SPEF),constraints/column_$*.sdc,$(FLAT_OUT)/$*) \
+	  || { tail -5 $(FLAT_OUT)/$*/flat_timing.log; exit 1; }
+	@grep 'flat timing:' $(FLAT_OUT)/$*/flat_timing.log
+
+# A path of forty inverters across each tile's boundary misses a 300 ps clock.
+flat-timing-cases:
+	@mkdir -p $(FLAT_OUT)/case_bad
+	! { $(call flat_timing,tests/cases/flat_bad.v,tests/cases/flat_bad.v,tests/cases/flat_bad_column.spef,\
+	  tests/cases/flat_bad_tile.spef,tests/cases/flat_bad.sdc,$(FLAT_OUT)/case_bad); }
+	grep 'FAIL, negative slack' $(FLAT_OUT)/case_bad/flat_timing.log
