@@ -25,11 +25,15 @@ endef
 LAYPNR ?= laypnr
 LAYOUT_THREADS ?= 4
 
-# $(call layout,script,level folder,netlist or database,log name,sdc,extra lefs,extra libs)
+# $(call layout,script,level folder,netlist or database,log name,sdc,extra lefs,extra libs,corner libs,corner,hold libs)
+# Corner libraries and corner are given only where a stage times one corner
+# other than the slow one, as the tile's views do, and hold libraries where a
+# stage repairs hold at the fast corner beside the slow one.
 define layout
 	@mkdir -p $(2)
 	@echo "layout $(4) in $(2)"
-	@PLATFORM_DIR='$(PLATFORM_DIR)' SLOW_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' \
+	@PLATFORM_DIR='$(PLATFORM_DIR)' SLOW_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' CORNER_LIBS='$(8)' CORNER='$(or $(9),slow)' \
+	HOLD_LIBS='$(10)' \
 	EXTRA_LEFS='$(6)' EXTRA_LIBS='$(7)' \
 	SDC='$(5)' NETLIST='$(3)' IN_DB='$(3)' OUT_DIR='$(abspath $(2))' \
 	  $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(2)/$(4).log $(1) > /dev/null 2>&1 \
