@@ -10,9 +10,12 @@ include tools/tools.mk
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 SLOW_VTS := LVT SLVT
-SLOW_LIBS := $(foreach vt,$(SLOW_VTS),$(foreach group,AO INVBUF OA SIMPLE SEQ,\
-  $(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))) \
-  $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+corner_libs = $(foreach vt,$(SLOW_VTS),$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+  $(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))) \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib
+SLOW_LIBS := $(call corner_libs,SS)
+TYPICAL_LIBS := $(call corner_libs,TT)
+FAST_LIBS := $(call corner_libs,FF)
 MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib
 # LVT is the default threshold and SLVT is taken where timing needs it. The
 # RVT sequential view is read for the clock gate that the RTL instantiates.
@@ -75,13 +78,56 @@ build/tile/4_place.odb: build/tile/place.hash
 build/tile/abstract.hash: build/tile/4_place.odb $(TILE_CONSTRAINTS) $(FLOW_COMMON) flow/tile/abstract.tcl FORCE
 	$(call hash_inputs)
 
+# Each corner's view is written in a session of its own, because a session
+# with several corners loaded writes the slow clock-to-output into every view.
 build/tile/tile.lef build/tile/tile_slow.lib &: build/tile/abstract.hash
-	$(call layout,flow/tile/abstract.tcl,build/tile,$(abspath build/tile/4_place.odb),5_abstract,$(abspath $(TILE_SDC)),,)
+	$(call layout,flow/tile/abstract.tcl,build/tile,$(abspath build/tile/4_place.odb),5_abstract_slow,$(abspath $(TILE_SDC)),,,$(SLOW_LIBS) $(MACRO_LIBS),slow)
+
+build/tile/tile_typical.lib: build/tile/abstract.hash
+	$(call layout,flow/tile/abstract.tcl,build/tile,$(abspath build/tile/4_place.odb),5_abstract_typical,$(abspath $(TILE_SDC)),,,$(TYPICAL_LIBS) $(MACRO_LIBS),typical)
+
+build/tile/tile_fast.lib: build/tile/abstract.hash
+	$(call layout,flow/tile/abstract.tcl,build/tile,$(abspath build/tile/4_place.odb),5_abstract_fast,$(abspath $(TILE_SDC)),,,$(FAST_LIBS) $(MACRO_LIBS),fast)
+
+TILE_VIEWS := build/tile/tile.lef build/tile/tile_slow.lib build/tile/tile_typical.lib build/tile/tile_fast.lib
+
+build/tile/cts.hash: build/tile/4_place.odb $(TILE_CONSTRAINTS) $(FLOW_COMMON) flow/cts.tcl FORCE
+	$(call hash_inputs)
+
+# The tree's stage repairs hold at the fast corner as well.
+build/tile/5_cts.odb: build/tile/cts.hash
+	$(call layout,flow/cts.tcl,build/tile,$(abspath build/tile/4_place.odb),5_cts,$(abspath $(TILE_SDC)),,,,,$(FAST_LIBS) $(MACRO_LIBS))
+
+build/tile/groute.hash: build/tile/5_cts.odb $(TILE_CONSTRAINTS) $(FLOW_COMMON) flow/groute.tcl FORCE
+	$(call hash_inputs)
+
+build/tile/6_groute.odb: build/tile/groute.hash
+	$(call layout,flow/groute.tcl,build/tile,$(abspath build/tile/5_cts.odb),6_groute,$(abspath $(TILE_SDC)),,)
+
+build/tile/route.hash: build/tile/5_cts.odb $(TILE_CONSTRAINTS) $(FLOW_COMMON) flow/route.tcl FORCE
+	$(call hash_inputs)
+
+build/tile/7_route.odb: build/tile/route.hash
+	$(call layout,flow/route.tcl,build/tile,$(abspath build/tile/5_cts.odb),7_route,$(abspath $(TILE_SDC)),,,,,$(FAST_LIBS) $(MACRO_LIBS))
+
+# Slew, insertion delay and skew of the tile's clock trees at each corner,
+# each in a session of its own. The slew limit holds at the typical corner.
+CORNERS := slow typical fast
+LIBS_slow = $(SLOW_LIBS)
+LIBS_typical = $(TYPICAL_LIBS)
+LIBS_fast = $(FAST_LIBS)
+
+build/tile/5_cts_clock_%.rpt: build/tile/5_cts.odb $(FLOW_COMMON) flow/clock_report.tcl
+	$(call layout,flow/clock_report.tcl,build/tile,$(abspath build/tile/5_cts.odb),5_cts_clock_$*,$(abspath $(TILE_SDC)),,,$(LIBS_$*) $(MACRO_LIBS),$*)
 
 
-.PHONY: synth-tile place-tile
+.PHONY: synth-tile place-tile views-tile cts-tile groute-tile route-tile
 synth-tile: build/tile/synth.v
 place-tile: build/tile/4_place.odb
+views-tile: $(TILE_VIEWS)
+cts-tile: build/tile/5_cts.odb $(foreach corner,$(CORNERS),build/tile/5_cts_clock_$(corner).rpt)
+groute-tile: build/tile/6_groute.odb
+route-tile: build/tile/7_route.odb
 
 # LOAD FIFO DEPTH
 # Trial syntheses of the tile at each depth that the requirements accept,
@@ -111,6 +157,8 @@ sweep-fifo-depth: build/flow/fifo_depth.txt
 # COLUMN
 # The column is built around the tile's placed abstract and timing view.
 COLUMN_BOXES := tile
+# The column's own flow times the tile with its slow view; the sign-off reads
+# all three.
 COLUMN_VIEWS := build/tile/tile.lef build/tile/tile_slow.lib
 
 build/column/synth.hash: $(RTL) $(COLUMN_CONSTRAINTS) tools/synth.tcl build/tile/tile_slow.lib FORCE
@@ -146,7 +194,7 @@ build/column/4_place.odb: build/column/place.hash
 
 .PHONY: synth-column place-column
 synth-column: build/column/synth.v
-place-column: build/column/4_place.odb
+place-column: build/column/4_place.odb $(TILE_VIEWS)
 
 # PICTURES
 PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

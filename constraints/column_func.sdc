@@ -12,6 +12,18 @@ set_case_analysis 0 [get_ports scan_mode]
 
 source [file join [file dirname [info script]] column.sdc]
 
+# TILE RESET PINS
+# Synthesis builds the scan bypass of each tile's reset synchronizers with a
+# redundant term that still joins rst_n when scan_mode is 0, so the tile's
+# view has arcs from rst_n to four array outputs that no edge of rst_n can
+# use in func. They are disabled. The view's setup checks on rst_n and
+# ring_rst_n come from the same term and are kept, which bounds the wires to
+# the tile's reset pins tighter than the core period of the reset ports.
+set tiles [get_cells {u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7}]
+foreach output {arr_tile_ready arr_ld0_valid arr_ld1_valid arr_st_credit} {
+  set_disable_timing -from rst_n -to $output $tiles
+}
+
 # ARRAY PORTS
 set_input_delay {*}$core_clock -max 390 [get_ports -filter "direction == input" arr_*]
 set_input_delay {*}$core_clock -min 0 [get_ports -filter "direction == input" arr_*]

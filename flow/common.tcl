@@ -1,12 +1,23 @@
 source [file join [file dirname [info script]] settings.tcl]
 
+# A stage that repairs hold reads the fast libraries as a second corner.
 proc read_libraries {} {
   read_lef $::tech_lef
   foreach lef [concat $::cell_lefs $::macro_lefs $::env(EXTRA_LEFS)] {
     read_lef $lef
   }
+  if {[llength $::hold_liberty_files] == 0} {
+    foreach lib [concat $::liberty_files $::env(EXTRA_LIBS)] {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners slow fast
   foreach lib [concat $::liberty_files $::env(EXTRA_LIBS)] {
-    read_liberty $lib
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::hold_liberty_files {
+    read_liberty -corner fast $lib
   }
 }
 
@@ -120,13 +131,49 @@ proc port_bits {pattern} {
 
 # CHECKS
 # Each check stops the stage, so that CI fails on it.
+# The timer counts a pin that only an unclocked input reaches as
+# unconstrained even where a set_max_delay ends on it, as on a hardened
+# block's reset pins. Such a pin passes with its slack in the report.
 proc check_unconstrained {report} {
   check_setup -verbose -unconstrained_endpoints > $report
   set channel [open $report]
   set text [read $channel]
   close $channel
-  if {[regexp {Warning} $text]} {
-    error "unconstrained endpoints, see $report"
+  set open {}
+  set bounded {}
+  set listed 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^Warning: There (are|is) \d+ unconstrained endpoint} $line]} {
+      set listed 1
+      continue
+    }
+    if {[regexp {^Warning} $line]} {
+      lappend open $line
+      set listed 0
+      continue
+    }
+    if {!$listed || ![regexp {^\s+(\S+)$} $line -> name]} {
+      set listed 0
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    set path_end {}
+    if {$pin ne ""} {
+      set path_end [lindex [find_timing_paths -to $pin -path_delay max] 0]
+    }
+    if {$path_end ne "" && [$path_end is_path_delay]} {
+      lappend bounded [format "%s %.1f" $name [expr {[$path_end slack] * 1e12}]]
+    } else {
+      lappend open $name
+    }
+  }
+  set channel [open $report a]
+  foreach line $bounded {
+    puts $channel "bounded by set_max_delay: $line"
+  }
+  close $channel
+  if {[llength $open] > 0} {
+    error "[llength $open] unconstrained endpoints, see $report"
   }
 }
 

@@ -19,6 +19,12 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design
+
+# SETUP REPAIR
+# Gates are sized and wires buffered for setup already here, on estimated
+# wires, so that the placed slack judges the floorplan and not the sizes
+# that synthesis chose without wires.
+repair_timing -setup
 detailed_placement
 check_placement
 

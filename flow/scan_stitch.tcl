@@ -29,23 +29,6 @@ proc flop_root {inst} {
   return [clock_root [[$inst findITerm CLK] getNet]]
 }
 
-# A first synchronizer stage takes its data straight from a flop or port of
-# another clock.
-proc first_sync_stage {inst} {
-  set root [flop_root $inst]
-  set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} { return 0 }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set source [$iterm getInst]
-      if {[$source findITerm CLK] ne "NULL"} {
-        return [expr {[flop_root $source] ne $root}]
-      }
-    }
-  }
-  return 0
-}
-
 proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -74,12 +57,6 @@ foreach clock $chain_clocks chain {0 1} {
   set order [lmap entry $flops {lindex $entry 2}]
   if {[llength $order] == 0} {
     error "scan chain $chain: no flops on $clock"
-  }
-
-  set moves 0
-  while {[first_sync_stage [lindex $order end]] && $moves < [llength $order]} {
-    set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
-    incr moves
   }
 
   set scan_out [$block findBTerm "scan_out\[$chain\]"]

@@ -15,13 +15,19 @@ if {$scan_enable eq "NULL"} {
 # SWAP
 # Each plain flop becomes the scan flop of the same drive and threshold.
 # SI stays open until the chains are stitched after placement. Flops with
-# an asynchronous reset have no scan twin and stay out of the chains.
+# an asynchronous reset have no scan twin and stay out of the chains, and so
+# do the synchronizer flops.
 array set twin $scan_swap
 set swapped 0
 set kept 0
+set synchronizers 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^(DFF[A-Z]*x\d)_(ASAP7_75t_[A-Z]+)$} $master_name -> kind suffix]} {
+    continue
+  }
+  if {[regexp $scan_keep_plain [$inst getName]]} {
+    incr synchronizers
     continue
   }
   if {![info exists twin($kind)]} {
@@ -43,7 +49,10 @@ foreach inst [$block getInsts] {
   [$scan_inst findITerm SE] connect $scan_enable
   incr swapped
 }
-puts "scan swap: $swapped flops swapped, $kept flops without a scan twin"
+puts "scan swap: $swapped flops swapped, $synchronizers synchronizer flops and $kept other flops without a scan twin kept plain"
+if {$synchronizers == 0} {
+  error "scan swap: no synchronizer flop matches $scan_keep_plain"
+}
 
 global_connect
 save_stage 3_scan

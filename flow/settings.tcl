@@ -6,7 +6,17 @@ set cell_lefs [list \
   $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
 set macro_lefs [list $platform_dir/lef/fakeram_256x64.lef]
+set sram_master fakeram_256x64
+# A stage that writes another corner's timing view reads that corner's
+# libraries alone.
 set liberty_files $::env(SLOW_LIBS)
+if {[info exists ::env(CORNER_LIBS)] && [string trim $::env(CORNER_LIBS)] ne ""} {
+  set liberty_files $::env(CORNER_LIBS)
+}
+set hold_liberty_files {}
+if {[info exists ::env(HOLD_LIBS)]} {
+  set hold_liberty_files $::env(HOLD_LIBS)
+}
 set rc_script $platform_dir/setRC.tcl
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* DFF*_ASAP7_75t_R SDF*_ASAP7_75t_R}
 
@@ -40,13 +50,36 @@ set pin_length 0.384
 # ROUTING LAYERS
 set tile_signal_layers M1-M6
 set column_signal_layers M2-M7
+set tile_clock_layers M4-M6
 
 # SCAN
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_band 5.4 ;# height of one serpentine band of a chain
+# The flops of the synchronizer wrappers (stage in sync_cell, sync_stage and
+# align_stage in reset_sync) stay plain flops off the chains, because a
+# synchronizer's first stage may feed nothing but its second.
+set scan_keep_plain {\.(stage|sync_stage|align_stage)\\?\[[0-9]+\\?\]}
 
 # PLACEMENT
 set place_density 0.70
+
+# CLOCK TREE
+# M5 has 19 ohm/um against the 51 of the platform's clock estimate, and the
+# tree is built to 60 ps at the register pins at SS, so that the typical
+# corner stays well inside ASAP7's limit of 60 ps there.
+set clock_wire_layer M5
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_bank_buffer BUFx6f_ASAP7_75t_L
+set clock_sink_slew 60
+set clock_cluster_size 24
+set clock_cluster_diameter 24
+set clock_max_skew 30
+set clock_slew_limit 60 ;# typical corner, every pin of the tree
+set hold_margin 5
+
+# ROUTING
+set route_time_limit 1200 ;# seconds; violations left at the limit stay in the report
 
 # COLUMN
 set tile_count 8

@@ -3,10 +3,14 @@ Runs
 
 Every run that reached a stage worth recording is listed here, newest last.
 Slack, TNS and hold are in ps at the SS corner with 5% OCV and the required
-uncertainty, from estimated parasitics and ideal clocks, so they are
-estimates until the clock tree is built and the level is routed. The SRAM
-has a typical view only. Overflow is the placer's final density overflow.
-No run has been routed yet, so no DRC count exists.
+uncertainty, from estimated parasitics, or from extracted ones where a run
+was routed in detail. Hold at FF is given where it was measured. Clocks are
+ideal up to placement and built from run 008 on.
+The SRAM has a typical view only, and every column figure rests on the
+tile's placed abstract and views. Overflow is the placer's final density
+overflow, or the global route's overflow in tracks where a run reached it.
+The DRC count is the router's own until the kit's deck is run. Each record
+names the commit that its figures come from.
 
 .. list-table::
    :header-rows: 1
@@ -74,6 +78,70 @@ No run has been routed yet, so no DRC count exists.
      - 0.10
      - not routed
      - die 108.3 x 907.8 um, 22,893 cells of 3,281 um2
+
+   * - `005 <005-tile-depth-12.rst>`_ depth 12, setup repair
+     - tile
+     - global placement
+     - +212.4
+     - 0
+     - +1.3
+     - 0.10
+     - not routed
+     - die 96.8 x 103.7 um, 14,755 cells of 2,671 um2
+   * - `006 <006-tile-views-reset-pins.rst>`_ views, reset pins
+     - column
+     - global placement (check failed)
+     - -160.4
+     - -653.5
+     - +26.8
+     - 0.10
+     - not routed
+     - die 112.3 x 921.6 um, 22,823 cells of 3,260 um2
+   * - `007 <007-column-setup-repair.rst>`_ no setup repair
+     - column
+     - global placement
+     - -216.0
+     - -3,155.5
+     - +25.9
+     - 0.10
+     - not routed
+     - die 112.3 x 921.6 um, 25,681 cells of 3,435 um2
+   * - `007 <007-column-setup-repair.rst>`_ setup repair
+     - column
+     - global placement
+     - +102.4
+     - 0
+     - +25.6
+     - 0.10
+     - not routed
+     - die 112.3 x 921.6 um, 23,077 cells of 3,422 um2
+   * - `008 <008-tile-clock-tree.rst>`_ clock tree, SS and FF hold
+     - tile
+     - global route
+     - +189.7
+     - 0
+     - +9.0 (SS), +2.0 (FF, placed)
+     - 0 tracks
+     - not routed in detail
+     - die 96.8 x 103.7 um, 16,619 cells of 2,880 um2 (59.5%)
+   * - `008 <008-tile-clock-tree.rst>`_ detailed route
+     - tile
+     - detailed route, extracted
+     - +191.9
+     - 0
+     - +6.5 (SS), -1.6 (FF)
+     - 0 tracks
+     - 0 by the router, deck not run
+     - as above
+   * - `008 <008-tile-clock-tree.rst>`_ repair on the global route
+     - tile
+     - detailed route, extracted
+     - +222.7
+     - 0
+     - +17.1 (SS), +2.6 (FF)
+     - 0 tracks
+     - 0 by the router, deck not run
+     - die 96.8 x 103.7 um, 17,030 cells of 2,920 um2 (59.9%)
 
 Pictures of the latest placements are ``tile_place.png`` and
 ``column_place.png``, with supply wires and nets hidden.

@@ -25,7 +25,7 @@ def run_mode(args, sdc, index):
     result = subprocess.run(command, env=env, cwd=ROOT, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL, timeout=args.timeout)
     text = open(log).read() if os.path.exists(log) else ""
     if result.returncode != 0 or "SETUP CHECK END" not in text:
-        return name, None, text, "openroad stopped with %d (see %s)" % (result.returncode, log)
+        return name, None, text, "openroad stopped with %d (see %s)" % (result.returncode, log), {}
     report = text.split("SETUP CHECK BEGIN", 1)[1].split("SETUP CHECK END", 1)[0]
     unconstrained = set()
     kind = None
@@ -37,7 +37,11 @@ def run_mode(args, sdc, index):
             unconstrained.add("%s: %s" % (kind, line.strip()))
         elif line.strip():
             kind = None
-    return name, unconstrained, text, None
+    bounded = {}
+    for pin, slack in re.findall(r"^BOUNDED (\S+) (\S+)$", text, re.M):
+        bounded[pin] = float(slack)
+    unconstrained = {item for item in unconstrained if item.split(": ", 1)[1] not in bounded}
+    return name, unconstrained, text, None, bounded
 
 
 def main():
@@ -64,10 +68,14 @@ def main():
     # An endpoint fails only if no mode constrains it, since shift alone times the scan inputs.
     unconstrained = None
     for index, sdc in enumerate(args.sdc):
-        name, found, text, error = run_mode(args, sdc, index)
+        name, found, text, error, bounded = run_mode(args, sdc, index)
         if error:
             item(False, "%s: %s" % (name, error))
             continue
+        if bounded:
+            late = sorted(pin for pin, slack in bounded.items() if slack < 0)
+            item(not late, "bounded/%s: %d pins reached only by an unclocked input, timed by set_max_delay%s"
+                 % (name, len(bounded), "".join("\n    %s %.1f ps" % (pin, bounded[pin]) for pin in late[:6])))
         sdc_lines = text.split("SDC READ BEGIN", 1)[1].split("SDC READ END", 1)[0]
         unmatched = [line.strip() for line in sdc_lines.splitlines() if UNMATCHED.search(line)]
         item(not unmatched, "unmatched/%s: %d constraints match nothing or the wrong object%s"

@@ -32,6 +32,22 @@ puts "SETUP CHECK BEGIN"
 check_setup -verbose -unconstrained_endpoints -no_output_delay -no_clock
 puts "SETUP CHECK END"
 
+# BOUNDED ENDPOINTS
+# OpenSTA counts a pin that only an unclocked input reaches as unconstrained,
+# even where a set_max_delay ends on it, as on a hardened block's reset pins.
+# Such a pin is listed here with its slack, and the caller takes it as timed.
+foreach finding [sta::check_timing_cmd 0 0 0 0 1 0 0] {
+  foreach name [lrange $finding 1 end] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    foreach path_end [find_timing_paths -to $pin -path_delay max] {
+      if {[$path_end is_path_delay]} {
+        puts [format "BOUNDED %s %.1f" $name [expr {[$path_end slack] * 1e12}]]
+      }
+    }
+  }
+}
+
 if {![info exists ::env(PHYSICAL)]} {
   exit 0
 }

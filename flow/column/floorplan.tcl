@@ -93,7 +93,7 @@ foreach mterm [$tile_master getMTerms] {
 set network [concat {clk ring_clk rst_n ring_rst_n} [port_bits {net_*}]]
 place_edge_pins $network west [expr {$die_h / 2.0}] $pin_layers_horizontal
 
-set ring [concat [port_bits {ring_*}] {scan_en scan_mode} [port_bits {scan_in*}] [port_bits {scan_out*}]]
+set ring [concat [port_bits {ring_in_*}] [port_bits {ring_out_*}] {scan_en scan_mode} [port_bits {scan_in*}] [port_bits {scan_out*}]]
 place_edge_pins $ring west [expr {$end_channel_height + $tile_h / 2.0}] $pin_layers_horizontal
 
 set placed 0
