@@ -45,10 +45,10 @@ endef
 # PICTURES
 OPENROAD ?= openroad
 
-# $(call picture,def,png,lefs)
+# $(call picture,def,png,lefs,routed)
 define picture
 	@echo "picture $(2)"
-	@QT_QPA_PLATFORM=offscreen DEF='$(abspath $(1))' PNG='$(abspath $(2))' LEFS='$(3)' \
+	@QT_QPA_PLATFORM=offscreen DEF='$(abspath $(1))' PNG='$(abspath $(2))' LEFS='$(3)' ROUTED='$(4)' \
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(2).log 2>&1 \
 	  || { tail -20 $(2).log; exit 1; }
 endef
@@ -57,7 +57,11 @@ endef
 # eqcheck proves the placed tile, scan stitched, against the RTL. It refuses
 # paths through links and inputs in its own folder, so it runs in the real
 # folder with its inputs one level below. The scan outputs come off both
-# sides, since the RTL ties them low, and scan_en is held at 0.
+# sides, since the RTL ties them low, and scan_en is held at 0. The load
+# FIFO has 12 entries, so the reference reads past the end of its arrays
+# as x where the netlist reads any value: golden_x is dont_care for that
+# reason alone, and the findings file is kept beside the job. The run
+# starts from both resets held for 8 cycles.
 EQCHECK ?= eqcheck
 EQCHECK_THREADS ?= 4
 EQCHECK_BUDGET_S ?= 900
@@ -69,7 +73,7 @@ eqcheck-tile-proof: build/tile/4_place.odb
 	@rm -rf $(EQCHECK_TILE_DIR) && mkdir -p $(EQCHECK_TILE_DIR)/in
 	@echo "equivalence of build/tile/4_place.v with the RTL in $(EQCHECK_TILE_DIR)"
 	$(GATESYN) ref --top tile $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
-	  -o $(EQCHECK_TILE_DIR)/in/ref.v $(RTL) > $(EQCHECK_TILE_DIR)/ref.log 2>&1 \
+	  --findings $(EQCHECK_TILE_DIR)/findings.txt -o $(EQCHECK_TILE_DIR)/in/ref.v $(RTL) > $(EQCHECK_TILE_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQCHECK_TILE_DIR)/ref.log; exit 1; }
 	sed -E -e '/^ *scan_out,$$/d' -e 's/^( *)output (\[1:0\] )?scan_out;/\1wire \2scan_out;/' \
 	  build/tile/4_place.v > $(EQCHECK_TILE_DIR)/in/net.v
@@ -82,7 +86,9 @@ eqcheck-tile-proof: build/tile/4_place.odb
 	  echo "verilog_design2_top: 'tile'"; \
 	  echo "liberty_files: [$$(printf "'%s', " $(SLOW_LIBS) $(MACRO_LIBS) | sed 's/, $$//')]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: dont_care"; \
+	  echo "reset: {rst_n: 0, ring_rst_n: 0}"; \
+	  echo "reset_cycles: 8"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk', 'ring_clk']"; \
 	  echo "control_rule: off"; \
