@@ -36,9 +36,9 @@ eqcheck-tile:
 ci-early-tile:
 	signoff run signoff/tile.toml --early $(CI_TILE_DEF) --out $(CI_OUT)/tile-early
 
-# The tile has only its slow view by then, which stands in at every corner.
-ci-early-column: $(CI_COLUMN_NETLIST)
-	signoff run signoff/column.toml --early $(CI_COLUMN_NETLIST) -D tile_typical=slow -D tile_fast=slow \
+# The column is timed by the tile's views at each corner, written from the placed tile.
+ci-early-column: $(CI_COLUMN_NETLIST) build/tile/tile.lef build/tile/tile_slow.lib build/tile/tile_typical.lib build/tile/tile_fast.lib
+	signoff run signoff/column.toml --early $(CI_COLUMN_NETLIST) \
 	  --out $(CI_OUT)/column-early
 
 ci-floorplan-tile:

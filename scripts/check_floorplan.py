@@ -543,7 +543,7 @@ def check_chains(report, design, macros, level):
                     found.append(("tile", instance))
             elif is_scan_flop(instance) and pin == "SI":
                 found.append(("flop", instance))
-            elif passes(instance) and depth < 4 and pin in ("A", "D"):
+            elif passes(instance) and depth < 32 and pin in ("A", "D"):
                 output = pins_of[instance].get("Y") or pins_of[instance].get("Q")
                 if output:
                     found.extend(step(output, chain, depth + 1))
