@@ -38,7 +38,8 @@ module ring_master
   logic [31:0] command_data;
 
   assign take = ring_in_valid & ready;
-  assign ring_in_ready = ready;
+  // The aligned reset gates ready in the cycle the master enters reset, not one later.
+  assign ring_in_ready = ready & reset_n;
 
   // COMMAND
   always_ff @(posedge ring_clk) begin
