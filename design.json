@@ -82,7 +82,8 @@
       "+test=ring_reset +seed=1",
       "+test=both_reset +seed=1",
       "+test=restart +seed=1",
-      "+test=stalls +seed=1"
+      "+test=stalls +seed=1",
+      "+test=patterns +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

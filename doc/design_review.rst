@@ -30,8 +30,8 @@ are named as the column bench selects them.
        keeps a 4-word receive buffer per load port, and each pop credit
        restores a link credit and frees the FIFO slot. Pop to pop is 6
        cycles, inside 8 entries.
-     - bench run ``stream`` (``stream_words_per_cycle``) and the bench's
-       check that every word arrives once, planned
+     - bench run ``stream`` (``stream_words_per_cycle`` 3.000) and the
+       bench's check in every run that each word arrives once
    * - 2
      - Load1 gathers through indices from load0's FIFO while the array pops
        only load1. Load0's slots are never freed, so load1 starves after 8
@@ -40,40 +40,42 @@ are named as the column bench selects them.
      - Each FIFO names one consumer in its configuration, and the consumer's
        take frees the slot. A load port that feeds an engine keeps ``valid``
        low. A store credit returns for every word taken, by either engine.
-     - Murphi pipeline model, and bench runs ``indirect_from_fifo`` and
-       ``indirect_from_store`` with more than twice ``LOAD_FIFO_DEPTH``
-       indices, planned
+     - Murphi pipeline model, and bench run ``indirect``
+       (``index_from_fifo`` and ``index_from_store_port``, 40 indices each,
+       more than three times ``LOAD_FIFO_DEPTH``)
    * - 3
      - A remote return and a local return reach one FIFO in the same cycle,
        and neither can wait.
      - medium
      - The slot storage has two write ports, one for local returns and one
        for gather responses.
-     - bench run ``mixed_gather`` against the reference model, with a check
-       that no return is dropped, planned
+     - bench run ``indirect`` (half local and half remote indices, no
+       return dropped) and ``two_write_ports`` in bench run ``latency``
    * - 4
      - The bilateral filter sends intensity differences as indices through
        the store port, which leaves no port for the results.
      - medium
      - A sideband bit on the store port marks index words, which go to the
        indirect engine, while data words go to the store engine.
-     - bench run ``bilateral``, which uses both in every tile, planned
+     - bench run ``workload``, the bilateral filter, which uses both in
+       every tile
    * - 5
      - The crossbar's input credit returns 4 cycles after it is spent, so a
        single input register caps a requester at 0.25 requests per cycle.
      - medium
      - A 4-entry input buffer per requester, about 1,000 flops in the
        column.
-     - bench run ``remote_rate``, one tile reading remote words at one per
-       cycle, with the rate measured, planned
+     - bench run ``latency`` (``gather_requests_per_cycle`` 1.052 and
+       ``gather_credit_once``)
    * - 6
      - A clock gate whose enable is the handshake capture is held off in
        reset, so the shadow registers behind it never see their synchronous
        reset and keep X or a stale mode.
      - high
      - Each gate's enable includes the synchronized reset.
-     - four-state simulation with no control output unknown after reset, and
-       bench run ``reset_traffic``, planned
+     - bench run ``core_reset`` (mid-traffic reset); ``both_reset`` fails on
+       the ring reset entry; four-state simulation with no control output
+       unknown after reset, planned
    * - 7
      - During ``rst_n`` the ring node takes a write and reports it taken,
        but the core drops it. Writes are also lost for some cycles after the
@@ -83,8 +85,8 @@ are named as the column bench selects them.
        after the ring side has seen the release. Frames for core registers
        pass not taken meanwhile, so the master retries them. The bit is
        readable.
-     - bench run ``ring_reset``, with writes during ``rst_n`` and in the
-       first cycles after it, each outcome checked, planned
+     - bench run ``core_reset``, with writes during ``rst_n`` and across its
+       release, each outcome checked
    * - 8
      - ``rst_n`` falls just before a ring edge that captures a status word,
        and the core-side held register clears while it is being sampled.
@@ -93,8 +95,9 @@ are named as the column bench selects them.
        request is low. A reset clears only the request and acknowledge
        registers. A transfer is applied or dropped, never corrupted or
        repeated, and ``APPLIED`` counts the writes.
-     - bench run ``reset_sweep``, a reset of each domain in each cycle of a
-       transfer in both directions, planned
+     - bench run ``core_reset`` (``rst_n`` in each cycle of a write and of a
+       read); ``ring_reset`` and ``both_reset`` fail on the ring reset
+       entry
    * - 9
      - ``rst_n`` alone in mid-traffic leaves the array holding 5 store
        credits, and the tile hands out 8 more, so 13 words can be sent into
@@ -104,8 +107,8 @@ are named as the column bench selects them.
      - A ready output per tile and a ready input from the array. Credits
        flow only while both are high, and both sides clear their credit
        state when either falls.
-     - bench runs ``array_reset`` (each reset with the array held and
-       running) and ``array_late``, planned
+     - bench run ``core_reset`` (the array running, and held in reset and
+       released late); ``both_reset`` fails on the ring reset entry
    * - 10
      - About 1,000 crossbar wires pass the cut beside tile 3, where a 12 um
        spine has 770 vertical tracks before straps, and a wire over a tile
@@ -132,9 +135,9 @@ are named as the column bench selects them.
      - medium
      - 11 cycles, five spare against 16, and the crossbar's select delay
        derived from the fixed fill latency.
-     - bench run ``gather_latency``, which checks 11 and at most 16 across
-       the column and at most 7 within a tile, and the Murphi message
-       model, planned
+     - bench run ``latency``, which checks 11 and at most 16 across the
+       column and at most 7 within a tile (``gather_latency_select``
+       included), and the Murphi message model
    * - 13
      - At a tile pitch of 107 um each tile shifts against the M4 and M6
        tracks, so one abstract's pins land off the tracks in seven places.
@@ -152,7 +155,8 @@ are named as the column bench selects them.
        either ready falls, the slots of all sent words are freed. Store
        credits are handed out only for empty entries (*Wastwater-MC
        interface*, Array load ports and Array store port).
-     - bench run ``array_restart`` and the Murphi message model, planned
+     - bench run ``restart`` (two restarts in a row and the link cases of
+       the ordering models) and the Murphi message model
    * - 15
      - The column's IR-drop check has no figure for the tiles' current. The
        3 mW per SRAM applies only in the tile's own sign-off, the column's
@@ -175,5 +179,6 @@ are named as the column bench selects them.
        further flops, so assertion is aligned to the clock. Those cycles are
        counted in the minimum reset length (*Wastwater-MC interface*,
        Resets).
-     - bench runs ``reset_traffic`` and ``reset_sweep``, and the crossings
-       check on the layout, planned
+     - bench run ``core_reset`` (``rst_n`` at random phases during bank
+       writes, every word whole); the crossings check on the layout,
+       planned
