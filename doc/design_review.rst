@@ -73,9 +73,9 @@ are named as the column bench selects them.
        reset and keep X or a stale mode.
      - high
      - Each gate's enable includes the synchronized reset.
-     - bench run ``core_reset`` (mid-traffic reset); ``both_reset`` fails on
-       the ring reset entry; four-state simulation with no control output
-       unknown after reset, planned
+     - bench run ``core_reset`` (mid-traffic reset) and ``both_reset``; the
+       four-state simulation of the column RTL (``make xcheck``), with no
+       control output unknown after reset
    * - 7
      - During ``rst_n`` the ring node takes a write and reports it taken,
        but the core drops it. Writes are also lost for some cycles after the
@@ -95,9 +95,8 @@ are named as the column bench selects them.
        request is low. A reset clears only the request and acknowledge
        registers. A transfer is applied or dropped, never corrupted or
        repeated, and ``APPLIED`` counts the writes.
-     - bench run ``core_reset`` (``rst_n`` in each cycle of a write and of a
-       read); ``ring_reset`` and ``both_reset`` fail on the ring reset
-       entry
+     - bench runs ``core_reset``, ``ring_reset`` and ``both_reset``
+       (each reset in each cycle of a write and of a read)
    * - 9
      - ``rst_n`` alone in mid-traffic leaves the array holding 5 store
        credits, and the tile hands out 8 more, so 13 words can be sent into
@@ -107,8 +106,8 @@ are named as the column bench selects them.
      - A ready output per tile and a ready input from the array. Credits
        flow only while both are high, and both sides clear their credit
        state when either falls.
-     - bench run ``core_reset`` (the array running, and held in reset and
-       released late); ``both_reset`` fails on the ring reset entry
+     - bench runs ``core_reset`` (the array running, and held in reset and
+       released late) and ``both_reset``
    * - 10
      - About 1,000 crossbar wires pass the cut beside tile 3, where a 12 um
        spine has 770 vertical tracks before straps, and a wire over a tile
@@ -118,8 +117,8 @@ are named as the column bench selects them.
        between tiles 3 and 4, no tags on the lanes (221 wires per tile), and
        tracks counted net of straps. Wires that do not fit turn east in a
        channel and run on M7 over the tiles.
-     - the column's global route before the outline is frozen, and the
-       channel width in the floorplan check, planned
+     - the channel width in the floorplan check (11.52 um, run 007); the
+       column's global route before the outline is frozen, planned
    * - 11
      - With the tiles against the east edge, every column ``arr_`` port lands
        on a tile pin and has no room for the buffer that sign-off requires.
@@ -143,8 +142,8 @@ are named as the column bench selects them.
        tracks, so one abstract's pins land off the tracks in seven places.
      - medium
      - The tile outline and every tile origin on multiples of 0.576 um.
-     - the floorplan check (tile origins on the grid) and the column's
-       detailed route, planned
+     - the floorplan check (eight tile origins on the grid, run 007); the
+       column's detailed route, planned
    * - 14
      - The array restarts with 4 sent words in its receive buffer. Their pop
        credits never come, so their FIFO slots leak, or the initial credits
