@@ -2,8 +2,8 @@
 CI_OUT := build/ci
 comma := ,
 
-# Mutants join the function checks once the bench passes: make ci CI_MUTANTS=1.
-CI_MUTANTS ?= 0
+# Mutants run with the function checks; make ci CI_MUTANTS=0 leaves them out.
+CI_MUTANTS ?= 1
 CI_CHECKS := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
 CI_TILE_DEF := build/tile/4_place.def
