@@ -75,19 +75,20 @@ build/tile/place.hash: build/tile/3_scan.odb $(TILE_CONSTRAINTS) $(FLOW_COMMON) 
 build/tile/4_place.odb: build/tile/place.hash
 	$(call layout,flow/place.tcl,build/tile,$(abspath build/tile/3_scan.odb),4_place,$(abspath $(TILE_SDC)),,)
 
-build/tile/abstract.hash: build/tile/4_place.odb $(TILE_CONSTRAINTS) $(FLOW_COMMON) flow/tile/abstract.tcl FORCE
+build/tile/abstract.hash: build/tile/8_final.odb $(TILE_CONSTRAINTS) $(FLOW_COMMON) flow/tile/abstract.tcl FORCE
 	$(call hash_inputs)
 
-# Each corner's view is written in a session of its own, because a session
-# with several corners loaded writes the slow clock-to-output into every view.
+# Each corner's view is written from the routed tile in a session of its own,
+# because a session with several corners loaded writes the slow
+# clock-to-output into every view.
 build/tile/tile.lef build/tile/tile_slow.lib &: build/tile/abstract.hash
-	$(call layout,flow/tile/abstract.tcl,build/tile,$(abspath build/tile/4_place.odb),5_abstract_slow,$(abspath $(TILE_SDC)),,,$(SLOW_LIBS) $(MACRO_LIBS),slow)
+	$(call layout,flow/tile/abstract.tcl,build/tile,$(abspath build/tile/8_final.odb),9_abstract_slow,$(abspath $(TILE_SDC)),,,$(SLOW_LIBS) $(MACRO_LIBS),slow)
 
 build/tile/tile_typical.lib: build/tile/abstract.hash
-	$(call layout,flow/tile/abstract.tcl,build/tile,$(abspath build/tile/4_place.odb),5_abstract_typical,$(abspath $(TILE_SDC)),,,$(TYPICAL_LIBS) $(MACRO_LIBS),typical)
+	$(call layout,flow/tile/abstract.tcl,build/tile,$(abspath build/tile/8_final.odb),9_abstract_typical,$(abspath $(TILE_SDC)),,,$(TYPICAL_LIBS) $(MACRO_LIBS),typical)
 
 build/tile/tile_fast.lib: build/tile/abstract.hash
-	$(call layout,flow/tile/abstract.tcl,build/tile,$(abspath build/tile/4_place.odb),5_abstract_fast,$(abspath $(TILE_SDC)),,,$(FAST_LIBS) $(MACRO_LIBS),fast)
+	$(call layout,flow/tile/abstract.tcl,build/tile,$(abspath build/tile/8_final.odb),9_abstract_fast,$(abspath $(TILE_SDC)),,,$(FAST_LIBS) $(MACRO_LIBS),fast)
 
 TILE_VIEWS := build/tile/tile.lef build/tile/tile_slow.lib build/tile/tile_typical.lib build/tile/tile_fast.lib
 
@@ -110,6 +111,17 @@ build/tile/route.hash: build/tile/5_cts.odb $(TILE_CONSTRAINTS) $(FLOW_COMMON) f
 build/tile/7_route.odb: build/tile/route.hash
 	$(call layout,flow/route.tcl,build/tile,$(abspath build/tile/5_cts.odb),7_route,$(abspath $(TILE_SDC)),,,,,$(FAST_LIBS) $(MACRO_LIBS))
 
+build/tile/final.hash: build/tile/7_route.odb $(TILE_CONSTRAINTS) $(FLOW_COMMON) flow/final.tcl FORCE
+	$(call hash_inputs)
+
+TILE_FINAL := $(addprefix build/tile/8_final.,odb def v sdc spef)
+
+$(TILE_FINAL) &: build/tile/final.hash
+	$(call layout,flow/final.tcl,build/tile,$(abspath build/tile/7_route.odb),8_final,$(abspath $(TILE_SDC)),,)
+
+build/tile/8_final.gds: build/tile/8_final.def flow/stream.py
+	$(call stream,tile,$<,$@)
+
 # Slew, insertion delay and skew of the tile's clock trees at each corner,
 # each in a session of its own. The slew limit holds at the typical corner.
 CORNERS := slow typical fast
@@ -121,13 +133,14 @@ build/tile/5_cts_clock_%.rpt: build/tile/5_cts.odb $(FLOW_COMMON) flow/clock_rep
 	$(call layout,flow/clock_report.tcl,build/tile,$(abspath build/tile/5_cts.odb),5_cts_clock_$*,$(abspath $(TILE_SDC)),,,$(LIBS_$*) $(MACRO_LIBS),$*)
 
 
-.PHONY: synth-tile place-tile views-tile cts-tile groute-tile route-tile
+.PHONY: synth-tile place-tile views-tile cts-tile groute-tile route-tile final-tile
 synth-tile: build/tile/synth.v
 place-tile: build/tile/4_place.odb
 views-tile: $(TILE_VIEWS)
 cts-tile: build/tile/5_cts.odb $(foreach corner,$(CORNERS),build/tile/5_cts_clock_$(corner).rpt)
 groute-tile: build/tile/6_groute.odb
 route-tile: build/tile/7_route.odb
+final-tile: $(TILE_FINAL) build/tile/8_final.gds $(TILE_VIEWS)
 
 # LOAD FIFO DEPTH
 # Trial syntheses of the tile at each depth that the requirements accept,
@@ -155,7 +168,7 @@ sweep-fifo-depth: build/flow/fifo_depth.txt
 .SECONDARY: $(foreach depth,$(FIFO_DEPTHS),build/flow/depth$(depth)/wwmc_pkg.sv)
 
 # COLUMN
-# The column is built around the tile's placed abstract and timing view.
+# The column is built around the routed tile's abstract and timing view.
 COLUMN_BOXES := tile
 # The column's own flow times the tile with its slow view; the sign-off reads
 # all three.
@@ -192,9 +205,45 @@ build/column/4_place.odb: build/column/place.hash
 	$(call layout,flow/place.tcl,build/column,$(abspath build/column/3_scan.odb),4_place,$(abspath $(COLUMN_SDC)),$(abspath build/tile/tile.lef),$(abspath build/tile/tile_slow.lib))
 
 
-.PHONY: synth-column place-column
+# The tree balances the trunk against each tile's insertion delay from its
+# views, and hold is repaired at FF with the tile's fast view.
+build/column/cts.hash: build/column/4_place.odb $(TILE_VIEWS) $(COLUMN_CONSTRAINTS) $(FLOW_COMMON) flow/column/cts.tcl FORCE
+	$(call hash_inputs)
+
+build/column/5_cts.odb: build/column/cts.hash
+	$(call layout,flow/column/cts.tcl,build/column,$(abspath build/column/4_place.odb),5_cts,$(abspath $(COLUMN_SDC)),$(abspath build/tile/tile.lef),$(abspath build/tile/tile_slow.lib),,,$(FAST_LIBS) $(MACRO_LIBS) $(abspath build/tile/tile_fast.lib))
+
+build/column/groute.hash: build/column/5_cts.odb $(COLUMN_CONSTRAINTS) $(FLOW_COMMON) flow/groute.tcl FORCE
+	$(call hash_inputs)
+
+build/column/6_groute.odb: build/column/groute.hash
+	$(call layout,flow/groute.tcl,build/column,$(abspath build/column/5_cts.odb),6_groute,$(abspath $(COLUMN_SDC)),$(abspath build/tile/tile.lef),$(abspath build/tile/tile_slow.lib))
+
+.PHONY: synth-column place-column cts-column groute-column
 synth-column: build/column/synth.v
 place-column: build/column/4_place.odb $(TILE_VIEWS)
+cts-column: build/column/5_cts.odb
+groute-column: build/column/6_groute.odb
+
+# GDS
+# The kit's cells are merged from its GDS as instances. The SRAM has no
+# drawing in the kit, so its cell stays empty and sign-off takes it as a
+# black box.
+LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+CELL_GDS = $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT ?= klayout
+
+# $(call stream,top,def,gds,extra lefs)
+define stream
+	@echo "stream $(3)"
+	@PLATFORM_DIR='$(PLATFORM_DIR)' TOP='$(1)' DEF='$(abspath $(2))' GDS='$(abspath $(3))' \
+	LEFS='$(LAYOUT_LEFS) $(4)' CELL_GDS='$(CELL_GDS)' EMPTY_CELLS='fakeram_.*' \
+	  $(KLAYOUT) -zz -r flow/stream.py > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+	@test -s $(3) || { echo "stream: $(3) was not written"; exit 1; }
+	@tail -1 $(3).log
+endef
 
 # PICTURES
 PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -205,12 +254,16 @@ runs/tile_place.png: build/tile/4_place.odb
 	$(call picture,build/tile/4_place.def,build/tile/4_place.png,$(PICTURE_LEFS))
 	cp build/tile/4_place.png $@
 
+runs/tile_route.png: build/tile/8_final.def
+	$(call picture,build/tile/8_final.def,build/tile/8_final.png,$(PICTURE_LEFS),1)
+	cp build/tile/8_final.png $@
+
 runs/column_place.png: build/column/4_place.odb
 	$(call picture,build/column/4_place.def,build/column/4_place.png,$(PICTURE_LEFS) build/tile/tile.lef)
 	cp build/column/4_place.png $@
 
 .PHONY: pictures
-pictures: runs/tile_place.png runs/column_place.png
+pictures: runs/tile_place.png runs/tile_route.png runs/column_place.png
 
 # CI
 # The tile is the main partition: CI takes it through global placement.

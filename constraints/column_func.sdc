@@ -42,6 +42,13 @@ set_input_delay {*}$ring_clock -min 0 [get_ports -filter "direction == input" {r
 set_output_delay {*}$ring_clock -max 2200 [get_ports -filter "direction == output" {ring_in_* ring_out_*}]
 set_output_delay {*}$ring_clock -min 0 [get_ports -filter "direction == output" {ring_in_* ring_out_*}]
 
+# The ring master's ready is gated by the synchronized ring reset. Synthesis
+# builds the synchronizer's scan bypass with a redundant term on ring_rst_n,
+# which no edge of the reset passes while scan_mode is 0, so the bound on
+# ring_rst_n does not reach ring_in_ready. Its path from the aligned reset
+# register stays timed.
+set_false_path -from [get_ports ring_rst_n] -to [get_ports ring_in_ready]
+
 # SCAN PORTS
 # Chain 0 runs on clk and chain 1 on ring_clk. Each scan port has half the
 # period of its chain's clock on either side.

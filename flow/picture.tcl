@@ -3,10 +3,16 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(DEF)
 
-# Supply wires and signal nets are hidden, so the placement shows.
+# A placed level is shown with supply wires and signal nets hidden, so the
+# placement shows. A routed one shows its signal wires over the macros, and
+# fill is hidden.
+set routed [expr {[info exists ::env(ROUTED)] && $::env(ROUTED) eq "1"}]
 save_image -width 400 \
-  -display_option {Nets/* false} \
-  -display_option {Layers/* false} \
+  -display_option [list Nets/* $routed] \
+  -display_option [list Nets/Power false] \
+  -display_option [list Nets/Ground false] \
+  -display_option [list Layers/* $routed] \
   -display_option {Instances/* true} \
+  -display_option [list Instances/StdCells/* [expr {!$routed}]] \
   -display_option {Misc/Instances/names false} \
   $::env(PNG)

@@ -34,6 +34,30 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# RESET VALUES
+# With scan_mode high both resets pass straight to the logic, so holding
+# them low leaves a constant on the data pin of every flop with a
+# synchronous reset, as in func once the synchronizers have asserted.
+set mode_pin [sta::get_port_pin [get_ports scan_mode]]
+set mode_case [sta::pin_case_logic_value $mode_pin]
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 0 [get_ports {rst_n ring_rst_n}]
+set reset_flops [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^SDFH} [[$inst getMaster] getName]]} { continue }
+  set value [sta::pin_sim_logic_value [get_pins "[$inst getName]/D"]]
+  if {$value in {0 1}} {
+    dict set reset_flops [$inst getName] $value
+  }
+}
+unset_case_analysis [get_ports {rst_n ring_rst_n}]
+if {$mode_case in {0 1}} {
+  set_case_analysis $mode_case [get_ports scan_mode]
+} else {
+  unset_case_analysis [get_ports scan_mode]
+}
+puts "scan: [dict size $reset_flops] flops take a reset value"
+
 # CHAINS
 # Chain 0 holds the flops on clk and chain 1 those on ring_clk. In a tile
 # each runs from its scan_in pin on the south edge in serpentine bands to its
@@ -59,7 +83,31 @@ foreach clock $chain_clocks chain {0 1} {
     error "scan chain $chain: no flops on $clock"
   }
 
+  # The chain ends on the flop with a reset value that lies nearest its
+  # scan_out pin, so that scan_out is known once reset has been applied.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set pin_box [$scan_out getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set last -1
+  set last_distance 0
+  set index 0
+  foreach inst $order {
+    if {[dict exists $reset_flops [$inst getName]]} {
+      lassign [center $inst] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$last < 0 || $distance < $last_distance} {
+        set last $index
+        set last_distance $distance
+      }
+    }
+    incr index
+  }
+  if {$last < 0} {
+    error "scan chain $chain: no flop on $clock has a reset value"
+  }
+  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+
   if {$southward} {
     set previous [$scan_out getNet]
   } else {
@@ -75,18 +123,47 @@ foreach clock $chain_clocks chain {0 1} {
     set previous $output
   }
 
-  # The tile's RTL ties scan_out low; the tie cell goes with its net.
+  # The tile's RTL ties scan_out low, and synthesis drives the port from the
+  # tie through a buffer. That buffer is kept as the port's buffer and takes
+  # the chain's last flop. Where no such buffer stands, one is inserted,
+  # because sign-off wants a buffer at every port that switches.
   set old_net [$scan_out getNet]
-  $scan_out disconnect
-  $scan_out connect $previous
-  if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
-    set iterms [$old_net getITerms]
+  set port_buffer "NULL"
+  if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1} {
+    set iterm [lindex [$old_net getITerms] 0]
+    if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set port_buffer [$iterm getInst]
+    }
+  }
+  if {$port_buffer ne "NULL"} {
+    set buffer_input [$port_buffer findITerm A]
+    set tie_net [$buffer_input getNet]
+    $buffer_input disconnect
+    $buffer_input connect $previous
+  } else {
+    # The last flop's output also feeds its own logic, so the new buffer
+    # drives the port alone.
+    set tie_net $old_net
+    set port_net [odb::dbNet_create $block scan_out_net_$chain]
+    $scan_out disconnect
+    $scan_out connect $port_net
+    set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_port_buffer] scan_out_buffer_$chain]
+    [$port_buffer findITerm A] connect $previous
+    [$port_buffer findITerm Y] connect $port_net
+    lassign [center [lindex $order end]] x y
+    $port_buffer setLocation $x $y
+    $port_buffer setPlacementStatus PLACED
+  }
+  if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
+    set iterms [$tie_net getITerms]
     if {[llength $iterms] == 1 && [regexp {^TIE} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
       odb::dbInst_destroy [[lindex $iterms 0] getInst]
     }
-    if {[llength [$old_net getITerms]] == 0} {
-      odb::dbNet_destroy $old_net
+    if {[llength [$tie_net getITerms]] == 0} {
+      odb::dbNet_destroy $tie_net
     }
   }
-  puts "scan chain $chain on $clock: [llength $order] flops, last [[lindex $order end] getName]"
+  set last_name [[lindex $order end] getName]
+  puts "scan chain $chain on $clock: [llength $order] flops, last $last_name (reset value [dict get $reset_flops $last_name])"
 }
+global_connect

@@ -55,6 +55,7 @@ set tile_clock_layers M4-M6
 # SCAN
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_band 5.4 ;# height of one serpentine band of a chain
+set scan_port_buffer BUFx3_ASAP7_75t_L ;# at a scan_out port without one
 # The flops of the synchronizer wrappers (stage in sync_cell, sync_stage and
 # align_stage in reset_sync) stay plain flops off the chains, because a
 # synchronizer's first stage may feed nothing but its second.
@@ -80,6 +81,11 @@ set hold_margin 5
 
 # ROUTING
 set route_time_limit 1200 ;# seconds; violations left at the limit stay in the report
+
+# FILL
+# Each threshold has its own fillers, which the placer sets beside cells of
+# the same implant.
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # COLUMN
 set tile_count 8

@@ -142,6 +142,34 @@ names the commit that its figures come from.
      - 0 tracks
      - 0 by the router, deck not run
      - die 96.8 x 103.7 um, 17,030 cells of 2,920 um2 (59.9%)
+   * - `009 <009-tile-signoff.rst>`_ fill, GDS, sign-off
+     - tile
+     - GDS, sign-off run (crossings open)
+     - +234.2
+     - 0
+     - +13.2 (SS), +0.6 (FF)
+     - 0 tracks
+     - 0 beyond the stock blocks' by the deck
+     - die 96.8 x 103.7 um, 17,162 cells of 2,890 um2 (59.9%)
+   * - `010 <010-column-clock-tree.rst>`_ clock trees
+     - column
+     - clock tree
+     - +98.6
+     - 0
+     - +7.0 (SS and FF)
+     -
+     - not routed
+     - die 112.3 x 921.6 um
+   * - `010 <010-column-clock-tree.rst>`_ global route
+     - column
+     - global route
+     - -267.3
+     - -17,315.3
+     - -64.9
+     - 20,672 tracks
+     - not routed in detail
+     - as above
 
 Pictures of the latest placements are ``tile_place.png`` and
-``column_place.png``, with supply wires and nets hidden.
+``column_place.png``, with supply wires and nets hidden, and of the routed
+tile ``tile_route.png``, with fill hidden.

@@ -24,7 +24,7 @@ model = ["tb/fakeram_256x64.sv"]
 [[macro]]
 name = "tile"
 lef = "build/tile/tile.lef"
-gds = "build/tile/6_final.gds"
+gds = "build/tile/8_final.gds"
 lib = { slow = "build/tile/tile_slow.lib", typical = "build/tile/tile_$tile_typical.lib", fast = "build/tile/tile_$tile_fast.lib" }
 
 # PORT DRIVERS AND LOADS
@@ -94,5 +94,5 @@ mode = "func"
 # LAYOUT
 [files]
 synth = "build/column/synth.v"
-def = "build/column/6_final.def"
-gds = "build/column/6_final.gds"
+def = "build/column/8_final.def"
+gds = "build/column/8_final.gds"

@@ -111,5 +111,5 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 # LAYOUT
 [files]
 synth = "build/tile/synth.v"
-def = "build/tile/6_final.def"
-gds = "build/tile/6_final.gds"
+def = "build/tile/8_final.def"
+gds = "build/tile/8_final.gds"

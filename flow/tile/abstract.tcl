@@ -3,11 +3,15 @@ source [file join [file dirname [info script]] .. common.tcl]
 # The view is written without the ports' driving cells, which would
 # otherwise count into every arc.
 set ::skip_port_drivers 1
+set ::clock_tree_built 1
 open_stage $::env(IN_DB)
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
-# The column places the tile from this abstract and times it with these
-# views until the tile is routed, so its figures are estimates.
+# The views come from the routed tile with its own extracted wires and built
+# trees, so the column balances its trunk against the tile's real insertion
+# delay.
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+
 set corner $::env(CORNER)
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(OUT_DIR)/tile.lef

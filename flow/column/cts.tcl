@@ -1,0 +1,105 @@
+source [file join [file dirname [info script]] .. common.tcl]
+
+open_stage $::env(IN_DB)
+set block [ord::get_db_block]
+set_wire_rc -clock -layer $clock_wire_layer
+
+# TREES
+# Each tile is a sink whose insertion delay comes from its timing view, so
+# the trunk in the spine reaches a tile's clk pin that much earlier than the
+# column's own registers. ring_clk is built the same way.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_slew $clock_sink_slew -max_skew $clock_max_skew \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+detailed_placement
+
+# REPAIR
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_tree -max_slew $clock_sink_slew -max_skew $clock_max_skew
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+
+# PORT BUFFERS
+# Placement buffers the ports that switch in func, but timing repair may take
+# such a buffer out again, and the test controls are held by case analysis
+# there although they switch in shift. So every port is checked once repair
+# is done, and buffered where it has none. Clock ports have their root
+# buffers from the tree.
+proc port_unbuffered {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} { return 0 }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} { return 1 }
+  set master [[[lindex $iterms 0] getInst] getMaster]
+  return [expr {[$master isBlock] || ![regexp {^BUF} [$master getName]]}]
+}
+set column_port_buffer BUFx4f_ASAP7_75t_L
+set port_buffer_count 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND} || $name in {clk ring_clk}} { continue }
+  if {![port_unbuffered $bterm]} { continue }
+  if {[$bterm getIoType] eq "INPUT"} {
+    set loads [get_pins -of_objects [get_nets -of_objects [get_ports $name]] -filter "direction == input"]
+    insert_buffer -load_pins $loads -buffer_cell $column_port_buffer \
+      -buffer_name port_buffer_$port_buffer_count -net_name port_net_$port_buffer_count
+  } else {
+    # The driver may also feed logic inside, so the new buffer drives the
+    # port alone, placed at its pin.
+    set inner [$bterm getNet]
+    set outer [odb::dbNet_create $block port_net_$port_buffer_count]
+    $bterm disconnect
+    $bterm connect $outer
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $column_port_buffer] port_buffer_$port_buffer_count]
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $outer
+    set box [$bterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+  }
+  puts "port buffers: $name"
+  incr port_buffer_count
+}
+puts "port buffers: $port_buffer_count added"
+global_connect
+
+detailed_placement
+check_placement
+
+# TILE CLOCK PINS
+# Arrival at each tile's clock pins. The tile's registers see the insertion
+# delay of its view on top.
+estimate_parasitics -placement
+set report $::env(OUT_DIR)/5_cts_tiles.rpt
+set channel [open $report w]
+puts $channel [format "%-10s %-9s %12s" tile clock "pin (ps)"]
+foreach clock {clk ring_clk} {
+  for {set k 0} {$k < $tile_count} {incr k} {
+    set pin [get_pins u_tile$k/$clock]
+    set arrival [get_property $pin arrival_max_rise]
+    puts $channel [format "%-10s %-9s %12.1f" u_tile$k $clock $arrival]
+  }
+}
+close $channel
+
+# TIMING
+set report $::env(OUT_DIR)/5_cts_timing.rpt
+report_clock_latency > $report
+report_clock_skew >> $report
+report_clock_skew -hold >> $report
+report_worst_slack -max >> $report
+report_tns >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay max -group_path_count 10 -format end >> $report
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} >> $report
+report_checks -path_delay min -group_path_count 5 -format end >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+puts [format "clock tree: worst setup slack %.1f ps, total negative slack %.1f ps, worst hold slack %.1f ps" \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
+write_def $::env(OUT_DIR)/5_cts.def
+save_stage 5_cts
