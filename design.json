@@ -16,6 +16,7 @@
     "rtl/gather_port.sv",
     "rtl/load_engine.sv",
     "rtl/load_fifo.sv",
+    "rtl/reset_bypass.sv",
     "rtl/reset_sync.sv",
     "rtl/ring_node.sv",
     "rtl/store_engine.sv",

@@ -11,6 +11,7 @@ module reset_sync (
   logic [1:0] sync_stage;
   logic [1:0] align_stage;
   logic released;
+  logic functional_up;
 
   // SYNCHRONIZER
   always_ff @(posedge clk or negedge rst_n) begin
@@ -30,7 +31,20 @@ module reset_sync (
 
   // OUTPUTS
   // Scan shift takes the raw reset so that every flop behind it is controllable from the pin.
-  assign reset_n = scan_mode ? rst_n : align_stage[1];
-  assign up = scan_mode ? rst_n : released & align_stage[1];
+  assign functional_up = released & align_stage[1];
+
+  reset_bypass u_reset_bypass (
+    .scan_mode,
+    .test_reset_n(rst_n),
+    .functional_reset_n(align_stage[1]),
+    .reset_n
+  );
+
+  reset_bypass u_up_bypass (
+    .scan_mode,
+    .test_reset_n(rst_n),
+    .functional_reset_n(functional_up),
+    .reset_n(up)
+  );
 
 endmodule
