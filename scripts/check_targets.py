@@ -248,7 +248,9 @@ def ir_figure(path):
     if isinstance(check, dict):
         figures.update(check.get("figures") or {})
     value = figures.get("ir_drop_pct")
-    if not isinstance(value, (int, float)):
+    if isinstance(value, dict):
+        value = value.get("value")
+    if not isinstance(value, (int, float)) or isinstance(value, bool):
         raise Failure("%s holds no ir_drop_pct" % path)
     return float(value)
 
