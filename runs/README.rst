@@ -169,6 +169,24 @@ names the commit that its figures come from.
      - 20,672 tracks
      - not routed in detail
      - as above
+   * - `011 <011-tile-signoff-pass.rst>`_ reset bypass, sign-off
+     - tile
+     - GDS, SIGNOFF PASS
+     - +222.1
+     - 0
+     - +17.8 (SS), +5.4 (FF)
+     - 0 tracks
+     - 0 beyond the stock blocks' by the deck
+     - die 96.2 x 103.7 um, 17,268 cells of 2,880 um2 (60.2%)
+   * - 011 column without reset exceptions
+     - column
+     - global placement
+     - +74.9
+     - 0
+     - +26.1
+     - 0.10
+     - not routed
+     - die 112.3 x 921.6 um
 
 Pictures of the latest placements are ``tile_place.png`` and
 ``column_place.png``, with supply wires and nets hidden, and of the routed
