@@ -33,7 +33,7 @@ define layout
 	@mkdir -p $(2)
 	@echo "layout $(4) in $(2)"
 	@PLATFORM_DIR='$(PLATFORM_DIR)' SLOW_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' CORNER_LIBS='$(8)' CORNER='$(or $(9),slow)' \
-	HOLD_LIBS='$(10)' \
+	HOLD_LIBS='$(10)' LAYOUT_HOOKS='$(abspath tools/hooks)' \
 	EXTRA_LEFS='$(6)' EXTRA_LIBS='$(7)' \
 	SDC='$(5)' NETLIST='$(3)' IN_DB='$(3)' OUT_DIR='$(abspath $(2))' \
 	  $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(2)/$(4).log $(1) > /dev/null 2>&1 \

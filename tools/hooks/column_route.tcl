@@ -1,0 +1,5 @@
+# laypnr buffers nets that run over a hardened block for sharper edges, which
+# no limit of the sign-off asks for. Over the column's tiles that took 16,309
+# buffers at the global route (RSZ-9972 on 11,172 nets), so those cures are
+# turned off. Slew, capacitance and fanout limits are still repaired.
+set_signoff_parts -noise_cures 0
