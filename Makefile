@@ -205,6 +205,12 @@ build/column/4_place.odb: build/column/place.hash
 	$(call layout,flow/place.tcl,build/column,$(abspath build/column/3_scan.odb),4_place,$(abspath $(COLUMN_SDC)),$(abspath build/tile/tile.lef),$(abspath build/tile/tile_slow.lib))
 
 
+COLUMN_FINAL := $(addprefix build/column/8_final.,odb def v sdc spef)
+
+# The column's stages run on eight threads, and repeat exactly at that count.
+COLUMN_STAGES := $(addprefix build/column/,1_floorplan.odb 2_pdn.odb 3_scan.odb 4_place.odb 5_cts.odb 6_groute.odb 7_route.odb) $(COLUMN_FINAL)
+$(COLUMN_STAGES): LAYOUT_THREADS = 8
+
 # The tree balances the trunk against each tile's insertion delay from its
 # views, and hold is repaired at FF with the tile's fast view.
 build/column/cts.hash: build/column/4_place.odb $(TILE_VIEWS) $(COLUMN_CONSTRAINTS) $(FLOW_COMMON) flow/column/cts.tcl FORCE
@@ -219,11 +225,29 @@ build/column/groute.hash: build/column/5_cts.odb $(COLUMN_CONSTRAINTS) $(FLOW_CO
 build/column/6_groute.odb: build/column/groute.hash
 	$(call layout,flow/groute.tcl,build/column,$(abspath build/column/5_cts.odb),6_groute,$(abspath $(COLUMN_SDC)),$(abspath build/tile/tile.lef),$(abspath build/tile/tile_slow.lib))
 
-.PHONY: synth-column place-column cts-column groute-column
+build/column/route.hash: build/column/5_cts.odb $(TILE_VIEWS) $(COLUMN_CONSTRAINTS) $(FLOW_COMMON) flow/column/route.tcl FORCE
+	$(call hash_inputs)
+
+build/column/7_route.odb: build/column/route.hash
+	$(call layout,flow/column/route.tcl,build/column,$(abspath build/column/5_cts.odb),7_route,$(abspath $(COLUMN_SDC)),$(abspath build/tile/tile.lef),$(abspath build/tile/tile_slow.lib),,,$(FAST_LIBS) $(MACRO_LIBS) $(abspath build/tile/tile_fast.lib))
+
+build/column/final.hash: build/column/7_route.odb $(COLUMN_CONSTRAINTS) $(FLOW_COMMON) flow/final.tcl FORCE
+	$(call hash_inputs)
+
+$(COLUMN_FINAL) &: build/column/final.hash
+	$(call layout,flow/final.tcl,build/column,$(abspath build/column/7_route.odb),8_final,$(abspath $(COLUMN_SDC)),$(abspath build/tile/tile.lef),$(abspath build/tile/tile_slow.lib))
+
+# The tile's own GDS is merged in place of its abstract.
+build/column/8_final.gds: build/column/8_final.def build/tile/8_final.gds build/tile/tile.lef flow/stream.py
+	$(call stream,column,$<,$@,$(abspath build/tile/tile.lef),$(abspath build/tile/8_final.gds))
+
+.PHONY: synth-column place-column cts-column groute-column route-column final-column
 synth-column: build/column/synth.v
 place-column: build/column/4_place.odb $(TILE_VIEWS)
 cts-column: build/column/5_cts.odb
 groute-column: build/column/6_groute.odb
+route-column: build/column/7_route.odb
+final-column: $(COLUMN_FINAL) build/column/8_final.gds
 
 # GDS
 # The kit's cells are merged from its GDS as instances. The SRAM has no
@@ -235,11 +259,11 @@ LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 CELL_GDS = $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KLAYOUT ?= klayout
 
-# $(call stream,top,def,gds,extra lefs)
+# $(call stream,top,def,gds,extra lefs,block gds)
 define stream
 	@echo "stream $(3)"
 	@PLATFORM_DIR='$(PLATFORM_DIR)' TOP='$(1)' DEF='$(abspath $(2))' GDS='$(abspath $(3))' \
-	LEFS='$(LAYOUT_LEFS) $(4)' CELL_GDS='$(CELL_GDS)' EMPTY_CELLS='fakeram_.*' \
+	LEFS='$(LAYOUT_LEFS) $(4)' CELL_GDS='$(CELL_GDS)' BLOCK_GDS='$(5)' EMPTY_CELLS='fakeram_.*' \
 	  $(KLAYOUT) -zz -r flow/stream.py > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
 	@test -s $(3) || { echo "stream: $(3) was not written"; exit 1; }
 	@tail -1 $(3).log

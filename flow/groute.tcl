@@ -4,9 +4,8 @@ set ::clock_tree_built 1
 open_stage $::env(IN_DB)
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_wire_layer
-# The column's clocks share its signal layers.
 if {[[ord::get_db_block] getName] eq "column"} {
-  set_routing_layers -signal $column_signal_layers
+  set_routing_layers -signal $column_signal_layers -clock $column_clock_layers
 } else {
   set_routing_layers -signal $tile_signal_layers -clock $tile_clock_layers
 }

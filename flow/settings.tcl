@@ -51,6 +51,9 @@ set pin_length 0.384
 set tile_signal_layers M1-M6
 set column_signal_layers M2-M7
 set tile_clock_layers M4-M6
+# The column's trunks run up to 460 um, so its clock nets keep to the upper
+# layers.
+set column_clock_layers M5-M7
 
 # SCAN
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
@@ -89,10 +92,9 @@ set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # COLUMN
 set tile_count 8
-set spine_width 11.520
+set spine_width 17.280 ;# wider than the channels: at 11.52 um the crossbar overflows the global route
 set channel_height 11.520
 set end_channel_height 5.760
 set east_strip_width 4.032
 set tile_halo 1.000
 set column_min_row_width 2.0 ;# the spine and the east strip are narrow
-set crossbar_spine_reach 120.0 ;# spine rows for the crossbar on either side of its channel

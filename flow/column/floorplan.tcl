@@ -44,30 +44,6 @@ for {set k 0} {$k < $tile_count} {incr k} {
   [$block findInst u_tile$k] setPlacementStatus FIRM
 }
 
-# CROSSBAR REGION
-# The crossbar is held to the channel between u_tile3 and u_tile4 and to the
-# spine beside it, so every leg to a tile has its planned length.
-set tile3 [[$block findInst u_tile3] getBBox]
-set tile4 [[$block findInst u_tile4] getBBox]
-set channel_low [expr {double([$tile3 yMax]) / $dbu}]
-set channel_high [expr {double([$tile4 yMin]) / $dbu}]
-set region [odb::dbRegion_create $block crossbar]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round($core_margin * $dbu)}] [$tile3 yMax] \
-  [expr {round($core_ux * $dbu)}] [$tile4 yMin]
-odb::dbBox_create $region [expr {round($core_margin * $dbu)}] \
-  [expr {round(($channel_low - $crossbar_spine_reach) * $dbu)}] \
-  [expr {round($spine_width * $dbu)}] \
-  [expr {round(($channel_high + $crossbar_spine_reach) * $dbu)}]
-set crossbar_cells 0
-foreach inst [$block getInsts] {
-  if {[string match u_crossbar.* [$inst getName]]} {
-    $region addInst $inst
-    incr crossbar_cells
-  }
-}
-puts "crossbar region: $crossbar_cells cells"
-
 # ARRAY PINS
 # Each column array pin sits at the height of the tile pin that it serves,
 # across the strip of port buffers.

@@ -1,0 +1,59 @@
+source [file join [file dirname [info script]] .. common.tcl]
+
+set ::clock_tree_built 1
+open_stage $::env(IN_DB)
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $column_signal_layers -clock $column_clock_layers
+
+# GLOBAL ROUTE
+# The first route ends early with a few gcells over, and more rounds settle
+# all but a pin's gcell at a tile's edge, which the detailed router reaches.
+global_route -congestion_iterations 100 -allow_congestion \
+  -congestion_report_file $::env(OUT_DIR)/7_route_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR
+# The legs to the end tiles are long enough that the global route's wires
+# break slew limits and setup, so slew, setup and hold are repaired on them
+# at SS and FF before the detailed route.
+# Settings of the layout tool for this stage, kept beside its other files.
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)/column_route.tcl
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental
+
+# DETAILED ROUTE
+detailed_route -output_drc $::env(OUT_DIR)/7_route_drc.rpt -droute_time_limit $route_time_limit
+if {![file exists $::env(OUT_DIR)/7_route_drc.rpt]} {
+  error "route: the router wrote no violation report"
+}
+set channel [open $::env(OUT_DIR)/7_route_drc.rpt]
+set drc_count [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+puts "route: $drc_count violations left"
+
+# TIMING
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+set report $::env(OUT_DIR)/7_route_timing.rpt
+report_clock_latency > $report
+report_clock_skew >> $report
+report_worst_slack -max >> $report
+report_tns >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay max -group_path_count 10 -format end >> $report
+report_checks -path_delay min -group_path_count 5 -format end >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+puts [format "route: worst setup slack %.1f ps, total negative slack %.1f ps, worst hold slack %.1f ps" \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
+write_def $::env(OUT_DIR)/7_route.def
+save_stage 7_route
