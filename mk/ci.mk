@@ -2,9 +2,10 @@
 CI_OUT := build/ci
 comma := ,
 
-# Mutants run with the function checks; make ci CI_MUTANTS=0 leaves them out.
+# Coverage and mutants run with the function checks; make ci CI_MUTANTS=0
+# leaves the mutants out.
 CI_MUTANTS ?= 1
-CI_CHECKS := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+CI_CHECKS := lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
 CI_TILE_DEF := build/tile/4_place.def
 CI_COLUMN_NETLIST := build/column/synth.v
