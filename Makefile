@@ -173,6 +173,7 @@ COLUMN_BOXES := tile
 # The column's own flow times the tile with its slow view; the sign-off reads
 # all three.
 COLUMN_VIEWS := build/tile/tile.lef build/tile/tile_slow.lib
+COLUMN_COMMON := $(FLOW_COMMON) flow/column/settings.tcl
 
 build/column/synth.hash: $(RTL) $(COLUMN_CONSTRAINTS) tools/synth.tcl build/tile/tile_slow.lib FORCE
 	$(call hash_inputs,$(SLOW_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT))
@@ -180,25 +181,25 @@ build/column/synth.hash: $(RTL) $(COLUMN_CONSTRAINTS) tools/synth.tcl build/tile
 build/column/synth.v: build/column/synth.hash
 	$(call synthesize,column,$(abspath $(RTL)),$(abspath $(COLUMN_SDC)),$(COLUMN_BOXES),build/column,$(abspath build/tile/tile_slow.lib))
 
-build/column/floorplan.hash: build/column/synth.v $(COLUMN_VIEWS) $(COLUMN_CONSTRAINTS) $(FLOW_COMMON) flow/column/floorplan.tcl FORCE
+build/column/floorplan.hash: build/column/synth.v $(COLUMN_VIEWS) $(COLUMN_CONSTRAINTS) $(COLUMN_COMMON) flow/column/floorplan.tcl FORCE
 	$(call hash_inputs)
 
 build/column/1_floorplan.odb: build/column/floorplan.hash
 	$(call layout,flow/column/floorplan.tcl,build/column,$(abspath build/column/synth.v),1_floorplan,$(abspath $(COLUMN_SDC)),$(abspath build/tile/tile.lef),$(abspath build/tile/tile_slow.lib))
 
-build/column/pdn.hash: build/column/1_floorplan.odb $(FLOW_COMMON) flow/column/pdn.tcl FORCE
+build/column/pdn.hash: build/column/1_floorplan.odb $(COLUMN_COMMON) flow/column/pdn.tcl FORCE
 	$(call hash_inputs)
 
 build/column/2_pdn.odb: build/column/pdn.hash
 	$(call layout,flow/column/pdn.tcl,build/column,$(abspath build/column/1_floorplan.odb),2_pdn,$(abspath $(COLUMN_SDC)),$(abspath build/tile/tile.lef),$(abspath build/tile/tile_slow.lib))
 
-build/column/scan.hash: build/column/2_pdn.odb $(FLOW_COMMON) flow/scan_swap.tcl FORCE
+build/column/scan.hash: build/column/2_pdn.odb $(COLUMN_COMMON) flow/scan_swap.tcl FORCE
 	$(call hash_inputs)
 
 build/column/3_scan.odb: build/column/scan.hash
 	$(call layout,flow/scan_swap.tcl,build/column,$(abspath build/column/2_pdn.odb),3_scan,$(abspath $(COLUMN_SDC)),$(abspath build/tile/tile.lef),$(abspath build/tile/tile_slow.lib))
 
-build/column/place.hash: build/column/3_scan.odb $(COLUMN_CONSTRAINTS) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl FORCE
+build/column/place.hash: build/column/3_scan.odb $(COLUMN_CONSTRAINTS) $(COLUMN_COMMON) flow/place.tcl flow/scan_stitch.tcl FORCE
 	$(call hash_inputs)
 
 build/column/4_place.odb: build/column/place.hash
@@ -213,25 +214,25 @@ $(COLUMN_STAGES): LAYOUT_THREADS = 8
 
 # The tree balances the trunk against each tile's insertion delay from its
 # views, and hold is repaired at FF with the tile's fast view.
-build/column/cts.hash: build/column/4_place.odb $(TILE_VIEWS) $(COLUMN_CONSTRAINTS) $(FLOW_COMMON) flow/column/cts.tcl FORCE
+build/column/cts.hash: build/column/4_place.odb $(TILE_VIEWS) $(COLUMN_CONSTRAINTS) $(COLUMN_COMMON) flow/column/cts.tcl FORCE
 	$(call hash_inputs)
 
 build/column/5_cts.odb: build/column/cts.hash
 	$(call layout,flow/column/cts.tcl,build/column,$(abspath build/column/4_place.odb),5_cts,$(abspath $(COLUMN_SDC)),$(abspath build/tile/tile.lef),$(abspath build/tile/tile_slow.lib),,,$(FAST_LIBS) $(MACRO_LIBS) $(abspath build/tile/tile_fast.lib))
 
-build/column/groute.hash: build/column/5_cts.odb $(COLUMN_CONSTRAINTS) $(FLOW_COMMON) flow/groute.tcl FORCE
+build/column/groute.hash: build/column/5_cts.odb $(COLUMN_CONSTRAINTS) $(COLUMN_COMMON) flow/groute.tcl FORCE
 	$(call hash_inputs)
 
 build/column/6_groute.odb: build/column/groute.hash
 	$(call layout,flow/groute.tcl,build/column,$(abspath build/column/5_cts.odb),6_groute,$(abspath $(COLUMN_SDC)),$(abspath build/tile/tile.lef),$(abspath build/tile/tile_slow.lib))
 
-build/column/route.hash: build/column/5_cts.odb $(TILE_VIEWS) $(COLUMN_CONSTRAINTS) $(FLOW_COMMON) flow/column/route.tcl FORCE
+build/column/route.hash: build/column/5_cts.odb $(TILE_VIEWS) $(COLUMN_CONSTRAINTS) $(COLUMN_COMMON) flow/column/route.tcl FORCE
 	$(call hash_inputs)
 
 build/column/7_route.odb: build/column/route.hash
 	$(call layout,flow/column/route.tcl,build/column,$(abspath build/column/5_cts.odb),7_route,$(abspath $(COLUMN_SDC)),$(abspath build/tile/tile.lef),$(abspath build/tile/tile_slow.lib),,,$(FAST_LIBS) $(MACRO_LIBS) $(abspath build/tile/tile_fast.lib))
 
-build/column/final.hash: build/column/7_route.odb $(COLUMN_CONSTRAINTS) $(FLOW_COMMON) flow/final.tcl FORCE
+build/column/final.hash: build/column/7_route.odb $(COLUMN_CONSTRAINTS) $(COLUMN_COMMON) flow/final.tcl FORCE
 	$(call hash_inputs)
 
 $(COLUMN_FINAL) &: build/column/final.hash

@@ -89,12 +89,3 @@ set route_time_limit 1200 ;# seconds; violations left at the limit stay in the r
 # Each threshold has its own fillers, which the placer sets beside cells of
 # the same implant.
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-
-# COLUMN
-set tile_count 8
-set spine_width 17.280 ;# wider than the channels: at 11.52 um the crossbar overflows the global route
-set channel_height 11.520
-set end_channel_height 5.760
-set east_strip_width 4.032
-set tile_halo 1.000
-set column_min_row_width 2.0 ;# the spine and the east strip are narrow

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] settings.tcl]
 
 read_libraries
 read_verilog $::env(NETLIST)

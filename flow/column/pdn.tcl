@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] settings.tcl]
 
 open_stage $::env(IN_DB)
 

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] settings.tcl]
 
 set ::clock_tree_built 1
 open_stage $::env(IN_DB)
@@ -32,7 +33,7 @@ check_placement
 global_route -end_incremental
 
 # DETAILED ROUTE
-detailed_route -output_drc $::env(OUT_DIR)/7_route_drc.rpt -droute_time_limit $route_time_limit
+detailed_route -output_drc $::env(OUT_DIR)/7_route_drc.rpt -droute_time_limit $column_route_time_limit
 if {![file exists $::env(OUT_DIR)/7_route_drc.rpt]} {
   error "route: the router wrote no violation report"
 }
