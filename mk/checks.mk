@@ -24,7 +24,7 @@ COLUMN_SIGNOFF_REPORT ?= build/signoff/column/report.json
   scan-tile scan-column scan-cases targets-tile targets-column targets-cases
 
 checks: xcheck xcheck-tile xcheck-tile-netlist scan-tile scan-column targets-tile targets-column
-checks-cases: xcheck-cases scan-cases targets-cases flat-timing-cases
+checks-cases: xcheck-cases scan-cases targets-cases flat-timing-cases clocks-cases
 
 # $(call expect_pass,top,sources,log,defines,plusargs,marker)
 define expect_pass
@@ -150,35 +150,77 @@ targets-cases:
 
 # FLAT TIMING
 # The column and its eight tiles from their routed netlists and parasitics,
-# SS for setup and FF for hold, one mode a run.
+# SS for setup and FF for hold, one mode a run and one session a corner.
 FLAT_OUT := $(CHECKS_OUT)/flat
 FLAT_MODES := func shift
-FLAT_COLUMN_NETLIST ?= build/column/7_route.v
-FLAT_TILE_NETLIST ?= build/tile/7_route.v
-FLAT_COLUMN_SPEF ?= build/column/7_route.spef
-FLAT_TILE_SPEF ?= build/tile/7_route.spef
+FLAT_COLUMN_NETLIST ?= build/column/8_final.v
+FLAT_TILE_NETLIST ?= build/tile/8_final.v
+FLAT_COLUMN_SPEF ?= build/column/8_final.spef
+FLAT_TILE_SPEF ?= build/tile/8_final.spef
+FLAT_LIBS_slow = $(SLOW_LIBS) $(MACRO_LIBS)
+FLAT_LIBS_fast = $(FAST_LIBS) $(MACRO_LIBS)
 
-# $(call flat_timing,column netlist,tile netlist,column spef,tile spef,sdc,output folder)
-flat_timing = FLAT_COLUMN_NETLIST='$(strip $(1))' FLAT_TILE_NETLIST='$(strip $(2))' FLAT_COLUMN_SPEF='$(strip $(3))' \
-  FLAT_TILE_SPEF='$(strip $(4))' FLAT_SDC='$(strip $(5))' FLAT_OUT='$(abspath $(6))' SLOW_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' FAST_LIBS='$(FAST_LIBS) $(MACRO_LIBS)' \
-  $(call check_timing,scripts/flat_timing.tcl,$(6)/flat_timing.log)
+# $(call flat_corner,column netlist,tile netlist,column spef,tile spef,column sdc,tile sdc,output folder,corner)
+flat_corner = FLAT_COLUMN_NETLIST='$(strip $(1))' FLAT_TILE_NETLIST='$(strip $(2))' FLAT_COLUMN_SPEF='$(strip $(3))' \
+  FLAT_TILE_SPEF='$(strip $(4))' FLAT_SDC='$(strip $(5))' FLAT_TILE_SDC='$(strip $(6))' FLAT_OUT='$(abspath $(7))' \
+  FLAT_CORNER=$(8) FLAT_LIBS='$(FLAT_LIBS_$(8))' $(call check_timing,scripts/flat_timing.tcl,$(7)/flat_$(8).log)
+
+# The slow session leaves its figures for the fast one, which writes the
+# budget report and the verdict.
+# $(call flat_timing,column netlist,tile netlist,column spef,tile spef,column sdc,tile sdc,output folder)
+flat_timing = { mkdir -p $(7) && rm -f $(7)/flat_slow.dat && $(call flat_corner,$(1),$(2),$(3),$(4),$(5),$(6),$(7),slow) \
+  && $(call flat_corner,$(1),$(2),$(3),$(4),$(5),$(6),$(7),fast); }
 
 .PHONY: flat-timing flat-timing-cases $(FLAT_MODES:%=flat-timing-%)
 flat-timing: $(FLAT_MODES:%=flat-timing-%)
 
 $(FLAT_MODES:%=flat-timing-%): flat-timing-%:
-	$(call need,$(FLAT_COLUMN_NETLIST),route-column)
-	$(call need,$(FLAT_TILE_NETLIST),route-tile)
-	$(call need,$(FLAT_COLUMN_SPEF),route-column)
-	$(call need,$(FLAT_TILE_SPEF),route-tile)
-	@mkdir -p $(FLAT_OUT)/$*
-	$(call flat_timing,$(FLAT_COLUMN_NETLIST),$(FLAT_TILE_NETLIST),$(FLAT_COLUMN_SPEF),$(FLAT_TILE_SPEF),constraints/column_$*.sdc,$(FLAT_OUT)/$*) \
-	  || { tail -5 $(FLAT_OUT)/$*/flat_timing.log; exit 1; }
-	@grep 'flat timing:' $(FLAT_OUT)/$*/flat_timing.log
+	$(call need,$(FLAT_COLUMN_NETLIST),final-column)
+	$(call need,$(FLAT_TILE_NETLIST),final-tile)
+	$(call need,$(FLAT_COLUMN_SPEF),final-column)
+	$(call need,$(FLAT_TILE_SPEF),final-tile)
+	@$(call flat_timing,$(FLAT_COLUMN_NETLIST),$(FLAT_TILE_NETLIST),$(FLAT_COLUMN_SPEF),$(FLAT_TILE_SPEF),\
+	  constraints/column_$*.sdc,constraints/tile_$*.sdc,$(FLAT_OUT)/$*) \
+	  || { grep -h 'flat timing' $(FLAT_OUT)/$*/flat_*.log || tail -n 3 $(FLAT_OUT)/$*/flat_*.log; exit 1; }
+	@grep 'flat timing:' $(FLAT_OUT)/$*/flat_fast.log
 
-# A path of forty inverters across each tile's boundary misses a 300 ps clock.
+# Every case times the same eight tiles, each a path of forty inverters
+# between the column's registers. The bad case misses its 300 ps clock. The
+# budget case meets a 1500 ps clock, but its tile input budget is shorter
+# than the column's launch, so the report must flag that port alone. The
+# other cases must stop on parasitics missing in the tile, a tile pin that
+# the column leaves untimed, a tile constraint that flat timing does not
+# read, a column or tile constraint that matches nothing, and a missing
+# file.
+FLAT_CASE_NETLIST = tests/cases/flat_bad.v
+FLAT_CASE_SPEF = tests/cases/flat_bad_column.spef
+FLAT_CASES_OUT = $(FLAT_OUT)/cases
+
 flat-timing-cases:
-	@mkdir -p $(FLAT_OUT)/case_bad
-	! { $(call flat_timing,tests/cases/flat_bad.v,tests/cases/flat_bad.v,tests/cases/flat_bad_column.spef,\
-	  tests/cases/flat_bad_tile.spef,tests/cases/flat_bad.sdc,$(FLAT_OUT)/case_bad); }
-	grep 'FAIL, negative slack' $(FLAT_OUT)/case_bad/flat_timing.log
+	! $(call flat_timing,$(FLAT_CASE_NETLIST),$(FLAT_CASE_NETLIST),$(FLAT_CASE_SPEF),tests/cases/flat_bad_tile.spef,tests/cases/flat_bad.sdc,\
+	  tests/cases/flat_bad_tile.sdc,$(FLAT_CASES_OUT)/bad)
+	grep 'FAIL, negative slack' $(FLAT_CASES_OUT)/bad/flat_fast.log
+	$(call flat_timing,$(FLAT_CASE_NETLIST),$(FLAT_CASE_NETLIST),$(FLAT_CASE_SPEF),tests/cases/flat_bad_tile.spef,tests/cases/flat_budget.sdc,\
+	  tests/cases/flat_budget_tile.sdc,$(FLAT_CASES_OUT)/budget)
+	grep -E '^data_in +input +clk +20 .* no ' $(FLAT_CASES_OUT)/budget/flat_budget.rpt
+	test $$(grep -cE '^data_(in|out) .* yes ' $(FLAT_CASES_OUT)/budget/flat_budget.rpt) -eq 3
+	grep -q ', 1 of 4 port budgets exceeded' $(FLAT_CASES_OUT)/budget/flat_fast.log
+	! $(call flat_timing,$(FLAT_CASE_NETLIST),$(FLAT_CASE_NETLIST),$(FLAT_CASE_SPEF),tests/cases/flat_open_tile.spef,tests/cases/flat_budget.sdc,\
+	  tests/cases/flat_budget_tile.sdc,$(FLAT_CASES_OUT)/open)
+	grep 'loaded nets have no parasitics' $(FLAT_CASES_OUT)/open/flat_slow.log
+	! $(call flat_timing,$(FLAT_CASE_NETLIST),$(FLAT_CASE_NETLIST),$(FLAT_CASE_SPEF),tests/cases/flat_bad_tile.spef,tests/cases/flat_untimed.sdc,\
+	  tests/cases/flat_budget_tile.sdc,$(FLAT_CASES_OUT)/untimed)
+	grep 'FAIL, 1 tile pins untimed' $(FLAT_CASES_OUT)/untimed/flat_fast.log
+	! $(call flat_timing,$(FLAT_CASE_NETLIST),$(FLAT_CASE_NETLIST),$(FLAT_CASE_SPEF),tests/cases/flat_bad_tile.spef,tests/cases/flat_budget.sdc,\
+	  tests/cases/flat_unread_tile.sdc,$(FLAT_CASES_OUT)/unread)
+	grep 'which flat timing does not read' $(FLAT_CASES_OUT)/unread/flat_slow.log
+	! $(call flat_timing,$(FLAT_CASE_NETLIST),$(FLAT_CASE_NETLIST),$(FLAT_CASE_SPEF),tests/cases/flat_bad_tile.spef,tests/cases/flat_nomatch.sdc,\
+	  tests/cases/flat_budget_tile.sdc,$(FLAT_CASES_OUT)/nomatch)
+	grep 'flat_nomatch.sdc match nothing' $(FLAT_CASES_OUT)/nomatch/flat_slow.log
+	! $(call flat_timing,$(FLAT_CASE_NETLIST),$(FLAT_CASE_NETLIST),$(FLAT_CASE_SPEF),tests/cases/flat_bad_tile.spef,tests/cases/flat_budget.sdc,\
+	  tests/cases/flat_nomatch_tile.sdc,$(FLAT_CASES_OUT)/nomatch_tile)
+	grep 'of the tile constraints matches nothing in u_tile0' $(FLAT_CASES_OUT)/nomatch_tile/flat_slow.log
+	! $(call flat_timing,$(FLAT_CASE_NETLIST),$(FLAT_CASE_NETLIST),$(FLAT_CASE_SPEF),tests/cases/flat_none.spef,tests/cases/flat_budget.sdc,\
+	  tests/cases/flat_budget_tile.sdc,$(FLAT_CASES_OUT)/missing)
+	grep 'flat_none.spef is missing' $(FLAT_CASES_OUT)/missing/flat_slow.log
+	@echo "flat timing: every case fails or flags as it should"

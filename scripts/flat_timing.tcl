@@ -1,85 +1,677 @@
 # INPUTS
 # Every input is required. Estimated wires would hide what flat timing is
 # for, so a missing parasitics file stops the run.
-foreach name {FLAT_COLUMN_NETLIST FLAT_TILE_NETLIST FLAT_COLUMN_SPEF FLAT_TILE_SPEF FLAT_SDC
-              SLOW_LIBS FAST_LIBS FLAT_OUT} {
+foreach name {FLAT_COLUMN_NETLIST FLAT_TILE_NETLIST FLAT_COLUMN_SPEF FLAT_TILE_SPEF FLAT_SDC FLAT_TILE_SDC
+              FLAT_CORNER FLAT_LIBS FLAT_OUT} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     error "flat timing: $name is not set"
   }
 }
-foreach name {FLAT_COLUMN_NETLIST FLAT_TILE_NETLIST FLAT_COLUMN_SPEF FLAT_TILE_SPEF FLAT_SDC} {
-  if {![file exists $::env($name)]} {
-    error "flat timing: $::env($name) is missing"
+foreach file [concat $::env(FLAT_COLUMN_NETLIST) $::env(FLAT_TILE_NETLIST) $::env(FLAT_COLUMN_SPEF) \
+                $::env(FLAT_TILE_SPEF) $::env(FLAT_SDC) $::env(FLAT_TILE_SDC) $::env(FLAT_LIBS)] {
+  if {![file exists $file]} {
+    error "flat timing: $file is missing"
   }
 }
-set tile_count 8
+set corner $::env(FLAT_CORNER)
+if {$corner ni {slow fast}} {
+  error "flat timing: FLAT_CORNER is $corner, not slow or fast"
+}
+# Setup is judged at the slow corner and hold at the fast one.
+set side [dict get {slow max fast min} $corner]
 set out $::env(FLAT_OUT)
+set tile_count 8
+set tiles {}
+for {set index 0} {$index < $tile_count} {incr index} {
+  lappend tiles u_tile$index
+}
+
+# The timer gives an untimed pin an empty value or INF.
+proc is_time {value} {
+  return [expr {[string is double -strict $value] && abs($value) < 1e20}]
+}
+
+proc ps {value} {
+  return [format %.1f $value]
+}
+
+# TILE CONSTRAINTS
+# The tile's mode SDC runs in an interpreter of its own, in which every
+# command is recorded and every object query becomes a token. Port delays
+# give the budgets. Exceptions on the tile's own cells and pins are applied
+# again below, once for each instance. Clocks, drivers, loads and
+# exceptions at the tile's ports belong to the column in flat timing. A
+# command that is not listed here stops the run, because it would be left
+# out unseen.
+set recorded_commands {
+  create_clock set_clock_uncertainty set_timing_derate set_driving_cell set_load set_case_analysis
+  set_input_delay set_output_delay set_max_delay set_min_delay set_false_path set_multicycle_path
+  set_disable_timing
+}
+set query_commands {get_ports get_pins get_cells get_nets get_clocks get_lib_cells all_inputs all_outputs all_clocks}
+set port_queries {get_ports all_inputs all_outputs}
+set replayed_commands {set_max_delay set_min_delay set_false_path set_multicycle_path set_disable_timing
+  set_case_analysis set_timing_derate}
+
+proc record_command {args} {
+  lappend ::tile_commands $args
+  return ""
+}
+
+proc read_tile_constraints {sdc} {
+  set ::tile_commands {}
+  set reader [interp create]
+  foreach command $::recorded_commands {
+    interp alias $reader $command {} record_command $command
+  }
+  foreach command $::query_commands {
+    $reader eval [list proc $command {args} "return \[list @query $command {*}\$args\]"]
+  }
+  $reader eval {
+    proc unknown {args} {
+      error "flat timing: the tile constraints use [lindex $args 0], which flat timing does not read"
+    }
+  }
+  set failed [catch {$reader eval [list source $sdc]} message]
+  interp delete $reader
+  if {$failed} {
+    error $message
+  }
+  return $::tile_commands
+}
+
+proc is_query {word} {
+  return [expr {[string is list $word] && [lindex $word 0] eq "@query"}]
+}
+
+# Clock, sides, value and port query of a port delay command. Any other
+# option is refused, because the budget table holds one value a side.
+proc port_delay {command} {
+  set words [lrange $command 1 end]
+  set clock ""
+  set sides {}
+  set rest {}
+  for {set index 0} {$index < [llength $words]} {incr index} {
+    set word [lindex $words $index]
+    switch -- $word {
+      -clock { set clock [lindex $words [incr index]] }
+      -reference_pin { incr index }
+      -max { lappend sides max }
+      -min { lappend sides min }
+      default {
+        if {[string match -* $word] && ![is_time $word]} {
+          error "flat timing: [lindex $command 0] $word in the tile constraints is not read"
+        }
+        lappend rest $word
+      }
+    }
+  }
+  if {[llength $rest] != 2 || ![is_time [lindex $rest 0]] || ![is_query [lindex $rest 1]]} {
+    error "flat timing: cannot read the tile constraint '$command'"
+  }
+  if {[llength $sides] == 0} {
+    set sides {max min}
+  }
+  return [list $clock $sides [lindex $rest 0] [lindex $rest 1]]
+}
+
+# Port names that a get_ports token matches, from the tile's port bits and
+# their directions.
+proc query_ports {query directions} {
+  set words [lrange $query 2 end]
+  set command [lindex $query 1]
+  switch $command {
+    all_inputs { return [dict keys [dict filter $directions value input]] }
+    all_outputs { return [dict keys [dict filter $directions value output]] }
+    get_ports {}
+    default { error "flat timing: a port delay in the tile constraints names $command" }
+  }
+  set wanted ""
+  set patterns {}
+  for {set index 0} {$index < [llength $words]} {incr index} {
+    set word [lindex $words $index]
+    if {$word eq "-filter"} {
+      set filter [lindex $words [incr index]]
+      if {![regexp {^direction == (input|output)$} $filter -> wanted]} {
+        error "flat timing: the filter '$filter' in the tile constraints is not read"
+      }
+    } elseif {$word eq "-quiet"} {
+    } else {
+      lappend patterns {*}$word
+    }
+  }
+  set matched {}
+  dict for {bit direction} $directions {
+    if {$wanted ne "" && $direction ne $wanted} { continue }
+    regsub {\[\d+\]$} $bit "" bus
+    foreach pattern $patterns {
+      set literal [string map {\[ \\\[ \] \\\]} $pattern]
+      if {[string match $literal $bit] || [string match $pattern $bus]} {
+        lappend matched $bit
+        break
+      }
+    }
+  }
+  return $matched
+}
 
 # LIBRARIES
-define_corners slow fast
-foreach lib $::env(SLOW_LIBS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIBS) {
-  read_liberty -corner fast $lib
+# One corner a session, because with both corners loaded a generated clock's
+# latency can mix them.
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
 }
 
 # DESIGN
+# The tiles are read from their netlist, never from their timing view.
 read_verilog $::env(FLAT_TILE_NETLIST)
 read_verilog $::env(FLAT_COLUMN_NETLIST)
 link_design column
+if {[llength [get_lib_cells -quiet */tile]] > 0} {
+  error "flat timing: a timing view of the tile is loaded"
+}
+foreach tile $tiles {
+  set cell [get_cells -quiet $tile]
+  if {$cell eq "" || ![get_property $cell is_hierarchical]} {
+    error "flat timing: $tile is not an instance of the tile's netlist"
+  }
+}
+
+# A cell without a timing model may stand only where nothing connects to it,
+# as fill and tap cells do.
+set unmodelled {}
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property $cell liberty_cell] eq "NULL" && ![get_property $cell is_hierarchical]
+      && [llength [get_pins -quiet -of_objects $cell]] > 0} {
+    dict incr unmodelled [get_property $cell ref_name]
+  }
+}
+if {[dict size $unmodelled] > 0} {
+  error "flat timing: connected cells without a timing model: $unmodelled"
+}
 
 # PARASITICS
-# The same extraction stands at both corners until each corner has its own.
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(FLAT_COLUMN_SPEF)
-  for {set index 0} {$index < $tile_count} {incr index} {
-    read_spef -corner $corner -path u_tile$index $::env(FLAT_TILE_SPEF)
+read_spef $::env(FLAT_COLUMN_SPEF)
+foreach tile $tiles {
+  read_spef -path $tile $::env(FLAT_TILE_SPEF)
+}
+
+# A driver without parasitics passes only where its net has no load, as on
+# an adder's unused carry output.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set unannotated -1
+set partial -1
+set listing ""
+set missing {}
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> unannotated]} {
+    set listing full
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> partial]} {
+    set listing partial
+  } elseif {[regexp {^\s+(\S+)$} $line -> name] && $listing ne ""} {
+    set driver [get_pins -quiet $name]
+    set others 1
+    if {$driver eq ""} {
+      set driver [get_ports -quiet $name]
+      set others 0
+    }
+    if {$driver eq ""} {
+      error "flat timing: cannot find the driver $name of the annotation report"
+    }
+    set net [get_property $driver net]
+    set loads [expr {$net eq "" ? 0 : [llength [get_pins -quiet -of_objects $net]] - $others}]
+    if {$listing eq "partial" || $loads > 0} {
+      lappend missing $name
+    }
+  } elseif {[string trim $line] ne ""} {
+    error "flat timing: cannot read the annotation report line '$line'"
+  }
+}
+if {$unannotated < 0 || $partial < 0} {
+  error "flat timing: the annotation report has no count of unannotated drivers"
+}
+if {[llength $missing] > 0} {
+  error "flat timing: [llength $missing] loaded nets have no parasitics, first [lrange $missing 0 4]"
+}
+
+# CONSTRAINTS
+# The column's port budgets count from the mean clock arrival at its own
+# registers, so the clock tree counts as built. Its sign-off times the tiles
+# as macros, which add no register to that mean. While its constraints are
+# read, the register query leaves the tiles' registers out for that reason.
+set ::clock_tree_built 1
+rename all_registers flat_all_registers
+proc all_registers {args} {
+  lmap object [flat_all_registers {*}$args] {
+    if {[lindex [split [get_full_name $object] /] 0] in $::tiles} { continue }
+    set object
   }
 }
 
+# A query of the column's constraints that matches nothing stops the run,
+# except where the clock arrival helper asks.
+set empty_queries {}
+foreach command {get_ports get_pins get_cells get_nets get_clocks} {
+  rename $command flat_$command
+  proc $command {args} [string map [list COMMAND $command] {
+    set objects [flat_COMMAND {*}$args]
+    set caller [expr {[info level] > 1 ? [lindex [info level -1] 0] : ""}]
+    if {[llength $objects] == 0 && "-quiet" ni $args && ![string match *arrival* $caller]} {
+      lappend ::empty_queries "COMMAND $args"
+    }
+    return $objects
+  }]
+}
 read_sdc $::env(FLAT_SDC)
+foreach command {get_ports get_pins get_cells get_nets get_clocks} {
+  rename $command ""
+  rename flat_$command $command
+}
+if {[llength $empty_queries] > 0} {
+  error "flat timing: constraints of $::env(FLAT_SDC) match nothing: [join $empty_queries {; }]"
+}
+
+# The reference pin of each clock, as the column's constraints chose it.
+set references {}
+foreach clock [all_clocks] {
+  set pin ""
+  if {[info commands at_mean_arrival] ne ""} {
+    set pin [lindex [at_mean_arrival $clock] 3]
+  }
+  set name [expr {$pin eq "" ? "none" : [get_full_name $pin]}]
+  set time [expr {$pin eq "" ? 0 : [get_property $pin arrival_max_rise]}]
+  dict set references [get_property $clock name] [list $name $time]
+}
+rename all_registers ""
+rename flat_all_registers all_registers
 set_propagated_clock [all_clocks]
 
-# SUMMARY
-# Slack is in the libraries' time unit, which is ps in this kit.
-set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set report [open $out/flat_timing.rpt w]
-puts $report [format "worst setup slack %.1f ps, worst hold slack %.1f ps" $setup $hold]
+set tile_commands [read_tile_constraints $::env(FLAT_TILE_SDC)]
+set replayed 0
+foreach tile $tiles {
+  current_instance $tile
+  foreach command $tile_commands {
+    if {[lindex $command 0] ni $replayed_commands} { continue }
+    set queries {}
+    foreach word $command {
+      if {[is_query $word]} {
+        lappend queries [lindex $word 1]
+      }
+    }
+    set at_ports [llength [lmap query $queries { if {$query in $port_queries} { set query } else continue }]]
+    if {[llength $queries] == 0 || $at_ports > 0} { continue }
+    set words {}
+    foreach word $command {
+      if {![is_query $word]} {
+        lappend words $word
+        continue
+      }
+      set objects [[lindex $word 1] {*}[lrange $word 2 end]]
+      if {[llength $objects] == 0} {
+        current_instance
+        error "flat timing: '[lrange $word 1 end]' of the tile constraints matches nothing in $tile"
+      }
+      lappend words $objects
+    }
+    {*}$words
+    incr replayed
+  }
+  current_instance
+}
 
 # TILE PORTS
-# Worst slack of each tile port over the eight instances, setup and hold.
-set ports [lsort -dictionary [lmap pin [get_pins u_tile0/*] {get_property $pin name}]]
-puts $report [format "%-32s %12s %12s %8s" port setup_ps hold_ps instance]
-foreach port $ports {
-  set worst_setup ""
-  set worst_hold ""
-  set worst_instance ""
-  for {set index 0} {$index < $tile_count} {incr index} {
-    set pin [get_pins -quiet u_tile$index/$port]
-    if {$pin eq ""} {
-      error "flat timing: u_tile$index has no pin $port"
+set directions {}
+foreach pin [get_pins u_tile0/*] {
+  dict set directions [get_property $pin name] [get_property $pin direction]
+}
+
+# The budget of each port bit and side, the last port delay that names it.
+set budgets {}
+set uncertainty {setup 0 hold 0}
+set tile_periods {}
+foreach command $tile_commands {
+  switch [lindex $command 0] {
+    create_clock {
+      set name_at [lsearch $command -name]
+      set period_at [lsearch $command -period]
+      if {$name_at < 0 || $period_at < 0} {
+        error "flat timing: the tile clock '$command' has no -name or -period"
+      }
+      dict set tile_periods [lindex $command $name_at+1] [lindex $command $period_at+1]
     }
-    set pin_setup [get_property $pin slack_max]
-    set pin_hold [get_property $pin slack_min]
-    if {$pin_setup ne "INF" && ($worst_setup eq "" || $pin_setup < $worst_setup)} {
-      set worst_setup $pin_setup
-      set worst_instance u_tile$index
+    set_clock_uncertainty {
+      set value [lsearch -inline -not -glob [lrange $command 1 end] -*]
+      if {![is_time $value]} {
+        error "flat timing: cannot read the tile constraint '$command'"
+      }
+      set keys [lmap key {setup hold} { if {"-$key" in $command} { set key } else continue }]
+      foreach key [expr {[llength $keys] ? $keys : {setup hold}}] {
+        dict set uncertainty $key $value
+      }
     }
-    if {$pin_hold ne "INF" && ($worst_hold eq "" || $pin_hold < $worst_hold)} {
-      set worst_hold $pin_hold
+    set_input_delay -
+    set_output_delay {
+      lassign [port_delay $command] clock sides value query
+      set wanted [expr {[lindex $command 0] eq "set_input_delay" ? "input" : "output"}]
+      foreach bit [query_ports $query $directions] {
+        if {[dict get $directions $bit] ne $wanted} { continue }
+        foreach budget_side $sides {
+          dict set budgets $bit $budget_side [list $clock $value]
+        }
+      }
     }
   }
-  puts $report [format "%-32s %12s %12s %8s" $port \
-    [expr {$worst_setup eq "" ? "untimed" : [format %.1f $worst_setup]}] \
-    [expr {$worst_hold eq "" ? "untimed" : [format %.1f $worst_hold]}] $worst_instance]
 }
-close $report
+if {[dict size $budgets] == 0} {
+  error "flat timing: $::env(FLAT_TILE_SDC) gives no port budget"
+}
+dict for {name period} $tile_periods {
+  set clock [get_clocks -quiet $name]
+  if {$clock eq "" || abs([get_property $clock period] - $period) > 0.01} {
+    error "flat timing: the tile's clock $name of $period ps has no match in $::env(FLAT_SDC)"
+  }
+}
 
-# VERDICT
-puts [format "flat timing: setup %.1f ps, hold %.1f ps, ports in %s/flat_timing.rpt" $setup $hold $out]
-if {$setup < 0 || $hold < 0} {
-  error "flat timing: FAIL, negative slack across the hierarchy"
+# CLOCK REFERENCE
+# A budget counts from the mean clock arrival at the tile's own registers,
+# late for launch and early for capture, measured in each instance.
+set latency {}
+foreach clock [dict keys $tile_periods] {
+  set sums {}
+  foreach pin [all_registers -clock_pins -rise_clock [get_clocks $clock] -edge_triggered] {
+    set cell [get_property $pin instance]
+    if {[get_property $cell is_macro] || [get_property $cell is_clock_gate]} { continue }
+    set name [get_full_name $pin]
+    set tile [lindex [split $name /] 0]
+    if {$tile ni $tiles} {
+      set tile column
+    }
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![is_time $late] || ![is_time $early]} { continue }
+    dict set sums $tile [lmap total [expr {[dict exists $sums $tile] ? [dict get $sums $tile] : {0 0 0}}] \
+      add [list $late $early 1] { expr {$total + $add} }]
+  }
+  foreach tile [concat $tiles column] {
+    if {![dict exists $sums $tile]} {
+      error "flat timing: no register of $tile is clocked by $clock"
+    }
+    lassign [dict get $sums $tile] late early count
+    dict set latency $tile $clock [list [expr {$late / $count}] [expr {$early / $count}]]
+  }
 }
-puts "flat timing: PASS"
+
+# FLAT FIGURES
+# Inputs are read at the tile's loads and outputs at its driver, so the
+# column's whole wire counts against the budget. A pin held constant by the
+# mode's case analysis has nothing to time.
+set figures {}
+set untimed {}
+set open_pins {}
+set constant_pins {}
+set unclocked_pins {}
+foreach tile $tiles {
+  dict for {bit direction} $directions {
+    if {![dict exists $budgets $bit $side]} { continue }
+    lassign [dict get $budgets $bit $side] clock budget
+    set pin [get_pins $tile/$bit]
+    set inner [get_nets -quiet $tile/$bit]
+    if {$inner eq ""} {
+      error "flat timing: $tile/$bit has no net inside the tile"
+    }
+    set leaves [lmap leaf [get_pins -quiet -of_objects $inner] {
+      if {[get_property $leaf direction] eq $direction} { set leaf } else continue }]
+    set outside [lmap other [get_pins -quiet -of_objects [get_property $pin net]] {
+      if {[get_full_name $other] ne "$tile/$bit"} { set other } else continue }]
+    set outside [concat $outside [get_ports -quiet -of_objects [get_property $pin net]]]
+    if {[llength $leaves] == 0 || [llength $outside] == 0} {
+      lappend open_pins $tile/$bit
+      continue
+    }
+    if {[sta::pin_sim_logic_value [lindex $leaves 0]] in {0 1}} {
+      lappend constant_pins $tile/$bit
+      continue
+    }
+    set slack ""
+    set time ""
+    set later [expr {($direction eq "input") == ($side eq "max")}]
+    foreach leaf $leaves {
+      set leaf_slack [get_property $leaf slack_$side]
+      set leaf_time [get_property $leaf [expr {$direction eq "input" ? "arrival" : "required"}]_$side]
+      if {![is_time $leaf_slack] || ![is_time $leaf_time]} { continue }
+      if {$slack eq "" || $leaf_slack < $slack} {
+        set slack $leaf_slack
+      }
+      if {$time eq "" || ($later && $leaf_time > $time) || (!$later && $leaf_time < $time)} {
+        set time $leaf_time
+        set timed_leaf [get_full_name $leaf]
+      }
+    }
+
+    # An untimed pin passes only where every path through it on the other
+    # side starts at an input without a clock, such as a reset whose hold
+    # check is false.
+    if {$slack eq ""} {
+      set other [expr {$side eq "max" ? "min" : "max"}]
+      set starts {}
+      foreach path [find_timing_paths -through [lindex $leaves 0] -path_delay $other -group_path_count 100 \
+          -endpoint_path_count 10] {
+        set start [get_property $path startpoint]
+        if {[get_property $path startpoint_clock] ne "" || ![get_property $start is_port]} {
+          set starts {}
+          break
+        }
+        dict set starts [get_full_name $start] 1
+      }
+      if {[dict size $starts] > 0} {
+        lappend unclocked_pins "$tile/$bit from [join [dict keys $starts] {, }]"
+      } else {
+        lappend untimed $tile/$bit
+      }
+      continue
+    }
+
+    # Outside delay on the budget's own terms.
+    lassign [dict get $latency $tile $clock] late early
+    set period [get_property [get_clocks $clock] period]
+    switch $direction,$side {
+      input,max { set used [expr {$time - $late}] }
+      input,min { set used [expr {$time - $early}] }
+      output,max { set used [expr {$period + $early - [dict get $uncertainty setup] - $time}] }
+      output,min { set used [expr {$late + [dict get $uncertainty hold] - $time}] }
+    }
+    dict set figures $tile $bit [list $slack $time $used $timed_leaf]
+  }
+}
+
+# BUDGET ROWS
+# Bus bits that share a budget form one row, which names the worst bit and
+# its instance. The worst path of that context is looked up, because a path
+# from an input without a clock (a reset under set_max_delay) is measured
+# here as if it were clocked, and the report says so.
+proc group_name {bits} {
+  if {[llength $bits] == 1} {
+    return [lindex $bits 0]
+  }
+  set indices [lmap bit $bits { if {[regexp {\[(\d+)\]$} $bit -> index]} { set index } else continue }]
+  regsub {\[\d+\]$} [lindex $bits 0] "" bus
+  return "$bus\[[tcl::mathfunc::max {*}$indices]:[tcl::mathfunc::min {*}$indices]\]"
+}
+
+set groups {}
+dict for {bit direction} $directions {
+  if {![dict exists $budgets $bit $side]} { continue }
+  regsub {\[\d+\]$} $bit "" bus
+  dict lappend groups [list $bus $direction {*}[dict get $budgets $bit $side]] $bit
+}
+
+set rows {}
+dict for {key bits} $groups {
+  lassign $key bus direction clock budget
+  set worst_slack ""
+  set worst_used ""
+  foreach tile $tiles {
+    foreach bit $bits {
+      if {![dict exists $figures $tile $bit]} { continue }
+      lassign [dict get $figures $tile $bit] slack time used leaf
+      if {$worst_slack eq "" || $slack < [lindex $worst_slack 0]} {
+        set worst_slack [list $slack $tile/$bit]
+      }
+      if {$worst_used eq "" || ($side eq "max" && $used > [lindex $worst_used 0])
+          || ($side eq "min" && $used < [lindex $worst_used 0])} {
+        set worst_used [list $used $time $tile/$bit $leaf]
+      }
+    }
+  }
+  set name [group_name $bits]
+  if {$worst_slack eq ""} {
+    lappend rows [list $name $direction $clock $budget - - - - - - - ""]
+    continue
+  }
+  lassign $worst_used used time context leaf
+  set margin [expr {$side eq "max" ? $budget - $used : $used - $budget}]
+  set note ""
+  set path [lindex [find_timing_paths -through [get_pins $leaf] -path_delay $side -group_path_count 1 \
+    -endpoint_path_count 1] 0]
+  if {$path ne "" && [get_property $path startpoint_clock] eq ""} {
+    set note "the worst path starts at [get_full_name [get_property $path startpoint]], which has no clock"
+  }
+  lappend rows [list $name $direction $clock $budget [ps $used] [ps $margin] [expr {$margin >= 0 ? "yes" : "no"}] \
+    $context [ps $time] [ps [lindex $worst_slack 0]] [lindex $worst_slack 1] $note]
+}
+set rows [lsort -dictionary -index 0 $rows]
+
+# PATHS
+set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+report_checks -path_delay $side -group_path_count 20 -format end -digits 1 > $out/flat_paths_$corner.rpt
+report_checks -path_delay $side -group_path_count 3 -fields {fanout cap slew} -digits 1 >> $out/flat_paths_$corner.rpt
+
+set data [dict create corner $corner side $side worst $worst libraries $::env(FLAT_LIBS) latency $latency \
+  rows $rows untimed $untimed open $open_pins constant $constant_pins unclocked $unclocked_pins references $references replayed $replayed]
+set channel [open $out/flat_$corner.dat w]
+puts $channel $data
+close $channel
+puts [format "flat timing: %s corner, worst %s slack %.1f ps, %d tile pins untimed" $corner \
+  [expr {$side eq "max" ? "setup" : "hold"}] $worst [llength $untimed]]
+
+# The fast session goes on to the report.
+if {$corner eq "fast"} {
+
+  # CORNERS
+  # The fast session reads the slow one's figures. The two must come from
+  # different libraries, and every clock must arrive earlier at the fast
+  # corner, or one corner's delays have leaked into the other.
+  set slow_file $out/flat_slow.dat
+  if {![file exists $slow_file]} {
+    error "flat timing: $slow_file is missing, the slow corner runs first"
+  }
+  set channel [open $slow_file]
+  set slow [read $channel]
+  close $channel
+  set fast $data
+  if {[lsort [dict get $slow libraries]] eq [lsort [dict get $fast libraries]]} {
+    error "flat timing: both corners read the same libraries"
+  }
+  dict for {tile clocks} [dict get $fast latency] {
+    dict for {clock times} $clocks {
+      set slow_late [lindex [dict get $slow latency $tile $clock] 0]
+      set fast_late [lindex $times 0]
+      if {$slow_late < 1.0} {
+        error "flat timing: $clock reaches $tile at [ps $slow_late] ps at the slow corner, too early to tell the corners apart"
+      }
+      if {$fast_late >= 0.95 * $slow_late} {
+        error "flat timing: $clock reaches $tile at [ps $fast_late] ps at the fast corner and [ps $slow_late] ps at the slow one"
+      }
+    }
+  }
+
+  # BUDGET REPORT
+  set format "%-24s %-6s %-8s %7s %7s %7s %-6s %-34s %9s %8s %s"
+  set report [open $out/flat_budget.rpt w]
+  puts $report "Tile port budgets against flat timing, budget revision 1"
+  puts $report "column constraints $::env(FLAT_SDC), tile budgets $::env(FLAT_TILE_SDC)"
+  puts $report ""
+  puts $report "Delays are in ps. The flat delay is the outside delay that the worst instance leaves at the"
+  puts $report "tile pin, counted from the mean clock arrival at that tile's registers as the budget is."
+  puts $report "A negative margin is out of budget. The time is the latest (setup) or earliest (hold)"
+  puts $report "arrival at the tile's loads for inputs, and the required time at the tile's driver for outputs."
+  set over {}
+  foreach session [list $slow $fast] title {"Setup at the slow corner" "Hold at the fast corner"} {
+    set check [expr {[dict get $session side] eq "max" ? "setup" : "hold"}]
+    set notes {}
+    puts $report ""
+    puts $report $title
+    puts $report [format $format "tile port" dir clock budget flat margin within "flat delay at" time slack \
+      "worst slack at"]
+    foreach row [dict get $session rows] {
+      puts $report [format $format {*}[lrange $row 0 end-1]]
+      if {[lindex $row end] ne ""} {
+        lappend notes "[lindex $row 0]: [lindex $row end]"
+      }
+      if {[is_time [lindex $row 5]] && [lindex $row 5] < 0} {
+        lappend over [list [lindex $row 5] [lindex $row 0] $check]
+      }
+    }
+    foreach note $notes {
+      puts $report "  $note"
+    }
+  }
+
+  puts $report ""
+  puts $report "Furthest over budget"
+  foreach entry [lrange [lsort -real -index 0 $over] 0 9] {
+    puts $report [format "%-24s %-6s %7s" [lindex $entry 1] [lindex $entry 2] [lindex $entry 0]]
+  }
+
+  puts $report ""
+  puts $report "Clock reference"
+  puts $report [format "%-10s %-8s %12s %12s %12s %12s" instance clock "slow late" "slow early" "fast late" "fast early"]
+  foreach tile [concat $tiles column] {
+    foreach clock [dict keys $tile_periods] {
+      puts $report [format "%-10s %-8s %12s %12s %12s %12s" $tile $clock \
+        {*}[lmap time [concat [dict get $slow latency $tile $clock] [dict get $fast latency $tile $clock]] { ps $time }]]
+    }
+  }
+  dict for {clock reference} [dict get $slow references] {
+    lassign $reference pin time
+    puts $report "column ports on $clock count from $pin, late at [ps $time] ps at the slow corner"
+  }
+
+  set all_untimed [concat [dict get $slow untimed] [dict get $fast untimed]]
+  puts $report ""
+  puts $report "tile exceptions applied: [dict get $fast replayed] over $tile_count instances"
+  foreach session [list $slow $fast] check {setup hold} {
+    puts $report "$check: tile pins open on the column side or unused inside: [llength [dict get $session open]]"
+    puts $report "$check: tile pins held constant by case analysis: [llength [dict get $session constant]]"
+    puts $report "$check: tile pins untimed, reached only from inputs without a clock: [llength [dict get $session unclocked]]"
+    foreach name [dict get $session unclocked] {
+      puts $report "  $name"
+    }
+  }
+  puts $report "tile pins untimed where the tile constrains them: [llength $all_untimed]"
+  foreach name $all_untimed {
+    puts $report "  $name"
+  }
+  close $report
+
+  # VERDICT
+  set setup [dict get $slow worst]
+  set hold [dict get $fast worst]
+  puts [format "flat timing: setup %.1f ps (SS), hold %.1f ps (FF), %d of %d port budgets exceeded, report %s" \
+    $setup $hold [llength $over] [expr {[llength [dict get $slow rows]] + [llength [dict get $fast rows]]}] \
+    $out/flat_budget.rpt]
+  set failures {}
+  if {$setup < 0 || $hold < 0} {
+    lappend failures "negative slack across the hierarchy"
+  }
+  if {[llength $all_untimed] > 0} {
+    lappend failures "[llength $all_untimed] tile pins untimed where the tile constrains them"
+  }
+  foreach failure $failures {
+    puts "flat timing: FAIL, $failure"
+  }
+  if {[llength $failures] > 0} {
+    error "flat timing: FAIL, [join $failures {, }]"
+  }
+  puts "flat timing: PASS"
+}
