@@ -287,8 +287,12 @@ runs/column_place.png: build/column/4_place.odb
 	$(call picture,build/column/4_place.def,build/column/4_place.png,$(PICTURE_LEFS) build/tile/tile.lef)
 	cp build/column/4_place.png $@
 
+runs/column_route.png: build/column/8_final.def
+	$(call picture,build/column/8_final.def,build/column/8_final.png,$(PICTURE_LEFS) build/tile/tile.lef,1)
+	cp build/column/8_final.png $@
+
 .PHONY: pictures
-pictures: runs/tile_place.png runs/tile_route.png runs/column_place.png
+pictures: runs/tile_place.png runs/tile_route.png runs/column_place.png runs/column_route.png
 
 # CI
 # The tile is the main partition: CI takes it through global placement.

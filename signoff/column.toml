@@ -57,6 +57,15 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 # CROSSINGS
+# Each tile takes both raw resets at its pins and releases them through its
+# own synchronizers, which the tile's sign-off judges; inside a macro this
+# check does not look.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_tile*.rst_n", "u_tile*.ring_rst_n"]
+reason = "every tile releases both resets through its own reset synchronizers, which the tile's crossings check passes"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]

@@ -11,7 +11,8 @@ set_wire_rc -clock -layer $clock_wire_layer
 # column's own registers. ring_clk is built the same way.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_slew $clock_sink_slew -max_skew $clock_max_skew \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -distance_between_buffers $clock_buffer_distance
 detailed_placement
 
 # REPAIR

@@ -23,9 +23,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.760 -offset 0.288
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.760 -offset 0.576
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 5.760 -offset 2.016
-add_pdn_stripe -grid core -layer M8 -width 0.640 -spacing 0.500 -pitch 11.520 -offset 2.880
-add_pdn_stripe -grid core -layer M9 -width 0.640 -spacing 0.500 -pitch 11.520 -offset 2.880
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.760 -offset 2.016
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch 11.520 -offset 2.880
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 11.520 -offset 2.880
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -33,7 +33,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 # rules ask.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9}
+# Wide straps and full via arrays above M7, because each tile draws its
+# whole current through them: with 0.64 um straps the vias between M8 and M9
+# took most of a 1.46% drop at every tile. Straps over 1 um wide need 1 um
+# between them on M8 and M9, and the M8 to M9 arrays keep a cut pitch of
+# 0.114 um, which the GDS's via rules ask.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # TILE GRID
 define_pdn_grid -name tiles -macro -cells tile -halo $tile_halo
