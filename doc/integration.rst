@@ -18,8 +18,8 @@ Outline and pins
    * - item
      - value
    * - outline
-     - 114.048 x 953.856 um as planned, fixed at RTL freeze, about 1:8.4,
-       tall side north to south
+     - 123.264 x 921.600 um, fixed at RTL freeze, about 1:7.5, tall side
+       north to south
    * - east edge
      - ``arr_`` pins of ``u_tile0`` (south) to ``u_tile7`` (north), each
        tile's group level with that tile

@@ -1,4 +1,23 @@
 name,figure,value
+column,bench_bilateral_words_per_cycle,2.547
+column,bench_gather_local_cycles,4
+column,bench_gather_port_words_per_cycle,0.925
+column,bench_gather_remote_cycles,11
+column,bench_gather_requests_per_cycle,1.052
+column,bench_stream_words_per_cycle,3
+column,cell_area_um2,3324.85
+column,core_area_um2,111304
+column,die_area_um2,113600
+column,excepted_endpoints,1414
+column,exceptions,12
+column,hold_slack_ns,0.006975
+column,max_delays_ns,11.111
+column,period_ns,1.111
+column,power_mw,210.006
+column,setup_slack_ns,0.155864
+column,synth_cells,12635
+column,timed_endpoints,20728
+column,wire_length_um,722167
 tile,bench_bilateral_words_per_cycle,2.547
 tile,bench_gather_local_cycles,4
 tile,bench_gather_port_words_per_cycle,0.925

@@ -105,7 +105,12 @@ def read_def(path):
         design["components"][words[1].replace("\\", "")] = (words[2], location)
 
     nets = section(text, "NETS") or ""
-    design["signal_layers"] = set(re.findall(r"(?:ROUTED|NEW|FIXED|COVER)\s+(M\d+)\b", nets))
+    # A wire has two points on its layer. A layer named before one point
+    # only starts a via or a patch, such as the router's landing on a
+    # cell's M1 pin.
+    design["signal_layers"] = set(re.findall(
+        r"(?:ROUTED|NEW|FIXED|COVER)\s+(M\d+)(?:\s+(?:TAPER|STYLE\s+\d+|TAPERRULE\s+\S+))*"
+        r"\s+\(\s*[-\d*]+\s+[-\d*]+(?:\s+[-\d*]+)?\s*\)\s*\(", nets))
     specials = section(text, "SPECIALNETS") or ""
     design["supply_layers"] = set(re.findall(r"(?:ROUTED|NEW|FIXED|COVER|SHIELD)\s+(M\d+)\b", specials))
     pins = section(text, "PINS") or ""
