@@ -311,10 +311,9 @@ cycles.
 Coverage and mutants
 --------------------
 
-Sign-off measures coverage and mutants on the RTL with all twelve runs. Both
-need every run to pass, so while the ring reset entry fails (see Known misses)
-we measured them with that one check turned into a note, in a copy of the
-bench outside the source tree. The figures below are from that copy, seed 1.
+Sign-off measures coverage and mutants on the RTL with all twelve runs, and
+CI runs both at both levels. The figures below are from the sign-off runs of
+run 013 (seed 1).
 
 .. list-table::
    :header-rows: 1
@@ -325,39 +324,46 @@ bench outside the source tree. The figures below are from that copy, seed 1.
      - mutants, all
      - mutants, control
    * - column
-     - 100% (742 of 742)
-     - 99.4% (330 of 332)
+     - 100% (740 of 740)
+     - 100% (328 of 328)
+     - 26 of 30
+     - 19 of 20 (18 before the check below)
+   * - tile (through ``dut.u_tile0``)
+     - 100% (455 of 455)
+     - 100% (231 of 231)
      - 26 of 30
      - 19 of 20
-   * - tile (through ``dut.u_tile0``)
-     - 100% (457 of 457)
-     - 99.1% (233 of 235)
-     - 27 of 30
-     - 19 of 20
 
-The two branches not reached are the ``scan_mode`` arms of the reset
-synchronizer, which only the scan shift simulation drives. No code is excluded.
-
-Each surviving mutant was worked through. These change nothing that the pins
-can show, so no test reaches them:
+No code is excluded. Each surviving mutant of these draws was worked
+through. These change nothing that the pins can show, so no test reaches
+them:
 
 - The core-side crossing target of the column or a tile not cleared by
-  ``rst_n``. Its strobe is gated by the core being up, and the ring side's
-  request is cleared by the same reset, so nothing is left to capture.
-- The core side's view of ``ring_rst_n`` in one tile stuck released, for the
-  same reason on the other side.
-- A target arbiter's round-robin pointer without its reset. The order between
-  requesters is free, and from a start of zeros or ones it grants as from its
-  reset value.
-- The ring side's synchronizer of the core release stuck high. The ring side
-  then releases on its own synchronizer, which at 5 ns per ring cycle is still
-  later than the core's release.
-- ``idle`` of a crossing source stuck high. The ring node starts a transfer
-  only while the crossing is idle, so the guard never acts.
-- ``sent != 0`` in the pop of a load FIFO forced true. The array never pops a
-  word that was not sent.
-- Bit 20 of a load engine's ``ISSUED`` stuck at 0, which needs a million
-  accesses in one stream.
+  ``rst_n`` (column 5, tile 2). Its strobe is gated by the core being up,
+  and the ring side's request is cleared by the same reset, so nothing is
+  left to capture.
+- The core side's view of ``ring_rst_n`` in one tile stuck released
+  (column 29), for the same reason on the other side.
+- A target arbiter's round-robin pointer without its reset (column 16). The
+  order between requesters is free, and from a start of zeros or ones it
+  grants as from its reset value.
+- The ring side's synchronizer of the core release stuck high or without its
+  reset (column 26, tile 22). The ring side then releases on its own
+  synchronizer, which at 5 ns per ring cycle is still later than the core's
+  release.
+- ``idle`` of a crossing source stuck high (column 110, tile 21). The ring
+  node starts a transfer only while the crossing is idle, so the guard never
+  acts.
+- ``sent != 0`` in the pop of a load FIFO forced true (tile 4). The array
+  never pops a word that was not sent.
+- Bit 20 of a load engine's ``ISSUED`` stuck at 0 (tile 106), which needs a
+  million accesses in one stream.
+
+One survivor had a pin-visible effect: with the ring master's answer
+condition inverted in the logic of ``ready`` (column 99), ``ring_in_ready``
+rose while a command was still going round the ring. The ring driver of the
+bench now fails any cycle in which ``ring_in_ready`` is high while its
+command is outstanding, and the mutant fails the ``network`` run.
 
 The runs were extended for the others found in earlier draws, which now fail:
 load0 gathers from the store port and from load1 in every tile, three-level
@@ -409,29 +415,19 @@ fault at a time:
 Known misses
 ------------
 
-These runs fail on the RTL of this revision. The tests stay as written.
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - what fails
-   * - ``ring_reset``, ``both_reset``
-     - ``ring_in_ready`` is still high at the third ring edge after
-       ``ring_rst_n`` asserts, so the ring master takes commands in three
-       ring cycles after the assertion instead of two (first at cycle 3568 of
-       ``ring_reset``, seed 1). It falls one ring cycle later, because it is
-       a register cleared by the aligned reset, where ``arr_tile_ready`` is
-       the aligned reset itself. The check fires only while the master is
-       idle.
+No run fails on the RTL of this revision. ``ring_reset`` and
+``both_reset`` failed until commit 1041cb1: ``ring_in_ready`` stayed high at
+the third ring edge after ``ring_rst_n`` asserted, so the master could take a
+command in the third ring cycle of the reset. It is now gated by the ring's
+aligned reset, and both runs pass unchanged.
 
 Not covered
 -----------
 
 - Findings 10, 11, 13 and 15 of the design review (routing in the spine,
   port buffers, tile pitch, IR drop) are layout matters and are covered by
-  the column's global route, the floorplan check and sign-off, not by this
-  bench.
+  the column's routes, the floorplan check and sign-off (runs 012 and 013),
+  not by this bench.
 - The gather and fill pins of a tile and the crossbar's credits are inside
   the column. The bench sees them only through latency, rate and data at the
   column's pins, so ``gather_credit_once`` cannot count credit pulses.
