@@ -8,7 +8,7 @@ first review, which looked at ordinary operation, limits and mode changes,
 and the budgets. Findings 14 to 16 come from a second review of the plan. Every fix is now part of *Wastwater-MC
 specification* or *Wastwater-MC interface*.
 
-A run marked "planned" does not exist yet or has not passed. The bench runs
+Every row names a bench run or a layout run that has passed. The bench runs
 are named as the column bench selects them.
 
 .. list-table::
@@ -117,16 +117,19 @@ are named as the column bench selects them.
        between tiles 3 and 4, no tags on the lanes (221 wires per tile), and
        tracks counted net of straps. Wires that do not fit turn east in a
        channel and run on M7 over the tiles.
-     - the channel width in the floorplan check (11.52 um, run 007); the
-       column's global route before the outline is frozen, planned
+     - the channel width in the floorplan check (11.52 um between tiles,
+       run 007); the column's global and detailed routes (runs 012 and
+       013), which overflowed by about 22,000 tracks with the 12 um spine
+       and routed clean with a 23.04 um spine, so the spine is wider than
+       12 um and listed as a miss
    * - 11
      - With the tiles against the east edge, every column ``arr_`` port lands
        on a tile pin and has no room for the buffer that sign-off requires.
      - high
      - A 4 um strip of rows along the east edge for those buffers, and a
        tile ``arr_`` budget of 0.46 ns that counts the buffer.
-     - sign-off's electrical check at the column and the floorplan check,
-       planned
+     - sign-off's electrical check at the column (every port buffered, no
+       slew or load over its limit, run 013) and the floorplan check
    * - 12
      - The remote latency count left out the ``fill_`` input register, so
        the FIFO write comes in cycle 11, not 10, and a select built on 10
@@ -143,7 +146,8 @@ are named as the column bench selects them.
      - medium
      - The tile outline and every tile origin on multiples of 0.576 um.
      - the floorplan check (eight tile origins on the grid, run 007); the
-       column's detailed route, planned
+       column's detailed route with no violation and sign-off's routing
+       check (run 013)
    * - 14
      - The array restarts with 4 sent words in its receive buffer. Their pop
        credits never come, so their FIFO slots leak, or the initial credits
@@ -167,7 +171,9 @@ are named as the column bench selects them.
        before that run exists. The M7 to M9 straps are sized for the whole
        column. A power entry in the locked limits stays a request, listed as
        pending.
-     - the column's IR-drop check in sign-off, planned
+     - the column's IR-drop check in sign-off with every tile at the 25.5 mW
+       of its own run (0.93% against 1%, run 013), and the IR split of the
+       targets check (tile 0.33%, column 0.93%)
    * - 16
      - ``rst_n`` falls in the setup window of a ``clk`` edge while a write
        goes to a bank. Some address flops clear and the write-valid flop
@@ -179,5 +185,5 @@ are named as the column bench selects them.
        counted in the minimum reset length (*Wastwater-MC interface*,
        Resets).
      - bench run ``core_reset`` (``rst_n`` at random phases during bank
-       writes, every word whole); the crossings check on the layout,
-       planned
+       writes, every word whole); the crossings check on the tile's layout
+       (run 011) and the column's (run 013)

@@ -188,6 +188,61 @@ names the commit that its figures come from.
      - not routed
      - die 112.3 x 921.6 um
 
+   * - `012 <012-column-spine.rst>`_ spine 11.52 um
+     - column
+     - global route, no trees
+     - -22.9
+     -
+     -
+     - 21,991 tracks
+     - not routed
+     - die 112.3 x 921.6 um
+   * - `012 <012-column-spine.rst>`_ spine 17.28 um
+     - column
+     - detailed route, stopped
+     - -271.6 (before repair)
+     -
+     - -63.7 (before repair)
+     - 2 tracks
+     - 10,315 by the router after six iterations
+     - die 117.5 x 921.6 um
+   * - `012 <012-column-spine.rst>`_ spine 23.04 um
+     - column
+     - global route, no trees
+     - +205.4
+     - 0
+     - +27.4
+     - 0 tracks
+     - not routed
+     - die 123.3 x 921.6 um
+   * - `013 <013-column-signoff.rst>`_ first pass
+     - column
+     - GDS, sign-off run without bench, mutants and DRC
+     - +140.4
+     - 0
+     - +7.8
+     - 1 track
+     - 0 by the router
+     - die 123.3 x 921.6 um, IR 1.46%
+   * - `013 <013-column-signoff.rst>`_ straps, trunk, crossings
+     - column
+     - GDS, SIGNOFF PASS
+     - +155.9
+     - 0
+     - +23.9 (SS), +7.0 (FF)
+     - 0 tracks
+     - 0 beyond the stock blocks' by the deck
+     - die 123.3 x 921.6 um, 3,325 um2 of cells besides macros, IR 0.93%
+   * - 013 tile rebuilt under the new settings
+     - tile
+     - GDS, SIGNOFF PASS
+     - +222.1
+     - 0
+     - +17.8 (SS), +5.4 (FF)
+     - 0 tracks
+     - 0 beyond the stock blocks' by the deck
+     - byte-identical to run 011
+
 Pictures of the latest placements are ``tile_place.png`` and
 ``column_place.png``, with supply wires and nets hidden, and of the routed
-tile ``tile_route.png``, with fill hidden.
+levels ``tile_route.png`` and ``column_route.png``, with fill hidden.
