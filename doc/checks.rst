@@ -33,8 +33,13 @@ pass or a skip.
      - utilization, SLVT share, channels, routing layers and the IR split
        are all within their targets
    * - ``flat-timing``
-     - the routed netlists and parasitics of both levels
-     - no negative setup or hold slack across the hierarchy in either mode
+     - the final netlists and parasitics of both levels
+     - no negative setup or hold slack across the hierarchy in either mode;
+       writes the budget report
+   * - ``clocks-tile``, ``clocks-column``
+     - the final database and extraction of each level, each corner's
+       libraries and views
+     - no clock-tree pin over its slew limit at any corner and mode
    * - ``checks``
      - all of the above but flat timing
      -
@@ -114,20 +119,54 @@ Targets
 Flat timing
 -----------
 
-``make flat-timing`` reads the column's and the tile's routed netlists and
+``make flat-timing`` reads the column's and the tile's final netlists and
 parasitics (``FLAT_COLUMN_NETLIST``, ``FLAT_TILE_NETLIST``,
 ``FLAT_COLUMN_SPEF``, ``FLAT_TILE_SPEF``), annotates the tile's parasitics on
-each of the eight instances, and times each mode with propagated clocks, SS
-for setup and FF for hold (``scripts/flat_timing.tcl``). It writes the worst
-setup and hold slack of every tile port over the eight instances to
-``build/checks/flat/MODE/flat_timing.rpt``. It passes when no slack is
-negative and every net has parasitics.
+each of the eight instances, and times each mode with propagated clocks
+(``scripts/flat_timing.tcl``). Each corner runs in a session of its own, SS
+for setup and FF for hold, and the FF session checks that its libraries and
+clock arrivals differ from the SS ones. The tile's own exceptions (the
+crossing bounds, false hold paths and the SRAM derate) are replayed in every
+instance.
 
-It cannot run before both levels are routed and extracted, and it fails
-until then. The column's functional constraints also disable arcs of the tile
-instances from their reset pins, which a flat design does not have, so that
-section needs a flat variant before the first run. The port budgets are not
-compared with the slack yet.
+For every tile port, bus bits grouped where they share a budget, the report
+``build/checks/flat/MODE/flat_budget.rpt`` gives the budget of revision 1
+from the tile's SDC of that mode, the outside delay that the worst of the
+eight instances leaves at the tile pin, the margin between them, the arrival
+or required time behind it, the worst flat slack and the instances they come
+from. The outside delay is counted from the mean clock arrival at that
+tile's registers, as the tile's budget is.
+
+It fails on negative setup or hold slack, on a tile pin that the tile's SDC
+constrains but flat timing leaves untimed, on a net without parasitics, on a
+constraint that matches nothing, on a tile constraint that it does not
+read, and on a missing input. A port over its budget is marked and counted,
+but does not fail the run: the budget report is what the second revision is
+derived from.
+
+Clock trees
+-----------
+
+``make clocks-tile`` and ``make clocks-column`` read the final database with
+its extraction (``scripts/clock_check.tcl``), one corner and mode a session,
+and walk every clock tree from its port to the register, SRAM and tile clock
+pins. For each clock they report sinks, insertion delay, skew and the worst
+slew with its pin, and at the column they add each tile's insertion from
+the same corner's timing view. A run fails where a tree pin is over the
+kit's 60 ps at the typical corner or over a ``set_max_transition`` of the
+mode, where a tree has no sinks, where a tree net has no parasitics, or where
+its sinks or latency disagree with the timer's. Skew here is the latest late
+arrival less the earliest early one, with the derates, so it is reported and
+not judged.
+
+``make signoff``
+----------------
+
+``make signoff`` builds both levels to GDS, runs the sign-off command on the
+tile and then on the column, and then every check above on the final
+layouts. It prints each step's verdict and fails unless every failing step,
+or every failing item of the targets check, is listed in
+``signoff/pending``. It runs outside CI.
 
 Bad inputs
 ----------
@@ -165,7 +204,26 @@ Bad inputs
        and ``flat_bad.sdc``
      - ``flat-timing-cases``
      - forty inverters inside each tile miss a 300 ps clock from a column
-       register, and most nets have no parasitics
+       register
+   * - ``flat_budget.sdc`` with ``flat_budget_tile.sdc``
+     - ``flat-timing-cases``
+     - must pass, with ``data_in`` alone flagged over its 20 ps budget
+   * - ``flat_open_tile.spef``, ``flat_untimed.sdc``,
+       ``flat_unread_tile.sdc``, ``flat_nomatch.sdc``,
+       ``flat_nomatch_tile.sdc`` and a missing SPEF
+     - ``flat-timing-cases``
+     - nets without parasitics, a constrained tile pin left untimed, a tile
+       constraint flat timing does not read, a constraint that matches
+       nothing at either level, a missing file
+   * - ``clock_case.def`` with ``clock_good.spef``
+     - ``clocks-cases``
+     - must pass, with the block's insertion added
+   * - ``clock_slow.spef``, ``clock_open.spef``, ``clock_tight.sdc``,
+       ``clock_stray.sdc``, a library of another corner, a missing SPEF
+     - ``clocks-cases``
+     - a heavy leaf net over the slew limit, a tree net without parasitics,
+       a 5 ps clock-path limit, a clock with no sinks, mixed corners, a
+       missing file
 
 What the checks do not cover
 ----------------------------
