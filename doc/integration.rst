@@ -41,10 +41,12 @@ Clocks
   other. In scan shift both run at 10 ns.
 - Both clocks must run during either reset, because each reset is released
   through synchronizers and clears registers synchronously.
-- The column's clock insertion delay at each corner is in its timing views.
-  The 390 ps that the array side may use at an ``arr_`` port includes any
-  skew between the column's ``clk`` pin and the array's port registers, so
-  the chip's clock tree must balance the two.
+- The column's ``clk`` insertion delay, from its pin to every register of
+  the column and its tiles, is 364 to 436 ps at SS, 275 to 328 ps at TT and
+  224 to 268 ps at FF (run 013); the column has no timing views of its own
+  yet. The 390 ps that the array side may use at an ``arr_`` port includes
+  any skew between the column's ``clk`` pin and the array's port registers,
+  so the chip's clock tree must balance the two.
 - Nothing in the column divides or gates a clock on the way out. No port
   carries a clock.
 
