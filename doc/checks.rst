@@ -22,6 +22,10 @@ pass or a skip.
    * - ``xcheck-tile``, ``xcheck-tile-netlist``
      - the tile RTL, or the placed tile netlist (``TILE_NETLIST``)
      - the same for the tile's control outputs
+   * - ``xcheck-column-netlist``
+     - the column netlist (``COLUMN_NETLIST``) with the tile netlist in its
+       eight places
+     - the same as ``xcheck``
    * - ``scan-tile``, ``scan-column``
      - the placed, scan-stitched tile netlist, and for the column its
        netlist with the tile's

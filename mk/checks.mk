@@ -20,10 +20,10 @@ COLUMN_DEF ?= $(call latest_def,column)
 TILE_SIGNOFF_REPORT ?= build/signoff/tile/report.json
 COLUMN_SIGNOFF_REPORT ?= build/signoff/column/report.json
 
-.PHONY: checks checks-cases xcheck xcheck-tile xcheck-tile-netlist xcheck-cases \
+.PHONY: checks checks-cases xcheck xcheck-tile xcheck-tile-netlist xcheck-column-netlist xcheck-cases \
   scan-tile scan-column scan-cases targets-tile targets-column targets-cases
 
-checks: xcheck xcheck-tile xcheck-tile-netlist scan-tile scan-column targets-tile targets-column
+checks: xcheck xcheck-tile xcheck-tile-netlist xcheck-column-netlist scan-tile scan-column targets-tile targets-column
 checks-cases: xcheck-cases scan-cases targets-cases flat-timing-cases clocks-cases
 
 # $(call expect_pass,top,sources,log,defines,plusargs,marker)
@@ -79,6 +79,15 @@ xcheck-tile-netlist: $(CELL_MODELS)
 	@mkdir -p $(XCHECK_OUT)
 	cp $(TILE_NETLIST) $(XCHECK_OUT)/tile_netlist.v
 	$(call expect_pass,xcheck_tile_tb,$(XCHECK_OUT)/tile_netlist.v $(XCHECK_CELLS) tb/xcheck_tile_tb.sv,$(XCHECK_OUT)/tile_netlist.log,,,XCHECK)
+
+# The column's netlist runs with the tile's netlist in all eight places.
+xcheck-column-netlist: $(CELL_MODELS)
+	$(call need,$(COLUMN_NETLIST),place-column)
+	$(call need,$(TILE_NETLIST),place-tile)
+	@mkdir -p $(XCHECK_OUT)
+	cp $(COLUMN_NETLIST) $(XCHECK_OUT)/column_netlist.v
+	cp $(TILE_NETLIST) $(XCHECK_OUT)/column_tile_netlist.v
+	$(call expect_pass,xcheck_tb,$(CHECK_PACKAGE) $(XCHECK_OUT)/column_netlist.v $(XCHECK_OUT)/column_tile_netlist.v $(XCHECK_CELLS) tb/xcheck_tb.sv,$(XCHECK_OUT)/column_netlist.log,,,XCHECK)
 
 # A reset synchronizer that never asserts its output must leave outputs unknown.
 xcheck-cases: $(CELL_MODELS)

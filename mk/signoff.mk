@@ -15,7 +15,7 @@ SIGNOFF_STEPS := \
   layout-column:final-column \
   signoff-tile:signoff-run-tile \
   signoff-column:signoff-run-column \
-  xcheck:xcheck,xcheck-tile,xcheck-tile-netlist \
+  xcheck:xcheck,xcheck-tile,xcheck-tile-netlist,xcheck-column-netlist \
   scan:scan-tile,scan-column \
   clocks:clocks-tile,clocks-column \
   check_targets.tile:targets-tile \
