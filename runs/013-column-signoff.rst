@@ -112,8 +112,9 @@ Own checks on the final layouts
        split 0.33% of 2% and 0.93% of 1%; tile utilization 60.2% and the
        23.04 um spine stay listed misses
 
-The budget report of revision 1 (``build/checks/flat/func/flat_budget.rpt``)
-shows where the tile's budgets differ from its worst context. Every flat
+The budget reports of revision 1 are committed beside this record as
+``013-flat-budget-func.rpt`` and ``013-flat-budget-shift.rpt``, as written by
+``make flat-timing``. They show where the tile's budgets differ from its worst context. Every flat
 slack is positive, but the column uses more than the tile's budget on the
 ``arr_`` ports (up to 99 ps on ``arr_ld0_data``, from ``u_tile7``), on the
 long legs to the end tiles (``gather_rsp_data`` 96 ps at ``u_tile0``,

@@ -590,6 +590,7 @@ if {$corner eq "fast"} {
   set report [open $out/flat_budget.rpt w]
   puts $report "Tile port budgets against flat timing, budget revision 1"
   puts $report "column constraints $::env(FLAT_SDC), tile budgets $::env(FLAT_TILE_SDC)"
+  puts $report "written by scripts/flat_timing.tcl (make flat-timing) from $::env(FLAT_COLUMN_NETLIST), $::env(FLAT_TILE_NETLIST) and their SPEF files"
   puts $report ""
   puts $report "Delays are in ps. The flat delay is the outside delay that the worst instance leaves at the"
   puts $report "tile pin, counted from the mean clock arrival at that tile's registers as the budget is."
