@@ -126,3 +126,21 @@ The second revision is not written yet.
 Not checked here: the tile's clock view reads its insertion about 10 to
 20 ps early against the tile's own extraction (the clock check's note), so
 the column's latency at the tiles' registers may read that much early.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` in a fresh clone of commit 81ea378, with the locked limits
+beside it, rebuilt the tile and the column byte-identically (DEF, netlist,
+SPEF and LEF compared with the layouts above) and ran both sign-off runs and
+the project's checks in 48 minutes, partly beside a CI run::
+
+  === signoff-tile: PASS
+  === signoff-column: PASS
+  === xcheck: PASS
+  === scan: PASS
+  === clocks: PASS
+  === check_targets.tile: OPEN, every failing item listed in signoff/pending
+  === check_targets.column: OPEN, every failing item listed in signoff/pending
+  === flat_timing: PASS
+  sign-off: 0 steps failed outside the pending list
