@@ -378,7 +378,12 @@ core area at 56%                       10,160 um2
 core, 49 groups of 8 rows high         96.012 x 105.840 um
 core margin on each side               1.080 um
 outline, rounded up to 0.576 um        98.496 x 108.288 um
+outline frozen at RTL freeze           96.192 x 103.680 um
 =====================================  ==========================
+
+The frozen outline is computed the same way from the synthesized tile
+(13,431 cells with their scan twins) and puts 56.0% of the core in cells and
+macros at the floorplan.
 
 The core height is set for a height-to-width ratio of 1.06 and rounded up to a
 whole number of 8-row groups (2.16 um), and the width follows from the area.
@@ -407,21 +412,28 @@ The tiles are stacked in one file, every one placed without rotation, so
 array ports face east, ``gather_`` and ``fill_`` face the spine, and the ring
 runs from each tile's north edge to the next tile's south edge.
 
-========================================  ========================
-quantity                                  value
-========================================  ========================
-channel between tiles, 20 x 0.576 um      11.52 um
-spine on the west side                    11.52 um
-strip for port buffers on the east side   4.032 um
-strip at the south and north ends         3.456 um
-tile pitch                                119.808 um
-width, 11.52 + 98.496 + 4.032             114.048 um
-height, 8 tiles, 7 channels, 2 strips     953.856 um
-aspect                                    1 : 8.4
-========================================  ========================
+========================================  ========================  ========================
+quantity                                  planned                   frozen
+========================================  ========================  ========================
+channel between tiles, 20 x 0.576 um      11.52 um                  11.52 um
+spine on the west side                    11.52 um                  23.04 um
+strip for port buffers on the east side   4.032 um                  4.032 um
+strip at the south and north ends         3.456 um                  5.76 um
+tile pitch                                119.808 um                115.2 um
+width, spine + tile + east strip          114.048 um                123.264 um
+height, 8 tiles, 7 channels, 2 strips     953.856 um                921.600 um
+aspect                                    1 : 8.4                   1 : 7.5
+========================================  ========================  ========================
 
-- The crossbar fills the channel between tiles 3 and 4 and the spine beside
-  it. Its longest leg runs from the middle of ``u_tile0`` or ``u_tile7`` to
+The spine is wider than planned because the crossbar's own wiring needs the
+room. With the planned 11.52 um spine the column's global route overflowed
+by about 22,000 tracks beside ``u_tile3`` and ``u_tile4``, and at 17.28 um
+the detailed router could not finish there. At 23.04 um the column routes
+clean. This is wider than the 12 um that the targets allow a top channel,
+and is listed as a miss.
+
+- The crossbar lies in the spine beside tiles 3 and 4 and in the channel
+  between them, where the placer puts it without a region. Its longest leg runs from the middle of ``u_tile0`` or ``u_tile7`` to
   that channel, about 420 um, and its shortest, from ``u_tile3`` or
   ``u_tile4``, about 60 um.
 - The ring master and the scan inputs sit at the spine's south end. The ring
@@ -434,9 +446,9 @@ aspect                                    1 : 8.4
   tile's own ``arr_`` pins. Sign-off requires a buffer at every port, and the
   east strip holds them. Its 1,608 buffers need about 140 um2 of its
   3,850 um2.
-- The column has standard-cell rows only in the spine, in the crossbar
-  channel and in the east strip, about 16,000 um2 in all for about 1,800 um2
-  of cells. The other channels and the end strips are for routing.
+- Standard-cell rows fill the spine, every channel, the end strips and the
+  east strip, about 31,500 um2 beside the tiles for 3,325 um2 of cells once
+  routed.
 - Rows in the spine and the east strip are narrower than 14 um. Tap insertion
   skips such rows beside a macro by default, so the column's floorplan places
   their taps itself.
@@ -466,11 +478,13 @@ and the returning ring and scan wires pass.
      - the rest, about 230
      - 1,539 gross
 
-About 230 wires on each side do not fit in the spine. They turn east in a
-channel north or south of their tile and run on M7 over the tiles to the
+About 230 wires on each side do not fit in the planned spine. They turn east
+in a channel north or south of their tile and run on M7 over the tiles to the
 crossbar channel. Over a tile the column has only M7, which is vertical, so a
-wire can change track only in a channel. A channel is narrowed below 11.52 um
-only where the column's global route shows room.
+wire can change track only in a channel. The count above leaves out the
+crossbar's own wiring between its stations, selects and arbiters, which the
+global route showed to be the larger part (run 012 of the run records), so
+the frozen spine is 23.04 um.
 
 Clocks
 ------
