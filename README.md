@@ -85,8 +85,6 @@ Open, each listed in `signoff/pending` where a check fails:
 
 ## Building and testing
 
-## Building and testing
-
 The test command is `make ci`, which is what `.ci/run` runs as three lanes
 side by side after installing what a new machine lacks. It runs the sign-off
 command's lock, design, bench, coverage and mutant checks on both levels, the
