@@ -66,7 +66,7 @@ EQCHECK ?= eqcheck
 EQCHECK_THREADS ?= 4
 EQCHECK_BUDGET_S ?= 900
 EQCHECK_TILE_DIR := build/eqcheck/tile
-EQCHECK_TILE_CMD = $(MAKE) --no-print-directory eqcheck-tile-proof
+EQUIV_TILE_CMD = $(MAKE) --no-print-directory eqcheck-tile-proof
 
 .PHONY: eqcheck-tile-proof
 eqcheck-tile-proof: build/tile/4_place.odb
