@@ -11,10 +11,10 @@ CI_TILE_DEF := build/tile/4_place.def
 CI_COLUMN_NETLIST := build/column/synth.v
 CI_LIBS = $(SLOW_LIBS) $(MACRO_LIBS)
 
-.PHONY: ci ci-lock ci-function-tile ci-function-column ci-placed-tile eqcheck-tile \
+.PHONY: ci ci-lock ci-function-tile ci-function-column ci-placed-tile equiv-tile \
   ci-early-tile ci-early-column ci-floorplan-tile ci-cases
 
-ci: ci-lock ci-function-tile ci-function-column ci-flow ci-placed-tile eqcheck-tile \
+ci: ci-lock ci-function-tile ci-function-column ci-flow ci-placed-tile equiv-tile \
   ci-early-tile ci-early-column ci-floorplan-tile ci-cases
 
 ci-lock:
@@ -30,9 +30,9 @@ ci-placed-tile:
 	  --def $(CI_TILE_DEF) --sdc constraints/tile_func.sdc --sdc constraints/tile_shift.sdc \
 	  --out $(CI_OUT)/tile-placed
 
-eqcheck-tile:
-	$(if $(EQCHECK_TILE_CMD),,$(error EQCHECK_TILE_CMD is not set by tools/tools.mk))
-	$(EQCHECK_TILE_CMD)
+equiv-tile:
+	$(if $(EQUIV_TILE_CMD),,$(error EQUIV_TILE_CMD is not set by tools/tools.mk))
+	$(EQUIV_TILE_CMD)
 
 ci-early-tile:
 	signoff run signoff/tile.toml --early $(CI_TILE_DEF) --out $(CI_OUT)/tile-early

@@ -74,7 +74,7 @@ What is not checked
 Slack and hold are from estimated wires and ideal clocks at SS. The hold
 figure at FF and every routed figure are still missing.
 
-The equivalence proof of the placed tile (``make eqcheck-tile``) ended with
+The equivalence proof of the placed tile (``make equiv-tile``) ended with
 no answer (exit 2) when its 900 s budget ran out, after 12.5 minutes on four
 threads. It found no relation for 2,055 registers of the RTL and named the
 port ``arr_ld0_valid`` and the register ``u_ld0_port.valid_q`` among its
