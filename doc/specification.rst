@@ -353,10 +353,23 @@ bilateral_words_per_cycle`` in the same unit.
 Floorplan
 ---------
 
-The sizes below follow from the planning figures: 24,000 cells per tile at
-about 0.12 um2 each after scan and repair, 15,000 cells in the column, and the
-SRAM's LEF outline of 16.72 x 42.00 um. The floorplan scripts compute the same
-from the synthesized netlist, and the outline is frozen at RTL freeze.
+The first sizes below follow from the early planning figures: 24,000 cells
+per tile at about 0.12 um2 each after scan and repair, 15,000 cells in the
+column, and the SRAM's LEF outline of 16.72 x 42.00 um. The floorplan scripts
+compute the same from the synthesized netlist, and the outline is frozen at
+RTL freeze.
+
+===========  ===================================  ==================  ===========================
+level        planned size                         synthesized         ceiling in the sign-off
+===========  ===================================  ==================  ===========================
+tile         about 13,500 cells at depth 12       13,431 cells        27,000 cells
+column       about 15,000 cells                   12,635 cells        30,000 cells
+===========  ===================================  ==================  ===========================
+
+The tile's planned size is about 13,500 cells at ``LOAD_FIFO_DEPTH`` 12,
+where every unit has its full function. The 24,000 of the early figures
+counted cells that the units do not need. Each ceiling is twice the planned
+size, because synthesis settings alone move the count by half.
 
 Grid
 ~~~~
