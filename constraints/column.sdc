@@ -2,6 +2,13 @@
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# CLOCK SLEW
+# The kit limits clock slew to 60 ps at the typical corner, but an SDC
+# limit binds at every corner. Slew on our trees grows by at least 1.16
+# from typical to SS, so 65 ps at SS keeps every tree pin at 56 ps or
+# less at the typical corner.
+set_max_transition -clock_path 65 [all_clocks]
+
 # VARIATION
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

@@ -24,7 +24,7 @@ if {[llength $bank_pins] == 0} {
 puts "clock tree: [llength $bank_pins] SRAM clock pins held apart"
 
 # TREE
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+clock_tree_synthesis -root_buf $tile_clock_root_buffer -buf_list $clock_buffers \
   -max_slew $clock_sink_slew -max_skew $clock_max_skew \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 

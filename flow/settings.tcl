@@ -74,7 +74,13 @@ set place_density 0.70
 set clock_wire_layer M5
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_bank_buffer BUFx6f_ASAP7_75t_L
+# The tile's root drives about a dozen leaf and gate buffers over some 100 um
+# of wire, where a BUFx12f reached 53 ps at its own output and 62 ps at its
+# loads at SS. The tree is aimed at the register pins alone, so the root is
+# sized here.
+set tile_clock_root_buffer BUFx24_ASAP7_75t_L
+# An SRAM clock pin is 25 fF, on which a BUFx6f reached 58 to 60 ps at SS.
+set clock_bank_buffer BUFx12f_ASAP7_75t_L
 set clock_sink_slew 60
 set clock_cluster_size 24
 set clock_cluster_diameter 24

@@ -64,7 +64,9 @@ clocks-column:
 # out of the parasitics, with a tight clock-path limit in the constraints at
 # the slow corner, with a clock whose tree reaches no register, with a
 # typical library read at the slow corner, and with a parasitics file that
-# is missing.
+# is missing. A 26 ps clock-path limit holds at the typical corner, where a
+# 5 ps data-path limit on the same clock must not bind the tree, and fails
+# at the slow corner on the gated leaf alone.
 CLOCK_CASES_OUT = $(CLOCKS_OUT)/cases
 CLOCK_CASE_DEF = tests/cases/clock_case.def
 CLOCK_CASE_SDC = tests/cases/clock_case.sdc
@@ -91,6 +93,12 @@ clocks-cases:
 	@grep '^clock check: PASS' $(CLOCK_CASES_OUT)/good/clocks_case_typical_func.log
 	$(call clock_case_fails,heavy,tests/cases/clock_slow.spef,$(CLOCK_CASE_SDC),typical,,tree pin edges over the slew limit)
 	$(call clock_case_fails,open,tests/cases/clock_open.spef,$(CLOCK_CASE_SDC),typical,,nets of the tree have no parasitics)
+	@mkdir -p $(CLOCK_CASES_OUT)/corner_typical
+	@$(call clock_case,corner_typical,tests/cases/clock_good.spef,tests/cases/clock_corner.sdc,typical,) \
+	  || { grep -h '^clock check' $(CLOCK_CASES_OUT)/corner_typical/*.log; echo "clock case corner_typical failed"; exit 1; }
+	$(call clock_case_fails,corner,tests/cases/clock_good.spef,tests/cases/clock_corner.sdc,slow,,clk: 2 tree pin edges over the slew limit)
+	@grep -q '^clock check: over: u_gate/GCLK ICGx1_ASAP7_75t_R rise [0-9.]* > 26$$' $(CLOCK_CASES_OUT)/corner/clocks_case_slow_func.log \
+	  || { echo "clock case corner does not list the clock gate's output"; exit 1; }
 	$(call clock_case_fails,tight,tests/cases/clock_good.spef,tests/cases/clock_tight.sdc,slow,,tree pin edges over the slew limit)
 	$(call clock_case_fails,stray,tests/cases/clock_good.spef,tests/cases/clock_stray.sdc,typical,,stray: the tree has no sinks)
 	$(call clock_case_fails,mixed,tests/cases/clock_good.spef,$(CLOCK_CASE_SDC),slow,$(firstword $(TYPICAL_LIBS)),belongs to another corner)

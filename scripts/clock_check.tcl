@@ -45,6 +45,7 @@ foreach file [concat $liberty_files $::env(EXTRA_LIBS)] {
 file mkdir $::env(CLOCK_OUT)
 set label "${level}_${corner}_$mode"
 set detail_file $::env(CLOCK_OUT)/clocks_$label.txt
+set pin_file $::env(CLOCK_OUT)/clocks_${label}_pins.txt
 
 # DESIGN
 read_libraries
@@ -137,11 +138,11 @@ if {!$estimated} {
 }
 
 # TREES
-# Every pin of a clock's nets, from its port through buffers, inverters and
-# clock gates to the register and macro clock pins. The walk goes on only
-# through outputs that the timer counts as clock network in this mode. A
-# load that is neither a register clock pin, a macro pin nor a cell of the
-# tree is listed apart.
+# Every pin of a clock's nets, from its port through buffers, inverters,
+# clock gates and muxes to the register and macro clock pins. The walk goes
+# on only through outputs that the timer counts as clock network in this
+# mode. A load that is neither a register clock pin, a macro pin nor a cell
+# of the tree is listed apart.
 proc walk_tree {port} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
@@ -152,6 +153,7 @@ proc walk_tree {port} {
   set tree(sinks) {}
   set tree(others) {}
   set tree(blocks) {}
+  set tree(roles) {}
   set tree(drivers) [list [list [[$bterm getNet] getName] $port]]
   set queue [list [$bterm getNet]]
   set seen {}
@@ -163,6 +165,7 @@ proc walk_tree {port} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "OUTPUT"} {
         lappend tree(pins) [$bterm getName]
+        dict set tree(roles) [$bterm getName] "output port"
       }
     }
     foreach iterm [$net getITerms] {
@@ -182,19 +185,24 @@ proc walk_tree {port} {
         }
       }
       if {[llength $outputs] > 0} {
+        dict set tree(roles) $name "cell input"
         foreach output $outputs {
           lassign $output term out_name
           lappend tree(pins) $out_name
+          dict set tree(roles) $out_name "cell output"
           lappend tree(drivers) [list [[$term getNet] getName] $out_name]
           lappend queue [$term getNet]
         }
       } elseif {[[$inst getMaster] isBlock] && [get_property [get_pins $name] is_clock]} {
         lappend tree(sinks) $name
         lappend tree(blocks) $name [list [[$inst getMaster] getName] [[$iterm getMTerm] getName]]
+        dict set tree(roles) $name "macro clock"
       } elseif {[get_property [get_pins $name] is_register_clock]} {
         lappend tree(sinks) $name
+        dict set tree(roles) $name "register clock"
       } else {
         lappend tree(others) $name
+        dict set tree(roles) $name "other load"
       }
     }
   }
@@ -320,6 +328,7 @@ proc slew_limit {clock pin edge} {
 # sink adds its view's clock tree delay at the slew of that edge. Skew is
 # the latest late latency less the earliest early one.
 set rows {}
+set pin_rows {}
 set block_rows {}
 set details {}
 set misses {}
@@ -450,41 +459,61 @@ foreach clock [all_clocks] {
   }
 
   # Slew at every pin of the tree, the port included
+  dict set tree(roles) $port "clock port"
   set worst_slew 0.0
   set worst_pin ""
   set over {}
   set limits {}
-  foreach name [concat [list $port] $tree(pins)] {
+  set role_counts {}
+  foreach name [lsort -unique [concat [list $port] $tree(pins)]] {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
       set pin [get_ports $name]
+      set cell port
+    } else {
+      set cell [get_property [get_cells -of_objects $pin] ref_name]
     }
+    set role [dict get $tree(roles) $name]
+    dict incr role_counts $role
+    set pin_slews {}
+    set pin_limits {}
+    set pin_over 0
     foreach edge {rise fall} {
       set slew [get_property $pin slew_max_$edge]
       if {![is_time $slew]} {
         lappend misses "$clock_name: no slew at $name"
+        lappend pin_slews -
+        lappend pin_limits -
         continue
       }
+      lappend pin_slews [format %.1f $slew]
       if {$slew > $worst_slew} {
         set worst_slew $slew
         set worst_pin $name
       }
       set limit [slew_limit $clock_name $name $edge]
+      lappend pin_limits [expr {$limit eq "" ? "-" : $limit}]
       if {$limit ne ""} {
         dict set limits $limit 1
         if {$slew > $limit} {
-          lappend over [format "%s %s %.1f > %s" $name $edge $slew $limit]
+          set pin_over 1
+          lappend over [list $slew [format "%s %s %s %.1f > %s" $name $cell $edge $slew $limit]]
         }
       }
     }
+    set pin_worst [tcl::mathfunc::max {*}[lmap value $pin_slews { expr {$value eq "-" ? 0 : $value} }]]
+    set row [format "%-9s %-48s %-26s %-14s %6s %6s %10s %10s" $clock_name $name $cell $role {*}$pin_slews {*}$pin_limits]
+    lappend pin_rows [list $pin_worst [expr {$pin_over ? "$row over" : $row}]]
   }
   set limit_text [expr {[dict size $limits] ? [join [lsort -real [dict keys $limits]] /] : "none"}]
+  set over [lmap item [lsort -real -decreasing -index 0 $over] { lindex $item 1 }]
   if {[llength $over] > 0} {
-    lappend misses "$clock_name: [llength $over] tree pin edges over the slew limit, first [lrange $over 0 2]"
+    lappend misses "$clock_name: [llength $over] tree pin edges over the slew limit, worst [join [lrange $over 0 2] {, }]"
   }
-  foreach line [lrange $over 0 19] {
+  foreach line $over {
     lappend details "over: $line"
   }
+  lappend details "$clock_name pins read by role: [join [lmap {role count} [lsort -stride 2 $role_counts] { string cat $role " " $count }] {, }]"
   if {[llength $tree(others)] > 0} {
     lappend details "$clock_name reaches [llength $tree(others)] other loads, first [lrange $tree(others) 0 4]"
   }
@@ -523,6 +552,17 @@ foreach miss $misses {
 }
 close $channel
 
+# Every tree pin, worst slew first
+set channel [open $pin_file w]
+if {$estimated} {
+  puts $channel "ESTIMATED: placement estimates stand in for extracted wires"
+}
+puts $channel [format "%-9s %-48s %-26s %-14s %6s %6s %10s %10s" clock pin cell role rise fall "rise limit" "fall limit"]
+foreach row [lsort -real -decreasing -index 0 $pin_rows] {
+  puts $channel [lindex $row 1]
+}
+close $channel
+
 set note [expr {$estimated ? " (estimated wires)" : ""}]
 puts "CLOCK HEADER $header"
 foreach row $rows {
@@ -531,6 +571,13 @@ foreach row $rows {
 if {[llength $misses] > 0} {
   foreach miss $misses {
     puts "clock check: $miss"
+  }
+  set over_lines [lsearch -all -inline $details "over: *"]
+  foreach line [lrange $over_lines 0 19] {
+    puts "clock check: $line"
+  }
+  if {[llength $over_lines] > 20} {
+    puts "clock check: [expr {[llength $over_lines] - 20}] more pin edges over the limit in $detail_file"
   }
   error "clock check: FAIL $label$note, [llength $misses] misses, see $detail_file"
 }

@@ -40,13 +40,14 @@ proc ps {value} {
 # command is recorded and every object query becomes a token. Port delays
 # give the budgets. Exceptions on the tile's own cells and pins are applied
 # again below, once for each instance. Clocks, drivers, loads and
-# exceptions at the tile's ports belong to the column in flat timing. A
-# command that is not listed here stops the run, because it would be left
-# out unseen.
+# exceptions at the tile's ports belong to the column in flat timing. The
+# tile's slew limits are left out, because the clock check holds its trees
+# to them on the tile itself and they move no slack. A command that is not
+# listed here stops the run, because it would be left out unseen.
 set recorded_commands {
   create_clock set_clock_uncertainty set_timing_derate set_driving_cell set_load set_case_analysis
   set_input_delay set_output_delay set_max_delay set_min_delay set_false_path set_multicycle_path
-  set_disable_timing
+  set_disable_timing set_max_transition
 }
 set query_commands {get_ports get_pins get_cells get_nets get_clocks get_lib_cells all_inputs all_outputs all_clocks}
 set port_queries {get_ports all_inputs all_outputs}
