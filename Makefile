@@ -75,7 +75,7 @@ build/tile/place.hash: build/tile/3_scan.odb $(TILE_CONSTRAINTS) $(FLOW_COMMON) 
 build/tile/4_place.odb: build/tile/place.hash
 	$(call layout,flow/place.tcl,build/tile,$(abspath build/tile/3_scan.odb),4_place,$(abspath $(TILE_SDC)),,)
 
-build/tile/abstract.hash: build/tile/8_final.odb $(TILE_CONSTRAINTS) $(FLOW_COMMON) flow/tile/abstract.tcl FORCE
+build/tile/abstract.hash: build/tile/8_final.odb $(TILE_CONSTRAINTS) $(FLOW_COMMON) flow/tile/abstract.tcl flow/tile/band_cover.tcl FORCE
 	$(call hash_inputs)
 
 # Each corner's view is written from the routed tile in a session of its own,

@@ -5,7 +5,11 @@ open_stage $::env(IN_DB)
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_wire_layer
 if {[[ord::get_db_block] getName] eq "column"} {
+  source [file join [file dirname [info script]] column settings.tcl]
   set_routing_layers -signal $column_signal_layers -clock $column_clock_layers
+  foreach layer {M2 M3 M4 M5 M6 M7} {
+    set_global_routing_layer_adjustment $layer $column_route_adjustment
+  }
 } else {
   set_routing_layers -signal $tile_signal_layers -clock $tile_clock_layers
 }

@@ -35,6 +35,10 @@ set core_margin 1.080
 set macro_halo 1.000
 set macro_pin_halo 2.000 ;# room for hold buffers at the SRAM pins
 set min_row_width 14.0 ;# shorter row pieces get no tap, so none are kept
+# The tile leaves M6 to the column over a band along its west edge, where
+# its west banks lie, so that the column's lanes reach M7 over the tile
+# beside the spine. The tile's west pins are on M4, which it keeps.
+set column_band_width 36.0
 
 # TAPS
 set tap_cell TAPCELL_ASAP7_75t_L

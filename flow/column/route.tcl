@@ -8,6 +8,9 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $column_signal_layers -clock $column_clock_layers
 
 # GLOBAL ROUTE
+foreach layer {M2 M3 M4 M5 M6 M7} {
+  set_global_routing_layer_adjustment $layer $column_route_adjustment
+}
 # The first route ends early with a few gcells over, and more rounds settle
 # all but a pin's gcell at a tile's edge, which the detailed router reaches.
 global_route -congestion_iterations 100 -allow_congestion \

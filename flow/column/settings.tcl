@@ -1,11 +1,13 @@
 # FLOORPLAN
 set tile_count 8
-set spine_width 23.040 ;# wider than the channels, for the crossbar beside tiles 3 and 4
+set spine_width 11.520
 set channel_height 11.520
 set end_channel_height 5.760
 set east_strip_width 4.032
 set tile_halo 1.000
-set column_min_row_width 2.0 ;# the spine and the east strip are narrow
+# The rows of the east strip are 1.9 um wide, and they hold the array port
+# buffers beside the tiles' pins.
+set column_min_row_width 1.0
 
 # CLOCK TREE
 # Trunk buffers stand at most 60 um apart. Unbuffered, the trunk's long nets
@@ -13,4 +15,8 @@ set column_min_row_width 2.0 ;# the spine and the east strip are narrow
 set clock_buffer_distance 60.0
 
 # ROUTING
+# The global router counts every track, and the detailed router could not
+# fill the crossing of the lanes and the crossbar beside u_tile4 at that
+# count. A 15% cut on every layer spreads the lanes before detailed routing.
+set column_route_adjustment 0.15
 set column_route_time_limit 3600 ;# seconds

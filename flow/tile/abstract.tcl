@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] band_cover.tcl]
 
 # The view is written without the ports' driving cells, which would
 # otherwise count into every arc.
@@ -15,5 +16,6 @@ extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 set corner $::env(CORNER)
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(OUT_DIR)/tile.lef
+  cut_band_cover $::env(OUT_DIR)/tile.lef
 }
 write_timing_model -library_name tile_$corner $::env(OUT_DIR)/tile_$corner.lib

@@ -37,4 +37,12 @@ add_pdn_connect -grid banks -layers {M5 M6}
 
 pdngen
 
+# WEST BAND FOR THE COLUMN
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set m6 [[ord::get_db_tech] findLayer M6]
+odb::dbObstruction_create $block $m6 0 [$die yMin] [expr {round($column_band_width * $dbu)}] [$die yMax]
+puts [format "west band: M6 kept free below x = %.3f um" $column_band_width]
+
 save_stage 2_pdn
