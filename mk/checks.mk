@@ -169,16 +169,23 @@ FLAT_TILE_SPEF ?= build/tile/8_final.spef
 FLAT_LIBS_slow = $(SLOW_LIBS) $(MACRO_LIBS)
 FLAT_LIBS_fast = $(FAST_LIBS) $(MACRO_LIBS)
 
-# $(call flat_corner,column netlist,tile netlist,column spef,tile spef,column sdc,tile sdc,output folder,corner)
+# The budgets of each mode come in two revisions, and the last one listed is
+# judged.
+FLAT_REVISIONS_func ?= 1 2
+FLAT_REVISIONS_shift ?= 1 2
+
+# $(call flat_corner,column netlist,tile netlist,column spef,tile spef,column sdc,tile sdc,output folder,corner,revisions)
 flat_corner = FLAT_COLUMN_NETLIST='$(strip $(1))' FLAT_TILE_NETLIST='$(strip $(2))' FLAT_COLUMN_SPEF='$(strip $(3))' \
   FLAT_TILE_SPEF='$(strip $(4))' FLAT_SDC='$(strip $(5))' FLAT_TILE_SDC='$(strip $(6))' FLAT_OUT='$(abspath $(7))' \
-  FLAT_CORNER=$(8) FLAT_LIBS='$(FLAT_LIBS_$(8))' $(call check_timing,scripts/flat_timing.tcl,$(7)/flat_$(8).log)
+  FLAT_CORNER=$(8) FLAT_LIBS='$(FLAT_LIBS_$(8))' FLAT_REVISIONS='$(strip $(9))' \
+  $(call check_timing,scripts/flat_timing.tcl,$(7)/flat_$(8).log)
 
 # The slow session leaves its figures for the fast one, which writes the
 # budget report and the verdict.
-# $(call flat_timing,column netlist,tile netlist,column spef,tile spef,column sdc,tile sdc,output folder)
-flat_timing = { mkdir -p $(7) && rm -f $(7)/flat_slow.dat && $(call flat_corner,$(1),$(2),$(3),$(4),$(5),$(6),$(7),slow) \
-  && $(call flat_corner,$(1),$(2),$(3),$(4),$(5),$(6),$(7),fast); }
+# $(call flat_timing,column netlist,tile netlist,column spef,tile spef,column sdc,tile sdc,output folder,revisions)
+flat_timing = { mkdir -p $(7) && rm -f $(7)/flat_slow.dat $(7)/flat_fast.dat \
+  && $(call flat_corner,$(1),$(2),$(3),$(4),$(5),$(6),$(7),slow,$(8)) \
+  && $(call flat_corner,$(1),$(2),$(3),$(4),$(5),$(6),$(7),fast,$(8)); }
 
 .PHONY: flat-timing flat-timing-cases $(FLAT_MODES:%=flat-timing-%)
 flat-timing: $(FLAT_MODES:%=flat-timing-%)
@@ -189,18 +196,36 @@ $(FLAT_MODES:%=flat-timing-%): flat-timing-%:
 	$(call need,$(FLAT_COLUMN_SPEF),final-column)
 	$(call need,$(FLAT_TILE_SPEF),final-tile)
 	@$(call flat_timing,$(FLAT_COLUMN_NETLIST),$(FLAT_TILE_NETLIST),$(FLAT_COLUMN_SPEF),$(FLAT_TILE_SPEF),\
-	  constraints/column_$*.sdc,constraints/tile_$*.sdc,$(FLAT_OUT)/$*) \
+	  constraints/column_$*.sdc,constraints/tile_$*.sdc,$(FLAT_OUT)/$*,$(FLAT_REVISIONS_$*)) \
 	  || { grep -h 'flat timing' $(FLAT_OUT)/$*/flat_*.log || tail -n 3 $(FLAT_OUT)/$*/flat_*.log; exit 1; }
 	@grep 'flat timing:' $(FLAT_OUT)/$*/flat_fast.log
+
+# Revision 2 of the tile's budgets is written for each mode from its latest
+# run, whatever its verdict, so that it can follow a changed layout.
+# BUDGET_RUN names the run in the files' headers.
+BUDGET_REV2_func := constraints/tile_budget_rev2.sdc
+BUDGET_REV2_shift := constraints/tile_shift_budget_rev2.sdc
+BUDGET_RUN ?=
+
+.PHONY: budget-rev2
+budget-rev2:
+	$(foreach mode,$(FLAT_MODES),BUDGET_RUN='$(BUDGET_RUN)' tclsh scripts/budget_rev2.tcl $(FLAT_OUT)/$(mode) \
+	  $(BUDGET_REV2_$(mode)) $(mode) &&) true
 
 # Every case times the same eight tiles, each a path of forty inverters
 # between the column's registers. The bad case misses its 300 ps clock. The
 # budget case meets a 1500 ps clock, but its tile input budget is shorter
 # than the column's launch, so the report must flag that port alone. The
-# other cases must stop on parasitics missing in the tile, a tile pin that
-# the column leaves untimed, a tile constraint that flat timing does not
-# read, a column or tile constraint that matches nothing, and a missing
-# file.
+# revision case must pass on its second revision, which covers the launch,
+# and the next case must fail on a second revision that does not. The
+# shift case reads its revisions from files of their own, as the tile's
+# shift constraints do, and must fail on a second revision that is short of
+# the launch. The other cases must stop on tile constraints without
+# revisions where two are asked for, parasitics missing in the tile, a tile
+# pin that the column leaves untimed, a tile constraint that flat timing does
+# not read, a column or tile constraint that matches nothing, and a missing
+# file. The budget generator must refuse a run without revisions and ports
+# of no group.
 FLAT_CASE_NETLIST = tests/cases/flat_bad.v
 FLAT_CASE_SPEF = tests/cases/flat_bad_column.spef
 FLAT_CASES_OUT = $(FLAT_OUT)/cases
@@ -214,6 +239,26 @@ flat-timing-cases:
 	grep -E '^data_in +input +clk +20 .* no ' $(FLAT_CASES_OUT)/budget/flat_budget.rpt
 	test $$(grep -cE '^data_(in|out) .* yes ' $(FLAT_CASES_OUT)/budget/flat_budget.rpt) -eq 3
 	grep -q ', 1 of 4 port budgets exceeded' $(FLAT_CASES_OUT)/budget/flat_fast.log
+	$(call flat_timing,$(FLAT_CASE_NETLIST),$(FLAT_CASE_NETLIST),$(FLAT_CASE_SPEF),tests/cases/flat_bad_tile.spef,tests/cases/flat_budget.sdc,\
+	  tests/cases/flat_revision_tile.sdc,$(FLAT_CASES_OUT)/revision,1 2)
+	grep -E '^data_in +input +clk +20 +120 .* pass ' $(FLAT_CASES_OUT)/revision/flat_budget.rpt
+	grep -q ', 0 of 4 port budgets exceeded in revision 2, 1 in revision 1,' $(FLAT_CASES_OUT)/revision/flat_fast.log
+	! $(call flat_timing,$(FLAT_CASE_NETLIST),$(FLAT_CASE_NETLIST),$(FLAT_CASE_SPEF),tests/cases/flat_bad_tile.spef,tests/cases/flat_budget.sdc,\
+	  tests/cases/flat_revision_over_tile.sdc,$(FLAT_CASES_OUT)/revision_over,1 2)
+	grep -E '^data_in +input +clk +20 +60 .* FAIL ' $(FLAT_CASES_OUT)/revision_over/flat_budget.rpt
+	grep 'FAIL, 1 port budgets of revision 2 exceeded' $(FLAT_CASES_OUT)/revision_over/flat_fast.log
+	! $(call flat_timing,$(FLAT_CASE_NETLIST),$(FLAT_CASE_NETLIST),$(FLAT_CASE_SPEF),tests/cases/flat_bad_tile.spef,tests/cases/flat_budget.sdc,\
+	  tests/cases/flat_shift_tile.sdc,$(FLAT_CASES_OUT)/shift_over,1 2)
+	grep -E '^data_in +input +clk +750 +90 .* FAIL ' $(FLAT_CASES_OUT)/shift_over/flat_budget.rpt
+	grep -q ', 1 of 4 port budgets exceeded in revision 2, 0 in revision 1,' $(FLAT_CASES_OUT)/shift_over/flat_fast.log
+	grep 'FAIL, 1 port budgets of revision 2 exceeded' $(FLAT_CASES_OUT)/shift_over/flat_fast.log
+	! $(call flat_timing,$(FLAT_CASE_NETLIST),$(FLAT_CASE_NETLIST),$(FLAT_CASE_SPEF),tests/cases/flat_bad_tile.spef,tests/cases/flat_budget.sdc,\
+	  tests/cases/flat_budget_tile.sdc,$(FLAT_CASES_OUT)/revision_unread,1 2)
+	grep 'never reads budget_revision' $(FLAT_CASES_OUT)/revision_unread/flat_slow.log
+	! tclsh scripts/budget_rev2.tcl $(FLAT_CASES_OUT)/budget $(FLAT_CASES_OUT)/budget/rev2.sdc 2> $(FLAT_CASES_OUT)/budget/rev2.log
+	grep 'read no budget revisions' $(FLAT_CASES_OUT)/budget/rev2.log
+	! tclsh scripts/budget_rev2.tcl $(FLAT_CASES_OUT)/revision $(FLAT_CASES_OUT)/revision/rev2.sdc 2> $(FLAT_CASES_OUT)/revision/rev2.log
+	grep 'no port group takes data_in' $(FLAT_CASES_OUT)/revision/rev2.log
 	! $(call flat_timing,$(FLAT_CASE_NETLIST),$(FLAT_CASE_NETLIST),$(FLAT_CASE_SPEF),tests/cases/flat_open_tile.spef,tests/cases/flat_budget.sdc,\
 	  tests/cases/flat_budget_tile.sdc,$(FLAT_CASES_OUT)/open)
 	grep 'loaded nets have no parasitics' $(FLAT_CASES_OUT)/open/flat_slow.log

@@ -59,9 +59,13 @@ proc record_command {args} {
   return ""
 }
 
-proc read_tile_constraints {sdc} {
+proc read_tile_constraints {sdc revision} {
   set ::tile_commands {}
   set reader [interp create]
+  if {$revision ne ""} {
+    $reader eval [list set budget_revision $revision]
+    $reader eval {trace add variable budget_revision read {apply {{args} {set ::revision_read 1}}}}
+  }
   foreach command $::recorded_commands {
     interp alias $reader $command {} record_command $command
   }
@@ -74,9 +78,13 @@ proc read_tile_constraints {sdc} {
     }
   }
   set failed [catch {$reader eval [list source $sdc]} message]
+  set revision_read [$reader eval {info exists ::revision_read}]
   interp delete $reader
   if {$failed} {
     error $message
+  }
+  if {$revision ne "" && !$revision_read} {
+    error "flat timing: $sdc never reads budget_revision, so it has no revision $revision"
   }
   return $::tile_commands
 }
@@ -287,7 +295,26 @@ rename all_registers ""
 rename flat_all_registers all_registers
 set_propagated_clock [all_clocks]
 
-set tile_commands [read_tile_constraints $::env(FLAT_TILE_SDC)]
+# BUDGET REVISIONS
+# The tile's constraints pick their budget revision by the variable
+# budget_revision. Every revision in FLAT_REVISIONS is read and reported,
+# and the last one is in force, so its budgets are judged and its
+# exceptions applied. Without FLAT_REVISIONS the constraints are read once
+# as they stand and their budgets are reported, not judged.
+set revisions [expr {[info exists ::env(FLAT_REVISIONS)] ? [string trim $::env(FLAT_REVISIONS)] : ""}]
+foreach revision $revisions {
+  if {![string is integer -strict $revision] || [llength [lsearch -all -exact $revisions $revision]] > 1} {
+    error "flat timing: FLAT_REVISIONS is '$revisions', not a list of distinct revision numbers"
+  }
+}
+set labels [expr {[llength $revisions] ? $revisions : {""}}]
+set in_force [lindex $labels end]
+set revision_commands {}
+foreach revision $labels {
+  dict set revision_commands $revision [read_tile_constraints $::env(FLAT_TILE_SDC) $revision]
+}
+set tile_commands [dict get $revision_commands $in_force]
+
 set replayed 0
 foreach tile $tiles {
   current_instance $tile
@@ -327,7 +354,22 @@ foreach pin [get_pins u_tile0/*] {
 }
 
 # The budget of each port bit and side, the last port delay that names it.
-set budgets {}
+proc port_budgets {commands directions} {
+  set budgets {}
+  foreach command $commands {
+    if {[lindex $command 0] ni {set_input_delay set_output_delay}} { continue }
+    lassign [port_delay $command] clock sides value query
+    set wanted [expr {[lindex $command 0] eq "set_input_delay" ? "input" : "output"}]
+    foreach bit [query_ports $query $directions] {
+      if {[dict get $directions $bit] ne $wanted} { continue }
+      foreach budget_side $sides {
+        dict set budgets $bit $budget_side [list $clock $value]
+      }
+    }
+  }
+  return $budgets
+}
+
 set uncertainty {setup 0 hold 0}
 set tile_periods {}
 foreach command $tile_commands {
@@ -350,15 +392,22 @@ foreach command $tile_commands {
         dict set uncertainty $key $value
       }
     }
-    set_input_delay -
-    set_output_delay {
-      lassign [port_delay $command] clock sides value query
-      set wanted [expr {[lindex $command 0] eq "set_input_delay" ? "input" : "output"}]
-      foreach bit [query_ports $query $directions] {
-        if {[dict get $directions $bit] ne $wanted} { continue }
-        foreach budget_side $sides {
-          dict set budgets $bit $budget_side [list $clock $value]
-        }
+  }
+}
+
+# Every revision must time a port on the clock that the one in force uses.
+set revision_budgets {}
+foreach revision $labels {
+  dict set revision_budgets $revision [port_budgets [dict get $revision_commands $revision] $directions]
+}
+set budgets [dict get $revision_budgets $in_force]
+dict for {revision other} $revision_budgets {
+  dict for {bit sides} $other {
+    dict for {budget_side entry} $sides {
+      if {[dict exists $budgets $bit $budget_side]
+          && [lindex $entry 0] ne [lindex [dict get $budgets $bit $budget_side] 0]} {
+        error "flat timing: revision $revision times $bit on [lindex $entry 0], revision $in_force on\
+          [lindex [dict get $budgets $bit $budget_side] 0]"
       }
     }
   }
@@ -374,14 +423,19 @@ dict for {name period} $tile_periods {
 }
 
 # CLOCK REFERENCE
-# A budget counts from the mean clock arrival at the tile's own registers,
-# late for launch and early for capture, measured in each instance.
+# The tile's sign-off counts its budgets from one register of each clock,
+# the one whose arrival midway between early and late lies nearest the mean
+# over the tile's registers, with macros and clock gates left out. Its timer
+# then takes that register's late arrival for every -max delay and its early
+# arrival for every -min delay, outputs included. Each instance here gets
+# its own register by the same rule, ties going to the first name.
 set latency {}
 foreach clock [dict keys $tile_periods] {
-  set sums {}
+  set arrivals {}
   foreach pin [all_registers -clock_pins -rise_clock [get_clocks $clock] -edge_triggered] {
     set cell [get_property $pin instance]
-    if {[get_property $cell is_macro] || [get_property $cell is_clock_gate]} { continue }
+    if {[get_property $cell is_macro] || [get_property $cell is_clock_gate]
+        || [get_property [get_property $cell liberty_cell] is_memory]} { continue }
     set name [get_full_name $pin]
     set tile [lindex [split $name /] 0]
     if {$tile ni $tiles} {
@@ -390,15 +444,26 @@ foreach clock [dict keys $tile_periods] {
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
     if {![is_time $late] || ![is_time $early]} { continue }
-    dict set sums $tile [lmap total [expr {[dict exists $sums $tile] ? [dict get $sums $tile] : {0 0 0}}] \
-      add [list $late $early 1] { expr {$total + $add} }]
+    dict lappend arrivals $tile [list $name $late $early]
   }
   foreach tile [concat $tiles column] {
-    if {![dict exists $sums $tile]} {
+    if {![dict exists $arrivals $tile]} {
       error "flat timing: no register of $tile is clocked by $clock"
     }
-    lassign [dict get $sums $tile] late early count
-    dict set latency $tile $clock [list [expr {$late / $count}] [expr {$early / $count}]]
+    set registers [lsort -index 0 [dict get $arrivals $tile]]
+    set mean [expr {[tcl::mathop::+ {*}[lmap register $registers {
+      expr {([lindex $register 1] + [lindex $register 2]) / 2}
+    }]] / [llength $registers]}]
+    set nearest {}
+    foreach register $registers {
+      lassign $register name late early
+      set offset [expr {abs(($late + $early) / 2 - $mean)}]
+      if {[llength $nearest] == 0 || $offset < [lindex $nearest 0]} {
+        set nearest [list $offset $name $late $early]
+      }
+    }
+    lassign $nearest offset name late early
+    dict set latency $tile $clock [list $late $early $name $mean [llength $registers]]
   }
 }
 
@@ -478,18 +543,19 @@ foreach tile $tiles {
     switch $direction,$side {
       input,max { set used [expr {$time - $late}] }
       input,min { set used [expr {$time - $early}] }
-      output,max { set used [expr {$period + $early - [dict get $uncertainty setup] - $time}] }
-      output,min { set used [expr {$late + [dict get $uncertainty hold] - $time}] }
+      output,max { set used [expr {$period + $late - [dict get $uncertainty setup] - $time}] }
+      output,min { set used [expr {$early + [dict get $uncertainty hold] - $time}] }
     }
     dict set figures $tile $bit [list $slack $time $used $timed_leaf]
   }
 }
 
 # BUDGET ROWS
-# Bus bits that share a budget form one row, which names the worst bit and
-# its instance. The worst path of that context is looked up, because a path
-# from an input without a clock (a reset under set_max_delay) is measured
-# here as if it were clocked, and the report says so.
+# Bus bits that share a budget in every revision form one row, which names
+# the worst bit and its instance. The worst path of that context is looked
+# up, because a path from an input without a clock (a reset under
+# set_max_delay) is measured here as if it were clocked, and the report
+# says so.
 proc group_name {bits} {
   if {[llength $bits] == 1} {
     return [lindex $bits 0]
@@ -503,12 +569,18 @@ set groups {}
 dict for {bit direction} $directions {
   if {![dict exists $budgets $bit $side]} { continue }
   regsub {\[\d+\]$} $bit "" bus
-  dict lappend groups [list $bus $direction {*}[dict get $budgets $bit $side]] $bit
+  set values [lmap revision $labels {
+    expr {[dict exists $revision_budgets $revision $bit $side]
+      ? [lindex [dict get $revision_budgets $revision $bit $side] 1] : "-"}
+  }]
+  dict lappend groups [list $bus $direction [lindex [dict get $budgets $bit $side] 0] $values] $bit
 }
 
 set rows {}
 dict for {key bits} $groups {
-  lassign $key bus direction clock budget
+  lassign $key bus direction clock values
+  set row [dict create port [group_name $bits] direction $direction clock $clock budgets $values used - margins [lmap value $values { set value - }] within - context - time - slack - \
+    slack_at - note ""]
   set worst_slack ""
   set worst_used ""
   foreach tile $tiles {
@@ -524,31 +596,44 @@ dict for {key bits} $groups {
       }
     }
   }
-  set name [group_name $bits]
   if {$worst_slack eq ""} {
-    lappend rows [list $name $direction $clock $budget - - - - - - - ""]
+    lappend rows $row
     continue
   }
   lassign $worst_used used time context leaf
-  set margin [expr {$side eq "max" ? $budget - $used : $used - $budget}]
+  set margins [lmap value $values {
+    expr {[is_time $value] ? [ps [expr {$side eq "max" ? $value - $used : $used - $value}]] : "-"}
+  }]
   set note ""
   set path [lindex [find_timing_paths -through [get_pins $leaf] -path_delay $side -group_path_count 1 \
     -endpoint_path_count 1] 0]
   if {$path ne "" && [get_property $path startpoint_clock] eq ""} {
     set note "the worst path starts at [get_full_name [get_property $path startpoint]], which has no clock"
   }
-  lappend rows [list $name $direction $clock $budget [ps $used] [ps $margin] [expr {$margin >= 0 ? "yes" : "no"}] \
-    $context [ps $time] [ps [lindex $worst_slack 0]] [lindex $worst_slack 1] $note]
+  dict set row used [ps $used]
+  dict set row margins $margins
+  dict set row within [expr {[lindex $margins end] >= 0 ? "yes" : "no"}]
+  dict set row context $context
+  dict set row time [ps $time]
+  dict set row slack [ps [lindex $worst_slack 0]]
+  dict set row slack_at [lindex $worst_slack 1]
+  dict set row note $note
+  lappend rows $row
 }
-set rows [lsort -dictionary -index 0 $rows]
+set rows [lmap entry [lsort -dictionary -index 0 [lmap row $rows { list [dict get $row port] $row }]] {
+  lindex $entry 1
+}]
 
 # PATHS
 set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
 report_checks -path_delay $side -group_path_count 20 -format end -digits 1 > $out/flat_paths_$corner.rpt
 report_checks -path_delay $side -group_path_count 3 -fields {fanout cap slew} -digits 1 >> $out/flat_paths_$corner.rpt
 
+set inputs [dict create column_netlist $::env(FLAT_COLUMN_NETLIST) tile_netlist $::env(FLAT_TILE_NETLIST) \
+  column_spef $::env(FLAT_COLUMN_SPEF) tile_spef $::env(FLAT_TILE_SPEF) sdc $::env(FLAT_SDC) tile_sdc $::env(FLAT_TILE_SDC)]
 set data [dict create corner $corner side $side worst $worst libraries $::env(FLAT_LIBS) latency $latency \
-  rows $rows untimed $untimed open $open_pins constant $constant_pins unclocked $unclocked_pins references $references replayed $replayed]
+  rows $rows untimed $untimed open $open_pins constant $constant_pins unclocked $unclocked_pins references $references \
+  replayed $replayed revisions $revisions inputs $inputs]
 set channel [open $out/flat_$corner.dat w]
 puts $channel $data
 close $channel
@@ -573,6 +658,9 @@ if {$corner eq "fast"} {
   if {[lsort [dict get $slow libraries]] eq [lsort [dict get $fast libraries]]} {
     error "flat timing: both corners read the same libraries"
   }
+  if {[dict get $slow inputs] ne [dict get $fast inputs] || [dict get $slow revisions] ne [dict get $fast revisions]} {
+    error "flat timing: $slow_file comes from other inputs or budget revisions than this session"
+  }
   dict for {tile clocks} [dict get $fast latency] {
     dict for {clock times} $clocks {
       set slow_late [lindex [dict get $slow latency $tile $clock] 0]
@@ -587,31 +675,62 @@ if {$corner eq "fast"} {
   }
 
   # BUDGET REPORT
-  set format "%-24s %-6s %-8s %7s %7s %7s %-6s %-34s %9s %8s %s"
+  set judged [expr {[llength $revisions] > 0}]
+  set budget_titles [lmap revision $labels { expr {$judged ? "rev $revision" : "budget"} }]
+  set margin_titles [lmap revision $labels { expr {$judged ? "margin $revision" : "margin"} }]
+  set format "%-24s %-6s %-8s[string repeat { %7s} [llength $labels]] %7s[string repeat { %8s} [llength $labels]] %-6s %-34s %9s %8s %s"
   set report [open $out/flat_budget.rpt w]
-  puts $report "Tile port budgets against flat timing, budget revision 1"
-  puts $report "column constraints $::env(FLAT_SDC), tile budgets $::env(FLAT_TILE_SDC)"
+  if {$judged} {
+    if {[llength $revisions] > 1} {
+      set listed "revisions [join [lrange $revisions 0 end-1] {, }] and $in_force, revision $in_force in force"
+    } else {
+      set listed "revision $in_force"
+    }
+    puts $report "Tile port budgets against flat timing, budget $listed"
+  } else {
+    puts $report "Tile port budgets against flat timing, one budget set"
+  }
+  puts $report "column constraints $::env(FLAT_SDC), tile constraints $::env(FLAT_TILE_SDC)"
   puts $report "written by scripts/flat_timing.tcl (make flat-timing) from $::env(FLAT_COLUMN_NETLIST), $::env(FLAT_TILE_NETLIST) and their SPEF files"
   puts $report ""
-  puts $report "Delays are in ps. The flat delay is the outside delay that the worst instance leaves at the"
-  puts $report "tile pin, counted from the mean clock arrival at that tile's registers as the budget is."
-  puts $report "A negative margin is out of budget. The time is the latest (setup) or earliest (hold)"
-  puts $report "arrival at the tile's loads for inputs, and the required time at the tile's driver for outputs."
+  puts $report "Delays are in ps. The flat delay is the outside delay that the worst of the eight instances leaves"
+  puts $report "at the tile pin. It counts from the register that the tile's sign-off counts a budget from, the one"
+  puts $report "whose clock arrival is nearest the mean over the tile's registers, taking its late arrival for"
+  puts $report "setup and its early arrival for hold. A negative margin is out of budget."
+  if {$judged} {
+    puts $report "Every row must be within the budget of revision $in_force, and the result says whether it is."
+  } else {
+    puts $report "The budgets are reported and not judged."
+  }
+  puts $report "The time is the latest (setup) or earliest (hold) arrival at the tile's loads for inputs, and"
+  puts $report "the required time at the tile's driver for outputs."
   set over {}
+  set over_counts [dict create {*}[concat {*}[lmap revision $labels { list $revision 0 }]]]
   foreach session [list $slow $fast] title {"Setup at the slow corner" "Hold at the fast corner"} {
     set check [expr {[dict get $session side] eq "max" ? "setup" : "hold"}]
     set notes {}
     puts $report ""
     puts $report $title
-    puts $report [format $format "tile port" dir clock budget flat margin within "flat delay at" time slack \
-      "worst slack at"]
+    puts $report [format $format "tile port" dir clock {*}$budget_titles flat {*}$margin_titles \
+      [expr {$judged ? "result" : "within"}] "flat delay at" time slack "worst slack at"]
     foreach row [dict get $session rows] {
-      puts $report [format $format {*}[lrange $row 0 end-1]]
-      if {[lindex $row end] ne ""} {
-        lappend notes "[lindex $row 0]: [lindex $row end]"
+      set result [dict get $row within]
+      if {$judged && $result ne "-"} {
+        set result [expr {$result eq "yes" ? "pass" : "FAIL"}]
       }
-      if {[is_time [lindex $row 5]] && [lindex $row 5] < 0} {
-        lappend over [list [lindex $row 5] [lindex $row 0] $check]
+      puts $report [format $format [dict get $row port] [dict get $row direction] [dict get $row clock] \
+        {*}[dict get $row budgets] [dict get $row used] {*}[dict get $row margins] $result \
+        [dict get $row context] [dict get $row time] [dict get $row slack] [dict get $row slack_at]]
+      if {[dict get $row note] ne ""} {
+        lappend notes "[dict get $row port]: [dict get $row note]"
+      }
+      foreach revision $labels margin [dict get $row margins] {
+        if {[is_time $margin] && $margin < 0} {
+          dict incr over_counts $revision
+          if {$revision eq $in_force} {
+            lappend over [list $margin [dict get $row port] $check]
+          }
+        }
       }
     }
     foreach note $notes {
@@ -620,18 +739,28 @@ if {$corner eq "fast"} {
   }
 
   puts $report ""
-  puts $report "Furthest over budget"
+  puts $report [expr {$judged ? "Furthest over budget in revision $in_force" : "Furthest over budget"}]
   foreach entry [lrange [lsort -real -index 0 $over] 0 9] {
     puts $report [format "%-24s %-6s %7s" [lindex $entry 1] [lindex $entry 2] [lindex $entry 0]]
   }
+  if {[llength $over] == 0} {
+    puts $report "none"
+  }
 
   puts $report ""
-  puts $report "Clock reference"
-  puts $report [format "%-10s %-8s %12s %12s %12s %12s" instance clock "slow late" "slow early" "fast late" "fast early"]
+  puts $report "Clock reference, the register of each instance and clock that budgets count from"
+  puts $report [format "%-10s %-8s %9s %10s %10s %10s %10s %10s %s" instance clock registers "slow mean" "slow late" \
+    "slow early" "fast late" "fast early" register]
   foreach tile [concat $tiles column] {
     foreach clock [dict keys $tile_periods] {
-      puts $report [format "%-10s %-8s %12s %12s %12s %12s" $tile $clock \
-        {*}[lmap time [concat [dict get $slow latency $tile $clock] [dict get $fast latency $tile $clock]] { ps $time }]]
+      lassign [dict get $slow latency $tile $clock] slow_late slow_early slow_register slow_mean count
+      lassign [dict get $fast latency $tile $clock] fast_late fast_early fast_register
+      set register [lindex [split $slow_register /] end-1]
+      if {$fast_register ne $slow_register} {
+        append register " (fast: [lindex [split $fast_register /] end-1])"
+      }
+      puts $report [format "%-10s %-8s %9d %10s %10s %10s %10s %10s %s" $tile $clock $count [ps $slow_mean] \
+        [ps $slow_late] [ps $slow_early] [ps $fast_late] [ps $fast_early] $register]
     }
   }
   dict for {clock reference} [dict get $slow references] {
@@ -659,10 +788,20 @@ if {$corner eq "fast"} {
   # VERDICT
   set setup [dict get $slow worst]
   set hold [dict get $fast worst]
-  puts [format "flat timing: setup %.1f ps (SS), hold %.1f ps (FF), %d of %d port budgets exceeded, report %s" \
-    $setup $hold [llength $over] [expr {[llength [dict get $slow rows]] + [llength [dict get $fast rows]]}] \
+  set total [expr {[llength [dict get $slow rows]] + [llength [dict get $fast rows]]}]
+  set counts [format "%d of %d port budgets exceeded" [dict get $over_counts $in_force] $total]
+  if {$judged} {
+    append counts " in revision $in_force"
+    foreach revision [lrange $labels 0 end-1] {
+      append counts ", [dict get $over_counts $revision] in revision $revision"
+    }
+  }
+  puts [format "flat timing: setup %.1f ps (SS), hold %.1f ps (FF), %s, report %s" $setup $hold $counts \
     $out/flat_budget.rpt]
   set failures {}
+  if {$judged && [dict get $over_counts $in_force] > 0} {
+    lappend failures "[dict get $over_counts $in_force] port budgets of revision $in_force exceeded"
+  }
   if {$setup < 0 || $hold < 0} {
     lappend failures "negative slack across the hierarchy"
   }

@@ -15,7 +15,7 @@ sdc = ["constraints/tile_shift.sdc"]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.sv"]
 
-# PORT BUDGETS, REVISION 1
+# PORT BUDGETS
 # A drive-4 buffer stands for the column's port buffer or crossbar repeater
 # that drives each input, and 5 fF for one such input with about 25 um of wire
 # behind an output.
@@ -24,54 +24,92 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
+# Revision 2 of the functional budgets, written by make budget-rev2 with the
+# constraints, from the worst of the eight flat contexts. Each entry holds the
+# constraints to that revision's -min (first) and -max (second).
 [[timing.port]]
 name = "arr_*"
 modes = ["func"]
-input_ns = [0.0, 0.46]
-output_ns = [0.0, 0.46]
+input_ns = [0.005, 0.57]
+output_ns = [-0.03, 0.545]
 
 [[timing.port]]
 name = "gather_*"
 modes = ["func"]
-input_ns = [0.0, 0.60]
-output_ns = [0.0, 0.70]
+input_ns = [0.035, 0.74]
+output_ns = [-0.025, 0.745]
 
 [[timing.port]]
 name = "fill_*"
 modes = ["func"]
-input_ns = [0.0, 0.60]
-output_ns = [0.0, 0.70]
+input_ns = [0.03, 0.74]
+output_ns = [-0.015, 0.69]
 
 [[timing.port]]
 name = "ring_in_*"
 modes = ["func"]
-input_ns = [0.0, 2.5]
+input_ns = [0.035, 0.285]
 
 [[timing.port]]
 name = "ring_out_*"
 modes = ["func"]
-output_ns = [0.0, 2.5]
+output_ns = [-0.005, 1.36]
 
-# Scan chain 0 runs on clk and chain 1 on ring_clk. In func each scan port has
-# half the period of its chain's clock on either side.
+# Scan chain 0 runs on clk and chain 1 on ring_clk.
 [[timing.port]]
 name = "scan_*[0]"
 modes = ["func"]
-input_ns = [0.0, 0.555]
-output_ns = [0.0, 0.555]
+input_ns = [0.04, 0.71]
+output_ns = [-0.01, 0.34]
 
 [[timing.port]]
 name = "scan_*[1]"
 modes = ["func"]
-input_ns = [0.0, 2.5]
-output_ns = [0.0, 2.5]
+input_ns = [0.035, 2.625]
+output_ns = [-0.005, 0.725]
 
-# In shift every port has half of the 10 ns period on either side.
+# Revision 2 of the shift budgets, from the flat run of that mode. The array
+# ports and scan inputs carry the column's half-period port delays and its
+# port buffers, so their -max lies above 5 ns.
 [[timing.port]]
-name = "*"
+name = "arr_*"
 modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+input_ns = [0.005, 5.18]
+output_ns = [-0.03, 5.5]
+
+[[timing.port]]
+name = "gather_*"
+modes = ["shift"]
+input_ns = [0.035, 0.74]
+output_ns = [-0.025, 0.745]
+
+[[timing.port]]
+name = "fill_*"
+modes = ["shift"]
+input_ns = [0.03, 0.74]
+output_ns = [-0.015, 0.69]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.035, 0.285]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [-0.005, 1.36]
+
+[[timing.port]]
+name = "scan_*[0]"
+modes = ["shift"]
+input_ns = [0.04, 5.155]
+output_ns = [-0.01, 0.34]
+
+[[timing.port]]
+name = "scan_*[1]"
+modes = ["shift"]
+input_ns = [0.035, 5.125]
+output_ns = [-0.005, 0.725]
 
 # CROSSINGS
 [[crossing]]
