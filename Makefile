@@ -92,7 +92,7 @@ build/tile/tile_fast.lib: build/tile/abstract.hash
 
 TILE_VIEWS := build/tile/tile.lef build/tile/tile_slow.lib build/tile/tile_typical.lib build/tile/tile_fast.lib
 
-build/tile/cts.hash: build/tile/4_place.odb $(TILE_CONSTRAINTS) $(FLOW_COMMON) flow/cts.tcl FORCE
+build/tile/cts.hash: build/tile/4_place.odb $(TILE_CONSTRAINTS) $(FLOW_COMMON) flow/cts.tcl flow/scan_stitch.tcl FORCE
 	$(call hash_inputs)
 
 # The tree's stage repairs hold at the fast corner as well.

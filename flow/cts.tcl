@@ -112,7 +112,7 @@ foreach entry $bank_pins {
 global_connect
 detailed_placement
 
-# REPAIR
+# TREE REPAIR
 # Port budgets count from the mean arrival at the registers once the tree
 # stands, so the constraints are read again.
 set ::clock_tree_built 1
@@ -120,7 +120,16 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_tree -max_slew $clock_sink_slew -max_skew $clock_max_skew
+
+# SCAN
+# The chains are stitched again along the leaves of the finished tree, since
+# evening out the tree moves registers between leaves.
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# SETUP AND HOLD
+# The database before this repair is kept for the report of hold classes.
 estimate_parasitics -placement
+save_stage 5_cts_tree
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -7,14 +7,19 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $tile_signal_layers -clock $tile_clock_layers
 
 # ROUTE
-# Setup and hold are repaired once more on the global route's wires, at SS
-# and FF, before the detailed route, because hold at the port registers
-# moves by a few ps from placement estimates to routed wires.
+# Setup is repaired once more on the global route's wires, and hold at SS
+# and FF only if an end has fallen under the margin since the tree's stage.
+# A hold repair also pads the ends that meet the margin narrowly, which took
+# 307 buffers on a tile whose worst end on these wires was 5.5 ps.
 global_route -congestion_report_file $::env(OUT_DIR)/7_route_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
+puts [format "route: worst hold slack %.1f ps on the global route" $hold_slack]
+if {$hold_slack < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(OUT_DIR)/7_route_drc.rpt -droute_time_limit $route_time_limit

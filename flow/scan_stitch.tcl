@@ -65,22 +65,57 @@ puts "scan: [dict size $reset_flops] flops take a reset value"
 # u_tile7 at the north end and run down the spine to the scan_out pins.
 set chain_clocks {clk ring_clk}
 set southward [expr {[$block getName] eq "column"}]
+set band_order [expr {$southward ? "-decreasing" : "-increasing"}]
 set band [expr {round($scan_band * $dbu)}]
+set leaf_band [expr {round($scan_leaf_band * $dbu)}]
+set by_leaf [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 foreach clock $chain_clocks chain {0 1} {
   set flops {}
   foreach inst [$block getInsts] {
     if {[regexp {^SDFH} [[$inst getMaster] getName]] && [flop_root $inst] eq $clock} {
-      lassign [center $inst] x y
-      set row [expr {$y / $band}]
-      set key [expr {$row % 2 ? -$x : $x}]
-      lappend flops [list $row $key $inst]
+      lappend flops $inst
     }
   }
-  set band_order [expr {$southward ? "-decreasing" : "-increasing"}]
-  set flops [lsort -integer $band_order -index 0 [lsort -integer -index 1 $flops]]
-  set order [lmap entry $flops {lindex $entry 2}]
-  if {[llength $order] == 0} {
+  if {[llength $flops] == 0} {
     error "scan chain $chain: no flops on $clock"
+  }
+
+  # Once the tree stands, the chain visits one leaf net after the other, in
+  # serpentine bands of the leaves' centres, and the flops of each leaf in
+  # serpentine bands of their own, so that nearly every scan path launches
+  # and captures on the same leaf buffer. Across two leaves the skew and the
+  # derates of both branches land on a path with no logic in it, and most
+  # of those took a hold buffer.
+  set leaves [dict create]
+  foreach inst $flops {
+    set leaf [expr {$by_leaf ? [[[$inst findITerm CLK] getNet] getName] : ""}]
+    dict lappend leaves $leaf $inst
+  }
+  set groups {}
+  dict for {leaf members} $leaves {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [center $inst] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set row [expr {($sum_y / [llength $members]) / $leaf_band}]
+    lappend groups [list $row [expr {$row % 2 ? -$x : $x}] $members]
+  }
+  set groups [lsort -integer $band_order -index 0 [lsort -integer -index 1 $groups]]
+
+  set order {}
+  foreach group $groups {
+    set entries {}
+    foreach inst [lindex $group 2] {
+      lassign [center $inst] x y
+      set row [expr {$y / $band}]
+      lappend entries [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+    }
+    set entries [lsort -integer $band_order -index 0 [lsort -integer -index 1 $entries]]
+    lappend order {*}[lmap entry $entries {lindex $entry 2}]
   }
 
   # The chain ends on the flop with a reset value that lies nearest its
@@ -108,13 +143,34 @@ foreach clock $chain_clocks chain {0 1} {
   }
   set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
+  # The tile's scan_in has no load until the chain is stitched, so the port
+  # buffers of the placement skip it. It gets a buffer here, which a second
+  # stitch finds and keeps.
   if {$southward} {
     set previous [$scan_out getNet]
   } else {
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set port_net [$scan_in getNet]
+    set iterms [$port_net getITerms]
+    if {[llength $iterms] == 1 && [[lindex $iterms 0] isInputSignal] &&
+        [regexp {^BUF} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      set input_buffer [[lindex $iterms 0] getInst]
+    } else {
+      set input_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_port_buffer] scan_in_buffer_$chain]
+      [$input_buffer findITerm A] connect $port_net
+      [$input_buffer findITerm Y] connect [odb::dbNet_create $block scan_in_net_$chain]
+      set pin_box [$scan_in getBBox]
+      $input_buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [$pin_box yMax]
+      $input_buffer setPlacementStatus PLACED
+    }
+    set previous [[$input_buffer findITerm Y] getNet]
   }
   foreach inst $order {
-    [$inst findITerm SI] connect $previous
+    set scan_input [$inst findITerm SI]
+    if {[$scan_input getNet] ne "NULL"} {
+      $scan_input disconnect
+    }
+    $scan_input connect $previous
     set output [[$inst findITerm QN] getNet]
     if {$output eq "NULL"} {
       set output [odb::dbNet_create $block "scan_net_${chain}_[$inst getId]"]
@@ -164,6 +220,7 @@ foreach clock $chain_clocks chain {0 1} {
     }
   }
   set last_name [[lindex $order end] getName]
-  puts "scan chain $chain on $clock: [llength $order] flops, last $last_name (reset value [dict get $reset_flops $last_name])"
+  set spread [expr {$by_leaf ? " on [dict size $leaves] leaves" : ""}]
+  puts "scan chain $chain on $clock: [llength $order] flops$spread, last $last_name (reset value [dict get $reset_flops $last_name])"
 }
 global_connect
