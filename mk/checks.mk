@@ -24,7 +24,7 @@ COLUMN_SIGNOFF_REPORT ?= build/signoff/column/report.json
   scan-tile scan-column scan-cases targets-tile targets-column targets-cases
 
 checks: xcheck xcheck-tile xcheck-tile-netlist xcheck-column-netlist scan-tile scan-column targets-tile targets-column
-checks-cases: xcheck-cases scan-cases targets-cases flat-timing-cases clocks-cases
+checks-cases: xcheck-cases scan-cases targets-cases flat-timing-cases clocks-cases liberty-check-cases
 
 # $(call expect_pass,top,sources,log,defines,plusargs,marker)
 define expect_pass

@@ -20,7 +20,8 @@ SIGNOFF_STEPS := \
   clocks:clocks-tile,clocks-column \
   check_targets.tile:targets-tile \
   check_targets.column:targets-column \
-  flat_timing:flat-timing
+  flat_timing:flat-timing \
+  liberty:liberty-check-tile
 
 .PHONY: signoff signoff-run-tile signoff-run-column
 signoff:

@@ -1,0 +1,518 @@
+# INPUTS
+foreach name {LIBERTY_CORNER LIBERTY_DB LIBERTY_SPEF LIBERTY_SDC LIBERTY_VIEW LIBERTY_TOLERANCE LIBERTY_OUT} {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+    error "liberty check: $name is not set"
+  }
+}
+set corner $::env(LIBERTY_CORNER)
+set view_file $::env(LIBERTY_VIEW)
+set tolerance $::env(LIBERTY_TOLERANCE)
+if {$corner ni {slow typical fast}} {
+  error "liberty check: LIBERTY_CORNER is $corner, not slow, typical or fast"
+}
+if {![string is double -strict $tolerance] || $tolerance <= 0} {
+  error "liberty check: LIBERTY_TOLERANCE is '$tolerance', not a time in ps"
+}
+source [file join [file dirname [info script]] .. flow common.tcl]
+
+foreach file [concat $::env(LIBERTY_DB) $::env(LIBERTY_SPEF) $::env(LIBERTY_SDC) $view_file $liberty_files $::env(EXTRA_LIBS) $::env(EXTRA_LEFS)] {
+  if {![file exists $file]} {
+    error "liberty check: $file is missing"
+  }
+}
+# A library of another corner would mix its delays into this one's. A
+# block's view among the extra libraries must be of this corner too.
+if {[llength $hold_liberty_files] > 0} {
+  error "liberty check: hold libraries are set, but a run reads one corner alone"
+}
+set corner_tags {slow SS typical TT fast FF}
+foreach file [concat $liberty_files $::env(EXTRA_LIBS)] {
+  if {[regexp {_(SS|TT|FF)_} [file tail $file] -> tag] && $tag ne [dict get $corner_tags $corner]} {
+    error "liberty check: [file tail $file] belongs to another corner than $corner"
+  }
+}
+foreach file $::env(EXTRA_LIBS) {
+  if {![regexp {_(slow|typical|fast)\.lib$} [file tail $file] -> tag] || $tag ne $corner} {
+    error "liberty check: [file tail $file] is no view of the $corner corner"
+  }
+}
+if {![regexp {_(slow|typical|fast)\.lib$} [file tail $view_file] -> tag] || $tag ne $corner} {
+  error "liberty check: [file tail $view_file] is not named as a view of the $corner corner"
+}
+file mkdir $::env(LIBERTY_OUT)
+
+# DESIGN
+# The view is written without port drivers, so the own timing is measured
+# the same way, with every port switching at zero slew.
+read_libraries
+if {[file extension $::env(LIBERTY_DB)] eq ".def"} {
+  read_def $::env(LIBERTY_DB)
+} else {
+  read_db $::env(LIBERTY_DB)
+}
+set design_name [[ord::get_db_block] getName]
+set ::skip_port_drivers 1
+set ::clock_tree_built 1
+read_sdc $::env(LIBERTY_SDC)
+source $rc_script
+set_propagated_clock [all_clocks]
+read_spef $::env(LIBERTY_SPEF)
+if {abs([sta::time_sta_ui 1e-12] - 1.0) > 1e-9} {
+  error "liberty check: the timer does not report in ps"
+}
+
+# LIBERTY TEXT
+proc group_end {text open} {
+  set depth 0
+  set length [string length $text]
+  for {set index $open} {$index < $length} {incr index} {
+    switch -- [string index $text $index] {
+      "\{" { incr depth }
+      "\}" {
+        incr depth -1
+        if {$depth == 0} { return $index }
+      }
+    }
+  }
+  error "liberty check: unbalanced group in [file tail $::view_file]"
+}
+
+proc numbers {quoted} {
+  return [lmap value [split [string map {\" "" \\ "" " " "" "\n" "" "\t" ""} $quoted] ,] {
+    if {$value eq ""} continue
+    if {![string is double -strict $value]} {
+      error "liberty check: '$value' in [file tail $::view_file] is no number"
+    }
+    set value
+  }]
+}
+
+# Groups of one kind within a text, as {name body} pairs. The scan goes on
+# after the end of each group found, so it never looks inside one.
+proc groups {text kind} {
+  set found {}
+  set start 0
+  while {[regexp -indices -start $start "(?:^|\[^A-Za-z_\])$kind\\s*\\(\\s*\"?(\[^\")\]*)\"?\\s*\\)\\s*\\\{" $text at name_at]} {
+    set open [lindex $at 1]
+    set close [group_end $text $open]
+    lappend found [list [string range $text {*}$name_at] [string range $text [expr {$open + 1}] [expr {$close - 1}]]]
+    set start $close
+  }
+  return $found
+}
+
+proc attribute {text name} {
+  if {[regexp "(?:^|\[\\s;\])$name\\s*:\\s*\"?(\[^\";\]*)\"?\\s*;" $text -> value]} {
+    return [string trim $value]
+  }
+  return ""
+}
+
+set channel [open $view_file]
+set view_text [read $channel]
+close $channel
+
+# Units
+if {![regexp {time_unit\s*:\s*"1(ps|ns)"} $view_text -> unit]} {
+  error "liberty check: cannot read the time unit of $view_file"
+}
+set time_scale [dict get {ps 1.0 ns 1000.0} $unit]
+if {![regexp {capacitive_load_unit\s*\(\s*1\s*,\s*(ff|pf)\s*\)} [string tolower $view_text] -> unit]} {
+  error "liberty check: cannot read the capacitance unit of $view_file"
+}
+set cap_scale [dict get {ff 1.0 pf 1000.0} $unit]
+
+# Templates
+set templates {}
+foreach group [groups $view_text lu_table_template] {
+  lassign $group name body
+  set template {}
+  foreach index {1 2} {
+    set variable [attribute $body variable_$index]
+    if {$variable eq ""} { continue }
+    if {![regexp "index_$index\\s*\\(\\s*(\"\[^\"\]*\")\\s*\\)" $body -> values]} {
+      error "liberty check: the template $name has no index_$index"
+    }
+    lappend template [list $variable [numbers $values]]
+  }
+  dict set templates $name $template
+}
+
+# A table as its axes (variable and points) and its rows of values.
+proc read_table {text kind} {
+  if {![regexp "$kind\\s*\\(\\s*(\\w+)\\s*\\)\\s*\\\{(\[^\\\}\]*)\\\}" $text -> name body]} {
+    return ""
+  }
+  if {$name eq "scalar"} {
+    set axes {}
+  } else {
+    if {![dict exists $::templates $name]} {
+      error "liberty check: the template $name is not defined"
+    }
+    set axes [dict get $::templates $name]
+  }
+  set count 0
+  foreach axis $axes {
+    incr count
+    if {[regexp "index_$count\\s*\\(\\s*(\"\[^\"\]*\")\\s*\\)" $body -> values]} {
+      lset axes [expr {$count - 1}] 1 [numbers $values]
+    }
+  }
+  if {![regexp {values\s*\((.*)\)} $body -> values]} {
+    error "liberty check: a $kind table has no values"
+  }
+  set rows [lmap row [regexp -all -inline {"[^"]*"} $values] { numbers $row }]
+  set width [expr {[llength $axes] == 2 ? [llength [lindex $axes 1 1]] : 1}]
+  set height [expr {[llength $axes] >= 1 ? [llength [lindex $axes 0 1]] : 1}]
+  if {[llength $axes] == 1} {
+    set rows [list [lindex $rows 0]]
+    set width $height
+    set height 1
+  }
+  if {[llength $rows] != $height || [lsearch -not -exact [lmap row $rows { llength $row }] $width] >= 0} {
+    error "liberty check: a $kind table does not fit its axes"
+  }
+  return [list $axes $rows]
+}
+
+# Linear between points and carried on past either end, as the timer does.
+proc axis_step {points value} {
+  if {[llength $points] == 1} {
+    return [list 0 0 0.0]
+  }
+  set last [expr {[llength $points] - 2}]
+  for {set index 0} {$index < $last} {incr index} {
+    if {$value < [lindex $points [expr {$index + 1}]]} { break }
+  }
+  set low [lindex $points $index]
+  set high [lindex $points [expr {$index + 1}]]
+  return [list $index [expr {$index + 1}] [expr {($value - $low) / ($high - $low)}]]
+}
+
+proc table_value {table conditions} {
+  lassign $table axes rows
+  set steps {}
+  foreach axis $axes {
+    lassign $axis variable points
+    if {![dict exists $conditions $variable]} {
+      error "liberty check: no condition is set for a table over $variable"
+    }
+    lappend steps [axis_step $points [dict get $conditions $variable]]
+  }
+  if {[llength $axes] == 0} {
+    return [lindex $rows 0 0]
+  }
+  if {[llength $axes] == 1} {
+    lassign [lindex $steps 0] low high share
+    set row [lindex $rows 0]
+    return [expr {[lindex $row $low] + ([lindex $row $high] - [lindex $row $low]) * $share}]
+  }
+  lassign [lindex $steps 0] row_low row_high row_share
+  lassign [lindex $steps 1] column_low column_high column_share
+  set values {}
+  foreach row [list $row_low $row_high] {
+    set low [lindex $rows $row $column_low]
+    set high [lindex $rows $row $column_high]
+    lappend values [expr {$low + ($high - $low) * $column_share}]
+  }
+  lassign $values first second
+  return [expr {$first + ($second - $first) * $row_share}]
+}
+
+# Arcs of the cell
+set cells [lmap group [groups $view_text cell] { if {[lindex $group 0] ne $design_name} continue; set group }]
+if {[llength $cells] != 1} {
+  error "liberty check: $view_file has [llength $cells] cells named $design_name"
+}
+set cell_text [lindex $cells 0 1]
+# The scan finds the bits of every bus too, since it does not stop at a bus
+# group.
+set pin_groups [groups $cell_text pin]
+
+# Each arc is {pin kind related side edge table}. A table is read at the
+# conditions that the own timing below is measured at: no slew at any port
+# and the constraints' load on each output beside the pin's own capacitance.
+set arcs {}
+set skipped_types {}
+set pin_caps {}
+foreach group $pin_groups {
+  lassign $group pin body
+  set direction [attribute $body direction]
+  set capacitance [attribute $body capacitance]
+  if {$capacitance ne ""} {
+    dict set pin_caps $pin [expr {$capacitance * $cap_scale}]
+  }
+  foreach timing [groups $body timing] {
+    set text [lindex $timing 1]
+    set type [attribute $text timing_type]
+    set related [attribute $text related_pin]
+    switch -- $type {
+      rising_edge {
+        if {$direction ne "output"} {
+          error "liberty check: $pin has a clock-to-output arc but is no output"
+        }
+        set side [expr {[attribute $text sdf_cond] ne "" ? "early" : "late"}]
+        set count [llength $arcs]
+        foreach {edge kind} {rise cell_rise fall cell_fall} {
+          set table [read_table $text $kind]
+          if {$table ne ""} {
+            lappend arcs [list $pin output $related $side $edge $table]
+          }
+        }
+        if {[llength $arcs] == $count} {
+          error "liberty check: the $side clock-to-output arc of $pin has no table"
+        }
+      }
+      setup_rising -
+      hold_rising {
+        set side [expr {$type eq "setup_rising" ? "setup" : "hold"}]
+        set count [llength $arcs]
+        foreach {edge kind} {rise rise_constraint fall fall_constraint} {
+          set table [read_table $text $kind]
+          if {$table ne ""} {
+            lappend arcs [list $pin $side $related $side $edge $table]
+          }
+        }
+        if {[llength $arcs] == $count} {
+          error "liberty check: the $side arc of $pin from $related has no table"
+        }
+      }
+      min_clock_tree_path -
+      max_clock_tree_path {
+        set side [expr {$type eq "min_clock_tree_path" ? "early" : "late"}]
+        set count [llength $arcs]
+        foreach {edge kind} {rise cell_rise fall cell_fall} {
+          set table [read_table $text $kind]
+          if {$table ne ""} {
+            lappend arcs [list $pin insertion $pin $side $edge $table]
+          }
+        }
+        if {[llength $arcs] == $count} {
+          error "liberty check: the $type of $pin has no table"
+        }
+      }
+      min_pulse_width -
+      minimum_period {
+        dict incr skipped_types $type
+      }
+      default {
+        error "liberty check: $pin has an arc of type '$type', which this check does not compare"
+      }
+    }
+  }
+}
+if {[llength $arcs] == 0} {
+  error "liberty check: $view_file has no arcs to compare"
+}
+
+# CONDITIONS
+# Loads as the constraints set them
+set sdc_copy $::env(LIBERTY_OUT)/liberty_${corner}_constraints.sdc
+write_sdc $sdc_copy
+set loads {}
+set channel [open $sdc_copy]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^set_load\s+(?:-pin_load\s+)?([-\d.eE]+)\s+\[get_ports \{([^\}]*)\}\]} $line -> value names]} {
+    foreach name $names {
+      dict set loads $name $value
+    }
+  }
+}
+close $channel
+
+# The views leave clock uncertainty to the design that reads them.
+set_clock_uncertainty 0 [all_clocks]
+
+proc clock_of_port {name} {
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[get_full_name $source] eq $name} {
+        return $clock
+      }
+    }
+  }
+  error "liberty check: no clock is defined on $name"
+}
+
+proc is_time {value} {
+  return [expr {[string is double -strict $value] && abs($value) < 1e20}]
+}
+
+# A port whose paths end on a set_max_delay bound is no registered port, and
+# its arcs are listed apart.
+proc bounded {port side} {
+  set options [expr {$side eq "output" ? "-to" : "-from"}]
+  set path_end [lindex [find_timing_paths $options $port -path_delay max] 0]
+  return [expr {$path_end ne "" && [$path_end is_path_delay]}]
+}
+
+proc property_time {object property} {
+  set value [get_property $object $property]
+  if {![is_time $value]} {
+    return ""
+  }
+  return $value
+}
+
+# OWN TIMING
+# Setup and hold stand in the view with the mode's derates, as the layout's
+# own timing gives them. Delays stand in it without derates, because the
+# timer that reads the view derates them again, so clock-to-output and
+# insertion are measured with the derates taken off.
+set own {}
+set bounded_pins {}
+set missing {}
+foreach arc $arcs {
+  lassign $arc pin kind related side edge table
+  if {$kind ni {setup hold}} { continue }
+  set port [get_ports -quiet $pin]
+  if {$port eq ""} {
+    lappend missing "$pin: no such port in the layout"
+    continue
+  }
+  if {[bounded $port input]} {
+    dict set bounded_pins $pin 1
+    continue
+  }
+  set clock [clock_of_port $related]
+  if {$side eq "setup"} {
+    set required [property_time $port required_max_$edge]
+    set value [expr {$required eq "" ? "" : [get_property $clock period] - $required}]
+  } else {
+    set value [property_time $port required_min_$edge]
+  }
+  dict set own [lrange $arc 0 4] $value
+}
+
+unset_timing_derate
+
+foreach arc $arcs {
+  lassign $arc pin kind related side edge table
+  if {$kind eq "output"} {
+    set port [get_ports -quiet $pin]
+    if {$port eq ""} {
+      lappend missing "$pin: no such port in the layout"
+      continue
+    }
+    if {[bounded $port output]} {
+      dict set bounded_pins $pin 1
+      continue
+    }
+    set property [expr {$side eq "late" ? "arrival_max_$edge" : "arrival_min_$edge"}]
+    dict set own [lrange $arc 0 4] [property_time $port $property]
+  } elseif {$kind eq "insertion"} {
+    # The registers of a hardened block lie behind its own view's tables,
+    # which the timer leaves out of their arrival.
+    if {[llength $::env(EXTRA_LIBS)] > 0} {
+      error "liberty check: the insertion delay of a level with hardened blocks is not compared here"
+    }
+    set clock [clock_of_port $pin]
+    set edge_time [sta::time_sta_ui [lindex [$clock waveform] [expr {$edge eq "rise" ? 0 : 1}]]]
+    set values {}
+    foreach register [all_registers -clock_pins -clock [get_name $clock]] {
+      set property [expr {$side eq "late" ? "arrival_max_$edge" : "arrival_min_$edge"}]
+      set value [property_time $register $property]
+      if {$value ne ""} {
+        lappend values [expr {$value - $edge_time}]
+      }
+    }
+    if {[llength $values] == 0} {
+      dict set own [lrange $arc 0 4] ""
+    } else {
+      dict set own [lrange $arc 0 4] [expr {$side eq "late" ? [tcl::mathfunc::max {*}$values] : [tcl::mathfunc::min {*}$values]}]
+    }
+  }
+}
+
+# COMPARISON
+set rows {}
+set over {}
+set compared 0
+set worst 0.0
+foreach arc $arcs {
+  lassign $arc pin kind related side edge table
+  set key [lrange $arc 0 4]
+  if {[dict exists $bounded_pins $pin]} { continue }
+  if {![dict exists $own $key]} { continue }
+  set own_value [dict get $own $key]
+  if {$own_value eq ""} {
+    lappend missing "$pin $kind $side $edge: the layout has no such path"
+    continue
+  }
+  set conditions [dict create input_net_transition 0.0 related_pin_transition 0.0 constrained_pin_transition 0.0]
+  if {$kind eq "output"} {
+    if {![dict exists $loads $pin] || ![dict exists $pin_caps $pin]} {
+      lappend missing "$pin: no load in the constraints or no capacitance in the view"
+      continue
+    }
+    dict set conditions total_output_net_capacitance [expr {[dict get $pin_caps $pin] + [dict get $loads $pin]}]
+  }
+  set view_value [expr {[table_value $table $conditions] * $time_scale}]
+  set difference [expr {$view_value - $own_value}]
+  incr compared
+  set row [format "%-26s %-9s %-8s %-5s %-4s %9.2f %9.2f %8.2f" $pin $kind $related $side $edge $view_value $own_value $difference]
+  lappend rows $row
+  if {abs($difference) > $tolerance} {
+    lappend over $row
+  }
+  if {abs($difference) >= abs($worst)} {
+    set worst $difference
+  }
+}
+
+# Registered ports that the layout times and the view leaves out
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_ports [get_full_name $source] 1
+  }
+}
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_full_name $port]
+  if {[dict exists $bounded_pins $name] || [dict exists $clock_ports $name]} { continue }
+  set has_arc 0
+  foreach arc $arcs {
+    if {[lindex $arc 0] eq $name} {
+      set has_arc 1
+      break
+    }
+  }
+  if {$has_arc} { continue }
+  set side [expr {[get_property $port direction] eq "output" ? "output" : "input"}]
+  set path_end [lindex [find_timing_paths [expr {$side eq "output" ? "-to" : "-from"}] $port -path_delay max] 0]
+  if {$path_end ne "" && ![$path_end is_path_delay] && [is_time [$path_end slack]]} {
+    lappend missing "$name: timed in the layout, but the view has no arc"
+  }
+}
+
+# REPORT
+set report $::env(LIBERTY_OUT)/liberty_$corner.txt
+set channel [open $report w]
+puts $channel [format "%-26s %-9s %-8s %-5s %-4s %9s %9s %8s" pin arc clock side edge "view ps" "own ps" "diff"]
+foreach row $rows {
+  puts $channel $row
+}
+puts $channel ""
+puts $channel "bounded by set_max_delay, not compared: [lsort -dictionary [dict keys $bounded_pins]]"
+dict for {type count} $skipped_types {
+  puts $channel "not compared: $count arcs of type $type"
+}
+foreach line $missing {
+  puts $channel "miss: $line"
+}
+foreach line $over {
+  puts $channel "over: $line"
+}
+close $channel
+
+set summary [format "%d arcs within %.1f ps, worst %+.2f ps" $compared $tolerance $worst]
+if {[llength $over] > 0 || [llength $missing] > 0} {
+  foreach line [lrange $over 0 9] {
+    puts "liberty check: over $line"
+  }
+  foreach line [lrange $missing 0 9] {
+    puts "liberty check: miss $line"
+  }
+  error "liberty check: FAIL $corner, [llength $over] of $compared arcs over $tolerance ps, [llength $missing] misses, see $report"
+}
+puts "liberty check: PASS $corner, $summary, see $report"
