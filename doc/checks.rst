@@ -134,19 +134,33 @@ crossing bounds, false hold paths and the SRAM derate) are replayed in every
 instance.
 
 For every tile port, bus bits grouped where they share a budget, the report
-``build/checks/flat/MODE/flat_budget.rpt`` gives the budget of revision 1
-from the tile's SDC of that mode, the outside delay that the worst of the
-eight instances leaves at the tile pin, the margin between them, the arrival
-or required time behind it, the worst flat slack and the instances they come
-from. The outside delay is counted from the mean clock arrival at that
-tile's registers, as the tile's budget is.
+``build/checks/flat/MODE/flat_budget.rpt`` gives the budgets of revisions 1
+and 2 from the tile's SDC of that mode, the outside delay that the worst of
+the eight instances leaves at the tile pin, the margin to each revision, the
+arrival or required time behind it, the worst flat slack and the instances
+they come from. The outside delay is counted from the register that the
+tile's sign-off counts a budget from (the one nearest the mean clock arrival
+over the tile's registers, late for a maximum and early for a minimum), in
+each instance. ``make budget-rev2`` writes revision 2 from the latest run of
+each mode (``scripts/budget_rev2.tcl``).
 
-It fails on negative setup or hold slack, on a tile pin that the tile's SDC
-constrains but flat timing leaves untimed, on a net without parasitics, on a
-constraint that matches nothing, on a tile constraint that it does not
-read, and on a missing input. A port over its budget is marked and counted,
-but does not fail the run: the budget report is what the second revision is
-derived from.
+It fails on negative setup or hold slack, on a port over its budget in the
+revision in force (revision 2), on a tile pin that the tile's SDC constrains
+but flat timing leaves untimed, on a net without parasitics, on a constraint
+that matches nothing, on a tile constraint that it does not read, on tile
+constraints that never read the revision variable, and on a missing input.
+
+Liberty views of the tile
+-------------------------
+
+``make liberty-check-tile`` compares every port arc of the tile's Liberty
+view at each corner with the tile's own timing on its final database and
+parasitics, one session a corner (``scripts/liberty_check.tcl``): clock to
+output, setup and hold at the registered ports, and the insertion delay at
+``clk`` and ``ring_clk``. It fails on a difference over 5 ps, on a timed port
+that the view has no arc for, on an arc type that it does not compare, on a
+library of another corner and on a missing file. ``make handoff`` runs it on
+the hand-off views as well.
 
 Clock trees
 -----------
@@ -157,11 +171,15 @@ and walk every clock tree from its port to the register, SRAM and tile clock
 pins. For each clock they report sinks, insertion delay, skew and the worst
 slew with its pin, and at the column they add each tile's insertion from
 the same corner's timing view. A run fails where a tree pin is over the
-kit's 60 ps at the typical corner or over a ``set_max_transition`` of the
-mode, where a tree has no sinks, where a tree net has no parasitics, or where
+kit's 60 ps at the typical corner or over the mode's clock-path limit
+(65 ps at every corner, ``set_max_transition -clock_path``), where a tree
+has no sinks, where a tree net has no parasitics, or where
 its sinks or latency disagree with the timer's. Skew here is the latest late
 arrival less the earliest early one, with the derates, so it is reported and
-not judged.
+not judged. Every tree pin (buffers and inverters, clock gates, muxes, and
+the clock pins of registers, SRAMs and tiles) is written with its cell, role,
+slews and limits to ``clocks_LEVEL_CORNER_MODE_pins.txt``, worst first, and
+every pin over its limit is listed in the run's report.
 
 ``make signoff``
 ----------------
@@ -229,6 +247,24 @@ Bad inputs
        a 5 ps clock-path limit, a clock with no sinks, mixed corners, a
        missing file
 
+   * - ``clock_corner.sdc``
+     - ``clocks-cases``
+     - a 26 ps clock-path limit, met at the typical corner beside a 5 ps
+       data-path limit on the same clock, and missed at the slow corner by
+       the gated leaf alone
+   * - ``flat_revision_tile.sdc``, ``flat_revision_over_tile.sdc``
+     - ``flat-timing-cases``
+     - the first must pass with revision 1 over and revision 2 within
+       budget; in the second, revision 2 is over
+   * - ``flat_shift_tile.sdc`` with its two revisions
+     - ``flat-timing-cases``
+     - revision 2 of the shift budgets is 6 ps short of the launch
+   * - ``liberty_case.def`` and its view, written at run time, with
+       ``liberty_shift_arc.tcl``
+     - ``liberty-check-cases``
+     - must pass as written; a clock-to-output moved by 8 ps, a setup moved
+       by 6 ps and a missing view fail
+
 What the checks do not cover
 ----------------------------
 
@@ -243,3 +279,6 @@ What the checks do not cover
   room that the router found in them.
 - The IR split reads the figure that sign-off reports for each level. It does
   not check the drop per rail or the current density.
+- Flat timing times hold at FF only, so the minimum budgets rest on FF.
+- The Liberty check covers the tile's views, not the column's, whose
+  insertion passes through the tiles' views.

@@ -417,6 +417,10 @@ Each further 1,000 cells add 214 um2 of core, about 2.2 um of tile height and
 - The fill logic lies west of centre, the bank arbiters and the 3-by-4
   crossbar in the centre, and the engines, FIFOs and array-port registers
   east of centre.
+- The tile leaves M6 to the column over a band 36 um wide along its whole
+  west edge, over the west banks and the first 18 um of logic beside them.
+  Its own wires keep to M1 to M5 there, and its abstract shows M6 free in
+  the band apart from the M6 supply straps, which cross it.
 
 Column
 ~~~~~~
@@ -429,42 +433,38 @@ runs from each tile's north edge to the next tile's south edge.
 quantity                                  planned                   frozen
 ========================================  ========================  ========================
 channel between tiles, 20 x 0.576 um      11.52 um                  11.52 um
-spine on the west side                    11.52 um                  23.04 um
+spine on the west side                    11.52 um                  11.52 um
 strip for port buffers on the east side   4.032 um                  4.032 um
 strip at the south and north ends         3.456 um                  5.76 um
 tile pitch                                119.808 um                115.2 um
-width, spine + tile + east strip          114.048 um                123.264 um
+width, spine + tile + east strip          114.048 um                111.744 um
 height, 8 tiles, 7 channels, 2 strips     953.856 um                921.600 um
-aspect                                    1 : 8.4                   1 : 7.5
+aspect                                    1 : 8.4                   1 : 8.2
 ========================================  ========================  ========================
 
-The spine is wider than planned because the crossbar's own wiring needs the
-room. With the planned 11.52 um spine the column's global route overflowed
-by about 22,000 tracks beside ``u_tile3`` and ``u_tile4``, and at 17.28 um
-the detailed router could not finish there. At 23.04 um the column routes
-clean. This is wider than the 12 um that the targets allow a top channel,
-and is listed as a miss.
+The outline frozen at RTL freeze allows at most 112.224 um of width (a 12 um
+spine), and the column is 111.744 x 921.600 um, 102,983 um2.
 
 - The crossbar lies in the spine beside tiles 3 and 4 and in the channel
-  between them, where the placer puts it without a region. Its longest leg runs from the middle of ``u_tile0`` or ``u_tile7`` to
-  that channel, about 420 um, and its shortest, from ``u_tile3`` or
-  ``u_tile4``, about 60 um.
+  between them, where the placer puts it without a region. Its longest leg
+  runs from the middle of ``u_tile0`` or ``u_tile7`` to that channel, about
+  420 um, and its shortest, from ``u_tile3`` or ``u_tile4``, about 60 um.
+- Most lanes run on M7 over the tiles' west band. They reach it over the
+  band on M6, which the tiles leave free, and drop to the height of their
+  tile pin there, so the spine carries the crossbar and the last hop of
+  each lane.
 - The ring master and the scan inputs sit at the spine's south end. The ring
   and the scan chains come back from ``u_tile7``'s north edge down the spine.
   The end strips carry the ring and scan between the spine and the tiles'
   south and north edges.
 - The ``net_``, ``clk`` and ``ring_clk`` pins are on the west edge in the
   middle, beside the crossbar.
-- The column's ``arr_`` pins leave the east edge in tile order, beside each
-  tile's own ``arr_`` pins. Sign-off requires a buffer at every port, and the
-  east strip holds them. Its 1,608 buffers need about 140 um2 of its
-  3,850 um2.
+- The column's ``arr_`` pins leave the east edge in tile order, each at the
+  height of the tile pin that it serves. Sign-off requires a buffer at every
+  port, and the east strip holds them beside the tile's pins. Its rows are
+  1.9 um wide, so the floorplan keeps rows down to 1 um.
 - Standard-cell rows fill the spine, every channel, the end strips and the
-  east strip, about 31,500 um2 beside the tiles for 3,325 um2 of cells once
-  routed.
-- Rows in the spine and the east strip are narrower than 14 um. Tap insertion
-  skips such rows beside a macro by default, so the column's floorplan places
-  their taps itself.
+  east strip.
 
 Routing through the crossbar cut
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -482,22 +482,23 @@ and the returning ring and scan wires pass.
      - wires
      - tracks
    * - spine beside ``u_tile3`` or ``u_tile4`` (vertical, M3, M5, M7)
-     - 4 x 221 + 46 = 930
-     - 320 + 240 + 180 = 740 gross, about 700 net of straps
+     - 4 x 221 + 46 = 930, and the crossbar's own wiring
+     - 320 + 240 + 180 = 740 gross, about 650 net of straps
+   * - over a tile's west band, 36 um (M7 vertical, M6 horizontal)
+     - the lanes that do not fit in the spine
+     - 562 on M7 gross, about 440 net of straps
    * - a channel, 11.52 um (horizontal, M2, M4, M6)
      - up to 221 turning east
      - 298 + 240 + 180 = 718 gross (M2 has 7 tracks per 0.27 um row)
-   * - over a tile (M7 only, vertical)
-     - the rest, about 230
-     - 1,539 gross
 
-About 230 wires on each side do not fit in the planned spine. They turn east
-in a channel north or south of their tile and run on M7 over the tiles to the
-crossbar channel. Over a tile the column has only M7, which is vertical, so a
-wire can change track only in a channel. The count above leaves out the
-crossbar's own wiring between its stations, selects and arbiters, which the
-global route showed to be the larger part (run 012 of the run records), so
-the frozen spine is 23.04 um.
+A tile blocks M1 to M5 over its whole outline and M6 outside its west band,
+so the column reaches M7 over a tile only through the band or a channel.
+Without the band, the lanes that rose to M7 beside the spine had no track to
+hop across, and the global route overflowed by about 22,000 gcell edges
+beside tiles 2 to 5. Holding the crossbar in the channels, or splitting it
+by tile beside each tile, made it worse (run 016 of the run records). The
+global route of the column also cuts every layer's capacity by 15%, which
+spreads the lanes over the band before detailed routing.
 
 Clocks
 ------
@@ -521,6 +522,20 @@ macro tree, so the banks are not clocked early against the flops around them.
 ``ring_clk`` runs the same way to the ring master and to each tile's
 ``ring_clk`` pin. Its hops between tiles are short, so hold on the ring
 depends on the skew between neighbours rather than on the wire.
+
+Both levels limit the slew on clock paths to 65 ps (``set_max_transition
+-clock_path``). ASAP7 limits the slew at clock pins to 60 ps at the typical
+corner, but a clock-path limit in the constraints holds at every corner that
+is timed, so the slow corner binds it. On the routed trees of run 013 the
+slew at each tree pin grew from TT to SS by a factor between 1.16 and 1.55.
+The smallest factors belong to pins at the far end of long clock wires (the
+tiles' ``clk`` pins in the column, 1.16), because wire resistance is the same
+at every corner. A pin at 65 ps at SS is then at most 56 ps at TT, which
+keeps 7% of the kit's limit in hand. The trees are built to 60 ps at the
+register pins at SS, and the tile's root is a BUFx24 and its SRAM clock
+buffers BUFx12f, which took its worst pin at SS from 61.7 to 56.7 ps. The
+clock check reads every pin of both levels' trees at each corner and mode
+against the limit.
 
 Clock gates, each an ICG behind a wrapper, cover the FIFO storage and the
 configuration shadow registers. A gate's enable includes the synchronized
@@ -585,7 +600,10 @@ Scan
 
 Scan uses one chain per clock domain: chain 0 on ``clk`` and chain 1 on
 ``ring_clk``. The flops are swapped for scan flops after the floorplan and
-stitched by location after the first global placement. Chains enter a tile at
+stitched by location after the first global placement. In the tile the
+chains are stitched again once the clock tree stands, leaf by leaf in
+serpentine bands, so that neighbours on a chain share a clock leaf and a scan
+path needs no hold buffer. Chains enter a tile at
 its south edge and leave at its north edge, so the column's chains run
 through ``u_tile0`` to ``u_tile7`` in order and then through the column's own
 registers to ``scan_out``. The ASAP7 scan flop has only an inverted output, so
@@ -676,10 +694,130 @@ as crossings. The scan ports are timed in ``shift`` only.
 
 Flat timing runs on the column's and the eight tiles' routed netlists, each
 with its own parasitics, at SS for setup and FF for hold, in both modes. It
-reports each tile port's budget against its worst slack over the eight
-instances, and the budgets are then revised once from the worst context.
-Revision 2 and the flat slacks are recorded with the runs. The flat run has
-not been made yet.
+reports each tile port's budget against its worst flat need over the eight
+instances, and the budgets were revised once from the worst context.
+
+Revision 2
+~~~~~~~~~~
+
+Flat timing counts the outside delay at every tile pin as the tile's
+sign-off counts a budget. The reference is one register of each clock, the
+one whose clock arrival midway between early and late lies nearest the mean
+over the tile's registers, with macros and clock gates left out. Its late
+arrival counts for every maximum delay and its early arrival for every
+minimum delay, at outputs as well as inputs.
+
+One budget serves each port group (an interface and a direction, each scan
+port on its own clock) in all eight placements:
+
+- the maximum delay is the largest outside delay that any instance needs at
+  SS, plus 25 ps,
+- the minimum delay is the smallest outside delay that any instance sees at
+  FF, less 10 ps,
+- both are rounded outward to 5 ps.
+
+The 25 ps margin holds one repeater stage on a column leg at SS (a port
+buffer takes 23 to 33 ps there), so that repair in the column can add a
+stage without breaking a budget, and it covers the 6 ps spread of the tiles'
+clock arrival between instances. The 10 ps margin is under one stage at FF
+(about 15 ps), because repair in the column adds delay to a leg far more
+often than it removes it. Revision 2 is written by ``make budget-rev2`` from
+the flat run of each mode, and the tile's sign-off configuration bounds it.
+It was derived on the column of run 016 (run 017 of the run records).
+
+.. list-table:: Revision 2, func
+   :header-rows: 1
+   :widths: 22 13 13 13 13 26
+
+   * - tile ports
+     - input max
+     - input min
+     - output max
+     - output min
+     - worst context (setup)
+   * - ``arr_``
+     - 0.570 ns
+     - 0.005 ns
+     - 0.545 ns
+     - -0.030 ns
+     - ``u_tile7`` store data in, ``u_tile1`` load data out
+   * - ``gather_``
+     - 0.740 ns
+     - 0.035 ns
+     - 0.745 ns
+     - -0.025 ns
+     - ``u_tile0`` response data in, ``u_tile7`` request address out
+   * - ``fill_``
+     - 0.740 ns
+     - 0.030 ns
+     - 0.690 ns
+     - -0.015 ns
+     - ``u_tile7`` request data in, ``u_tile7`` response data out
+   * - ``ring_in_``, ``ring_out_``
+     - 0.285 ns
+     - 0.035 ns
+     - 1.360 ns
+     - -0.005 ns
+     - ``u_tile0`` valid in, ``u_tile7`` data out
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - 0.710 ns
+     - 0.040 ns
+     - 0.340 ns
+     - -0.010 ns
+     - ``u_tile0`` in, ``u_tile7`` out
+   * - ``scan_in[1]``, ``scan_out[1]``
+     - 2.625 ns
+     - 0.035 ns
+     - 0.725 ns
+     - -0.005 ns
+     - ``u_tile0`` in, ``u_tile7`` out
+
+The end tiles set nearly every maximum, because their legs to the crossbar
+beside ``u_tile3`` and ``u_tile4`` are the longest, about 420 um, and the
+ring and scan chains enter at ``u_tile0`` and leave at ``u_tile7``. The
+``arr_`` ports need 467 to 541 ps at the tile's pins, although each column
+buffer sits beside its tile pin, because the column's 390 ps counts from the
+column's own reference register and the tiles' registers are clocked ahead
+of it. The input minima rise from 0 to between 5 and 40 ps, so the tile no
+longer repairs hold against arrivals that the column cannot produce. The
+output minima are negative, because the column's capture registers need
+those outputs held a little past the reference register's early arrival.
+
+Shift has its own two revisions, selected by the same variable. Revision 1
+gives every port half of the 10 ns period on either side. Revision 2 takes
+the same rule from the shift run: the ``arr_`` and scan inputs carry the
+column's half-period port delays and its port buffers (5.125 to 5.180 ns),
+the ``arr_`` outputs 5.5 ns, and the other groups the figures above. The
+``arr_`` output maximum in shift is set by paths from ``rst_n``, which the
+bypassed synchronizers let through in that mode and which flat timing counts
+as if clocked, so it is about 300 ps tighter than the clocked paths need.
+
+Timing views of the tile
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The column is timed with the tile's Liberty views wherever flat timing is not
+run: in its own flow, in its sign-off and at the chip. Every port arc of each
+view must match the tile's own timing on its extracted parasitics at that
+corner (SS, TT and FF), within 5 ps. That covers clock-to-output (early and
+late), setup and hold at the registered ports, and the earliest and latest
+insertion delay at ``clk`` and ``ring_clk``.
+
+The 5 ps comes from the smallest margin that the column relies on. A wrong
+arc moves the slack of every column path through that port by the error,
+and the column's smallest margin is hold at FF, +7.0 ps in its sign-off on
+views and +5.8 ps flat in run 013. Views right to within 5 ps keep such a
+path positive in flat timing. For setup, 5 ps is 0.45% of the period and a
+sixth of the setup uncertainty. The comparison itself reads the view's tables
+by interpolation between load points, which is off by at most 0.53 ps on the
+tile of run 013.
+
+Each arc is compared at the conditions that the view is written for: no
+driving cell and zero slew at the ports, the constraints' 5 fF at each
+output, setup and hold with the mode's derates, clock-to-output and insertion
+delay without derates (the timer that reads the view applies its own), and
+no clock uncertainty. Ports whose paths end on a ``set_max_delay`` bound
+(``rst_n``, ``ring_rst_n``, ``tile_id``) and the pulse-width and period
+checks are not compared.
 
 Verification
 ------------

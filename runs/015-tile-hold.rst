@@ -307,3 +307,12 @@ What was not checked
   a scan path across two clock gates
   (``g_load_port[0].u_fifo.g_slot[4].word[21]`` to
   ``g_load_port[1].u_fifo.g_slot[2].word[19]/SI``).
+
+Afterwards
+----------
+
+These builds ran in a separate work area from commit ba808de, before the
+west band of run 016 and budget revision 2 (run 017). In the project the
+provisional 30 ps minimum was not taken: revision 2 sets each input group's
+minimum from flat timing (5 to 40 ps), and the tile of run 018 is built with
+it, the west band and the leaf stitch together.

@@ -242,6 +242,78 @@ names the commit that its figures come from.
      - 0 tracks
      - 0 beyond the stock blocks' by the deck
      - byte-identical to run 011
+   * - `015 <015-tile-hold.rst>`_ leaf stitch, no padding on the global route
+     - tile
+     - GDS, sign-off with record failing only
+     - +235.8
+     - 0
+     - +17.0 (SS), +4.6 (FF)
+     - 0 tracks
+     - 0 beyond the stock blocks' by the deck
+     - 15,105 cells, 147 hold buffers, utilization 58.4%
+   * - `016 <016-column-spine-12um.rst>`_ A0, spine 11.52 um
+     - column
+     - global route, no trees
+     - -146.0
+     - -5,210
+     - +28.4
+     - 22,026 edges
+     - not routed
+     - die 111.7 x 921.6 um
+   * - `016 <016-column-spine-12um.rst>`_ A1, crossbar in channels
+     - column
+     - global route, no trees
+     - -218.0
+     - -12,352
+     - +30.1
+     - 52,813 edges
+     - not routed
+     - die 111.7 x 921.6 um
+   * - `016 <016-column-spine-12um.rst>`_ A2, lane repeaters
+     - column
+     - global route, no trees
+     - -304.6
+     - -15,832
+     - +32.3
+     - 53,339 edges
+     - not routed
+     - die 111.7 x 921.6 um
+   * - `016 <016-column-spine-12um.rst>`_ A3, crossbar split by tile
+     - column
+     - global route, no trees
+     - -735.3
+     - -142,767
+     - +26.7
+     - 122,382 edges
+     - not routed
+     - die 111.7 x 921.6 um
+   * - `016 <016-column-spine-12um.rst>`_ B3, west band 36 um
+     - column
+     - detailed route
+     - +35.0 (B3b)
+     - 0
+     - +7.0
+     - 0 edges
+     - 76,040 rising to 210,546; 644 with the 15% cut (B3b)
+     - die 111.7 x 921.6 um
+   * - `016 <016-column-spine-12um.rst>`_ band along the whole west edge
+     - column
+     - GDS
+     - +78.3
+     - 0
+     - +7.5
+     - 0 edges
+     - 0 by the router
+     - die 111.7 x 921.6 um, 102,983 um2
+   * - `017 <017-budget-revision-2.rst>`_ flat timing, both revisions
+     - both
+     - flat timing on the run 016 layouts
+     - +96.0
+     - 0
+     - +6.0 (FF)
+     -
+     -
+     - revision 1: 29 of 78 func rows over; revision 2: none
 
 Pictures of the latest placements are ``tile_place.png`` and
 ``column_place.png``, with supply wires and nets hidden, and of the routed

@@ -144,7 +144,7 @@ reason = "strap tied at the column to the tile's index, constant while the clock
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched by location after global placement"
+reason = "scan flops are swapped in after the floorplan, the chains stitched by location after global placement and again along the clock leaves once the tree stands"
 
 # LAYOUT
 [files]
