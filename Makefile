@@ -214,7 +214,7 @@ $(COLUMN_STAGES): LAYOUT_THREADS = 8
 
 # The tree balances the trunk against each tile's insertion delay from its
 # views, and hold is repaired at FF with the tile's fast view.
-build/column/cts.hash: build/column/4_place.odb $(TILE_VIEWS) $(COLUMN_CONSTRAINTS) $(COLUMN_COMMON) flow/column/cts.tcl FORCE
+build/column/cts.hash: build/column/4_place.odb $(TILE_VIEWS) $(COLUMN_CONSTRAINTS) $(COLUMN_COMMON) flow/column/cts.tcl flow/scan_stitch.tcl FORCE
 	$(call hash_inputs)
 
 build/column/5_cts.odb: build/column/cts.hash
@@ -226,7 +226,7 @@ build/column/groute.hash: build/column/5_cts.odb $(COLUMN_CONSTRAINTS) $(COLUMN_
 build/column/6_groute.odb: build/column/groute.hash
 	$(call layout,flow/groute.tcl,build/column,$(abspath build/column/5_cts.odb),6_groute,$(abspath $(COLUMN_SDC)),$(abspath build/tile/tile.lef),$(abspath build/tile/tile_slow.lib))
 
-build/column/route.hash: build/column/5_cts.odb $(TILE_VIEWS) $(COLUMN_CONSTRAINTS) $(COLUMN_COMMON) flow/column/route.tcl FORCE
+build/column/route.hash: build/column/5_cts.odb $(TILE_VIEWS) $(COLUMN_CONSTRAINTS) $(COLUMN_COMMON) flow/column/route.tcl $(wildcard tools/hooks/*.tcl) FORCE
 	$(call hash_inputs)
 
 build/column/7_route.odb: build/column/route.hash

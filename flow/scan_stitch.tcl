@@ -146,7 +146,17 @@ foreach clock $chain_clocks chain {0 1} {
   # The tile's scan_in has no load until the chain is stitched, so the port
   # buffers of the placement skip it. It gets a buffer here, which a second
   # stitch finds and keeps.
-  if {$southward} {
+  if {$southward && $by_leaf} {
+    # A second stitch in the column starts again where the chain leaves the
+    # northmost tile.
+    set north "NULL"
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] && ($north eq "NULL" || [lindex [$inst getLocation] 1] > [lindex [$north getLocation] 1])} {
+        set north $inst
+      }
+    }
+    set previous [[$north findITerm "scan_out\[$chain\]"] getNet]
+  } elseif {$southward} {
     set previous [$scan_out getNet]
   } else {
     set scan_in [$block findBTerm "scan_in\[$chain\]"]

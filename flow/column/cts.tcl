@@ -21,6 +21,12 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_tree -max_slew $clock_sink_slew -max_skew $clock_max_skew
+
+# SCAN
+# The chains are stitched again along the leaves of the finished tree, as in
+# the tile, so that a scan path launches and captures on one leaf.
+source [file join [file dirname [info script]] .. scan_stitch.tcl]
+
 estimate_parasitics -placement
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

@@ -23,14 +23,18 @@ report_worst_slack -min
 # The legs to the end tiles are long enough that the global route's wires
 # break slew limits and setup, so slew, setup and hold are repaired on them
 # at SS and FF before the detailed route.
-# Settings of the layout tool for this stage, kept beside its other files.
+# Setup repair keeps the hold buffers of the tree's stage: taking them out
+# and padding again put some 3,000 buffers beside the crossbar, where
+# detailed routing stalled. Settings of the layout tool for this stage, kept
+# beside its other files, may add options to the hold repair.
+set hold_options {}
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)/column_route.tcl
 }
 global_route -start_incremental
 repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 detailed_placement
 check_placement
 global_route -end_incremental
