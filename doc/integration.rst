@@ -7,9 +7,10 @@ clock and ring ports sit on the west edge. It runs ``clk`` at 900 MHz and
 ``ring_clk`` at 200 MHz on one supply. This note lists what the column needs
 from the chip around it. The pins, protocols and registers are specified in
 *Wastwater-MC interface*, and the design in *Wastwater-MC specification*.
+Figures are from run 018 of the run records unless another run is given.
 
-Outline and pins
-----------------
+Placement and outline
+---------------------
 
 .. list-table::
    :header-rows: 1
@@ -18,21 +19,45 @@ Outline and pins
    * - item
      - value
    * - outline
-     - 123.264 x 921.600 um, fixed at RTL freeze, about 1:7.5, tall side
-       north to south
+     - 111.744 x 921.600 um (102,983 um2), inside the 112.224 um width
+       frozen at RTL freeze, tall side north to south, placed without
+       rotation
    * - east edge
-     - ``arr_`` pins of ``u_tile0`` (south) to ``u_tile7`` (north), each
-       tile's group level with that tile
+     - ``arr_`` pins of ``u_tile0`` (south) to ``u_tile7`` (north), each at
+       the height of the tile pin that it serves, on M4
    * - west edge, middle
-     - ``net_``, ``clk``, ``ring_clk``
+     - ``net_``, ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``
    * - west edge, south end
      - ``ring_in_``, ``ring_out_``, ``scan_``
-   * - west edge
-     - ``rst_n``, ``ring_rst_n``
    * - signal layers inside
-     - M2 to M7, all obstructed in the abstract
+     - M2 to M7, all obstructed in the abstract, which covers M1 to M9
    * - supply
-     - ``VDD`` and ``VSS`` straps on M9, over the whole outline
+     - ``VDD`` and ``VSS`` straps on M9, 1.6 um wide at an 11.52 um pitch,
+       over the whole outline
+
+The chip may route over the column on M8 and M9 only where its own supply
+straps allow, since the column's M9 straps are its supply pins.
+
+Power
+-----
+
+The column has one supply, ``VDD`` with ``VSS``, and no power domains or
+switches. Its pins are the M9 straps, which run north to south over the whole
+outline, and the chip's grid should feed them along the full height. The
+static drop limit of 3% per rail is shared out between the levels.
+
+=========  ======  ==================================================
+level      share   measured from
+=========  ======  ==================================================
+tile       2.0%    the tile's M6 pins to its cells and banks
+column     1.0%    the column's M9 pins to the tiles' M6 pins and the
+                   column's own cells
+chip       0.0%    left for the chip's grid above M9
+=========  ======  ==================================================
+
+The column's sign-off feeds the M9 straps along their full length, so the
+chip's grid must bring the supply to every strap with a drop that it carries
+in its own budget. The 32 SRAMs are counted at 3 mW each at full activity.
 
 Clocks
 ------
@@ -41,12 +66,28 @@ Clocks
   other. In scan shift both run at 10 ns.
 - Both clocks must run during either reset, because each reset is released
   through synchronizers and clears registers synchronously.
-- The column's ``clk`` insertion delay, from its pin to every register of
-  the column and its tiles, is 364 to 436 ps at SS, 275 to 328 ps at TT and
-  224 to 268 ps at FF (run 013); the column has no timing views of its own
-  yet. The 390 ps that the array side may use at an ``arr_`` port includes
-  any skew between the column's ``clk`` pin and the array's port registers,
-  so the chip's clock tree must balance the two.
+- The insertion delay from the column's ``clk`` pin to every register of
+  the column and its tiles, and from ``ring_clk`` likewise, is given below.
+  The 390 ps that the array side may use at an ``arr_`` port counts from the
+  column's own register clock, so the chip's tree must balance the array's
+  port registers against the column's insertion.
+
+.. list-table:: Insertion delay from the column's pin, earliest to latest register (run 018)
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 410.8 to 514.2 ps
+     - 304.7 to 379.4 ps
+     - 245.0 to 304.4 ps
+   * - ``ring_clk``
+     - 339.9 to 419.7 ps
+     - 254.1 to 309.7 ps
+     - 204.5 to 249.8 ps
+
 - Nothing in the column divides or gates a clock on the way out. No port
   carries a clock.
 
@@ -54,18 +95,48 @@ Resets
 ------
 
 - ``rst_n`` resets the core (``clk``) logic and ``ring_rst_n`` the ring
-  logic. Both are active low, may assert and release at any time, and are
-  synchronized inside. Each must stay low for at least the minimum length in
-  *Wastwater-MC interface*, section Resets.
+  logic. Both are active low, assert asynchronously at any time and are
+  released through synchronizers inside.
+- Each must stay low for at least its minimum length: ``rst_n`` 80 ns (72
+  ``clk`` and 16 ``ring_clk`` cycles), ``ring_rst_n`` 40 ns (8 ``ring_clk``
+  and 36 ``clk`` cycles). Both clocks run throughout.
 - No order is required between the two resets, or between the column's
   resets and the array's. Either can be applied alone, in mid-traffic.
-- ``arr_tile_ready`` and ``net_req_ready`` fall asynchronously when
-  ``rst_n`` asserts, and rise synchronously to ``clk`` after the release.
-  Logic in the array or the network that samples them must accept a fall at
-  any time.
-- ``ring_in_ready`` stays low during ``ring_rst_n``, and commands to core
-  registers are not taken during ``rst_n``.
+- ``arr_tile_ready`` and ``net_req_ready`` go low two ``clk`` cycles after
+  ``rst_n`` asserts, from the aligned reset, and rise synchronously to
+  ``clk`` after the release. ``ring_in_ready`` is low while the ring logic is
+  in reset, and commands to core registers are not taken during ``rst_n``.
 - Bank contents survive ``rst_n`` and are not initialized by any reset.
+
+Port timing
+-----------
+
+The column's constraints count each port delay from the column's own
+register clock (``at_mean_arrival``). Outside the column, the chip may use:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - func, input and output delay
+     - shift
+   * - ``arr_``
+     - 390 ps of each ``clk`` cycle
+     - half of the 10 ns period
+   * - ``net_``
+     - 560 ps of each ``clk`` cycle
+     - half of the 10 ns period
+   * - ``ring_in_``, ``ring_out_``
+     - 2.2 ns of each ``ring_clk`` cycle
+     - half of the 10 ns period
+   * - ``scan_in``, ``scan_out``
+     - not used
+     - half of the 10 ns period
+
+Every minimum delay is 0, so the column holds every input and output for the
+hold uncertainty of 8 ps past its register clock. The array's side of the
+link must keep its own half of the cycle, as *Wastwater-MC interface*
+describes for each port.
 
 Array ports
 -----------
@@ -85,8 +156,6 @@ pair that gates the exchange of credits. The array must do the following.
   drop every credit it holds, on the load and the store ports.
 - Mark each store word with ``arr_st_index``: 1 for an index into a load
   engine, 0 for store data.
-- Meet the column's port delays: the array side may use 390 ps of each
-  ``clk`` cycle at an ``arr_`` input or output of the column.
 
 When the link drops, load words already sent and not yet popped are lost to
 their stream, which continues with the next unsent word. A word stored while
@@ -107,8 +176,6 @@ high.
 - ``net_req_ready`` stays low during ``rst_n`` and while ``NET_CTRL.enable``
   is 0. Fill and drain requests share the column's crossbar with the tiles'
   gathers, so their rate depends on the traffic.
-- The network side may use 560 ps of each cycle at a ``net_`` input or
-  output.
 
 Configuration ring
 ------------------
@@ -124,8 +191,6 @@ The ring command port runs on ``ring_clk`` with a valid and ready handshake.
   answered with status 1 after 64 laps, of the order of 3 us. Software can
   read ``RING_STATUS`` of a tile, which the ring node answers even during
   ``rst_n``, to see whether its core is out of reset.
-- The ring side may use 2.2 ns of each ``ring_clk`` cycle at a ``ring_in_``
-  or ``ring_out_`` port.
 
 Straps
 ------
@@ -153,68 +218,106 @@ Scan
    * - ``scan_in[1]``, ``scan_out[1]``
      - chain on ``ring_clk``
 
-Each chain runs through ``u_tile0`` to ``u_tile7`` and then the column's own
-registers. The ASAP7 scan flop has only an inverted output, so the data
-inverts along a chain, and the pattern tools must be given the chain order
-from the routed netlist. In the RTL ``scan_out`` is tied to 0, because the
-chains are stitched during layout. Shift runs at 100 MHz.
+Each chain runs through ``u_tile0`` to ``u_tile7`` in order, and then
+through the column's own registers down the spine to ``scan_out``. Within a
+tile and within the column, the chain visits the registers of one clock leaf
+after the other.
 
-Power
------
+.. list-table::
+   :header-rows: 1
 
-The column has one supply, ``VDD`` with ``VSS``, and no power domains or
-switches. Its pins are the M9 straps, which run north to south over the whole
-outline. The chip's grid should feed them along the full height, because the
-column's share of the static drop (1.0% of the supply) is judged from those
-pins. The tiles' share (2.0%) adds below it, and the chip's own drop above M9
-is outside both. The 32 SRAMs alone draw 96 mW at full activity, and the total
-is the power figure of the column's sign-off.
+   * - chain
+     - per tile
+     - column's own
+     - total
+   * - 0 (``clk``)
+     - 4,039 flops
+     - 3,272 flops
+     - 35,584 flops
+   * - 1 (``ring_clk``)
+     - 119 flops
+     - 246 flops
+     - 1,198 flops
+
+The ASAP7 scan flop has only an inverted output, so the data inverts along
+a chain, and the pattern tools must be given the chain order from the
+routed netlist. In the RTL ``scan_out`` is tied to 0, because the chains are
+stitched during layout. Shift runs at 100 MHz, and ``make scan-column``
+shifts a pattern through both chains of the routed netlist.
 
 Hand-off views
 --------------
 
+``make handoff`` writes the views of the tile and of the column from the
+final databases and GDS of the last ``make signoff`` run. It does not rebuild
+the layouts. The views go under ``build/handoff/``, one folder per level, and
+``build/handoff/manifest.txt`` lists every file with its size and SHA-256,
+after the commit that they were built from.
+
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 35 65
 
-   * - view
+   * - file
      - contents
-   * - GDS
-     - the column with the eight tiles and SRAMs merged
-   * - LEF
-     - the abstract: outline, signal pins on the edges, ``VDD`` and ``VSS``
-       pins on M9, obstructions on M1 to M7
-   * - Liberty
-     - one timing view per corner (SS at 0.63 V and 100 C, TT, FF at
-       0.77 V)
-   * - netlist
-     - the routed Verilog netlist of the column and of the tile
-   * - SPEF
-     - parasitics of the column and of the tile, per corner
-   * - SDC
-     - the column's constraints for ``func`` and ``shift``
+   * - ``column/column.gds``, ``tile/tile.gds``
+     - the layouts; the column's holds the eight tiles and the kit's cells
+   * - ``column/column.lef``, ``tile/tile.lef``
+     - the abstracts: outline, signal pins on the edges, ``VDD`` and ``VSS``
+       pins on M9 (column) and M6 (tile). The column is obstructed on M1 to
+       M9 over its whole outline. The tile is obstructed on M1 to M6,
+       except M6 over a band 36 um wide along its west edge, which the
+       column uses
+   * - ``column/column_slow.lib``, ``_typical.lib``, ``_fast.lib``, and the
+       same for ``tile``
+     - one timing view per corner: SS (0.63 V, 100 C), TT (0.70 V, 25 C),
+       FF (0.77 V, 0 C), each written in a session of its own, without port
+       drivers. The column's view reads the tile's view of the same corner
+   * - ``column/column.v``, ``tile/tile.v``
+     - the routed netlists; the column's instantiates ``tile`` eight times
+   * - ``column/column.spef``, ``tile/tile.spef``
+     - the extracted parasitics. The kit's extraction rules hold one model,
+       so one file per level serves all three corners. For flat timing the
+       tile's file is read once for each instance
+   * - ``column/constraints/``, ``tile/constraints/``
+     - the constraints of each mode (``*_func.sdc``, ``*_shift.sdc``) and
+       the files that they source, with both revisions of the tile's port
+       budgets (``tile_budget_rev1.sdc``, ``tile_budget_rev2.sdc`` and their
+       shift pairs); revision 2 is in force
 
-``make handoff`` builds every view from a clean checkout and collects them
-under ``build/handoff/``, one folder per level. Each corner's timing view is
-written with only that corner loaded, so the fast view carries the fast
-clock-to-output, and without a driving cell on the clock port. The tile's
-views are delivered with the column's, so that the chip can time the column
-flat.
+The constraint files source the sign-off command's SDC procedures
+(``at_mean_arrival``), which the chip's timer must also load. The timer's own
+SDC writer is not used, because it drops the ``set_timing_derate`` lines.
+Before the hand-off is written, every port arc of the tile's views is
+checked against the tile's own timing within 5 ps. The column's views are
+not checked that way.
+
+What the views rest on
+----------------------
+
+- The SRAM has a typical view only (0.7 V, 25 C). Its delays are derated by
+  10% either way at every corner, so every path through a bank, and the
+  tiles' views that contain such paths, are estimates.
+- The kit has no drawing of the SRAM. DRC and LVS of both levels see the
+  SRAM as its LEF pins, so its inside is not checked.
+- Each timing view leaves out path exceptions given with ``-through`` or
+  ``-to``. In the tile these are the clock-domain crossings inside it,
+  which reach no port.
 
 Known limits
 ------------
 
-- The SRAM has a typical view only (0.7 V, 25 C). Timing through the banks at
-  SS and FF, and the tiles' abstract timing that contains it, are estimates
-  with a 10% derate.
-- The outline and every figure in this note rest on planning cell counts until
-  the first synthesis. Nothing here has been measured on a layout yet.
+- Tile utilization is 58.4% against the 56% of the requirements (the check
+  allows one point either way). The frozen outline was sized at 56.0% from
+  the synthesized cells, and the port buffers, clock trees and high-fanout
+  buffers add 2.4 points that no run has taken back (run 015).
 - A remote gather gives one load port at most ``LOAD_FIFO_DEPTH``/13 words
-  per cycle (0.62 at 8 entries), a tile's gather port at most one request per cycle, and a
-  fill port one access per cycle, so indirect loads slow down where many
-  tiles read one tile.
+  per cycle (0.92 at 12 entries), a tile's gather port at most one request
+  per cycle, and a fill port one access per cycle, so indirect loads slow
+  down where many tiles read one tile.
 - The network port moves at most one beat every two cycles, because each beat
   is two word accesses through one crossbar input.
 - The ring takes one command at a time.
 - The column's locked limits carry no power entry for the tiles, so the
-  column's drop check depends on the tiles' own power runs.
+  column's drop check takes each tile's power from the tile's own run.
+- Hold at SS is not timed flat; the minimum budgets rest on FF.
