@@ -315,6 +315,34 @@ names the commit that its figures come from.
      -
      - revision 1: 29 of 78 func rows over; revision 2: none
 
+   * - `018 <018-signoff-12um.rst>`_ tile, revision 2, band, leaf stitch
+     - tile
+     - GDS, SIGNOFF PASS
+     - +194.4
+     - 0
+     - +19.3 (SS), +4.8 (FF)
+     - 0 tracks
+     - 0 beyond the stock blocks' by the deck
+     - 14,999 cells, utilization 58.4%, IR 0.38%
+   * - `018 <018-signoff-12um.rst>`_ column, 11.52 um spine
+     - column
+     - GDS, SIGNOFF PASS
+     - +88.4
+     - 0
+     - +19.9 (SS), +0.9 (FF)
+     - 0 edges
+     - 0 beyond the stock blocks' by the deck
+     - die 111.7 x 921.6 um, 102,983 um2, IR 0.92%
+   * - `018 <018-signoff-12um.rst>`_ flat timing
+     - both
+     - flat timing on the final layouts
+     - +37.6
+     - 0
+     - +4.4 (FF)
+     -
+     -
+     - revision 2: 14 of 78 func rows over, all with positive slack
+
 Pictures of the latest placements are ``tile_place.png`` and
 ``column_place.png``, with supply wires and nets hidden, and of the routed
 levels ``tile_route.png`` and ``column_route.png``, with fill hidden.
