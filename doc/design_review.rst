@@ -118,10 +118,11 @@ are named as the column bench selects them.
        tracks counted net of straps. Wires that do not fit turn east in a
        channel and run on M7 over the tiles.
      - the channel width in the floorplan check (11.52 um between tiles,
-       run 007); the column's global and detailed routes (runs 012 and
-       013), which overflowed by about 22,000 tracks with the 12 um spine
-       and routed clean with a 23.04 um spine, so the spine is wider than
-       12 um and listed as a miss
+       run 007); the column's global and detailed routes (runs 012, 013 and
+       016): with the 11.52 um spine the lanes could not hop onto M7 over
+       the tiles and the route overflowed by about 22,000 gcell edges, so
+       the tile now leaves M6 free over a 36 um band along its west edge,
+       and the column routes clean on the 11.52 um spine (run 018)
    * - 11
      - With the tiles against the east edge, every column ``arr_`` port lands
        on a tile pin and has no room for the buffer that sign-off requires.
@@ -129,7 +130,9 @@ are named as the column bench selects them.
      - A 4 um strip of rows along the east edge for those buffers, and a
        tile ``arr_`` budget of 0.46 ns that counts the buffer.
      - sign-off's electrical check at the column (every port buffered, no
-       slew or load over its limit, run 013) and the floorplan check
+       slew or load over its limit, runs 013 and 018) and the floorplan
+       check; from run 016 the strip keeps its 1.9 um rows, so each buffer
+       sits beside its tile pin
    * - 12
      - The remote latency count left out the ``fill_`` input register, so
        the FIFO write comes in cycle 11, not 10, and a select built on 10
