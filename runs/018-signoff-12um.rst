@@ -123,6 +123,9 @@ Own checks
   514.2 ps at SS and 245.0 to 304.4 ps at FF.
 - Liberty views of the tile: 2,064 arcs at each corner within 0.37 ps of
   the tile's own timing.
+- ``make handoff`` wrote the 24 files of both levels in 74 s at commit
+  7d392ce, and its check of the tile's hand-off views passed at every
+  corner with the same figures.
 - Scan: chain 0 shifts through 35,584 flops and chain 1 through 1,198 in
   the column's netlist with the tile's eight times.
 - Targets: the tile at 58.4% utilization (listed), everything else within
