@@ -723,7 +723,11 @@ clock arrival between instances. The 10 ps margin is under one stage at FF
 (about 15 ps), because repair in the column adds delay to a leg far more
 often than it removes it. Revision 2 is written by ``make budget-rev2`` from
 the flat run of each mode, and the tile's sign-off configuration bounds it.
-It was derived on the column of run 016 (run 017 of the run records).
+It was derived on the column of run 016 (run 017 of the run records). On
+the final column of run 018, whose hold repair and scan chains moved some
+legs, 14 of the 78 func rows are over it, by up to 143.5 ps
+(``ring_out_data``), all with positive flat slack, and a second derivation
+is open.
 
 .. list-table:: Revision 2, func
    :header-rows: 1
