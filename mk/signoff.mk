@@ -2,7 +2,9 @@
 # Both levels from the committed sources to GDS, the sign-off command on each,
 # one at a time, and the project's own checks on the final layouts. A step
 # that fails counts as open only where signoff/pending lists it, or, for the
-# targets, where it lists every item that fails. It runs outside CI.
+# targets, where it lists every item that fails. Each step's targets all run
+# even when one fails, so that a listed miss hides no other. It runs outside
+# CI.
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS := build/signoff/logs
 FINAL_CHECKS := TILE_NETLIST=build/tile/8_final.v COLUMN_NETLIST=build/column/8_final.v \
@@ -30,7 +32,7 @@ signoff:
 	for step in $(SIGNOFF_STEPS); do \
 	  name=$${step%%:*}; targets=$$(echo $${step#*:} | tr , ' '); log=$(SIGNOFF_LOGS)/$$name.log; \
 	  echo "=== $$name: make $$targets"; \
-	  if $(MAKE) --no-print-directory $(FINAL_CHECKS) $$targets > $$log 2>&1; then \
+	  if $(MAKE) -k --no-print-directory $(FINAL_CHECKS) $$targets > $$log 2>&1; then \
 	    echo "=== $$name: PASS"; continue; \
 	  fi; \
 	  items=$$(sed -nE 's/^FAIL +([a-z_]+) .*/\1/p' $$log); \

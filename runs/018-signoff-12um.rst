@@ -131,5 +131,25 @@ Own checks
 - Targets: the tile at 58.4% utilization (listed), everything else within
   its target, the spine at 11.52 um.
 
-Not run here: ``make signoff`` from a clean checkout, which follows with
-the same commit, and the four-state runs on these netlists.
+Clean checkout
+--------------
+
+``make signoff`` in a fresh clone of commit 4ca52de, with an empty build
+folder, took 55 minutes and 37 seconds on eight threads at most. It rebuilt
+the tile and the column byte for byte as above (DEF, netlist, LEF, timing
+view and GDS), and its detailed route of the column took 17 minutes::
+
+  === signoff-tile: PASS
+  === signoff-column: PASS
+  === xcheck: PASS
+  === scan: PASS
+  === clocks: PASS
+  === check_targets.tile: OPEN, every failing item listed in signoff/pending
+  === check_targets.column: PASS
+  === flat_timing: OPEN, listed in signoff/pending
+  === liberty: PASS
+  sign-off: 0 steps failed outside the pending list
+
+Its flat timing step stopped after the func mode failed on the budget rows,
+so the shift figures above come from the working tree's run on the same
+layouts. The step now runs every target of a step even when one fails.

@@ -86,8 +86,11 @@ Open, each listed in `signoff/pending`:
   func rows are now over budget, by up to 143.5 ps on `ring_out_data` and
   34.2 ps on `fill_req_data`, all with positive flat slack. A second
   derivation needs another build of both levels.
-- A clean `make signoff` at the final commit, `signoff run --release` and
-  release 1.0 are not done yet.
+- `signoff run --release` and release 1.0 are not done yet.
+
+`make signoff` from a clean checkout of commit 4ca52de rebuilt both levels
+byte for byte in 56 minutes, gave SIGNOFF PASS at both levels, and passed
+the project's own checks apart from the two listed items above (run 018).
 
 ## Building and testing
 
