@@ -153,3 +153,18 @@ view and GDS), and its detailed route of the column took 17 minutes::
 Its flat timing step stopped after the func mode failed on the budget rows,
 so the shift figures above come from the working tree's run on the same
 layouts. The step now runs every target of a step even when one fails.
+
+Release bars
+------------
+
+In the same clone, ``signoff run signoff/tile.toml --release`` and
+``signoff run signoff/column.toml --release`` both gave SIGNOFF PASS (29
+and 30 checks passed, the record within its bounds)::
+
+  SIGNOFF PASS tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS column: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The sign-off command does not run the project's own checks, so release 1.0
+is not declared: the budget rows of revision 2 on the final layouts are
+still open and have had one derivation, not the three attempts after which
+a release may go on with a listed miss.

@@ -86,7 +86,9 @@ Open, each listed in `signoff/pending`:
   func rows are now over budget, by up to 143.5 ps on `ring_out_data` and
   34.2 ps on `fill_req_data`, all with positive flat slack. A second
   derivation needs another build of both levels.
-- `signoff run --release` and release 1.0 are not done yet.
+- Release 1.0 is not declared. `signoff run --release` passed at both
+  levels on the clean build of 4ca52de (run 018), but the budget rows of
+  revision 2 are still open.
 
 `make signoff` from a clean checkout of commit 4ca52de rebuilt both levels
 byte for byte in 56 minutes, gave SIGNOFF PASS at both levels, and passed
