@@ -105,7 +105,7 @@ build/tile/groute.hash: build/tile/5_cts.odb $(TILE_CONSTRAINTS) $(FLOW_COMMON) 
 build/tile/6_groute.odb: build/tile/groute.hash
 	$(call layout,flow/groute.tcl,build/tile,$(abspath build/tile/5_cts.odb),6_groute,$(abspath $(TILE_SDC)),,)
 
-build/tile/route.hash: build/tile/5_cts.odb $(TILE_CONSTRAINTS) $(FLOW_COMMON) flow/route.tcl FORCE
+build/tile/route.hash: build/tile/5_cts.odb $(TILE_CONSTRAINTS) $(FLOW_COMMON) flow/route.tcl $(wildcard tools/hooks/*.tcl) FORCE
 	$(call hash_inputs)
 
 build/tile/7_route.odb: build/tile/route.hash
@@ -209,7 +209,7 @@ build/column/4_place.odb: build/column/place.hash
 COLUMN_FINAL := $(addprefix build/column/8_final.,odb def v sdc spef)
 
 # The column's stages run on eight threads, and repeat exactly at that count.
-COLUMN_STAGES := $(addprefix build/column/,1_floorplan.odb 2_pdn.odb 3_scan.odb 4_place.odb 5_cts.odb 6_groute.odb 7_route.odb) $(COLUMN_FINAL)
+COLUMN_STAGES := $(addprefix build/column/,1_floorplan.odb 2_pdn.odb 3_scan.odb 4_place.odb 5_cts.odb 6_groute.odb 7_route.odb 7_eco.odb) $(COLUMN_FINAL)
 $(COLUMN_STAGES): LAYOUT_THREADS = 8
 
 # The tree balances the trunk against each tile's insertion delay from its
@@ -232,22 +232,31 @@ build/column/route.hash: build/column/5_cts.odb $(TILE_VIEWS) $(COLUMN_CONSTRAIN
 build/column/7_route.odb: build/column/route.hash
 	$(call layout,flow/column/route.tcl,build/column,$(abspath build/column/5_cts.odb),7_route,$(abspath $(COLUMN_SDC)),$(abspath build/tile/tile.lef),$(abspath build/tile/tile_slow.lib),,,$(FAST_LIBS) $(MACRO_LIBS) $(abspath build/tile/tile_fast.lib))
 
-build/column/final.hash: build/column/7_route.odb $(COLUMN_CONSTRAINTS) $(COLUMN_COMMON) flow/final.tcl FORCE
+# Pins over a slew or capacitance limit on the extracted wires are repaired
+# on the routed database.
+build/column/eco.hash: build/column/7_route.odb $(TILE_VIEWS) $(COLUMN_CONSTRAINTS) $(COLUMN_COMMON) flow/column/eco.tcl $(wildcard tools/hooks/*.tcl) FORCE
+	$(call hash_inputs)
+
+build/column/7_eco.odb: build/column/eco.hash
+	$(call layout,flow/column/eco.tcl,build/column,$(abspath build/column/7_route.odb),7_eco,$(abspath $(COLUMN_SDC)),$(abspath build/tile/tile.lef),$(abspath build/tile/tile_slow.lib))
+
+build/column/final.hash: build/column/7_eco.odb $(COLUMN_CONSTRAINTS) $(COLUMN_COMMON) flow/final.tcl FORCE
 	$(call hash_inputs)
 
 $(COLUMN_FINAL) &: build/column/final.hash
-	$(call layout,flow/final.tcl,build/column,$(abspath build/column/7_route.odb),8_final,$(abspath $(COLUMN_SDC)),$(abspath build/tile/tile.lef),$(abspath build/tile/tile_slow.lib))
+	$(call layout,flow/final.tcl,build/column,$(abspath build/column/7_eco.odb),8_final,$(abspath $(COLUMN_SDC)),$(abspath build/tile/tile.lef),$(abspath build/tile/tile_slow.lib))
 
 # The tile's own GDS is merged in place of its abstract.
 build/column/8_final.gds: build/column/8_final.def build/tile/8_final.gds build/tile/tile.lef flow/stream.py
 	$(call stream,column,$<,$@,$(abspath build/tile/tile.lef),$(abspath build/tile/8_final.gds))
 
-.PHONY: synth-column place-column cts-column groute-column route-column final-column
+.PHONY: synth-column place-column cts-column groute-column route-column eco-column final-column
 synth-column: build/column/synth.v
 place-column: build/column/4_place.odb $(TILE_VIEWS)
 cts-column: build/column/5_cts.odb
 groute-column: build/column/6_groute.odb
 route-column: build/column/7_route.odb
+eco-column: build/column/7_eco.odb
 final-column: $(COLUMN_FINAL) build/column/8_final.gds
 
 # GDS

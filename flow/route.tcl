@@ -9,8 +9,12 @@ set_routing_layers -signal $tile_signal_layers -clock $tile_clock_layers
 # ROUTE
 # Setup is repaired once more on the global route's wires, and hold at SS
 # and FF only if an end has fallen under the margin since the tree's stage.
-# A hold repair also pads the ends that meet the margin narrowly, which took
-# 307 buffers on a tile whose worst end on these wires was 5.5 ps.
+# Settings of the layout tool for this stage, kept beside its other files,
+# may add options to the hold repair.
+set hold_options {}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)/tile_route.tcl
+}
 global_route -congestion_report_file $::env(OUT_DIR)/7_route_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
@@ -18,7 +22,7 @@ repair_timing -setup
 set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts [format "route: worst hold slack %.1f ps on the global route" $hold_slack]
 if {$hold_slack < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 }
 detailed_placement
 global_route -end_incremental

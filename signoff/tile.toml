@@ -30,43 +30,43 @@ load_ff = 5.0
 [[timing.port]]
 name = "arr_*"
 modes = ["func"]
-input_ns = [0.005, 0.57]
-output_ns = [-0.03, 0.545]
+input_ns = [0.005, 0.645]
+output_ns = [-0.04, 0.61]
 
 [[timing.port]]
 name = "gather_*"
 modes = ["func"]
-input_ns = [0.035, 0.74]
+input_ns = [0.035, 0.87]
 output_ns = [-0.025, 0.745]
 
 [[timing.port]]
 name = "fill_*"
 modes = ["func"]
-input_ns = [0.03, 0.74]
-output_ns = [-0.015, 0.69]
+input_ns = [0.03, 0.89]
+output_ns = [-0.045, 0.83]
 
 [[timing.port]]
 name = "ring_in_*"
 modes = ["func"]
-input_ns = [0.035, 0.285]
+input_ns = [0.035, 0.77]
 
 [[timing.port]]
 name = "ring_out_*"
 modes = ["func"]
-output_ns = [-0.005, 1.36]
+output_ns = [-0.015, 2.005]
 
 # Scan chain 0 runs on clk and chain 1 on ring_clk.
 [[timing.port]]
 name = "scan_*[0]"
 modes = ["func"]
-input_ns = [0.04, 0.71]
-output_ns = [-0.01, 0.34]
+input_ns = [0.035, 0.785]
+output_ns = [-0.045, 0.34]
 
 [[timing.port]]
 name = "scan_*[1]"
 modes = ["func"]
-input_ns = [0.035, 2.625]
-output_ns = [-0.005, 0.725]
+input_ns = [0.02, 3.075]
+output_ns = [-0.025, 1.155]
 
 # Revision 2 of the shift budgets, from the flat run of that mode. The array
 # ports and scan inputs carry the column's half-period port delays and its
@@ -74,42 +74,42 @@ output_ns = [-0.005, 0.725]
 [[timing.port]]
 name = "arr_*"
 modes = ["shift"]
-input_ns = [0.005, 5.18]
-output_ns = [-0.03, 5.5]
+input_ns = [0.005, 5.255]
+output_ns = [-0.04, 5.62]
 
 [[timing.port]]
 name = "gather_*"
 modes = ["shift"]
-input_ns = [0.035, 0.74]
+input_ns = [0.035, 0.87]
 output_ns = [-0.025, 0.745]
 
 [[timing.port]]
 name = "fill_*"
 modes = ["shift"]
-input_ns = [0.03, 0.74]
-output_ns = [-0.015, 0.69]
+input_ns = [0.03, 0.89]
+output_ns = [-0.045, 0.83]
 
 [[timing.port]]
 name = "ring_in_*"
 modes = ["shift"]
-input_ns = [0.035, 0.285]
+input_ns = [0.035, 0.77]
 
 [[timing.port]]
 name = "ring_out_*"
 modes = ["shift"]
-output_ns = [-0.005, 1.36]
+output_ns = [-0.015, 2.005]
 
 [[timing.port]]
 name = "scan_*[0]"
 modes = ["shift"]
-input_ns = [0.04, 5.155]
-output_ns = [-0.01, 0.34]
+input_ns = [0.035, 5.23]
+output_ns = [-0.045, 0.34]
 
 [[timing.port]]
 name = "scan_*[1]"
 modes = ["shift"]
-input_ns = [0.035, 5.125]
-output_ns = [-0.005, 0.725]
+input_ns = [0.02, 5.575]
+output_ns = [-0.025, 1.155]
 
 # CROSSINGS
 [[crossing]]
