@@ -421,6 +421,10 @@ Each further 1,000 cells add 214 um2 of core, about 2.2 um of tile height and
   west edge, over the west banks and the first 18 um of logic beside them.
   Its own wires keep to M1 to M5 there, and its abstract shows M6 free in
   the band apart from the M6 supply straps, which cross it.
+- The tile's signal routes start on M2 and leave M1 to the cells' pins
+  (run 020). Routed stubs of M1 across a pin widened it over the cell's own
+  V0 and broke V0.M1.AUX.3 of the deck, which blocks that route from M2 do
+  not break.
 
 Column
 ~~~~~~
@@ -711,70 +715,94 @@ One budget serves each port group (an interface and a direction, each scan
 port on its own clock) in all eight placements:
 
 - the maximum delay is the largest outside delay that any instance needs at
-  SS, plus 25 ps,
+  SS, plus a tenth of the functional period of the port's clock (111.1 ps on
+  ``clk``, 500 ps on ``ring_clk``),
 - the minimum delay is the smallest outside delay that any instance sees at
-  FF, less 10 ps,
-- both are rounded outward to 5 ps.
+  FF, less 5 ps,
+- both are rounded outward to 5 ps,
+- and no budget is narrower than in the derivation before it: a new
+  derivation keeps the earlier maximum where that is larger and the earlier
+  minimum where that is smaller.
 
-The 25 ps margin holds one repeater stage on a column leg at SS (a port
-buffer takes 23 to 33 ps there), so that repair in the column can add a
-stage without breaking a budget, and it covers the 6 ps spread of the tiles'
-clock arrival between instances. The 10 ps margin is under one stage at FF
-(about 15 ps), because repair in the column adds delay to a leg far more
-often than it removes it. Revision 2 is written by ``make budget-rev2`` from
+The column's flow repairs its legs against the tile's timing views, not
+against these budgets, so a leg that has slack there moves from one build to
+the next. Between the columns of runs 016 and 018 the long legs moved by up
+to 173 ps on ``ring_clk`` (``ring_out_data``) and 120 ps on ``clk``
+(``fill_req_valid``), and the first derivation, with margins of 25 ps and
+10 ps, left 14 func rows over on the final column. The setup margin is paid
+from the tile's own slack at its ports, which was at least 198 ps on ``clk``
+and 3.4 ns on ``ring_clk`` before it; the tile's sign-off setup slack fell
+from +194.4 ps to +53.1 ps at SS with it (run 019). The hold margin is the
+flows' own 5 ps, because the tile pays for every picosecond of an output
+minimum in hold buffers: on the layouts of run 018, a hold margin of 15 ps
+took 675 buffers at the tree's stage and 5 ps took 327. A derivation that
+raised the input minima (the column's earliest arrivals had risen) let the
+column pad its legs less on the next build, and five groups fell 1 to 8 ps
+under them; keeping the earlier minima closed that, which is why a new
+derivation only widens. Revision 2 is written by ``make budget-rev2`` from
 the flat run of each mode, and the tile's sign-off configuration bounds it.
-It was derived on the column of run 016 (run 017 of the run records). On
-the final column of run 018, whose hold repair and scan chains moved some
-legs, 14 of the 78 func rows are over it, by up to 143.5 ps
-(``ring_out_data``), all with positive flat slack, and a second derivation
-is open.
+
+It now rests on three flat contexts: the column of run 016 (the first
+derivation, run 017), the final column of run 018, and the first column of
+run 019. On the column of run 019 every one of the 78 rows in each mode is
+within it (``019-flat-budget-func.rpt``, ``019-flat-budget-shift.rpt`` in
+the run records).
 
 .. list-table:: Revision 2, func
    :header-rows: 1
-   :widths: 22 13 13 13 13 26
+   :widths: 16 10 10 10 10 44
 
    * - tile ports
      - input max
      - input min
      - output max
      - output min
-     - worst context (setup)
+     - set by (flat figure, instance, layouts)
    * - ``arr_``
-     - 0.570 ns
+     - 0.645 ns
      - 0.005 ns
-     - 0.545 ns
-     - -0.030 ns
-     - ``u_tile7`` store data in, ``u_tile1`` load data out
+     - 0.610 ns
+     - -0.040 ns
+     - max in 533.6 ps ``u_tile4`` (018), min in 16.0 ps ``u_tile3`` (016),
+       max out 495.2 ps ``u_tile0`` (019), min out -30.8 ps ``u_tile3`` (018)
    * - ``gather_``
-     - 0.740 ns
+     - 0.870 ns
      - 0.035 ns
      - 0.745 ns
      - -0.025 ns
-     - ``u_tile0`` response data in, ``u_tile7`` request address out
+     - max in 755.1 ps ``u_tile0`` (018), min in 46.2 ps ``u_tile2`` (016),
+       max out 718.5 ps ``u_tile7`` (016), min out -11.9 ps ``u_tile5`` (016)
    * - ``fill_``
-     - 0.740 ns
+     - 0.890 ns
      - 0.030 ns
-     - 0.690 ns
-     - -0.015 ns
-     - ``u_tile7`` request data in, ``u_tile7`` response data out
+     - 0.830 ns
+     - -0.045 ns
+     - max in 774.2 ps ``u_tile7`` (018), min in 42.0 ps ``u_tile2`` (016),
+       max out 715.1 ps ``u_tile0`` (018), min out -36.8 ps ``u_tile5`` (018)
    * - ``ring_in_``, ``ring_out_``
-     - 0.285 ns
+     - 0.770 ns
      - 0.035 ns
-     - 1.360 ns
-     - -0.005 ns
-     - ``u_tile0`` valid in, ``u_tile7`` data out
+     - 2.005 ns
+     - -0.015 ns
+     - max in 268.1 ps ``u_tile3`` (018), min in 48.8 ps ``u_tile7`` (016),
+       max out 1503.5 ps ``u_tile7`` (018), min out -6.1 ps ``u_tile1`` (018)
    * - ``scan_in[0]``, ``scan_out[0]``
-     - 0.710 ns
-     - 0.040 ns
-     - 0.340 ns
-     - -0.010 ns
-     - ``u_tile0`` in, ``u_tile7`` out
-   * - ``scan_in[1]``, ``scan_out[1]``
-     - 2.625 ns
+     - 0.785 ns
      - 0.035 ns
-     - 0.725 ns
-     - -0.005 ns
-     - ``u_tile0`` in, ``u_tile7`` out
+     - 0.340 ns
+     - -0.045 ns
+     - max in 671.4 ps ``u_tile0`` (018), min in 44.5 ps ``u_tile0`` (019),
+       max out 313.1 ps ``u_tile7`` (016), min out -37.1 ps ``u_tile3`` (018)
+   * - ``scan_in[1]``, ``scan_out[1]``
+     - 3.075 ns
+     - 0.020 ns
+     - 1.155 ns
+     - -0.025 ns
+     - max in 2572.8 ps ``u_tile0`` (018), min in 27.7 ps ``u_tile0`` (019),
+       max out 654.1 ps ``u_tile7`` (018), min out -15.8 ps ``u_tile1`` (018)
+
+Figures from the column of run 016 were derived with the first margins
+(25 ps and 10 ps), the others with the margins above.
 
 The end tiles set nearly every maximum, because their legs to the crossbar
 beside ``u_tile3`` and ``u_tile4`` are the longest, about 420 um, and the
@@ -782,16 +810,17 @@ ring and scan chains enter at ``u_tile0`` and leave at ``u_tile7``. The
 ``arr_`` ports need 467 to 541 ps at the tile's pins, although each column
 buffer sits beside its tile pin, because the column's 390 ps counts from the
 column's own reference register and the tiles' registers are clocked ahead
-of it. The input minima rise from 0 to between 5 and 40 ps, so the tile no
+of it. The input minima rise from 0 to between 5 and 35 ps, so the tile no
 longer repairs hold against arrivals that the column cannot produce. The
 output minima are negative, because the column's capture registers need
-those outputs held a little past the reference register's early arrival.
+those outputs held a little past the reference register's early arrival;
+the middle tiles set them, being nearest the crossbar's registers.
 
 Shift has its own two revisions, selected by the same variable. Revision 1
 gives every port half of the 10 ns period on either side. Revision 2 takes
 the same rule from the shift run: the ``arr_`` and scan inputs carry the
-column's half-period port delays and its port buffers (5.125 to 5.180 ns),
-the ``arr_`` outputs 5.5 ns, and the other groups the figures above. The
+column's half-period port delays and its port buffers (5.230 to 5.575 ns),
+the ``arr_`` outputs 5.62 ns, and the other groups the figures above. The
 ``arr_`` output maximum in shift is set by paths from ``rst_n``, which the
 bypassed synchronizers let through in that mode and which flat timing counts
 as if clocked, so it is about 300 ps tighter than the clocked paths need.

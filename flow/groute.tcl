@@ -11,7 +11,7 @@ if {[[ord::get_db_block] getName] eq "column"} {
     set_global_routing_layer_adjustment $layer $column_route_adjustment
   }
 } else {
-  set_routing_layers -signal $tile_signal_layers -clock $tile_clock_layers
+  set_routing_layers -signal $tile_route_signal_layers -clock $tile_clock_layers
 }
 
 # GLOBAL ROUTE

@@ -4,7 +4,7 @@ set ::clock_tree_built 1
 open_stage $::env(IN_DB)
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_wire_layer
-set_routing_layers -signal $tile_signal_layers -clock $tile_clock_layers
+set_routing_layers -signal $tile_route_signal_layers -clock $tile_clock_layers
 
 # ROUTE
 # Setup is repaired once more on the global route's wires, and hold at SS

@@ -53,6 +53,12 @@ set pin_length 0.384
 
 # ROUTING LAYERS
 set tile_signal_layers M1-M6
+# The tile's routes start on M2, and M1 is left to the cells' pins. The
+# router's M1 stubs across a pin, between two of its own M1-M2 vias, made the
+# pin wider over the cell's own V0, which breaks V0.M1.AUX.3 of the deck
+# (two markers in the tiles of run 019, none in stock blocks, which route
+# from M2).
+set tile_route_signal_layers M2-M6
 set column_signal_layers M2-M7
 set tile_clock_layers M4-M6
 # The column's trunks run up to 460 um, so its clock nets keep to the upper

@@ -343,6 +343,43 @@ names the commit that its figures come from.
      -
      - revision 2: 14 of 78 func rows over, all with positive slack
 
+   * - `019 <019-budget-rev2-second.rst>`_ revision 2 derived again (019a)
+     - both
+     - flat timing on a full build of both levels
+     - +73.7
+     - 0
+     - +6.3 (FF)
+     -
+     -
+     - revision 2: 5 rows in each mode under their input minima by 0.8 to 7.7 ps
+   * - `019 <019-budget-rev2-second.rst>`_ tile, revision 2 that only widens
+     - tile
+     - GDS, sign-off passed but for its record
+     - +53.1
+     - 0
+     - +12.3 (SS), +3.7 (FF)
+     - 0 tracks
+     - 0 beyond the stock blocks' by the deck
+     - 15,246 cells, 397 hold buffers, utilization 58.5%, IR 0.22%
+   * - `019 <019-budget-rev2-second.rst>`_ column with the ECO stage (019d)
+     - column
+     - GDS, sign-off
+     - see record
+     - 0
+     - see record
+     - 0 edges
+     - 0 by the router
+     - die 111.7 x 921.6 um, 8 slew pins repaired on the routed wires
+   * - `019 <019-budget-rev2-second.rst>`_ flat timing (019d)
+     - both
+     - flat timing on the final layouts
+     - +49.3
+     - 0
+     - +5.4 (FF)
+     -
+     -
+     - revision 2: 0 of 78 rows over in func and in shift
+
 Pictures of the latest placements are ``tile_place.png`` and
 ``column_place.png``, with supply wires and nets hidden, and of the routed
 levels ``tile_route.png`` and ``column_route.png``, with fill hidden.

@@ -5,35 +5,35 @@ column,bench_gather_port_words_per_cycle,0.925
 column,bench_gather_remote_cycles,11
 column,bench_gather_requests_per_cycle,1.052
 column,bench_stream_words_per_cycle,3
-column,cell_area_um2,3442.45
+column,cell_area_um2,3429.64
 column,core_area_um2,100730
 column,die_area_um2,102983
 column,excepted_endpoints,1414
 column,exceptions,12
-column,hold_slack_ns,0.000937
+column,hold_slack_ns,0.005269
 column,max_delays_ns,11.111
 column,period_ns,1.111
-column,power_mw,210.764
-column,setup_slack_ns,0.08843
-column,synth_cells,12613
+column,power_mw,210.257
+column,setup_slack_ns,0.080115
+column,synth_cells,12632
 column,timed_endpoints,20728
-column,wire_length_um,716550
+column,wire_length_um,709432
 tile,bench_bilateral_words_per_cycle,2.547
 tile,bench_gather_local_cycles,4
 tile,bench_gather_port_words_per_cycle,0.925
 tile,bench_gather_remote_cycles,11
 tile,bench_gather_requests_per_cycle,1.052
 tile,bench_stream_words_per_cycle,3
-tile,cell_area_um2,2708.89
+tile,cell_area_um2,2718.43
 tile,core_area_um2,9511.41
 tile,die_area_um2,9973.19
 tile,excepted_endpoints,2060
 tile,exceptions,14
-tile,hold_slack_ns,0.004826
+tile,hold_slack_ns,0.004861
 tile,max_delays_ns,11.111
 tile,period_ns,1.111
-tile,power_mw,25.5329
-tile,setup_slack_ns,0.194382
-tile,synth_cells,13437
+tile,power_mw,25.4712
+tile,setup_slack_ns,0.049999
+tile,synth_cells,13461
 tile,timed_endpoints,17894
-tile,wire_length_um,148035
+tile,wire_length_um,146833
