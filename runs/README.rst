@@ -379,6 +379,33 @@ names the commit that its figures come from.
      -
      -
      - revision 2: 0 of 78 rows over in func and in shift
+   * - `020 <020-release.rst>`_ tile routed from M2
+     - tile
+     - GDS, SIGNOFF PASS
+     - +50.0
+     - 0
+     - +13.6 (SS), +4.9 (FF)
+     - 0 tracks
+     - 0 beyond the stock blocks' by the deck
+     - 15,242 cells, utilization 58.5%, IR 0.22%
+   * - `020 <020-release.rst>`_ column
+     - column
+     - GDS, SIGNOFF PASS
+     - +80.1
+     - 0
+     - +18.3 (SS), +5.3 (FF)
+     - 0 edges
+     - 0 beyond the stock blocks' by the deck
+     - die 111.7 x 921.6 um, 102,983 um2, IR 0.92%
+   * - `020 <020-release.rst>`_ flat timing
+     - both
+     - flat timing on the final layouts
+     - +29.2
+     - 0
+     - +5.6 (FF)
+     -
+     -
+     - revision 2: 0 of 78 rows over in func and in shift
 
 Pictures of the latest placements are ``tile_place.png`` and
 ``column_place.png``, with supply wires and nets hidden, and of the routed
