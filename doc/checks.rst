@@ -142,7 +142,10 @@ they come from. The outside delay is counted from the register that the
 tile's sign-off counts a budget from (the one nearest the mean clock arrival
 over the tile's registers, late for a maximum and early for a minimum), in
 each instance. ``make budget-rev2`` writes revision 2 from the latest run of
-each mode (``scripts/budget_rev2.tcl``).
+each mode (``scripts/budget_rev2.tcl``), and keeps each budget of the file
+that it replaces where that is wider; ``BUDGET_FRESH=1`` starts anew. The
+generator stops on a line of the previous file that it cannot read (run by
+hand once, run 019); that rule has no case among the checks' cases.
 
 It fails on negative setup or hold slack, on a port over its budget in the
 revision in force (revision 2), on a tile pin that the tile's SDC constrains

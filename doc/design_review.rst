@@ -130,7 +130,7 @@ are named as the column bench selects them.
      - A 4 um strip of rows along the east edge for those buffers, and a
        tile ``arr_`` budget of 0.46 ns that counts the buffer.
      - sign-off's electrical check at the column (every port buffered, no
-       slew or load over its limit, runs 013 and 018) and the floorplan
+       slew or load over its limit, runs 013, 018 and 020) and the floorplan
        check; from run 016 the strip keeps its 1.9 um rows, so each buffer
        sits beside its tile pin
    * - 12

@@ -7,7 +7,8 @@ clock and ring ports sit on the west edge. It runs ``clk`` at 900 MHz and
 ``ring_clk`` at 200 MHz on one supply. This note lists what the column needs
 from the chip around it. The pins, protocols and registers are specified in
 *Wastwater-MC interface*, and the design in *Wastwater-MC specification*.
-Figures are from run 018 of the run records unless another run is given.
+Figures are from run 020 of the run records, the release run, unless another
+run is given.
 
 Placement and outline
 ---------------------
@@ -72,7 +73,7 @@ Clocks
   column's own register clock, so the chip's tree must balance the array's
   port registers against the column's insertion.
 
-.. list-table:: Insertion delay from the column's pin, earliest to latest register (run 018)
+.. list-table:: Insertion delay from the column's pin, earliest to latest register (run 020)
    :header-rows: 1
 
    * - clock
@@ -80,13 +81,13 @@ Clocks
      - TT
      - FF
    * - ``clk``
-     - 410.8 to 514.2 ps
-     - 304.7 to 379.4 ps
-     - 245.0 to 304.4 ps
+     - 381.5 to 460.7 ps
+     - 283.3 to 345.2 ps
+     - 227.8 to 284.3 ps
    * - ``ring_clk``
-     - 339.9 to 419.7 ps
-     - 254.1 to 309.7 ps
-     - 204.5 to 249.8 ps
+     - 332.9 to 403.3 ps
+     - 249.6 to 300.6 ps
+     - 202.8 to 241.9 ps
 
 - Nothing in the column divides or gates a clock on the way out. No port
   carries a clock.
@@ -307,10 +308,18 @@ What the views rest on
 Known limits
 ------------
 
-- Tile utilization is 58.4% against the 56% of the requirements (the check
+- Tile utilization is 58.5% against the 56% of the requirements (the check
   allows one point either way). The frozen outline was sized at 56.0% from
-  the synthesized cells, and the port buffers, clock trees and high-fanout
-  buffers add 2.4 points that no run has taken back (run 015).
+  the synthesized cells, and the port buffers, clock trees, hold buffers and
+  high-fanout buffers add 2.5 points that no run has taken back (runs 015
+  and 020).
+- The tile's port budgets of revision 2 rest on three builds of the column
+  (runs 016, 018 and 019). The column's flow repairs its legs against the
+  tile's views, not against the budgets, so a column built anew must be
+  timed flat again against revision 2 (``make flat-timing``); on the
+  released layouts every row is within budget.
+- The tile's setup slack at SS is +50.0 ps, most of it spent by revision 2's
+  wider input maxima on the fill and gather ports.
 - A remote gather gives one load port at most ``LOAD_FIFO_DEPTH``/13 words
   per cycle (0.92 at 12 entries), a tile's gather port at most one request
   per cycle, and a fill port one access per cycle, so indirect loads slow

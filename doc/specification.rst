@@ -504,6 +504,13 @@ by tile beside each tile, made it worse (run 016 of the run records). The
 global route of the column also cuts every layer's capacity by 15%, which
 spreads the lanes over the band before detailed routing.
 
+The detailed router still takes a few nets from the spine to the east strip
+far round the crowded channels, over a tile on M7 (349 um of wire for an
+81 um span in run 019), where no estimate before routing sees their slew.
+An ECO stage after detailed routing judges slew and capacitance on the
+extracted wires, and repairs any pin over its limit on the routed database
+with repeaters where the wire went round (8 pins in run 019, 1 in run 020).
+
 Clocks
 ------
 

@@ -62,3 +62,58 @@ Flat timing
 Every row of revision 2 is within budget in both modes on these layouts,
 the second build under the revision of run 019
 (``020-flat-budget-func.rpt``, ``020-flat-budget-shift.rpt``).
+
+Release run
+-----------
+
+One ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit
+66a872d, with an empty build folder and the locked limits beside it, ran
+both levels to GDS, ``signoff run signoff/tile.toml --release`` and
+``signoff run signoff/column.toml --release`` (the release bars, in the same
+pass as the sign-off), and the project's own checks. It took 2,735 s
+(45.6 minutes) on eight threads at most, and rebuilt the tile and the
+column byte for byte as the working tree's build above (DEF, netlist,
+timing view and GDS of each)::
+
+  === layout-tile: PASS
+  === layout-column: PASS
+  === signoff-tile: PASS
+  === signoff-column: PASS
+  === xcheck: PASS
+  === scan: PASS
+  === clocks: PASS
+  === check_targets.tile: OPEN, every failing item listed in signoff/pending
+  === check_targets.column: PASS
+  === flat_timing: PASS
+  === liberty: PASS
+  sign-off: 0 steps failed outside the pending list
+
+  SIGNOFF PASS tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS column: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The one line that failed::
+
+  FAIL utilization      58.5% of a 93.690 x 101.520 um core (cells, taps and macros 5561 um2), target 56% +/- 1
+
+Own checks
+~~~~~~~~~~
+
+- Targets: tile utilization 58.5% (listed), SLVT 0.6% of the tile's cells,
+  14.0% of the column's own and 2.9% overall, tile signal wires on M2 to
+  M6 and the column's on M2 to M7, the widest channel 11.52 um, IR drop
+  0.22% in the tile and 0.92% in the column (1.14% of 3.0% together).
+- Flat timing: as above, 0 of 78 revision 2 rows over in either mode.
+- Clock trees: worst tree pin 59.1 ps in the tile and 62.9 ps in the column
+  at SS against 65 ps, 43.6 ps at TT against 60 ps; the column's ``clk``
+  insertion 381.5 to 460.7 ps at SS and 227.8 to 284.3 ps at FF.
+- Liberty views of the tile: 2,064 arcs at each corner within 0.64 ps of
+  the tile's own timing (5 ps allowed).
+- Scan: the tile's chains shift through 4,039 and 119 flops, the column's
+  through 35,584 and 1,198, at 10 ns.
+- Four-state checks of the RTL and of both netlists passed.
+
+CI passed at commit 66a872d in a fresh clone with an empty home folder in
+592 s.
+
+Release 1.0 is declared on this run: both levels signed off with the
+release bars, and the one target missed is listed after its three attempts.

@@ -406,6 +406,15 @@ names the commit that its figures come from.
      -
      -
      - revision 2: 0 of 78 rows over in func and in shift
+   * - `020 <020-release.rst>`_ release run, commit 66a872d
+     - both
+     - clean ``make signoff`` with ``--release``, SIGNOFF PASS at both levels
+     - +50.0 tile, +80.1 column
+     - 0
+     - +4.9, +5.3 (FF)
+     - 0
+     - 0 beyond the stock blocks' by the deck
+     - byte for byte as the working tree's run 020; 45.6 minutes
 
 Pictures of the latest placements are ``tile_place.png`` and
 ``column_place.png``, with supply wires and nets hidden, and of the routed
