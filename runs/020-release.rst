@@ -111,6 +111,8 @@ Own checks
 - Scan: the tile's chains shift through 4,039 and 119 flops, the column's
   through 35,584 and 1,198, at 10 ns.
 - Four-state checks of the RTL and of both netlists passed.
+- ``make handoff`` in the same clone, after the run, wrote the 24 files of
+  both levels and their manifest in 48 s.
 
 CI passed at commit 66a872d in a fresh clone with an empty home folder in
 592 s.
