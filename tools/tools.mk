@@ -21,6 +21,10 @@ define synthesize
 	@! grep -h 'SDC-002' $(5)/synth.log || { echo "$(1): a constraint could not be applied"; exit 1; }
 endef
 
+# $(call synthesis_size,log,first column)
+# Prints one line of cells, registers and area (um2) from gatesyn's FLOW-040.
+synthesis_size = sed -nE "s/.*FLOW-040\] ([0-9]+) cells, ([0-9]+) of them registers, area ([0-9.]+).*/$(2) \1 \2 \3/p" $(1)
+
 # LAYOUT
 LAYPNR ?= laypnr
 LAYOUT_THREADS ?= 4
@@ -66,10 +70,10 @@ EQCHECK ?= eqcheck
 EQCHECK_THREADS ?= 4
 EQCHECK_BUDGET_S ?= 900
 EQCHECK_TILE_DIR := build/eqcheck/tile
-EQUIV_TILE_CMD = $(MAKE) --no-print-directory eqcheck-tile-proof
+EQUIV_TILE_CMD = $(MAKE) --no-print-directory equiv-tile-proof
 
-.PHONY: eqcheck-tile-proof
-eqcheck-tile-proof: build/tile/4_place.odb
+.PHONY: equiv-tile-proof
+equiv-tile-proof: build/tile/4_place.odb
 	@rm -rf $(EQCHECK_TILE_DIR) && mkdir -p $(EQCHECK_TILE_DIR)/in
 	@echo "equivalence of build/tile/4_place.v with the RTL in $(EQCHECK_TILE_DIR)"
 	$(GATESYN) ref --top tile $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) --remove-port scan_out \

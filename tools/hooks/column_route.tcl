@@ -8,3 +8,6 @@ set_signoff_parts -noise_cures 0
 # column's route stage that added some 2,000 buffers beside the crossbar, so
 # it pads only the ends that miss the margin.
 set hold_options {-hold_missed_only}
+
+# laypnr's detailed router takes a time limit of its own.
+set route_options [list -droute_time_limit $column_route_time_limit]

@@ -3,3 +3,6 @@
 # wires, that added some 390 buffers, so it pads only the ends that miss the
 # margin.
 set hold_options {-hold_missed_only}
+
+# laypnr's detailed router takes a time limit of its own.
+set route_options [list -droute_time_limit $route_time_limit]
