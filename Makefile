@@ -75,7 +75,7 @@ build/tile/place.hash: build/tile/3_scan.odb $(TILE_CONSTRAINTS) $(FLOW_COMMON) 
 build/tile/4_place.odb: build/tile/place.hash
 	$(call layout,flow/place.tcl,build/tile,$(abspath build/tile/3_scan.odb),4_place,$(abspath $(TILE_SDC)),,)
 
-build/tile/abstract.hash: build/tile/8_final.odb $(TILE_CONSTRAINTS) $(FLOW_COMMON) flow/tile/abstract.tcl flow/tile/band_cover.tcl FORCE
+build/tile/abstract.hash: build/tile/8_final.odb $(TILE_CONSTRAINTS) $(FLOW_COMMON) flow/tile/abstract.tcl flow/tile/band_cover.tcl $(wildcard tools/hooks/*.tcl) FORCE
 	$(call hash_inputs)
 
 # Each corner's view is written from the routed tile in a session of its own,
@@ -92,7 +92,7 @@ build/tile/tile_fast.lib: build/tile/abstract.hash
 
 TILE_VIEWS := build/tile/tile.lef build/tile/tile_slow.lib build/tile/tile_typical.lib build/tile/tile_fast.lib
 
-build/tile/cts.hash: build/tile/4_place.odb $(TILE_CONSTRAINTS) $(FLOW_COMMON) flow/cts.tcl flow/scan_stitch.tcl FORCE
+build/tile/cts.hash: build/tile/4_place.odb $(TILE_CONSTRAINTS) $(FLOW_COMMON) flow/cts.tcl flow/scan_stitch.tcl $(wildcard tools/hooks/*.tcl) FORCE
 	$(call hash_inputs)
 
 # The tree's stage repairs hold at the fast corner as well.
@@ -157,8 +157,7 @@ build/flow/depth%/synth.v: build/flow/depth%/wwmc_pkg.sv $(RTL) $(TILE_CONSTRAIN
 
 build/flow/fifo_depth.txt: $(foreach depth,$(FIFO_DEPTHS),build/flow/depth$(depth)/synth.v)
 	for depth in $(FIFO_DEPTHS); do \
-	  sed -nE "s/.*FLOW-040\] ([0-9]+) cells, ([0-9]+) of them registers, area ([0-9.]+).*/$$depth \1 \2 \3/p" \
-	    build/flow/depth$$depth/synth.log; \
+	  $(call synthesis_size,build/flow/depth$$depth/synth.log,$$depth); \
 	done > $@
 	@echo "depth cells registers area_um2"; cat $@
 
@@ -214,7 +213,7 @@ $(COLUMN_STAGES): LAYOUT_THREADS = 8
 
 # The tree balances the trunk against each tile's insertion delay from its
 # views, and hold is repaired at FF with the tile's fast view.
-build/column/cts.hash: build/column/4_place.odb $(TILE_VIEWS) $(COLUMN_CONSTRAINTS) $(COLUMN_COMMON) flow/column/cts.tcl flow/scan_stitch.tcl FORCE
+build/column/cts.hash: build/column/4_place.odb $(TILE_VIEWS) $(COLUMN_CONSTRAINTS) $(COLUMN_COMMON) flow/column/cts.tcl flow/scan_stitch.tcl $(wildcard tools/hooks/*.tcl) FORCE
 	$(call hash_inputs)
 
 build/column/5_cts.odb: build/column/cts.hash

@@ -37,6 +37,20 @@ proc save_stage {name} {
   write_db $::env(OUT_DIR)/$name.odb
 }
 
+# LAYOUT TOOL STEPS
+# These are OpenROAD's plain forms. A stage sources the layout tool's hook
+# for a step from LAYOUT_HOOKS, which may redefine them with the tool's own
+# commands and options.
+proc clock_tree_build {args} {
+  clock_tree_synthesis {*}$args
+}
+
+proc clock_tree_even {} {}
+
+proc extract_for_timing {} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+}
+
 proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
 }

@@ -24,8 +24,10 @@ if {[llength $bank_pins] == 0} {
 puts "clock tree: [llength $bank_pins] SRAM clock pins held apart"
 
 # TREE
-clock_tree_synthesis -root_buf $tile_clock_root_buffer -buf_list $clock_buffers \
-  -max_slew $clock_sink_slew -max_skew $clock_max_skew \
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)/clock_tree.tcl
+}
+clock_tree_build -root_buf $tile_clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 
 # Leaf nets of one clock: nets behind the root, through buffers but not
@@ -119,7 +121,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_clock_tree -max_slew $clock_sink_slew -max_skew $clock_max_skew
+clock_tree_even
 
 # SCAN
 # The chains are stitched again along the leaves of the finished tree, since

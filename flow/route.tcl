@@ -10,10 +10,12 @@ set_routing_layers -signal $tile_route_signal_layers -clock $tile_clock_layers
 # Setup is repaired once more on the global route's wires, and hold at SS
 # and FF only if an end has fallen under the margin since the tree's stage.
 # Settings of the layout tool for this stage, kept beside its other files,
-# may add options to the hold repair.
+# may add options to the hold repair and the detailed route.
 set hold_options {}
+set route_options {}
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)/tile_route.tcl
+  source $::env(LAYOUT_HOOKS)/extraction.tcl
 }
 global_route -congestion_report_file $::env(OUT_DIR)/7_route_congestion.rpt
 estimate_parasitics -global_routing
@@ -26,7 +28,7 @@ if {$hold_slack < $hold_margin} {
 }
 detailed_placement
 global_route -end_incremental
-detailed_route -output_drc $::env(OUT_DIR)/7_route_drc.rpt -droute_time_limit $route_time_limit
+detailed_route -output_drc $::env(OUT_DIR)/7_route_drc.rpt {*}$route_options
 if {![file exists $::env(OUT_DIR)/7_route_drc.rpt]} {
   error "route: the router wrote no violation report"
 }
@@ -36,7 +38,7 @@ close $channel
 puts "route: $drc_count violations left"
 
 # TIMING
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing
 set report $::env(OUT_DIR)/7_route_timing.rpt
 report_clock_latency > $report
 report_clock_skew >> $report

@@ -60,3 +60,5 @@ ci-cases:
 	  --lef tests/cases/floorplan_tile_abstract.lef
 	! PLATFORM_DIR='$(PLATFORM_DIR)' SLOW_LIBS='$(CI_LIBS)' python3 scripts/check_placed.py \
 	  --def tests/cases/placed_bad.def --sdc tests/cases/placed_bad.sdc --out $(CI_OUT)/placed-bad
+	$(MAKE) --no-print-directory tools-names
+	$(MAKE) --no-print-directory tools-names-case

@@ -4,11 +4,11 @@
 The first synthesis of the full tile RTL read the SS Liberty of LVT, SLVT and
 RVT cells, because the clock gate wrapper instantiates an RVT ICG. Synthesis
 weighs leakage, so it took RVT wherever timing allowed, and the plan asks for
-LVT by default with SLVT only where timing needs it.
+LVT by default with SLVT only where timing needs it. Synthesis reported
+12,188 cells, 3,576 of them registers, and 4,705.7 um2 of area (its log line
+is kept in ``tools/logs/001-tile-threshold-mix.txt``), and the placed tile
+read::
 
-::
-
-  Note: [FLOW-040] 12188 cells, 3576 of them registers, area 4705.7
   placed: worst setup slack 37.5 ps, total negative slack 0.0 ps, worst hold slack 6.3 ps
 
 We now read the LVT and SLVT libraries in full and only the RVT sequential

@@ -74,10 +74,11 @@ Global route
 ------------
 
 Global routing on M1 to M6 ends without overflow. The first routes were
-4,593 tracks over on 556 gcell edges, which the rip-up rounds cleared::
+4,593 tracks over on 556 gcell edges, which the rip-up rounds cleared. The
+router's totals show a demand of 247,299 of 1,403,995 tracks (17.61%) and
+no gcell edge over (``tools/logs/008-tile-clock-tree.txt``), and the stage
+read::
 
-  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-  Total          1403995        247299           17.61%             0 /  0 /  0
   global route: worst setup slack 189.7 ps, total negative slack 0.0 ps, worst hold slack 9.0 ps
 
 The fullest gcell, at (75.2, 52.4) um, is at 98% of what detailed routing

@@ -70,11 +70,12 @@ Global route
 ------------
 
 Global routing on M2 to M7 ends with 20,672 tracks of overflow and 12.5% of
-the die over what detailed routing can fill::
+the die over what detailed routing can fill. The router's totals show a
+demand of 22.90% of the tracks, with at most 13 tracks over on a horizontal
+gcell edge and 3 on a vertical one, and its tightest area, from (11.4,
+508.4) to (13.7, 510.7) um, asks for 871% of what detailed routing can fill
+(``tools/logs/010-column-clock-tree.txt``). The stage read::
 
-  Total          6463610       1480439           22.90%            13 /  3 / 20672
-  [INFO GRT-9011] Tightest area (11.4, 508.4) (13.7, 510.7) um: 871% of what
-  detailed routing can fill; 12.5% of the die is above 100%.
   global route: worst setup slack -267.3 ps, total negative slack -17315.3 ps,
   worst hold slack -64.9 ps
 

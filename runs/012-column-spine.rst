@@ -61,14 +61,15 @@ Fix
 - The spine is 23.04 um wide (40 steps of the 0.576 um grid). We first
   took 17.28 um, the narrowest width that left single tracks of overflow
   once the clock trees were in, but its global route still had 8% of the
-  die asking for more than the detailed router can fill (GRT-9012, up to
-  137% beside tiles 3 and 4), and after twelve minutes and six iterations
-  the detailed router had 10,315 violations left, 96% of them shorts and
-  spacing in the spine between 400 and 550 um. At 23.04 um the global
-  route of the placement had no such area. The channels between tiles stay
-  11.52 um. The die is 123.3 x 921.6 um, against 114 x 922 um in the plan.
-  The west spine is wider than the 12 um that the project's checks hold
-  every top channel to, so this is listed in ``signoff/pending`` as a miss.
+  die asking for more than the detailed router can fill (up to 137% beside
+  tiles 3 and 4, by the global router's warning), and after twelve minutes
+  and six iterations the detailed router had 10,315 violations left, 96% of
+  them shorts and spacing in the spine between 400 and 550 um. At 23.04 um
+  the global route of the placement had no such area. The channels between
+  tiles stay 11.52 um. The die is 123.3 x 921.6 um, against 114 x 922 um
+  in the plan. The west spine is wider than the 12 um that the project's
+  checks hold every top channel to, so this is listed in
+  ``signoff/pending`` as a miss.
 - The crossbar region is gone, and the placer puts the crossbar around the
   channel between tiles 3 and 4 on its own.
 - Column clock nets route on M5 to M7. On all layers, the global route read

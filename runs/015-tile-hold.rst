@@ -301,8 +301,9 @@ What was not checked
   context keeps the arrivals of run 013. Budget revision 2 replaces it.
 - ``make scan-tile`` and ``make xcheck-tile-netlist`` passed on the final
   netlist as well as on the placed one (``SCAN PASS: 2 chains shifted at
-  10.0 ns``, ``XCHECK PASS: 579 samples``), and ``make eqcheck-tile-proof``
-  proved the placed netlist with its ``scan_in`` buffers equal to the RTL.
+  10.0 ns``, ``XCHECK PASS: 579 samples``), and the equivalence proof
+  (``make equiv-tile``) proved the placed netlist with its ``scan_in``
+  buffers equal to the RTL.
 - Hold at FF is met by 4.6 ps at sign-off, against 5.4 ps in run 011, on
   a scan path across two clock gates
   (``g_load_port[0].u_fifo.g_slot[4].word[21]`` to

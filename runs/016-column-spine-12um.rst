@@ -125,12 +125,10 @@ to 210,546 in two iterations, most of them shorts on M7 in the spine and the
 band beside ``u_tile4``. With every layer's capacity cut by 15% in the global
 route (B3b), the lanes spread over the band and detailed routing fell from
 17,785 to 644 violations in seven iterations, with setup at +35.0 ps and
-hold at +7.0 ps. The 644 lay in the spine beside ``u_tile4``'s west pins, where the router
-reported more nets than tracks::
-
-  24 at ( 10.13 508.57 ) - ( 11.56 509.48 ): more nets than tracks
-  22 at ( 2.95 521.42 ) - ( 3.94 522.26 ): more nets than tracks
-  20 at ( 1.55 527.18 ) - ( 2.61 528.49 ): more nets than tracks
+hold at +7.0 ps. The 644 lay in the spine beside ``u_tile4``'s west pins,
+where the router reported more nets than tracks in its three worst windows,
+with counts of 24, 22 and 20, at (10.1, 508.6), (3.0, 521.4) and (1.6,
+527.2) um (``tools/logs/016-column-spine-12um.txt``).
 
 Two last steps decided it, both on a tile built with the band:
 

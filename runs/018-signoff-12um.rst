@@ -32,11 +32,9 @@ detailed routing near 260 violations beside the crossbar. Its setup repair
 had taken out the 1,172 hold buffers of the tree's stage, and hold repair
 then padded again with 3,129 buffers. The violations that stayed lay at
 the band's east edge in the channel between ``u_tile3`` and ``u_tile4``,
-where the crossbar sits::
-
-  [INFO RSZ-0059] Removed 1119 buffers.
-  [INFO RSZ-0046] Found 612 endpoints with hold violations.
-  [INFO RSZ-0032] Inserted 3129 hold buffers.
+where the crossbar sits. In the route stage's log, the repair removed 1,119
+buffers, then found 612 ends with hold violations and inserted 3,129 hold
+buffers (``tools/logs/018-signoff-12um.txt``).
 
 Holding the tile's inputs to revision 2's minimum delays (5 to 40 ps) had
 moved that padding from the tiles to the column. The column's setup repair

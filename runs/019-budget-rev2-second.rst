@@ -39,8 +39,8 @@ Builds
      - hold buffers at the tree's stage: 675 at 15 ps, 496 at 10 ps, 327 at
        5 ps; the route stage padded 391 more whenever its worst end on the
        global route fell under the 5 ps margin (2.4 to 4.9 ps), until its
-       hold repair took ``-hold_missed_only`` (2 buffers). Sign-off: one
-       DRC marker of a class that stock blocks don't break
+       hold repair padded only the ends that miss the margin (2 buffers).
+       Sign-off: one DRC marker of a class that stock blocks don't break
        (``V0.M1.AUX.3`` at 59.86, 27.68 um, on an M1 jog of the router's
        pin access to an OAI22x1)
      - 5 input-hold rows under their new minima, by 0.8 to 7.7 ps

@@ -436,7 +436,7 @@ foreach clock [all_clocks] {
 
     # The timer's own report must give the same extremes.
     with_output_to_variable latency_report {
-      report_clock_latency -clock $clock_name -include_internal_latency -digits 3
+      report_clock_latency -clocks $clock_name -include_internal_latency -digits 3
     }
     set section ""
     set reported {}

@@ -9,8 +9,10 @@ set_wire_rc -clock -layer $clock_wire_layer
 # Each tile is a sink whose insertion delay comes from its timing view, so
 # the trunk in the spine reaches a tile's clk pin that much earlier than the
 # column's own registers. ring_clk is built the same way.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_slew $clock_sink_slew -max_skew $clock_max_skew \
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)/clock_tree.tcl
+}
+clock_tree_build -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance
 detailed_placement
@@ -20,7 +22,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_clock_tree -max_slew $clock_sink_slew -max_skew $clock_max_skew
+clock_tree_even
 
 # SCAN
 # The chains are stitched again along the leaves of the finished tree, as in

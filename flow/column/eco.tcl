@@ -22,11 +22,11 @@ set eco_repair {}
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)/column_route.tcl
   source $::env(LAYOUT_HOOKS)/column_eco.tcl
+  source $::env(LAYOUT_HOOKS)/extraction.tcl
 }
 
 proc limit_violations {file} {
-  global platform_dir
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_for_timing
   report_check_types -max_slew -max_capacitance -violators > $file
   set channel [open $file]
   set count [regexp -all -line {\(VIOLATED\)\s*$} [read $channel]]

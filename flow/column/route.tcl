@@ -26,10 +26,13 @@ report_worst_slack -min
 # Setup repair keeps the hold buffers of the tree's stage: taking them out
 # and padding again put some 3,000 buffers beside the crossbar, where
 # detailed routing stalled. Settings of the layout tool for this stage, kept
-# beside its other files, may add options to the hold repair.
+# beside its other files, may add options to the hold repair and the
+# detailed route.
 set hold_options {}
+set route_options {}
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)/column_route.tcl
+  source $::env(LAYOUT_HOOKS)/extraction.tcl
 }
 global_route -start_incremental
 repair_design
@@ -40,7 +43,7 @@ check_placement
 global_route -end_incremental
 
 # DETAILED ROUTE
-detailed_route -output_drc $::env(OUT_DIR)/7_route_drc.rpt -droute_time_limit $column_route_time_limit
+detailed_route -output_drc $::env(OUT_DIR)/7_route_drc.rpt {*}$route_options
 if {![file exists $::env(OUT_DIR)/7_route_drc.rpt]} {
   error "route: the router wrote no violation report"
 }
@@ -50,7 +53,7 @@ close $channel
 puts "route: $drc_count violations left"
 
 # TIMING
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing
 set report $::env(OUT_DIR)/7_route_timing.rpt
 report_clock_latency > $report
 report_clock_skew >> $report

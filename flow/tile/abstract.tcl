@@ -11,7 +11,10 @@ set_propagated_clock [all_clocks]
 # The views come from the routed tile with its own extracted wires and built
 # trees, so the column balances its trunk against the tile's real insertion
 # delay.
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)/extraction.tcl
+}
+extract_for_timing
 
 set corner $::env(CORNER)
 if {$corner eq "slow"} {
