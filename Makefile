@@ -283,19 +283,19 @@ PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
-runs/tile_place.png: build/tile/4_place.odb
+runs/tile_place.png: build/tile/4_place.odb flow/picture.tcl
 	$(call picture,build/tile/4_place.def,build/tile/4_place.png,$(PICTURE_LEFS))
 	cp build/tile/4_place.png $@
 
-runs/tile_route.png: build/tile/8_final.def
+runs/tile_route.png: build/tile/8_final.def flow/picture.tcl
 	$(call picture,build/tile/8_final.def,build/tile/8_final.png,$(PICTURE_LEFS),1)
 	cp build/tile/8_final.png $@
 
-runs/column_place.png: build/column/4_place.odb
+runs/column_place.png: build/column/4_place.odb build/tile/tile.lef flow/picture.tcl
 	$(call picture,build/column/4_place.def,build/column/4_place.png,$(PICTURE_LEFS) build/tile/tile.lef)
 	cp build/column/4_place.png $@
 
-runs/column_route.png: build/column/8_final.def
+runs/column_route.png: build/column/8_final.def build/tile/tile.lef flow/picture.tcl
 	$(call picture,build/column/8_final.def,build/column/8_final.png,$(PICTURE_LEFS) build/tile/tile.lef,1)
 	cp build/column/8_final.png $@
 

@@ -3,16 +3,168 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(DEF)
 
-# A placed level is shown with supply wires and signal nets hidden, so the
-# placement shows. A routed one shows its signal wires over the macros, and
-# fill is hidden.
 set routed [expr {[info exists ::env(ROUTED)] && $::env(ROUTED) eq "1"}]
-save_image -width 400 \
-  -display_option [list Nets/* $routed] \
-  -display_option [list Nets/Power false] \
-  -display_option [list Nets/Ground false] \
-  -display_option [list Layers/* $routed] \
-  -display_option {Instances/* true} \
-  -display_option [list Instances/StdCells/* [expr {!$routed}]] \
-  -display_option {Misc/Instances/names false} \
-  $::env(PNG)
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_w [expr {double([$die xMax]) / $dbu}]
+set die_h [expr {double([$die yMax]) / $dbu}]
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc middle {box} {
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set rulers {} ;# x0 y0 x1 y1 text
+set labels {} ;# x y anchor colour size text
+
+if {[$block getName] eq "column"} {
+  # TILES
+  set tiles_x0 $die_w
+  set tiles_x1 0.0
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set tiles_x0 [expr {min($tiles_x0, [um [$box xMin]])}]
+    set tiles_x1 [expr {max($tiles_x1, [um [$box xMax]])}]
+    lappend labels [concat [middle $box] center black 12 [list [$inst getName]]]
+  }
+
+  # SPINE AND EAST STRIP
+  lappend rulers [list 0 -10 $tiles_x0 -10 ""]
+  lappend labels [list [expr {$tiles_x0 / 2}] -11 "top center" white 10 spine]
+  lappend rulers [list $tiles_x1 -10 $die_w -10 ""]
+  lappend labels [list [expr {($tiles_x1 + $die_w) / 2}] -11 "top center" white 10 "east strip"]
+
+  # The column is drawn upright and 1600 pixels tall, so that the 4 um east
+  # strip still shows several pixels wide.
+  set area [list -20 -28 [expr {$die_w + 28}] [expr {$die_h + 8}]]
+  set scale [list -resolution [expr {([lindex $area 3] - [lindex $area 1]) / 1600}]]
+} else {
+  # BANKS
+  # A ruler along each bank's signal pins marks its pin edge. The name sits
+  # toward the tile's north or south edge, clear of the ruler's own text.
+  foreach inst $macros {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL"} {
+        set box [$iterm getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+      }
+    }
+    set x [um [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]]
+    lappend rulers [list $x [um [tcl::mathfunc::min {*}$ys]] $x [um [tcl::mathfunc::max {*}$ys]] pins]
+
+    set box [$inst getBBox]
+    lassign [middle $box] x y
+    set y [expr {$y + ($y > $die_h / 2 ? 0.25 : -0.25) * [um [$box getDY]]}]
+    set scope [split [string map {\\ {}} [$inst getName]] .]
+    lappend labels [list $x $y "bottom center" black 12 [lindex $scope 0]]
+    lappend labels [list $x $y "top center" black 9 [join [lrange $scope 1 end] .]]
+  }
+
+  # WEST BAND
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M6"} {
+      set y [expr {[um [$box yMin]] - 6.0}]
+      lappend rulers [list [um [$box xMin]] $y [um [$box xMax]] $y "west band, M6"]
+    }
+  }
+
+  # PIN GROUPS
+  # Ports are grouped by the first two words of their names, with a trailing
+  # underscore where words were dropped, and each edge lists its groups in
+  # the order that they lie along it.
+  set groups [dict create west {} east {} south {} north {}]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$bterm getBBox]
+    if {[$box xMin] <= [$die xMin]} {
+      set side west
+    } elseif {[$box xMax] >= [$die xMax]} {
+      set side east
+    } elseif {[$box yMin] <= [$die yMin]} {
+      set side south
+    } else {
+      set side north
+    }
+    regsub {\[.*} [string map {\\ {}} [$bterm getName]] {} name
+    set words [split $name _]
+    set group [join [lrange $words 0 1] _]
+    if {[llength $words] > 2} {
+      append group _
+    }
+    dict lappend groups $side [concat $group [middle $box]]
+  }
+  dict for {side pins} $groups {
+    set along [expr {$side in {west east} ? 2 : 1}]
+    set names {}
+    set sum 0.0
+    foreach pin [lsort -real -index $along $pins] {
+      if {[lindex $names end] ne [lindex $pin 0]} {
+        lappend names [lindex $pin 0]
+      }
+      set sum [expr {$sum + [lindex $pin $along]}]
+    }
+    set center [expr {$sum / [llength $pins]}]
+    switch $side {
+      west - east {
+        set x [expr {$side eq "west" ? -3.0 : $die_w + 3.0}]
+        set anchor [expr {$side eq "west" ? "right center" : "left center"}]
+        set step 2.2
+        set y [expr {$center - $step * ([llength $names] - 1) / 2.0}]
+        foreach name $names {
+          lappend labels [list $x $y $anchor white 10 $name]
+          set y [expr {$y + $step}]
+        }
+      }
+      south {
+        lappend labels [list $center -1.5 "top center" white 10 [join $names "  "]]
+      }
+      north {
+        lappend labels [list $center [expr {$die_h + 1.5}] "bottom center" white 10 [join $names "  "]]
+      }
+    }
+  }
+
+  set area [list -20 -8 [expr {$die_w + 20}] [expr {$die_h + 8}]]
+  set scale [list -width 800]
+}
+
+# DRAWING
+# Labels, rulers and highlights are drawn only by a running GUI, so the
+# picture is taken in one on Qt's offscreen display.
+gui::show {
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Misc/Instances/names" visible false
+  gui::set_display_controls "Misc/Detailed view" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible $routed
+
+  foreach inst $macros {
+    gui::highlight_inst [$inst getName] 1
+  }
+  foreach ruler $rulers {
+    gui::add_ruler {*}$ruler
+  }
+  foreach label $labels {
+    lassign $label x y anchor colour size text
+    add_label -position [list $x $y] -anchor $anchor -color $colour -size $size $text
+  }
+
+  save_image {*}$scale -area $area $::env(PNG)
+} false

@@ -416,6 +416,10 @@ names the commit that its figures come from.
      - 0 beyond the stock blocks' by the deck
      - byte for byte as the working tree's run 020; 45.6 minutes
 
-Pictures of the latest placements are ``tile_place.png`` and
-``column_place.png``, with supply wires and nets hidden, and of the routed
-levels ``tile_route.png`` and ``column_route.png``, with fill hidden.
+The pictures of the tile, ``tile_place.png`` and ``tile_route.png`` (800 px
+wide), outline and name the four banks, mark each bank's pin edge and the
+tile's 36 um west band, and label the port groups on each edge. Those of the
+column, ``column_place.png`` and ``column_route.png``, are drawn upright and
+1,600 px tall, with the eight tiles named and the widths of the spine and
+the east strip marked. Supply wires and fill are hidden, and the placed
+pictures hide the nets as well.

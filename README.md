@@ -7,7 +7,7 @@ engines and their FIFOs, and a flat top level with a 9-by-8 gather crossbar, a
 built in ASAP7 at 900 MHz, as the hardened `tile` placed eight times and the
 top level `column`.
 
-![Routed tile, 96.2 x 103.7 um](runs/tile_route.png)
+<img src="runs/tile_route.png" width="400" alt="Routed tile, 96.2 x 103.7 um">
 
 The routed tile: banks in the corners with their pins facing the centre,
 array ports on the east edge, crossbar lanes on the west, and the band along
