@@ -1,11 +1,12 @@
 # SIGN-OFF
 # Both levels from the committed sources to GDS, the sign-off command on each,
 # one at a time, and the project's own checks on the final layouts. A step
-# that fails counts as open only where signoff/pending lists it, or, for the
-# targets, where it lists every item that fails. Each step's targets all run
-# even when one fails, so that a listed miss hides no other. It runs outside
-# CI.
+# that fails counts as open only where the pending list lists it, or, for
+# the targets, where it lists every item that fails. Each step's targets all
+# run even when one fails, so that a listed miss hides no other. It runs
+# outside CI.
 SIGNOFF_ARGS ?=
+PENDING := tb/pending
 SIGNOFF_LOGS := build/signoff/logs
 FINAL_CHECKS := TILE_NETLIST=build/tile/8_final.v COLUMN_NETLIST=build/column/8_final.v \
   TILE_DEF=build/tile/8_final.def COLUMN_DEF=build/column/8_final.def \
@@ -36,10 +37,10 @@ signoff:
 	    echo "=== $$name: PASS"; continue; \
 	  fi; \
 	  items=$$(sed -nE 's/^FAIL +([a-z_]+) .*/\1/p' $$log); \
-	  if grep -q "^$$name " signoff/pending; then \
-	    echo "=== $$name: OPEN, listed in signoff/pending"; \
-	  elif [ -n "$$items" ] && (for item in $$items; do grep -q "^$$name.$$item " signoff/pending || exit 1; done); then \
-	    echo "=== $$name: OPEN, every failing item listed in signoff/pending"; \
+	  if grep -q "^$$name " $(PENDING); then \
+	    echo "=== $$name: OPEN, listed in $(PENDING)"; \
+	  elif [ -n "$$items" ] && (for item in $$items; do grep -q "^$$name.$$item " $(PENDING) || exit 1; done); then \
+	    echo "=== $$name: OPEN, every failing item listed in $(PENDING)"; \
 	  else \
 	    echo "=== $$name: FAIL, see $$log"; tail -5 $$log; failed=$$((failed + 1)); \
 	  fi; \
