@@ -44,6 +44,11 @@ pass or a skip.
      - the final database and extraction of each level, each corner's
        libraries and views
      - no clock-tree pin over its slew limit at any corner and mode
+   * - ``liberty-check-tile``, ``liberty-check-column``
+     - each level's timing views at every corner with its final database
+       and SPEF, and at the column the tile's hand-off views
+     - every port arc of a view is within the specification's tolerance of
+       the level's own timing
    * - ``checks``
      - all of the above but flat timing
      -
@@ -153,17 +158,28 @@ but flat timing leaves untimed, on a net without parasitics, on a constraint
 that matches nothing, on a tile constraint that it does not read, on tile
 constraints that never read the revision variable, and on a missing input.
 
-Liberty views of the tile
--------------------------
+Liberty views
+-------------
 
 ``make liberty-check-tile`` compares every port arc of the tile's Liberty
 view at each corner with the tile's own timing on its final database and
 parasitics, one session a corner (``scripts/liberty_check.tcl``): clock to
 output, setup and hold at the registered ports, and the insertion delay at
-``clk`` and ``ring_clk``. It fails on a difference over 5 ps, on a timed port
-that the view has no arc for, on an arc type that it does not compare, on a
-library of another corner and on a missing file. ``make handoff`` runs it on
-the hand-off views as well.
+``clk`` and ``ring_clk``. ``make liberty-check-column`` does the same for the
+column's hand-off views on the column's final database and SPEF, with the
+eight tiles read as blocks through the tile's hand-off view of the same
+corner. It writes those views first where they are missing or older than
+the final layouts. At the column the insertion delay is the extreme over the
+column's own registers and, for each tile, the arrival at its clock pin plus
+its view's clock tree path at that pin's slew.
+
+Either check fails on a difference over 5 ps, on a timed port that the view
+has no arc for, on an arc type that it does not compare, on a library or
+block view named for another corner and on a missing file. Each corner's
+report (``build/checks/liberty/LEVEL/liberty_CORNER.txt``) lists every arc
+with the view's figure, the own figure and the difference. ``make handoff``
+runs the check on the hand-off views of both levels, and the ``liberty``
+step of ``make signoff`` runs both targets.
 
 Clock trees
 -----------
@@ -267,6 +283,18 @@ Bad inputs
      - ``liberty-check-cases``
      - must pass as written; a clock-to-output moved by 8 ps, a setup moved
        by 6 ps and a missing view fail
+   * - the tile's slow view, copied with ``liberty_shift_arc.tcl``
+     - ``liberty-check-tile-cases``
+     - its latest ``clk`` insertion 15 ps early fails on that arc alone, and
+       the typical view read as the slow one fails; a clock-to-output 4 ps
+       late must pass
+   * - the column's slow hand-off view, copied with
+       ``liberty_shift_arc.tcl``
+     - ``liberty-check-column-cases``
+     - its earliest ``clk`` insertion, which the tiles' clock tree paths
+       set, 8 ps late fails on that arc alone, and the typical view read as
+       the slow one fails; a clock-to-output through a tile 4 ps late must
+       pass
 
 What the checks do not cover
 ----------------------------
@@ -283,5 +311,9 @@ What the checks do not cover
 - The IR split reads the figure that sign-off reports for each level. It does
   not check the drop per rail or the current density.
 - Flat timing times hold at FF only, so the minimum budgets rest on FF.
-- The Liberty check covers the tile's views, not the column's, whose
-  insertion passes through the tiles' views.
+- The column's own timing reads the tile's views, so an error in a tile view
+  reaches the column's view and its own timing alike and is not seen there.
+  The tile's check covers those views.
+- A view and the own timing it is compared with come from the same timer,
+  so the Liberty check finds what the view writer leaves out or moves, not
+  an error of the timer itself.

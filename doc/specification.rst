@@ -832,32 +832,44 @@ the ``arr_`` outputs 5.62 ns, and the other groups the figures above. The
 bypassed synchronizers let through in that mode and which flat timing counts
 as if clocked, so it is about 300 ps tighter than the clocked paths need.
 
-Timing views of the tile
-~~~~~~~~~~~~~~~~~~~~~~~~
+Timing views of the tile and the column
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The column is timed with the tile's Liberty views wherever flat timing is not
-run: in its own flow, in its sign-off and at the chip. Every port arc of each
-view must match the tile's own timing on its extracted parasitics at that
-corner (SS, TT and FF), within 5 ps. That covers clock-to-output (early and
-late), setup and hold at the registered ports, and the earliest and latest
+run: in its own flow, in its sign-off and at the chip. The chip in turn times
+the column with the column's views. Every port arc of each level's view must
+match that level's own timing on its extracted parasitics at the same corner
+(SS, TT and FF), within 5 ps. That covers clock-to-output (early and late),
+setup and hold at the registered ports, and the earliest and latest
 insertion delay at ``clk`` and ``ring_clk``.
+
+The column's own timing has the eight tiles as blocks, each timed by the
+tile's view of the same corner, which is how the column's view is written.
+A tile's registers lie behind its view, so at the column the insertion delay
+is taken over the column's own registers and, for every tile, the arrival at
+its clock pin plus the clock tree path of the tile's view at the slew on that
+pin.
 
 The 5 ps comes from the smallest margin that the column relies on. A wrong
 arc moves the slack of every column path through that port by the error,
 and the column's smallest margin is hold at FF, +7.0 ps in its sign-off on
 views and +5.8 ps flat in run 013. Views right to within 5 ps keep such a
 path positive in flat timing. For setup, 5 ps is 0.45% of the period and a
-sixth of the setup uncertainty. The comparison itself reads the view's tables
-by interpolation between load points, which is off by at most 0.53 ps on the
-tile of run 013.
+sixth of the setup uncertainty. The column's views are held to the same
+bound. The comparison itself reads the view's tables by interpolation
+between load points, which is off by at most 0.53 ps on the tile of run 013
+and 1.41 ps on the released column, where a 5.36 fF load lies between points
+at 0.36 and 5.76 fF.
 
 Each arc is compared at the conditions that the view is written for: no
 driving cell and zero slew at the ports, the constraints' 5 fF at each
 output, setup and hold with the mode's derates, clock-to-output and insertion
 delay without derates (the timer that reads the view applies its own), and
 no clock uncertainty. Ports whose paths end on a ``set_max_delay`` bound
-(``rst_n``, ``ring_rst_n``, ``tile_id``) and the pulse-width and period
-checks are not compared.
+(``rst_n`` and ``ring_rst_n`` at both levels, and ``tile_id`` at the tile)
+and the pulse-width and period checks are not compared. ``make
+liberty-check-tile`` and ``make liberty-check-column`` run the comparison,
+and ``make handoff`` runs it on the views that it writes.
 
 Verification
 ------------

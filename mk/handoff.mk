@@ -84,32 +84,42 @@ handoff-tile: $(HANDOFF_TILE_FILES)
 handoff-column: $(HANDOFF_COLUMN_FILES)
 	rm -rf $(HANDOFF_COLUMN)/constraints && mkdir -p $(HANDOFF_COLUMN)/constraints
 	cp $(HANDOFF_COLUMN_SDC) $(HANDOFF_COLUMN)/constraints/
+	$(call liberty_level,$(HANDOFF_COLUMN)/column,$(HANDOFF_COLUMN_DB),$(HANDOFF_COLUMN)/column.spef,$(abspath $(COLUMN_SDC)),$(LIBERTY_OUT)/handoff_column,\
+	  $(HANDOFF_TILE)/tile.lef,$(HANDOFF_TILE)/tile)
 
-# LIBERTY VIEWS AGAINST THE TILE
-# Every port arc of the tile's view at each corner, against the tile's own
-# timing on its extracted parasitics, one session a corner. The views of the
-# flow are checked unless TILE_LIBERTY_PREFIX names others.
+# LIBERTY VIEWS AGAINST THEIR LEVEL
+# Every port arc of a level's view at each corner, against the level's own
+# timing on its extracted parasitics, one session a corner. The tile's views
+# of the flow are checked unless TILE_LIBERTY_PREFIX names others. The column
+# has views only in the hand-off, and is timed with the tiles as blocks, each
+# through the tile's hand-off view of the same corner.
 LIBERTY_OUT := build/checks/liberty
 LIBERTY_CORNERS := slow typical fast
 LIBERTY_TOLERANCE_PS := 5
 TILE_LIBERTY_PREFIX ?= build/tile/tile
 TILE_LIBERTY_DB ?= build/tile/8_final.odb
 TILE_LIBERTY_SPEF ?= build/tile/8_final.spef
+COLUMN_LIBERTY_PREFIX ?= $(HANDOFF_COLUMN)/column
+COLUMN_LIBERTY_DB ?= build/column/8_final.odb
+COLUMN_LIBERTY_SPEF ?= build/column/8_final.spef
+COLUMN_LIBERTY_BLOCK_LEF ?= $(HANDOFF_TILE)/tile.lef
+COLUMN_LIBERTY_BLOCK_PREFIX ?= $(HANDOFF_TILE)/tile
 
-# $(call liberty_run,view,database,parasitics,sdc,corner,folder)
+# $(call liberty_run,view,database,parasitics,sdc,corner,folder,block lef,block view prefix)
 liberty_run = PLATFORM_DIR='$(PLATFORM_DIR)' SLOW_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' CORNER_LIBS='$(LIBS_$(5)) $(MACRO_LIBS)' \
-  HOLD_LIBS= EXTRA_LEFS= EXTRA_LIBS= LIBERTY_VIEW='$(1)' LIBERTY_DB='$(2)' LIBERTY_SPEF='$(3)' LIBERTY_SDC='$(4)' \
+  HOLD_LIBS= EXTRA_LEFS='$(strip $(7))' EXTRA_LIBS='$(if $(strip $(8)),$(strip $(8))_$(5).lib)' \
+  LIBERTY_VIEW='$(1)' LIBERTY_DB='$(2)' LIBERTY_SPEF='$(3)' LIBERTY_SDC='$(4)' \
   LIBERTY_CORNER=$(5) LIBERTY_TOLERANCE=$(LIBERTY_TOLERANCE_PS) LIBERTY_OUT='$(abspath $(6))' \
   $(call check_timing,scripts/liberty_check.tcl,$(6)/liberty_$(5).log)
 
 # Every corner runs, whatever an earlier one found.
-# $(call liberty_level,view prefix,database,parasitics,sdc,folder)
+# $(call liberty_level,view prefix,database,parasitics,sdc,folder,block lef,block view prefix)
 define liberty_level
 	@rm -rf $(5) && mkdir -p $(5)
 	@failed=0; \
 	$(foreach corner,$(LIBERTY_CORNERS),\
 	  start=$$SECONDS; \
-	  if $(call liberty_run,$(1)_$(corner).lib,$(2),$(3),$(4),$(corner),$(5)); \
+	  if $(call liberty_run,$(1)_$(corner).lib,$(2),$(3),$(4),$(corner),$(5),$(6),$(7)); \
 	  then grep -h '^liberty check' $(5)/liberty_$(corner).log; \
 	  else failed=$$((failed + 1)); grep -h '^liberty check' $(5)/liberty_$(corner).log || tail -n 3 $(5)/liberty_$(corner).log; fi; \
 	  echo "  $(corner) in $$((SECONDS - start)) s"; ) \
@@ -117,20 +127,29 @@ define liberty_level
 	test $$failed -eq 0
 endef
 
-.PHONY: liberty-check-tile liberty-check-cases liberty-check-tile-cases
+.PHONY: liberty-check-tile liberty-check-column liberty-check-cases liberty-check-tile-cases liberty-check-column-cases
 liberty-check-tile:
 	$(call need,$(TILE_LIBERTY_DB),final-tile)
 	$(call need,$(TILE_LIBERTY_SPEF),final-tile)
 	$(call liberty_level,$(TILE_LIBERTY_PREFIX),$(TILE_LIBERTY_DB),$(TILE_LIBERTY_SPEF),$(abspath $(TILE_SDC)),$(LIBERTY_OUT)/tile)
 
+# The hand-off's rules write the column's views and the tiles' where they are
+# missing or older than the final layouts.
+liberty-check-column: $(LIBERTY_CORNERS:%=$(COLUMN_LIBERTY_PREFIX)_%.lib) $(LIBERTY_CORNERS:%=$(COLUMN_LIBERTY_BLOCK_PREFIX)_%.lib)
+	$(call need,$(COLUMN_LIBERTY_DB),final-column)
+	$(call need,$(COLUMN_LIBERTY_SPEF),final-column)
+	$(call need,$(COLUMN_LIBERTY_BLOCK_LEF),handoff-tile)
+	$(call liberty_level,$(COLUMN_LIBERTY_PREFIX),$(COLUMN_LIBERTY_DB),$(COLUMN_LIBERTY_SPEF),$(abspath $(COLUMN_SDC)),$(LIBERTY_OUT)/column,\
+	  $(COLUMN_LIBERTY_BLOCK_LEF),$(COLUMN_LIBERTY_BLOCK_PREFIX))
+
 # CASES
 LIBERTY_CASES_OUT = $(LIBERTY_OUT)/cases
 shift_arc = tclsh tests/cases/liberty_shift_arc.tcl
 
-# $(call liberty_case_fails,folder,view,database,parasitics,sdc,corner,pattern,over count)
+# $(call liberty_case_fails,folder,view,database,parasitics,sdc,corner,pattern,over count,block lef,block view prefix)
 define liberty_case_fails
 	@mkdir -p $(1)
-	@! { $(call liberty_run,$(2),$(3),$(4),$(5),$(6),$(1)); } \
+	@! { $(call liberty_run,$(2),$(3),$(4),$(5),$(6),$(1),$(9),$(10)); } \
 	  || { echo "liberty case $(notdir $(1)) passed where it should fail"; exit 1; }
 	@grep -qE '$(7)' $(1)/liberty_$(6).log \
 	  || { tail -n 3 $(1)/liberty_$(6).log; echo "liberty case $(notdir $(1)) failed, but not on '$(7)'"; exit 1; }
@@ -186,3 +205,28 @@ liberty-check-tile-cases:
 	cp $(TILE_LIBERTY_PREFIX)_typical.lib $(LIBERTY_TILE_CASES_OUT)/corner/corner_slow.lib
 	$(call liberty_tile_fails,corner,$(LIBERTY_TILE_CASES_OUT)/corner/corner_slow.lib,FAIL slow)
 	@echo "liberty check: the tile's moved insertion and the other corner's view fail, the small move passes"
+
+# Cases on the routed column's slow view, timed with the tiles' slow view:
+# its earliest clk insertion 8 ps late, which passes through the tiles'
+# clock tree tables, must fail on that arc alone, a clock-to-output through
+# a tile 4 ps late must pass, and the typical view read as the slow one must
+# fail.
+LIBERTY_COLUMN_CASES_OUT = $(LIBERTY_OUT)/column_cases
+liberty_column_run = $(call liberty_run,$(1),$(COLUMN_LIBERTY_DB),$(COLUMN_LIBERTY_SPEF),$(abspath $(COLUMN_SDC)),slow,$(2),\
+  $(COLUMN_LIBERTY_BLOCK_LEF),$(COLUMN_LIBERTY_BLOCK_PREFIX))
+liberty_column_fails = $(call liberty_case_fails,$(LIBERTY_COLUMN_CASES_OUT)/$(1),$(2),$(COLUMN_LIBERTY_DB),$(COLUMN_LIBERTY_SPEF),$(abspath $(COLUMN_SDC)),slow,$(3),$(4),\
+  $(COLUMN_LIBERTY_BLOCK_LEF),$(COLUMN_LIBERTY_BLOCK_PREFIX))
+
+liberty-check-column-cases: $(COLUMN_LIBERTY_PREFIX)_slow.lib $(COLUMN_LIBERTY_PREFIX)_typical.lib $(COLUMN_LIBERTY_BLOCK_PREFIX)_slow.lib
+	$(call need,$(COLUMN_LIBERTY_DB),final-column)
+	$(call need,$(COLUMN_LIBERTY_SPEF),final-column)
+	@rm -rf $(LIBERTY_COLUMN_CASES_OUT) && mkdir -p $(addprefix $(LIBERTY_COLUMN_CASES_OUT)/,late within corner)
+	$(shift_arc) $(COLUMN_LIBERTY_PREFIX)_slow.lib $(LIBERTY_COLUMN_CASES_OUT)/late/late_slow.lib clk min_clock_tree_path any cell_rise 8
+	$(call liberty_column_fails,late,$(LIBERTY_COLUMN_CASES_OUT)/late/late_slow.lib,over clk +insertion +clk +early +rise,1)
+	$(shift_arc) $(COLUMN_LIBERTY_PREFIX)_slow.lib $(LIBERTY_COLUMN_CASES_OUT)/within/within_slow.lib arr_ld0_valid[0] rising_edge late cell_rise 4
+	@$(call liberty_column_run,$(LIBERTY_COLUMN_CASES_OUT)/within/within_slow.lib,$(LIBERTY_COLUMN_CASES_OUT)/within) \
+	  || { grep -h '^liberty check' $(LIBERTY_COLUMN_CASES_OUT)/within/liberty_slow.log; echo "liberty case within failed"; exit 1; }
+	@echo "liberty case within passes as it should: $$(grep '^liberty check: PASS' $(LIBERTY_COLUMN_CASES_OUT)/within/liberty_slow.log)"
+	cp $(COLUMN_LIBERTY_PREFIX)_typical.lib $(LIBERTY_COLUMN_CASES_OUT)/corner/corner_slow.lib
+	$(call liberty_column_fails,corner,$(LIBERTY_COLUMN_CASES_OUT)/corner/corner_slow.lib,FAIL slow)
+	@echo "liberty check: the column's moved insertion and the other corner's view fail, the small move passes"

@@ -24,7 +24,7 @@ SIGNOFF_STEPS := \
   check_targets.tile:targets-tile \
   check_targets.column:targets-column \
   flat_timing:flat-timing \
-  liberty:liberty-check-tile
+  liberty:liberty-check-tile,liberty-check-column
 
 .PHONY: signoff signoff-run-tile signoff-run-column
 signoff:

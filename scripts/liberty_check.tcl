@@ -62,7 +62,7 @@ if {abs([sta::time_sta_ui 1e-12] - 1.0) > 1e-9} {
 }
 
 # LIBERTY TEXT
-proc group_end {text open} {
+proc group_end {text open file} {
   set depth 0
   set length [string length $text]
   for {set index $open} {$index < $length} {incr index} {
@@ -74,14 +74,14 @@ proc group_end {text open} {
       }
     }
   }
-  error "liberty check: unbalanced group in [file tail $::view_file]"
+  error "liberty check: unbalanced group in [file tail $file]"
 }
 
-proc numbers {quoted} {
+proc numbers {quoted file} {
   return [lmap value [split [string map {\" "" \\ "" " " "" "\n" "" "\t" ""} $quoted] ,] {
     if {$value eq ""} continue
     if {![string is double -strict $value]} {
-      error "liberty check: '$value' in [file tail $::view_file] is no number"
+      error "liberty check: '$value' in [file tail $file] is no number"
     }
     set value
   }]
@@ -89,12 +89,12 @@ proc numbers {quoted} {
 
 # Groups of one kind within a text, as {name body} pairs. The scan goes on
 # after the end of each group found, so it never looks inside one.
-proc groups {text kind} {
+proc groups {text kind file} {
   set found {}
   set start 0
   while {[regexp -indices -start $start "(?:^|\[^A-Za-z_\])$kind\\s*\\(\\s*\"?(\[^\")\]*)\"?\\s*\\)\\s*\\\{" $text at name_at]} {
     set open [lindex $at 1]
-    set close [group_end $text $open]
+    set close [group_end $text $open $file]
     lappend found [list [string range $text {*}$name_at] [string range $text [expr {$open + 1}] [expr {$close - 1}]]]
     set start $close
   }
@@ -108,60 +108,70 @@ proc attribute {text name} {
   return ""
 }
 
-set channel [open $view_file]
-set view_text [read $channel]
-close $channel
+# A view as its units, its templates and the text of one cell.
+proc read_view {file cell} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
 
-# Units
-if {![regexp {time_unit\s*:\s*"1(ps|ns)"} $view_text -> unit]} {
-  error "liberty check: cannot read the time unit of $view_file"
-}
-set time_scale [dict get {ps 1.0 ns 1000.0} $unit]
-if {![regexp {capacitive_load_unit\s*\(\s*1\s*,\s*(ff|pf)\s*\)} [string tolower $view_text] -> unit]} {
-  error "liberty check: cannot read the capacitance unit of $view_file"
-}
-set cap_scale [dict get {ff 1.0 pf 1000.0} $unit]
-
-# Templates
-set templates {}
-foreach group [groups $view_text lu_table_template] {
-  lassign $group name body
-  set template {}
-  foreach index {1 2} {
-    set variable [attribute $body variable_$index]
-    if {$variable eq ""} { continue }
-    if {![regexp "index_$index\\s*\\(\\s*(\"\[^\"\]*\")\\s*\\)" $body -> values]} {
-      error "liberty check: the template $name has no index_$index"
-    }
-    lappend template [list $variable [numbers $values]]
+  if {![regexp {time_unit\s*:\s*"1(ps|ns)"} $text -> unit]} {
+    error "liberty check: cannot read the time unit of $file"
   }
-  dict set templates $name $template
+  set view [dict create file $file time_scale [dict get {ps 1.0 ns 1000.0} $unit]]
+  if {![regexp {capacitive_load_unit\s*\(\s*1\s*,\s*(ff|pf)\s*\)} [string tolower $text] -> unit]} {
+    error "liberty check: cannot read the capacitance unit of $file"
+  }
+  dict set view cap_scale [dict get {ff 1.0 pf 1000.0} $unit]
+
+  set templates {}
+  foreach group [groups $text lu_table_template $file] {
+    lassign $group name body
+    set template {}
+    foreach index {1 2} {
+      set variable [attribute $body variable_$index]
+      if {$variable eq ""} { continue }
+      if {![regexp "index_$index\\s*\\(\\s*(\"\[^\"\]*\")\\s*\\)" $body -> values]} {
+        error "liberty check: the template $name has no index_$index"
+      }
+      lappend template [list $variable [numbers $values $file]]
+    }
+    dict set templates $name $template
+  }
+  dict set view templates $templates
+
+  set cells [lmap group [groups $text cell $file] { if {[lindex $group 0] ne $cell} continue; set group }]
+  if {[llength $cells] != 1} {
+    error "liberty check: $file has [llength $cells] cells named $cell"
+  }
+  dict set view cell [lindex $cells 0 1]
+  return $view
 }
 
 # A table as its axes (variable and points) and its rows of values.
-proc read_table {text kind} {
+proc read_table {view text kind} {
+  set file [dict get $view file]
   if {![regexp "$kind\\s*\\(\\s*(\\w+)\\s*\\)\\s*\\\{(\[^\\\}\]*)\\\}" $text -> name body]} {
     return ""
   }
   if {$name eq "scalar"} {
     set axes {}
   } else {
-    if {![dict exists $::templates $name]} {
-      error "liberty check: the template $name is not defined"
+    if {![dict exists $view templates $name]} {
+      error "liberty check: the template $name is not defined in [file tail $file]"
     }
-    set axes [dict get $::templates $name]
+    set axes [dict get $view templates $name]
   }
   set count 0
   foreach axis $axes {
     incr count
     if {[regexp "index_$count\\s*\\(\\s*(\"\[^\"\]*\")\\s*\\)" $body -> values]} {
-      lset axes [expr {$count - 1}] 1 [numbers $values]
+      lset axes [expr {$count - 1}] 1 [numbers $values $file]
     }
   }
   if {![regexp {values\s*\((.*)\)} $body -> values]} {
-    error "liberty check: a $kind table has no values"
+    error "liberty check: a $kind table in [file tail $file] has no values"
   }
-  set rows [lmap row [regexp -all -inline {"[^"]*"} $values] { numbers $row }]
+  set rows [lmap row [regexp -all -inline {"[^"]*"} $values] { numbers $row $file }]
   set width [expr {[llength $axes] == 2 ? [llength [lindex $axes 1 1]] : 1}]
   set height [expr {[llength $axes] >= 1 ? [llength [lindex $axes 0 1]] : 1}]
   if {[llength $axes] == 1} {
@@ -170,7 +180,7 @@ proc read_table {text kind} {
     set height 1
   }
   if {[llength $rows] != $height || [lsearch -not -exact [lmap row $rows { llength $row }] $width] >= 0} {
-    error "liberty check: a $kind table does not fit its axes"
+    error "liberty check: a $kind table in [file tail $file] does not fit its axes"
   }
   return [list $axes $rows]
 }
@@ -219,15 +229,14 @@ proc table_value {table conditions} {
   return [expr {$first + ($second - $first) * $row_share}]
 }
 
+set view [read_view $view_file $design_name]
+set time_scale [dict get $view time_scale]
+set cap_scale [dict get $view cap_scale]
+
 # Arcs of the cell
-set cells [lmap group [groups $view_text cell] { if {[lindex $group 0] ne $design_name} continue; set group }]
-if {[llength $cells] != 1} {
-  error "liberty check: $view_file has [llength $cells] cells named $design_name"
-}
-set cell_text [lindex $cells 0 1]
 # The scan finds the bits of every bus too, since it does not stop at a bus
 # group.
-set pin_groups [groups $cell_text pin]
+set pin_groups [groups [dict get $view cell] pin $view_file]
 
 # Each arc is {pin kind related side edge table}. A table is read at the
 # conditions that the own timing below is measured at: no slew at any port
@@ -242,7 +251,7 @@ foreach group $pin_groups {
   if {$capacitance ne ""} {
     dict set pin_caps $pin [expr {$capacitance * $cap_scale}]
   }
-  foreach timing [groups $body timing] {
+  foreach timing [groups $body timing $view_file] {
     set text [lindex $timing 1]
     set type [attribute $text timing_type]
     set related [attribute $text related_pin]
@@ -254,7 +263,7 @@ foreach group $pin_groups {
         set side [expr {[attribute $text sdf_cond] ne "" ? "early" : "late"}]
         set count [llength $arcs]
         foreach {edge kind} {rise cell_rise fall cell_fall} {
-          set table [read_table $text $kind]
+          set table [read_table $view $text $kind]
           if {$table ne ""} {
             lappend arcs [list $pin output $related $side $edge $table]
           }
@@ -268,7 +277,7 @@ foreach group $pin_groups {
         set side [expr {$type eq "setup_rising" ? "setup" : "hold"}]
         set count [llength $arcs]
         foreach {edge kind} {rise rise_constraint fall fall_constraint} {
-          set table [read_table $text $kind]
+          set table [read_table $view $text $kind]
           if {$table ne ""} {
             lappend arcs [list $pin $side $related $side $edge $table]
           }
@@ -282,7 +291,7 @@ foreach group $pin_groups {
         set side [expr {$type eq "min_clock_tree_path" ? "early" : "late"}]
         set count [llength $arcs]
         foreach {edge kind} {rise cell_rise fall cell_fall} {
-          set table [read_table $text $kind]
+          set table [read_table $view $text $kind]
           if {$table ne ""} {
             lappend arcs [list $pin insertion $pin $side $edge $table]
           }
@@ -354,6 +363,53 @@ proc property_time {object property} {
   return $value
 }
 
+# BLOCKS
+# A hardened block's registers lie behind the clock tree path tables of its
+# own view, which the timer leaves out of their arrival. The tables are read
+# from the block's view and added at the slew on the block's clock pin.
+set block_masters {}
+foreach file $::env(EXTRA_LIBS) {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  foreach group [groups $text cell $file] {
+    dict set block_masters [lindex $group 0] $file
+  }
+}
+set block_tables {}
+
+proc block_tree_delay {master pin side edge slew} {
+  if {![dict exists $::block_tables $master $pin]} {
+    set view [read_view [dict get $::block_masters $master] $master]
+    set tables {}
+    foreach group [groups [dict get $view cell] pin [dict get $view file]] {
+      if {[lindex $group 0] ne $pin} { continue }
+      foreach timing [groups [lindex $group 1] timing [dict get $view file]] {
+        set text [lindex $timing 1]
+        set type [attribute $text timing_type]
+        if {$type ni {min_clock_tree_path max_clock_tree_path}} { continue }
+        if {[attribute $text timing_sense] ni {"" positive_unate}} {
+          error "liberty check: the $type of $master/$pin is not positive unate"
+        }
+        foreach {table_edge kind} {rise cell_rise fall cell_fall} {
+          set table [read_table $view $text $kind]
+          if {$table ne ""} {
+            dict set tables [expr {$type eq "min_clock_tree_path" ? "early" : "late"}] $table_edge \
+              [list $table [dict get $view time_scale]]
+          }
+        }
+      }
+    }
+    dict set ::block_tables $master $pin $tables
+  }
+  set tables [dict get $::block_tables $master $pin]
+  if {![dict exists $tables $side $edge]} {
+    error "liberty check: the view of $master has no $side $edge clock tree path at $pin"
+  }
+  lassign [dict get $tables $side $edge] table scale
+  return [expr {[table_value $table [dict create input_net_transition [expr {$slew / $scale}]]] * $scale}]
+}
+
 # OWN TIMING
 # Setup and hold stand in the view with the mode's derates, as the layout's
 # own timing gives them. Delays stand in it without derates, because the
@@ -401,25 +457,27 @@ foreach arc $arcs {
     set property [expr {$side eq "late" ? "arrival_max_$edge" : "arrival_min_$edge"}]
     dict set own [lrange $arc 0 4] [property_time $port $property]
   } elseif {$kind eq "insertion"} {
-    # The registers of a hardened block lie behind its own view's tables,
-    # which the timer leaves out of their arrival.
-    if {[llength $::env(EXTRA_LIBS)] > 0} {
-      error "liberty check: the insertion delay of a level with hardened blocks is not compared here"
-    }
     set clock [clock_of_port $pin]
+    set clock_name [get_name $clock]
     set edge_time [sta::time_sta_ui [lindex [$clock waveform] [expr {$edge eq "rise" ? 0 : 1}]]]
+    set extreme [expr {$side eq "late" ? "max" : "min"}]
     set values {}
-    foreach register [all_registers -clock_pins -clock [get_name $clock]] {
-      set property [expr {$side eq "late" ? "arrival_max_$edge" : "arrival_min_$edge"}]
-      set value [property_time $register $property]
-      if {$value ne ""} {
-        lappend values [expr {$value - $edge_time}]
+    foreach register [all_registers -clock_pins -clock $clock_name] {
+      # A block's other clock pins are listed under every clock it has.
+      if {$clock_name ni [lmap item [get_property $register clocks] { get_name $item }]} { continue }
+      set value [property_time $register arrival_${extreme}_$edge]
+      if {$value eq ""} { continue }
+      set master [get_property [get_cells -of_objects $register] ref_name]
+      if {[dict exists $block_masters $master]} {
+        set value [expr {$value + [block_tree_delay $master [get_property $register lib_pin_name] $side $edge \
+          [get_property $register slew_${extreme}_$edge]]}]
       }
+      lappend values [expr {$value - $edge_time}]
     }
     if {[llength $values] == 0} {
       dict set own [lrange $arc 0 4] ""
     } else {
-      dict set own [lrange $arc 0 4] [expr {$side eq "late" ? [tcl::mathfunc::max {*}$values] : [tcl::mathfunc::min {*}$values]}]
+      dict set own [lrange $arc 0 4] [tcl::mathfunc::$extreme {*}$values]
     }
   }
 }
