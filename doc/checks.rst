@@ -133,8 +133,8 @@ parasitics (``FLAT_COLUMN_NETLIST``, ``FLAT_TILE_NETLIST``,
 ``FLAT_COLUMN_SPEF``, ``FLAT_TILE_SPEF``), annotates the tile's parasitics on
 each of the eight instances, and times each mode with propagated clocks
 (``scripts/flat_timing.tcl``). Each corner runs in a session of its own, SS
-for setup and FF for hold, and the FF session checks that its libraries and
-clock arrivals differ from the SS ones. The tile's own exceptions (the
+for setup and hold and FF for hold, and the FF session checks that its
+libraries and clock arrivals differ from the SS ones. The tile's own exceptions (the
 crossing bounds, false hold paths and the SRAM derate) are replayed in every
 instance.
 
@@ -143,16 +143,18 @@ For every tile port, bus bits grouped where they share a budget, the report
 and 2 from the tile's SDC of that mode, the outside delay that the worst of
 the eight instances leaves at the tile pin, the margin to each revision, the
 arrival or required time behind it, the worst flat slack and the instances
-they come from. The outside delay is counted from the register that the
+they come from, with hold at SS and at FF in tables of their own. The
+outside delay is counted from the register that the
 tile's sign-off counts a budget from (the one nearest the mean clock arrival
 over the tile's registers, late for a maximum and early for a minimum), in
 each instance. ``make budget-rev2`` writes revision 2 from the latest run of
 each mode (``scripts/budget_rev2.tcl``), and keeps each budget of the file
-that it replaces where that is wider; ``BUDGET_FRESH=1`` starts anew. The
-generator stops on a line of the previous file that it cannot read (run by
-hand once, run 019); that rule has no case among the checks' cases.
+that it replaces where that is wider; ``BUDGET_FRESH=1`` starts anew. A hold
+budget follows the smaller of the SS and FF figures. The generator stops on
+a line of the previous file that it cannot read, and on a run without SS hold
+figures. ``make budget-rev2-cases``, which CI runs, holds it to these rules.
 
-It fails on negative setup or hold slack, on a port over its budget in the
+It fails on negative setup slack or hold slack at either corner, on a port over its budget in the
 revision in force (revision 2), on a tile pin that the tile's SDC constrains
 but flat timing leaves untimed, on a net without parasitics, on a constraint
 that matches nothing, on a tile constraint that it does not read, on tile
@@ -278,6 +280,16 @@ Bad inputs
    * - ``flat_shift_tile.sdc`` with its two revisions
      - ``flat-timing-cases``
      - revision 2 of the shift budgets is 6 ps short of the launch
+   * - ``flat_hold_slow.sdc``
+     - ``flat-timing-cases``
+     - an input delay that holds at FF and misses hold at SS by 12.1 ps
+       fails on hold at SS alone
+   * - ``budget_previous.sdc``, ``budget_previous_bad.sdc``
+     - ``budget-rev2-cases``
+     - a wider previous bound is kept and a narrower one replaced, a line
+       that cannot be read stops the generator and leaves the file as it
+       was, ``BUDGET_FRESH=1`` ignores the previous file, and a hold budget
+       follows the smaller of the SS and FF figures
    * - ``liberty_case.def`` and its view, written at run time, with
        ``liberty_shift_arc.tcl``
      - ``liberty-check-cases``
@@ -310,7 +322,6 @@ What the checks do not cover
   room that the router found in them.
 - The IR split reads the figure that sign-off reports for each level. It does
   not check the drop per rail or the current density.
-- Flat timing times hold at FF only, so the minimum budgets rest on FF.
 - The column's own timing reads the tile's views, so an error in a tile view
   reaches the column's view and its own timing alike and is not seen there.
   The tile's check covers those views.

@@ -159,7 +159,8 @@ targets-cases:
 
 # FLAT TIMING
 # The column and its eight tiles from their routed netlists and parasitics,
-# SS for setup and FF for hold, one mode a run and one session a corner.
+# SS for setup and hold and FF for hold, one mode a run and one session a
+# corner.
 FLAT_OUT := $(CHECKS_OUT)/flat
 FLAT_MODES := func shift
 FLAT_COLUMN_NETLIST ?= build/column/8_final.v
@@ -214,35 +215,43 @@ budget-rev2:
 
 # Every case times the same eight tiles, each a path of forty inverters
 # between the column's registers. The bad case misses its 300 ps clock. The
+# hold case must fail on hold at SS alone, because its column input delay
+# covers the input registers' hold requirement at FF and not at SS. The
 # budget case meets a 1500 ps clock, but its tile input budget is shorter
 # than the column's launch, so the report must flag that port alone. The
 # revision case must pass on its second revision, which covers the launch,
-# and the next case must fail on a second revision that does not. The
-# shift case reads its revisions from files of their own, as the tile's
-# shift constraints do, and must fail on a second revision that is short of
-# the launch. The other cases must stop on tile constraints without
-# revisions where two are asked for, parasitics missing in the tile, a tile
-# pin that the column leaves untimed, a tile constraint that flat timing does
-# not read, a column or tile constraint that matches nothing, and a missing
+# and the next case must fail on a second revision that does not. The shift
+# case reads its revisions from files of their own, as the tile's shift
+# constraints do, and must fail on a second revision that is short of the
+# launch. The other cases must stop on tile constraints without revisions
+# where two are asked for, parasitics missing in the tile, a tile pin that
+# the column leaves untimed, a tile constraint that flat timing does not
+# read, a column or tile constraint that matches nothing, and a missing
 # file. The budget generator must refuse a run without revisions and ports
 # of no group.
 FLAT_CASE_NETLIST = tests/cases/flat_bad.v
 FLAT_CASE_SPEF = tests/cases/flat_bad_column.spef
 FLAT_CASES_OUT = $(FLAT_OUT)/cases
 
-flat-timing-cases:
+flat-timing-cases: budget-rev2-cases
 	! $(call flat_timing,$(FLAT_CASE_NETLIST),$(FLAT_CASE_NETLIST),$(FLAT_CASE_SPEF),tests/cases/flat_bad_tile.spef,tests/cases/flat_bad.sdc,\
 	  tests/cases/flat_bad_tile.sdc,$(FLAT_CASES_OUT)/bad)
 	grep 'FAIL, negative slack' $(FLAT_CASES_OUT)/bad/flat_fast.log
+	! $(call flat_timing,$(FLAT_CASE_NETLIST),$(FLAT_CASE_NETLIST),$(FLAT_CASE_SPEF),tests/cases/flat_bad_tile.spef,tests/cases/flat_hold_slow.sdc,\
+	  tests/cases/flat_budget_tile.sdc,$(FLAT_CASES_OUT)/hold_slow)
+	grep -E '^flat timing: slow corner, worst hold slack -[0-9.]+ ps' $(FLAT_CASES_OUT)/hold_slow/flat_slow.log
+	grep -E '^flat timing: FAIL, negative slack across the hierarchy \(hold at SS -[0-9.]+ ps to [^,]+\)$$' \
+	  $(FLAT_CASES_OUT)/hold_slow/flat_fast.log
+	test $$(grep -c '^flat timing: FAIL' $(FLAT_CASES_OUT)/hold_slow/flat_fast.log) -eq 1
 	$(call flat_timing,$(FLAT_CASE_NETLIST),$(FLAT_CASE_NETLIST),$(FLAT_CASE_SPEF),tests/cases/flat_bad_tile.spef,tests/cases/flat_budget.sdc,\
 	  tests/cases/flat_budget_tile.sdc,$(FLAT_CASES_OUT)/budget)
 	grep -E '^data_in +input +clk +20 .* no ' $(FLAT_CASES_OUT)/budget/flat_budget.rpt
-	test $$(grep -cE '^data_(in|out) .* yes ' $(FLAT_CASES_OUT)/budget/flat_budget.rpt) -eq 3
-	grep -q ', 1 of 4 port budgets exceeded' $(FLAT_CASES_OUT)/budget/flat_fast.log
+	test $$(grep -cE '^data_(in|out) .* yes ' $(FLAT_CASES_OUT)/budget/flat_budget.rpt) -eq 5
+	grep -q ', 1 of 6 port budgets exceeded' $(FLAT_CASES_OUT)/budget/flat_fast.log
 	$(call flat_timing,$(FLAT_CASE_NETLIST),$(FLAT_CASE_NETLIST),$(FLAT_CASE_SPEF),tests/cases/flat_bad_tile.spef,tests/cases/flat_budget.sdc,\
 	  tests/cases/flat_revision_tile.sdc,$(FLAT_CASES_OUT)/revision,1 2)
 	grep -E '^data_in +input +clk +20 +120 .* pass ' $(FLAT_CASES_OUT)/revision/flat_budget.rpt
-	grep -q ', 0 of 4 port budgets exceeded in revision 2, 1 in revision 1,' $(FLAT_CASES_OUT)/revision/flat_fast.log
+	grep -q ', 0 of 6 port budgets exceeded in revision 2, 1 in revision 1,' $(FLAT_CASES_OUT)/revision/flat_fast.log
 	! $(call flat_timing,$(FLAT_CASE_NETLIST),$(FLAT_CASE_NETLIST),$(FLAT_CASE_SPEF),tests/cases/flat_bad_tile.spef,tests/cases/flat_budget.sdc,\
 	  tests/cases/flat_revision_over_tile.sdc,$(FLAT_CASES_OUT)/revision_over,1 2)
 	grep -E '^data_in +input +clk +20 +60 .* FAIL ' $(FLAT_CASES_OUT)/revision_over/flat_budget.rpt
@@ -250,7 +259,7 @@ flat-timing-cases:
 	! $(call flat_timing,$(FLAT_CASE_NETLIST),$(FLAT_CASE_NETLIST),$(FLAT_CASE_SPEF),tests/cases/flat_bad_tile.spef,tests/cases/flat_budget.sdc,\
 	  tests/cases/flat_shift_tile.sdc,$(FLAT_CASES_OUT)/shift_over,1 2)
 	grep -E '^data_in +input +clk +750 +90 .* FAIL ' $(FLAT_CASES_OUT)/shift_over/flat_budget.rpt
-	grep -q ', 1 of 4 port budgets exceeded in revision 2, 0 in revision 1,' $(FLAT_CASES_OUT)/shift_over/flat_fast.log
+	grep -q ', 1 of 6 port budgets exceeded in revision 2, 0 in revision 1,' $(FLAT_CASES_OUT)/shift_over/flat_fast.log
 	grep 'FAIL, 1 port budgets of revision 2 exceeded' $(FLAT_CASES_OUT)/shift_over/flat_fast.log
 	! $(call flat_timing,$(FLAT_CASE_NETLIST),$(FLAT_CASE_NETLIST),$(FLAT_CASE_SPEF),tests/cases/flat_bad_tile.spef,tests/cases/flat_budget.sdc,\
 	  tests/cases/flat_budget_tile.sdc,$(FLAT_CASES_OUT)/revision_unread,1 2)
@@ -278,3 +287,50 @@ flat-timing-cases:
 	  tests/cases/flat_budget_tile.sdc,$(FLAT_CASES_OUT)/missing)
 	grep 'flat_none.spef is missing' $(FLAT_CASES_OUT)/missing/flat_slow.log
 	@echo "flat timing: every case fails or flags as it should"
+
+# The generator's widen-only rule, on the figures of the revision case with
+# the case tile's two ports renamed to array ports, since the generator knows
+# the tile's port groups alone. A previous file's wider bounds must be kept
+# and its narrower ones replaced by the new derivation, a line that the
+# generator did not write must stop it and leave the file as it was, and
+# BUDGET_FRESH=1 must give the derivation without a previous file. The
+# output's hold figure is lower at SS than at FF, so its minimum must come
+# from SS.
+BUDGET_CASES_OUT = $(FLAT_CASES_OUT)/budget_rev2
+budget_case = tclsh scripts/budget_rev2.tcl $(BUDGET_CASES_OUT)/figures $(BUDGET_CASES_OUT)/$(1).sdc func
+
+.PHONY: budget-rev2-cases
+budget-rev2-cases:
+	$(call flat_timing,$(FLAT_CASE_NETLIST),$(FLAT_CASE_NETLIST),$(FLAT_CASE_SPEF),tests/cases/flat_bad_tile.spef,tests/cases/flat_budget.sdc,\
+	  tests/cases/flat_revision_tile.sdc,$(BUDGET_CASES_OUT)/flat,1 2)
+	rm -rf $(BUDGET_CASES_OUT)/figures $(BUDGET_CASES_OUT)/*.sdc && mkdir -p $(BUDGET_CASES_OUT)/figures
+	for corner in slow fast; do \
+	  sed -e 's/data_in/arr_st_valid/g' -e 's/data_out/arr_tile_ready/g' $(BUDGET_CASES_OUT)/flat/flat_$$corner.dat \
+	    > $(BUDGET_CASES_OUT)/figures/flat_$$corner.dat || exit 1; \
+	done
+
+	$(call budget_case,fresh) > $(BUDGET_CASES_OUT)/fresh.log
+	! grep -q 'previous budget kept' $(BUDGET_CASES_OUT)/fresh.sdc
+	grep -E '^set_output_delay .* -min -35 .*;# -25\.4 at u_tile0/arr_tile_ready \(SS\)$$' $(BUDGET_CASES_OUT)/fresh.sdc
+	grep -E '^set_input_delay .* -min 35 .*;# 44\.7 at u_tile0/arr_st_valid \(FF\)$$' $(BUDGET_CASES_OUT)/fresh.sdc
+
+	cp tests/cases/budget_previous.sdc $(BUDGET_CASES_OUT)/widen.sdc
+	$(call budget_case,widen) > $(BUDGET_CASES_OUT)/widen.log
+	grep -E '^set_input_delay .* -max 400 .*, previous budget kept$$' $(BUDGET_CASES_OUT)/widen.sdc
+	grep -E '^set_output_delay .* -min -200 .*, previous budget kept$$' $(BUDGET_CASES_OUT)/widen.sdc
+	grep -Fx "$$(grep -E '^set_input_delay .* -min ' $(BUDGET_CASES_OUT)/fresh.sdc)" $(BUDGET_CASES_OUT)/widen.sdc
+	grep -Fx "$$(grep -E '^set_output_delay .* -max ' $(BUDGET_CASES_OUT)/fresh.sdc)" $(BUDGET_CASES_OUT)/widen.sdc
+	test $$(grep -c 'previous budget kept' $(BUDGET_CASES_OUT)/widen.sdc) -eq 2
+
+	cp tests/cases/budget_previous_bad.sdc $(BUDGET_CASES_OUT)/malformed.sdc
+	! $(call budget_case,malformed) > $(BUDGET_CASES_OUT)/malformed.log 2>&1
+	grep "malformed.sdc: cannot read the line 'set_input_delay -clock clk -min 60 " $(BUDGET_CASES_OUT)/malformed.log
+	cmp tests/cases/budget_previous_bad.sdc $(BUDGET_CASES_OUT)/malformed.sdc
+
+	cp tests/cases/budget_previous.sdc $(BUDGET_CASES_OUT)/restart.sdc
+	cp tests/cases/budget_previous_bad.sdc $(BUDGET_CASES_OUT)/restart_malformed.sdc
+	BUDGET_FRESH=1 $(call budget_case,restart) > $(BUDGET_CASES_OUT)/restart.log
+	BUDGET_FRESH=1 $(call budget_case,restart_malformed) > $(BUDGET_CASES_OUT)/restart_malformed.log
+	cmp $(BUDGET_CASES_OUT)/fresh.sdc $(BUDGET_CASES_OUT)/restart.sdc
+	cmp $(BUDGET_CASES_OUT)/fresh.sdc $(BUDGET_CASES_OUT)/restart_malformed.sdc
+	@echo "budget revision 2: every case keeps, replaces or stops as it should"

@@ -62,3 +62,4 @@ ci-cases:
 	  --def tests/cases/placed_bad.def --sdc tests/cases/placed_bad.sdc --out $(CI_OUT)/placed-bad
 	$(MAKE) --no-print-directory tools-names
 	$(MAKE) --no-print-directory tools-names-case
+	$(MAKE) --no-print-directory budget-rev2-cases

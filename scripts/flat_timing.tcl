@@ -17,8 +17,9 @@ set corner $::env(FLAT_CORNER)
 if {$corner ni {slow fast}} {
   error "flat timing: FLAT_CORNER is $corner, not slow or fast"
 }
-# Setup is judged at the slow corner and hold at the fast one.
-set side [dict get {slow max fast min} $corner]
+# The slow session times setup and hold, the fast one hold alone. The first
+# side of each is the one that the corner is named for.
+set session_sides [dict get {slow {max min} fast min} $corner]
 set out $::env(FLAT_OUT)
 set tile_count 8
 set tiles {}
@@ -467,95 +468,10 @@ foreach clock [dict keys $tile_periods] {
   }
 }
 
-# FLAT FIGURES
-# Inputs are read at the tile's loads and outputs at its driver, so the
-# column's whole wire counts against the budget. A pin held constant by the
-# mode's case analysis has nothing to time.
-set figures {}
-set untimed {}
-set open_pins {}
-set constant_pins {}
-set unclocked_pins {}
-foreach tile $tiles {
-  dict for {bit direction} $directions {
-    if {![dict exists $budgets $bit $side]} { continue }
-    lassign [dict get $budgets $bit $side] clock budget
-    set pin [get_pins $tile/$bit]
-    set inner [get_nets -quiet $tile/$bit]
-    if {$inner eq ""} {
-      error "flat timing: $tile/$bit has no net inside the tile"
-    }
-    set leaves [lmap leaf [get_pins -quiet -of_objects $inner] {
-      if {[get_property $leaf direction] eq $direction} { set leaf } else continue }]
-    set outside [lmap other [get_pins -quiet -of_objects [get_property $pin net]] {
-      if {[get_full_name $other] ne "$tile/$bit"} { set other } else continue }]
-    set outside [concat $outside [get_ports -quiet -of_objects [get_property $pin net]]]
-    if {[llength $leaves] == 0 || [llength $outside] == 0} {
-      lappend open_pins $tile/$bit
-      continue
-    }
-    if {[sta::pin_sim_logic_value [lindex $leaves 0]] in {0 1}} {
-      lappend constant_pins $tile/$bit
-      continue
-    }
-    set slack ""
-    set time ""
-    set later [expr {($direction eq "input") == ($side eq "max")}]
-    foreach leaf $leaves {
-      set leaf_slack [get_property $leaf slack_$side]
-      set leaf_time [get_property $leaf [expr {$direction eq "input" ? "arrival" : "required"}]_$side]
-      if {![is_time $leaf_slack] || ![is_time $leaf_time]} { continue }
-      if {$slack eq "" || $leaf_slack < $slack} {
-        set slack $leaf_slack
-      }
-      if {$time eq "" || ($later && $leaf_time > $time) || (!$later && $leaf_time < $time)} {
-        set time $leaf_time
-        set timed_leaf [get_full_name $leaf]
-      }
-    }
-
-    # An untimed pin passes only where every path through it on the other
-    # side starts at an input without a clock, such as a reset whose hold
-    # check is false.
-    if {$slack eq ""} {
-      set other [expr {$side eq "max" ? "min" : "max"}]
-      set starts {}
-      foreach path [find_timing_paths -through [lindex $leaves 0] -path_delay $other -group_path_count 100 \
-          -endpoint_path_count 10] {
-        set start [get_property $path startpoint]
-        if {[get_property $path startpoint_clock] ne "" || ![get_property $start is_port]} {
-          set starts {}
-          break
-        }
-        dict set starts [get_full_name $start] 1
-      }
-      if {[dict size $starts] > 0} {
-        lappend unclocked_pins "$tile/$bit from [join [dict keys $starts] {, }]"
-      } else {
-        lappend untimed $tile/$bit
-      }
-      continue
-    }
-
-    # Outside delay on the budget's own terms.
-    lassign [dict get $latency $tile $clock] late early
-    set period [get_property [get_clocks $clock] period]
-    switch $direction,$side {
-      input,max { set used [expr {$time - $late}] }
-      input,min { set used [expr {$time - $early}] }
-      output,max { set used [expr {$period + $late - [dict get $uncertainty setup] - $time}] }
-      output,min { set used [expr {$early + [dict get $uncertainty hold] - $time}] }
-    }
-    dict set figures $tile $bit [list $slack $time $used $timed_leaf]
-  }
-}
-
-# BUDGET ROWS
-# Bus bits that share a budget in every revision form one row, which names
-# the worst bit and its instance. The worst path of that context is looked
-# up, because a path from an input without a clock (a reset under
-# set_max_delay) is measured here as if it were clocked, and the report
-# says so.
+# CHECKS
+# Each side that the session times gets its figures, budget rows and worst
+# path. Bus bits that share a budget in every revision form one row, which
+# names the worst bit and its instance.
 proc group_name {bits} {
   if {[llength $bits] == 1} {
     return [lindex $bits 0]
@@ -565,80 +481,189 @@ proc group_name {bits} {
   return "$bus\[[tcl::mathfunc::max {*}$indices]:[tcl::mathfunc::min {*}$indices]\]"
 }
 
-set groups {}
-dict for {bit direction} $directions {
-  if {![dict exists $budgets $bit $side]} { continue }
-  regsub {\[\d+\]$} $bit "" bus
-  set values [lmap revision $labels {
-    expr {[dict exists $revision_budgets $revision $bit $side]
-      ? [lindex [dict get $revision_budgets $revision $bit $side] 1] : "-"}
-  }]
-  dict lappend groups [list $bus $direction [lindex [dict get $budgets $bit $side] 0] $values] $bit
-}
+set results {}
+foreach side $session_sides {
 
-set rows {}
-dict for {key bits} $groups {
-  lassign $key bus direction clock values
-  set row [dict create port [group_name $bits] direction $direction clock $clock budgets $values used - margins [lmap value $values { set value - }] within - context - time - slack - \
-    slack_at - note ""]
-  set worst_slack ""
-  set worst_used ""
+  # FLAT FIGURES
+  # Inputs are read at the tile's loads and outputs at its driver, so the
+  # column's whole wire counts against the budget. A pin held constant by
+  # the mode's case analysis has nothing to time.
+  set figures {}
+  set untimed {}
+  set open_pins {}
+  set constant_pins {}
+  set unclocked_pins {}
   foreach tile $tiles {
-    foreach bit $bits {
-      if {![dict exists $figures $tile $bit]} { continue }
-      lassign [dict get $figures $tile $bit] slack time used leaf
-      if {$worst_slack eq "" || $slack < [lindex $worst_slack 0]} {
-        set worst_slack [list $slack $tile/$bit]
+    dict for {bit direction} $directions {
+      if {![dict exists $budgets $bit $side]} { continue }
+      lassign [dict get $budgets $bit $side] clock budget
+      set pin [get_pins $tile/$bit]
+      set inner [get_nets -quiet $tile/$bit]
+      if {$inner eq ""} {
+        error "flat timing: $tile/$bit has no net inside the tile"
       }
-      if {$worst_used eq "" || ($side eq "max" && $used > [lindex $worst_used 0])
-          || ($side eq "min" && $used < [lindex $worst_used 0])} {
-        set worst_used [list $used $time $tile/$bit $leaf]
+      set leaves [lmap leaf [get_pins -quiet -of_objects $inner] {
+        if {[get_property $leaf direction] eq $direction} { set leaf } else continue }]
+      set outside [lmap other [get_pins -quiet -of_objects [get_property $pin net]] {
+        if {[get_full_name $other] ne "$tile/$bit"} { set other } else continue }]
+      set outside [concat $outside [get_ports -quiet -of_objects [get_property $pin net]]]
+      if {[llength $leaves] == 0 || [llength $outside] == 0} {
+        lappend open_pins $tile/$bit
+        continue
       }
+      if {[sta::pin_sim_logic_value [lindex $leaves 0]] in {0 1}} {
+        lappend constant_pins $tile/$bit
+        continue
+      }
+      set slack ""
+      set time ""
+      set later [expr {($direction eq "input") == ($side eq "max")}]
+      foreach leaf $leaves {
+        set leaf_slack [get_property $leaf slack_$side]
+        set leaf_time [get_property $leaf [expr {$direction eq "input" ? "arrival" : "required"}]_$side]
+        if {![is_time $leaf_slack] || ![is_time $leaf_time]} { continue }
+        if {$slack eq "" || $leaf_slack < $slack} {
+          set slack $leaf_slack
+        }
+        if {$time eq "" || ($later && $leaf_time > $time) || (!$later && $leaf_time < $time)} {
+          set time $leaf_time
+          set timed_leaf [get_full_name $leaf]
+        }
+      }
+
+      # An untimed pin passes only where every path through it on the other
+      # side starts at an input without a clock, such as a reset whose hold
+      # check is false.
+      if {$slack eq ""} {
+        set other [expr {$side eq "max" ? "min" : "max"}]
+        set starts {}
+        foreach path [find_timing_paths -through [lindex $leaves 0] -path_delay $other -group_path_count 100 \
+            -endpoint_path_count 10] {
+          set start [get_property $path startpoint]
+          if {[get_property $path startpoint_clock] ne "" || ![get_property $start is_port]} {
+            set starts {}
+            break
+          }
+          dict set starts [get_full_name $start] 1
+        }
+        if {[dict size $starts] > 0} {
+          lappend unclocked_pins "$tile/$bit from [join [dict keys $starts] {, }]"
+        } else {
+          lappend untimed $tile/$bit
+        }
+        continue
+      }
+
+      # Outside delay on the budget's own terms.
+      lassign [dict get $latency $tile $clock] late early
+      set period [get_property [get_clocks $clock] period]
+      switch $direction,$side {
+        input,max { set used [expr {$time - $late}] }
+        input,min { set used [expr {$time - $early}] }
+        output,max { set used [expr {$period + $late - [dict get $uncertainty setup] - $time}] }
+        output,min { set used [expr {$early + [dict get $uncertainty hold] - $time}] }
+      }
+      dict set figures $tile $bit [list $slack $time $used $timed_leaf]
     }
   }
-  if {$worst_slack eq ""} {
+
+  # BUDGET ROWS
+  # The worst path of each row's context is looked up, because a path from
+  # an input without a clock (a reset under set_max_delay) is measured here
+  # as if it were clocked, and the report says so.
+  set groups {}
+  dict for {bit direction} $directions {
+    if {![dict exists $budgets $bit $side]} { continue }
+    regsub {\[\d+\]$} $bit "" bus
+    set values [lmap revision $labels {
+      expr {[dict exists $revision_budgets $revision $bit $side]
+        ? [lindex [dict get $revision_budgets $revision $bit $side] 1] : "-"}
+    }]
+    dict lappend groups [list $bus $direction [lindex [dict get $budgets $bit $side] 0] $values] $bit
+  }
+
+  set rows {}
+  dict for {key bits} $groups {
+    lassign $key bus direction clock values
+    set row [dict create port [group_name $bits] direction $direction clock $clock budgets $values used - margins [lmap value $values { set value - }] within - context - time - slack - \
+      slack_at - note ""]
+    set worst_slack ""
+    set worst_used ""
+    foreach tile $tiles {
+      foreach bit $bits {
+        if {![dict exists $figures $tile $bit]} { continue }
+        lassign [dict get $figures $tile $bit] slack time used leaf
+        if {$worst_slack eq "" || $slack < [lindex $worst_slack 0]} {
+          set worst_slack [list $slack $tile/$bit]
+        }
+        if {$worst_used eq "" || ($side eq "max" && $used > [lindex $worst_used 0])
+            || ($side eq "min" && $used < [lindex $worst_used 0])} {
+          set worst_used [list $used $time $tile/$bit $leaf]
+        }
+      }
+    }
+    if {$worst_slack eq ""} {
+      lappend rows $row
+      continue
+    }
+    lassign $worst_used used time context leaf
+    set margins [lmap value $values {
+      expr {[is_time $value] ? [ps [expr {$side eq "max" ? $value - $used : $used - $value}]] : "-"}
+    }]
+    set note ""
+    set path [lindex [find_timing_paths -through [get_pins $leaf] -path_delay $side -group_path_count 1 \
+      -endpoint_path_count 1] 0]
+    if {$path ne "" && [get_property $path startpoint_clock] eq ""} {
+      set note "the worst path starts at [get_full_name [get_property $path startpoint]], which has no clock"
+    }
+    dict set row used [ps $used]
+    dict set row margins $margins
+    dict set row within [expr {[lindex $margins end] >= 0 ? "yes" : "no"}]
+    dict set row context $context
+    dict set row time [ps $time]
+    dict set row slack [ps [lindex $worst_slack 0]]
+    dict set row slack_at [lindex $worst_slack 1]
+    dict set row note $note
     lappend rows $row
-    continue
   }
-  lassign $worst_used used time context leaf
-  set margins [lmap value $values {
-    expr {[is_time $value] ? [ps [expr {$side eq "max" ? $value - $used : $used - $value}]] : "-"}
+  set rows [lmap entry [lsort -dictionary -index 0 [lmap row $rows { list [dict get $row port] $row }]] {
+    lindex $entry 1
   }]
-  set note ""
-  set path [lindex [find_timing_paths -through [get_pins $leaf] -path_delay $side -group_path_count 1 \
-    -endpoint_path_count 1] 0]
-  if {$path ne "" && [get_property $path startpoint_clock] eq ""} {
-    set note "the worst path starts at [get_full_name [get_property $path startpoint]], which has no clock"
+
+  # WORST PATH
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+  set endpoint none
+  set startpoint none
+  set path [lindex [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1 -endpoint_path_count 1] 0]
+  if {$path ne ""} {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set startpoint [get_full_name [get_property $path startpoint]]
   }
-  dict set row used [ps $used]
-  dict set row margins $margins
-  dict set row within [expr {[lindex $margins end] >= 0 ? "yes" : "no"}]
-  dict set row context $context
-  dict set row time [ps $time]
-  dict set row slack [ps [lindex $worst_slack 0]]
-  dict set row slack_at [lindex $worst_slack 1]
-  dict set row note $note
-  lappend rows $row
+  set check [expr {$side eq "max" ? "setup" : "hold"}]
+  set paths $out/flat_paths_$corner[expr {$side eq [lindex $session_sides 0] ? "" : "_$check"}].rpt
+  report_checks -path_delay $side -group_path_count 20 -format end -digits 1 > $paths
+  report_checks -path_delay $side -group_path_count 3 -fields {fanout cap slew} -digits 1 >> $paths
+  puts [format "flat timing: %s corner, worst %s slack %.1f ps, %d tile pins untimed" $corner $check $worst \
+    [llength $untimed]]
+  puts "flat timing: $corner corner, worst $check path to $endpoint from $startpoint"
+
+  dict set results $side [dict create side $side worst $worst endpoint $endpoint startpoint $startpoint rows $rows \
+    untimed $untimed open $open_pins constant $constant_pins unclocked $unclocked_pins]
 }
-set rows [lmap entry [lsort -dictionary -index 0 [lmap row $rows { list [dict get $row port] $row }]] {
-  lindex $entry 1
-}]
 
-# PATHS
-set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
-report_checks -path_delay $side -group_path_count 20 -format end -digits 1 > $out/flat_paths_$corner.rpt
-report_checks -path_delay $side -group_path_count 3 -fields {fanout cap slew} -digits 1 >> $out/flat_paths_$corner.rpt
-
+# SESSION FIGURES
+# The side that names the corner stands at the top level, where the budget
+# generator reads it, and the slow session's hold is added under hold.
 set inputs [dict create column_netlist $::env(FLAT_COLUMN_NETLIST) tile_netlist $::env(FLAT_TILE_NETLIST) \
   column_spef $::env(FLAT_COLUMN_SPEF) tile_spef $::env(FLAT_TILE_SPEF) sdc $::env(FLAT_SDC) tile_sdc $::env(FLAT_TILE_SDC)]
-set data [dict create corner $corner side $side worst $worst libraries $::env(FLAT_LIBS) latency $latency \
-  rows $rows untimed $untimed open $open_pins constant $constant_pins unclocked $unclocked_pins references $references \
-  replayed $replayed revisions $revisions inputs $inputs]
+set data [dict merge [dict create corner $corner libraries $::env(FLAT_LIBS) latency $latency references $references \
+  replayed $replayed revisions $revisions inputs $inputs] [dict get $results [lindex $session_sides 0]]]
+if {$corner eq "slow"} {
+  dict set data hold [dict get $results min]
+}
 set channel [open $out/flat_$corner.dat w]
 puts $channel $data
 close $channel
-puts [format "flat timing: %s corner, worst %s slack %.1f ps, %d tile pins untimed" $corner \
-  [expr {$side eq "max" ? "setup" : "hold"}] $worst [llength $untimed]]
 
 # The fast session goes on to the report.
 if {$corner eq "fast"} {
@@ -704,10 +729,11 @@ if {$corner eq "fast"} {
   }
   puts $report "The time is the latest (setup) or earliest (hold) arrival at the tile's loads for inputs, and"
   puts $report "the required time at the tile's driver for outputs."
+  set slow_hold [dict get $slow hold]
+  set checks [list $slow "setup at SS" $slow_hold "hold at SS" $fast "hold at FF"]
   set over {}
   set over_counts [dict create {*}[concat {*}[lmap revision $labels { list $revision 0 }]]]
-  foreach session [list $slow $fast] title {"Setup at the slow corner" "Hold at the fast corner"} {
-    set check [expr {[dict get $session side] eq "max" ? "setup" : "hold"}]
+  foreach {session check} $checks title {"Setup at the slow corner" "Hold at the slow corner" "Hold at the fast corner"} {
     set notes {}
     puts $report ""
     puts $report $title
@@ -741,7 +767,7 @@ if {$corner eq "fast"} {
   puts $report ""
   puts $report [expr {$judged ? "Furthest over budget in revision $in_force" : "Furthest over budget"}]
   foreach entry [lrange [lsort -real -index 0 $over] 0 9] {
-    puts $report [format "%-24s %-6s %7s" [lindex $entry 1] [lindex $entry 2] [lindex $entry 0]]
+    puts $report [format "%-24s %-11s %7s" [lindex $entry 1] [lindex $entry 2] [lindex $entry 0]]
   }
   if {[llength $over] == 0} {
     puts $report "none"
@@ -768,10 +794,10 @@ if {$corner eq "fast"} {
     puts $report "column ports on $clock count from $pin, late at [ps $time] ps at the slow corner"
   }
 
-  set all_untimed [concat [dict get $slow untimed] [dict get $fast untimed]]
+  set all_untimed [concat {*}[lmap {session check} $checks { dict get $session untimed }]]
   puts $report ""
   puts $report "tile exceptions applied: [dict get $fast replayed] over $tile_count instances"
-  foreach session [list $slow $fast] check {setup hold} {
+  foreach {session check} $checks {
     puts $report "$check: tile pins open on the column side or unused inside: [llength [dict get $session open]]"
     puts $report "$check: tile pins held constant by case analysis: [llength [dict get $session constant]]"
     puts $report "$check: tile pins untimed, reached only from inputs without a clock: [llength [dict get $session unclocked]]"
@@ -783,12 +809,20 @@ if {$corner eq "fast"} {
   foreach name $all_untimed {
     puts $report "  $name"
   }
+
+  puts $report ""
+  puts $report "Worst path of each check across the hierarchy"
+  puts $report [format "%-11s %9s %-60s %s" check slack endpoint startpoint]
+  foreach {session check} $checks {
+    puts $report [format "%-11s %9s %-60s %s" $check [ps [dict get $session worst]] [dict get $session endpoint] \
+      [dict get $session startpoint]]
+  }
   close $report
 
   # VERDICT
   set setup [dict get $slow worst]
   set hold [dict get $fast worst]
-  set total [expr {[llength [dict get $slow rows]] + [llength [dict get $fast rows]]}]
+  set total [tcl::mathop::+ {*}[lmap {session check} $checks { llength [dict get $session rows] }]]
   set counts [format "%d of %d port budgets exceeded" [dict get $over_counts $in_force] $total]
   if {$judged} {
     append counts " in revision $in_force"
@@ -796,14 +830,20 @@ if {$corner eq "fast"} {
       append counts ", [dict get $over_counts $revision] in revision $revision"
     }
   }
-  puts [format "flat timing: setup %.1f ps (SS), hold %.1f ps (FF), %s, report %s" $setup $hold $counts \
-    $out/flat_budget.rpt]
+  puts [format "flat timing: setup %.1f ps (SS), hold %.1f ps (FF), hold %.1f ps (SS), %s, report %s" $setup $hold \
+    [dict get $slow_hold worst] $counts $out/flat_budget.rpt]
   set failures {}
   if {$judged && [dict get $over_counts $in_force] > 0} {
     lappend failures "[dict get $over_counts $in_force] port budgets of revision $in_force exceeded"
   }
-  if {$setup < 0 || $hold < 0} {
-    lappend failures "negative slack across the hierarchy"
+  set negative {}
+  foreach {session check} $checks {
+    if {[dict get $session worst] < 0} {
+      lappend negative "$check [ps [dict get $session worst]] ps to [dict get $session endpoint]"
+    }
+  }
+  if {[llength $negative] > 0} {
+    lappend failures "negative slack across the hierarchy ([join $negative {, }])"
   }
   if {[llength $all_untimed] > 0} {
     lappend failures "[llength $all_untimed] tile pins untimed where the tile constrains them"
