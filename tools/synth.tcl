@@ -42,6 +42,18 @@ foreach folder [env_list SYNTH_SDC_DIRS] {
 }
 read_sdc {*}$sdc_options $::env(SYNTH_SDC)
 
+# CLOCK GATES
+# Registers that share an enable over at least SYNTH_GATE_BITS bits get a
+# clock gate in place of their hold multiplexers. The gate's test enable is
+# tied low here and joined to scan_en by the scan stage.
+if {[env_list SYNTH_CLOCK_GATE] ne ""} {
+  set gate_options [list -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_GATE_BITS)]
+  if {[env_list SYNTH_GATE_EXCEPT] ne ""} {
+    lappend gate_options -except [env_list SYNTH_GATE_EXCEPT]
+  }
+  set_clock_gating {*}$gate_options
+}
+
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 
 write_netlist $out_dir/synth.v

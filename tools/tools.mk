@@ -15,6 +15,7 @@ define synthesize
 	SYNTH_OUT='$(abspath $(5))' SYNTH_REPORTS='$(abspath $(5))' \
 	SYNTH_LIBS='$(SLOW_LIBS)' SYNTH_MACRO_LIBS='$(MACRO_LIBS) $(6)' \
 	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_SDC_DIRS='$(SDC_HELPER_DIR)' SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_CLOCK_GATE='$(SYNTH_CLOCK_GATE_$(1))' SYNTH_GATE_BITS='$(SYNTH_GATE_BITS_$(1))' SYNTH_GATE_EXCEPT='$(SYNTH_GATE_EXCEPT_$(1))' \
 	  $(GATESYN) --run-record $(5)/synth.run.json tools/synth.tcl > $(5)/synth.log 2>&1 \
 	  || { tail -20 $(5)/synth.log; exit 1; }
 	@grep -h 'FLOW-040' $(5)/synth.log
