@@ -21,6 +21,14 @@ MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib
 # RVT sequential view is read for the clock gate that the RTL instantiates.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDF* \
   DFF*_ASAP7_75t_R ASYNC*_ASAP7_75t_R
+# The tile's registers that share an enable over 16 bits or more are clock
+# gated by synthesis, which saves their hold multiplexers.
+SYNTH_CLOCK_GATE_tile := ICGx1_ASAP7_75t_R
+SYNTH_GATE_BITS_tile := 16
+# Registers that take the array's store data, drive the banks' write data or
+# the fill response stay ungated, because a gate's later clock costs hold
+# buffers at their ports and pins.
+SYNTH_GATE_EXCEPT_tile := u_st_port.word_data* u_store_engine.access_data* u_fill.rsp_data*
 
 # SOURCES
 PACKAGE := rtl/wwmc_pkg.sv
@@ -46,7 +54,7 @@ FORCE:
 
 # TILE
 build/tile/synth.hash: $(RTL) $(TILE_CONSTRAINTS) tools/synth.tcl FORCE
-	$(call hash_inputs,$(SLOW_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT))
+	$(call hash_inputs,$(SLOW_LIBS) $(MACRO_LIBS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_CLOCK_GATE_tile) $(SYNTH_GATE_BITS_tile) $(SYNTH_GATE_EXCEPT_tile))
 
 build/tile/synth.v: build/tile/synth.hash
 	$(call synthesize,tile,$(abspath $(RTL)),$(abspath $(TILE_SDC)),,build/tile)

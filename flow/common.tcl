@@ -31,6 +31,15 @@ proc open_stage {db {timed 1}} {
   }
   source $::rc_script
   set_dont_use $::dont_use_cells
+  if {[[ord::get_db_block] getName] eq "tile"} {
+    set_dont_use $::tile_dont_use_cells
+  }
+}
+
+proc repair_hold {args} {
+  unset_dont_use [get_lib_cells $::hold_cells]
+  repair_timing -hold {*}$args
+  set_dont_use [get_lib_cells $::hold_cells]
 }
 
 proc save_stage {name} {

@@ -133,7 +133,7 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 estimate_parasitics -placement
 save_stage 5_cts_tree
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 

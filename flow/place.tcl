@@ -8,7 +8,14 @@ check_supplies
 buffer_ports
 
 # FIRST PLACEMENT
-global_placement -timing_driven -density $place_density
+# The timing-driven placer keeps the buffers that its repair passes insert
+# while the cells are still spread, 68 um2 of the tile. In the tile, repair
+# waits for the final placement.
+set place_options {}
+if {[[ord::get_db_block] getName] eq "tile"} {
+  set place_options {-keep_resize_below_overflow 0}
+}
+global_placement -timing_driven -density $place_density {*}$place_options
 
 # SCAN
 source [file join [file dirname [info script]] scan_stitch.tcl]
@@ -16,7 +23,7 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # SECOND PLACEMENT
 # The chains follow the first placement, so the second only settles their
 # nets and the buffers of scan_en and the high-fanout nets.
-global_placement -incremental -timing_driven -density $place_density
+global_placement -incremental -timing_driven -density $place_density {*}$place_options
 estimate_parasitics -placement
 repair_design
 

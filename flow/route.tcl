@@ -24,7 +24,7 @@ repair_timing -setup
 set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts [format "route: worst hold slack %.1f ps on the global route" $hold_slack]
 if {$hold_slack < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+  repair_hold -hold_margin $hold_margin {*}$hold_options
 }
 detailed_placement
 global_route -end_incremental

@@ -54,5 +54,34 @@ if {$synchronizers == 0} {
   error "scan swap: no synchronizer flop matches $scan_keep_plain"
 }
 
+# GATE TEST ENABLES
+# Clock gates that synthesis put in for shared enables come with their test
+# enable tied low. They join scan_en as the library gates of the RTL do, so
+# that their registers shift.
+set joined 0
+foreach inst [$block getInsts] {
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} { continue }
+  set enable [$inst findITerm SE]
+  set net [$enable getNet]
+  if {$net eq "NULL" || [$net getName] eq [$scan_enable getName]} { continue }
+  set tie ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^TIELO} [[[$iterm getInst] getMaster] getName]]} {
+      set tie [$iterm getInst]
+    }
+  }
+  if {$tie eq ""} {
+    error "scan swap: [$inst getName] has a test enable on [$net getName], which no tie cell drives"
+  }
+  $enable disconnect
+  $enable connect $scan_enable
+  incr joined
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+}
+puts "scan swap: $joined clock gate test enables joined to scan_en"
+
 global_connect
 save_stage 3_scan

@@ -19,6 +19,10 @@ if {[info exists ::env(HOLD_LIBS)]} {
 }
 set rc_script $platform_dir/setRC.tcl
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* DFF*_ASAP7_75t_R SDF*_ASAP7_75t_R}
+# The DC clock gates take 0.70 um2 against the 0.32 of ICGx5, which drives
+# the leaf buffers under a gate as well. The tile, whose area is paid 32
+# times, bars them.
+set tile_dont_use_cells {ICG*DC_ASAP7*}
 
 # GRID
 # Every outline and origin is a multiple of 0.576 um, the least common
@@ -31,6 +35,9 @@ set row_group 2.160 ;# eight rows, also a multiple of the M4 pitch
 # FLOORPLAN
 set tile_utilization 0.56
 set tile_aspect 1.06 ;# core height over width
+# The tile's core and outline were frozen at RTL freeze, sized at 56% from
+# the netlist of that day. Later netlists keep them.
+set tile_frozen_core {93.690 101.520}
 set core_margin 1.080
 set macro_halo 1.000
 set macro_pin_halo 2.000 ;# room for hold buffers at the SRAM pins
@@ -43,7 +50,8 @@ set column_band_width 36.0
 # TAPS
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25.0
-set tap_reach 30.0
+set tap_reach 30.0 ;# ASAP7's rule, from each cell along both wells
+set tap_cover 28.5 ;# the tile's own taps, half their spacing in a row
 
 # PINS
 set pin_layers_horizontal {M4}
@@ -98,6 +106,9 @@ set clock_cluster_diameter 24
 set clock_max_skew 30
 set clock_slew_limit 60 ;# typical corner, every pin of the tree
 set hold_margin 5
+# Hold repair may take the library's hold buffers, which give more delay for
+# their area than BUFx2. No other step uses them.
+set hold_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 
 # ROUTING
 set route_time_limit 1200 ;# seconds; violations left at the limit stay in the report

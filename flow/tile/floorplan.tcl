@@ -38,6 +38,8 @@ if {[llength $banks] != 4} {
 set core_target [expr {($cell_area + $macro_area) / $tile_utilization}]
 set core_h [snap_up [expr {sqrt($core_target * $tile_aspect)}] $row_group]
 set core_w [snap_up [expr {$core_target / $core_h}] $site_width]
+puts [format "tile: %.3f x %.3f um of core at %.0f%% from the netlist" $core_w $core_h [expr {100 * $tile_utilization}]]
+lassign $tile_frozen_core core_w core_h
 set die_w [snap_up [expr {$core_w + 2 * $core_margin}] $outline_grid]
 set die_h [snap_up [expr {$core_h + 2 * $core_margin}] $outline_grid]
 set core_lx $core_margin

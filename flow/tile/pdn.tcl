@@ -6,8 +6,31 @@ open_stage $::env(IN_DB)
 # Every bank is flush with the core on its outer sides, so the horizontal
 # halo lies only at its pin edge, which gets the wider one. Row pieces under
 # min_row_width would get no tap, so they are dropped.
-tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $macro_pin_halo -halo_width_y $macro_halo -row_min_width $min_row_width
+cut_rows -halo_width_x $macro_pin_halo -halo_width_y $macro_halo -row_min_width $min_row_width
+
+# Each row piece gets evenly spaced taps, as few as keep every site within
+# tap_cover of one, and no end caps, which ASAP7 does not need. The stock
+# checkerboard with end caps put 1,161 taps into the tile, 34 um2.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set tap_master [[ord::get_db] findMaster $tap_cell]
+set site [expr {round($site_width * $dbu)}]
+set taps 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set count [expr {int(ceil($width / (2.0 * $tap_cover * $dbu)))}]
+  for {set index 0} {$index < $count} {incr index} {
+    set centre [expr {[$box xMin] + $width * (2 * $index + 1) / (2.0 * $count)}]
+    set x [expr {[$box xMin] + round(($centre - [$box xMin] - [$tap_master getWidth] / 2.0) / $site) * $site}]
+    set tap [odb::dbInst_create $block $tap_master "TAP_[$row getName]_$index"]
+    $tap setOrient [$row getOrient]
+    $tap setLocation $x [$box yMin]
+    $tap setPlacementStatus LOCKED
+    incr taps
+  }
+}
+puts "taps: $taps in [llength [$block getRows]] row pieces"
 
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
