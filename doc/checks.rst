@@ -49,8 +49,16 @@ pass or a skip.
        and SPEF, and at the column the tile's hand-off views
      - every port arc of a view is within the specification's tolerance of
        the level's own timing
+   * - ``area-tile``
+     - the tile's synthesized netlist and each stage database
+     - every cell has a class and every change between stages a known
+       cause; writes the area tables
+   * - ``tools-names``
+     - every tracked file outside ``tools/``
+     - no file names one of the four design tools or holds one of their own
+       commands, options or message ids
    * - ``checks``
-     - all of the above but flat timing
+     - all of the above but flat timing and the name search
      -
    * - ``checks-cases``
      - the bad inputs in ``tests/cases``
@@ -183,6 +191,32 @@ with the view's figure, the own figure and the difference. ``make handoff``
 runs the check on the hand-off views of both levels, and the ``liberty``
 step of ``make signoff`` runs both targets.
 
+Area tables
+-----------
+
+``make area-tile`` reads the tile's synthesized netlist and each stage
+database (``3_scan`` to ``8_final``) in a session of its own
+(``scripts/area_tables.tcl``) and writes ``build/checks/area/tile_area.rpt``.
+The first tables give the synthesized cells by unit and by cell class and
+the registers by unit with their widest buses. Synthesis names about a third
+of the cells for their unit, and each other cell goes to the unit of the
+nearest named cell, which can misplace a shared multiplexer by a unit. For
+every stage it lists the cells added, removed and resized against the stage
+before, by cause (taps, port buffers, repair buffers with the nets they
+serve, clock tree buffers, clock gate sizes, hold buffers), in um2 and in
+points of the core, with the utilization after the stage as the targets
+check counts it. A cell of no class, a change of no known cause or a missing
+database stops it.
+
+Tool names
+----------
+
+``make tools-names`` searches every tracked file outside ``tools/`` for the
+names of the design tools, their own commands and options, and their
+message ids, and lists each line that holds one. Its patterns stand in
+``tools/checks.mk``. CI runs it with ``tools-names-case``, in which a file
+written at run time must fail on each of its lines.
+
 Clock trees
 -----------
 
@@ -307,6 +341,16 @@ Bad inputs
        set, 8 ps late fails on that arc alone, and the typical view read as
        the slow one fails; a clock-to-output through a tile 4 ps late must
        pass
+   * - ``area_stage.def`` with ``area_good.list`` or ``area_bad.list``,
+       ``area_bad.v`` and a missing database
+     - ``area-cases``
+     - a buffer whose name no rule knows, a missing database and a netlist
+       cell of no class each stop the tables; the same stage passes after
+       the good list
+   * - a file written at run time with tool-own lines
+     - ``tools-names-case``
+     - each line that names a tool or holds its command, option or message
+       id is listed, and a plain OpenROAD line is not
 
 What the checks do not cover
 ----------------------------

@@ -5,8 +5,11 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and worked only from the requirements and the plan. Each finding below is
 a failing case that was shown step by step. Findings 1 to 13 come from that
 first review, which looked at ordinary operation, limits and mode changes,
-and the budgets. Findings 14 to 16 come from a second review of the plan. Every fix is now part of *Wastwater-MC
-specification* or *Wastwater-MC interface*.
+and the budgets. Findings 14 to 16 come from a second review of the plan.
+Findings 17 to 23 come from a review, made the same way, of the tile's area
+changes of run 021 (clock gates put in by synthesis, taps, hold buffers).
+Every fix is now part of *Wastwater-MC specification* or *Wastwater-MC
+interface*.
 
 Every row names a bench run or a layout run that has passed. The bench runs
 are named as the column bench selects them.
@@ -190,3 +193,69 @@ are named as the column bench selects them.
      - bench run ``core_reset`` (``rst_n`` at random phases during bank
        writes, every word whole); the crossings check on the tile's layout
        (run 011) and the column's (run 013)
+   * - 17
+     - The specification gave a later clock behind a gate as the reason for
+       leaving three register groups ungated. A later launch cannot cost
+       hold at the banks' write data or at the fill response, and other
+       gated groups at ports and bank pins (fill and gather write data) were
+       left gated, so the stated rule did not match the build.
+     - medium
+     - The specification now gives the measured cause: behind a gate a
+       register is clocked apart from its neighbours, later for the store
+       port's data and earlier for the write data and response registers.
+       The three groups are the ones whose hold buffers grew in the first
+       attempt. The run record lists hold buffers by endpoint group.
+     - run 021 (hold classes of attempt 1, hold buffers by endpoint group in
+       the area tables, tile sign-off slack at SS and FF)
+   * - 18
+     - "Registers that share an enable over 16 bits" is not what synthesis
+       does. 64 gates over 802 bits cannot all hold 16 bits, and some sets
+       of 16 bits or more keep their multiplexers.
+     - low
+     - The specification states the rule as synthesis applies it: sets of
+       at least 16 bits with a timed enable that is not late, which it may
+       split over several gates. The scan stage stops on a gate in front of
+       any synchronizer flop.
+     - the crossings check of the tile's sign-off (run 021); the scan stage's
+       check seen failing on a database with a synchronizer moved behind a
+       gate
+   * - 19
+     - The scan stage skipped a clock gate whose test enable was open, and
+       never counted the gates it joined. Such a gate's registers would
+       shift only while its enable happened to be 1.
+     - low
+     - An open test enable stops the stage, and so does any gate left off
+       ``scan_en``.
+     - the scan stage's check seen failing on a database with one test
+       enable removed; ``make scan-tile`` (2 chains shifted, run 021)
+   * - 20
+     - The floorplan gave the central bands as 62.6 um and 21.8 um, from
+       the planned core. The frozen core leaves 60.25 um and 17.52 um.
+     - low
+     - Corrected in the specification.
+     - the floorplan of run 021 (core 93.690 x 101.520 um)
+   * - 21
+     - The specification's names table gave ``LOAD_FIFO_DEPTH`` as 8 as
+       built, where the package and every build have 12.
+     - low
+     - Corrected.
+     - run 021's area tables (768 slot bits in each load FIFO)
+   * - 22
+     - The specification said that ``arr_tile_ready`` falls asynchronously
+       with ``rst_n``. In ``func`` it falls from the aligned reset two cycles
+       later, as *Wastwater-MC interface* states; only the reset bypass of
+       ``shift`` makes the fall asynchronous.
+     - low
+     - Corrected in the specification. A comment in ``rtl/tile.sv`` still
+       reads the old way and is left, because the RTL is frozen.
+     - bench run ``core_reset``; the constrained check of the tile's
+       sign-off (run 021)
+   * - 23
+     - Budget revision 2 was last compared with columns built before the
+       gated tile, whose views the column's repair follows.
+     - low
+     - The column was rebuilt on the gated tile's views and timed flat in
+       both modes. Slack is met at SS and FF. Five output minima of
+       revision 2 are exceeded at SS, where revision 2 was never derived,
+       and stay listed while the budgets are held fixed.
+     - flat timing of run 021 (budget report, both modes)

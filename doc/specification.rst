@@ -73,7 +73,7 @@ Names
      - ``fakeram_256x64`` from the ASAP7 platform, behind a wrapper, four per
        tile
    * - sizing parameter
-     - ``LOAD_FIFO_DEPTH`` in the shared package, 8 as built, 6 to 12
+     - ``LOAD_FIFO_DEPTH`` in the shared package, 12 as built, 6 to 12
        accepted
 
 Tile
@@ -396,7 +396,8 @@ outline frozen at RTL freeze           96.192 x 103.680 um
 
 The frozen outline is computed the same way from the synthesized tile
 (13,431 cells with their scan twins) and puts 56.0% of the core in cells and
-macros at the floorplan.
+macros at the floorplan. The core, 93.690 x 101.520 um, stays as frozen
+whatever later netlists need (``tile_frozen_core`` in the flow's settings).
 
 The core height is set for a height-to-width ratio of 1.06 and rounded up to a
 whole number of 8-row groups (2.16 um), and the width follows from the area.
@@ -405,8 +406,9 @@ Each further 1,000 cells add 214 um2 of core, about 2.2 um of tile height and
 
 - The four banks sit in the core's corners, flush with its edges. The west
   pair is mirrored so that every bank's pin edge (M4, west side of the
-  macro) faces the centre. That leaves a central band 62.6 um wide from south
-  to north and a band 21.8 um tall from west to east.
+  macro) faces the centre. In the frozen core that leaves a central band
+  60.25 um wide from south to north and a band 17.52 um tall from west to
+  east, before the banks' halos.
 - The ``gather_`` and ``fill_`` pins, ``clk``, ``ring_clk``, both resets and
   ``tile_id`` sit in the middle of the west edge, about 228 pins on every
   other M4 track, which spans about 22 um.
@@ -421,6 +423,18 @@ Each further 1,000 cells add 214 um2 of core, about 2.2 um of tile height and
   west edge, over the west banks and the first 18 um of logic beside them.
   Its own wires keep to M1 to M5 there, and its abstract shows M6 free in
   the band apart from the M6 supply straps, which cross it.
+- Each row piece gets its own evenly spaced taps, as few as keep every site
+  within 28.5 um of one in its own row, under the kit's 30 um, and no end
+  caps. The central rows take two taps and the rows beside the banks one,
+  432 taps in all (12.6 um2, against 1,161 and 33.9 um2 with the stock
+  checkerboard and end caps of release 1.0).
+- Slew and capacitance repair runs on the tile's final placement only. The
+  timing-driven placer's own repair passes, which buffered nets while the
+  cells were still spread, had left 68 um2 of buffers that the final
+  placement did not need (run 021).
+- Hold repair may take the library's hold buffers (HB1xp67 to HB4xp67),
+  which give more delay for their area than BUFx2. The kit's flow bars
+  every ``xp`` cell, and so does every other step here.
 - The tile's signal routes start on M2 and leave M1 to the cells' pins
   (run 020). Routed stubs of M1 across a pin widened it over the cell's own
   V0 and broke V0.M1.AUX.3 of the deck, which blocks that route from M2 do
@@ -551,6 +565,30 @@ against the limit.
 Clock gates, each an ICG behind a wrapper, cover the FIFO storage and the
 configuration shadow registers. A gate's enable includes the synchronized
 reset, so every register with a reset value sees clock edges during reset.
+
+In the tile, synthesis also puts clock gates in place of hold multiplexers
+where at least 16 register bits share an enable that is timed and not late.
+It may split such a set over several gates, so a gate can hold fewer bits.
+In run 021 that gave 64 gates over 802 bits (the engines' address
+generators, the load ports' data, the crossbar's return data, the gather
+and fill write data), while 71 bits kept their multiplexers for a late or
+untimed enable. The scan stage joins every gate's test enable to
+``scan_en``, and it stops on a gate without one and on a gate in front of
+any synchronizer flop.
+
+Three register groups stay ungated: the store port's data
+(``u_st_port.word_data``), the store engine's bank write data
+(``u_store_engine.access_data``) and the fill response
+(``u_fill.rsp_data``). Behind a gate a register's clock no longer arrives
+with its neighbours', because the tree balances a gate's branch against the
+others only coarsely. With these three gated, in the first attempt of run
+021, the store port's registers were clocked about 11 ps later against
+``arr_st_data``, and the write data and response registers earlier against
+the banks' clock and the output's minimum, which took the hold buffers from
+393 to 826. The other gated groups at ports and bank pins (the fill and
+gather write data, ``u_fill.address_q``) were left gated, because their hold
+paths needed no more buffers. The tree sizes a gate up to ICGx5. The DC
+gates, at 0.70 um2 against 0.32, are barred in the tile.
 
 The two clocks are asynchronous. Every crossing is a request or acknowledge
 bit through a two-flop synchronizer wrapper, with the data held and qualified
@@ -695,8 +733,10 @@ Inside the tile this leaves 0.62 ns after an ``arr_`` input and before an
 before an output, and 2.47 ns on the ring, each net of the 30 ps setup
 uncertainty. Every port named here is registered at the tile's edge, so these
 shares hold a clock-to-output or a setup time and one buffered wire to the
-pin. The minimum delays are 0 for hold. The fall of ``arr_tile_ready`` with
-``rst_n`` is asynchronous and is bounded as a reset path, not by the port
+pin. The minimum delays are 0 for hold. ``arr_tile_ready`` falls from the
+aligned core reset, two ``clk`` cycles after ``rst_n`` asserts, so no path
+runs from a reset pin to it in ``func``. In ``shift`` the reset bypass makes
+that fall asynchronous, and it is bounded as a reset path, not by the port
 budget.
 
 ``tile_id`` is a strap tied at the column and never switches, so paths from it

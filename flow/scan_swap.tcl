@@ -58,12 +58,17 @@ if {$synchronizers == 0} {
 # Clock gates that synthesis put in for shared enables come with their test
 # enable tied low. They join scan_en as the library gates of the RTL do, so
 # that their registers shift.
+set gates 0
 set joined 0
 foreach inst [$block getInsts] {
   if {![regexp {^ICG} [[$inst getMaster] getName]]} { continue }
+  incr gates
   set enable [$inst findITerm SE]
   set net [$enable getNet]
-  if {$net eq "NULL" || [$net getName] eq [$scan_enable getName]} { continue }
+  if {$net eq "NULL"} {
+    error "scan swap: [$inst getName] has no test enable"
+  }
+  if {[$net getName] eq [$scan_enable getName]} { continue }
   set tie ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [regexp {^TIELO} [[[$iterm getInst] getMaster] getName]]} {
@@ -82,6 +87,22 @@ foreach inst [$block getInsts] {
   }
 }
 puts "scan swap: $joined clock gate test enables joined to scan_en"
+set open_gates [expr {$gates - [llength [lsearch -all -regexp [lmap iterm [$scan_enable getITerms] {[[$iterm getInst] getMaster] getName}] {^ICG}]]}]
+if {$open_gates != 0} {
+  error "scan swap: $open_gates of $gates clock gates are not on scan_en"
+}
+
+# A synchronizer's first stage must see every edge of its clock, so no clock
+# gate may stand between the clock and any synchronizer flop.
+foreach inst [$block getInsts] {
+  if {![regexp $scan_keep_plain [$inst getName]]} { continue }
+  set clock [[$inst findITerm CLK] getNet]
+  foreach iterm [$clock getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
+      error "scan swap: synchronizer flop [$inst getName] is clocked through [[$iterm getInst] getName]"
+    }
+  }
+}
 
 global_connect
 save_stage 3_scan

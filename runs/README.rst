@@ -415,6 +415,53 @@ names the commit that its figures come from.
      - 0
      - 0 beyond the stock blocks' by the deck
      - byte for byte as the working tree's run 020; 45.6 minutes
+   * - `021 <021-tile-area.rst>`_ attempt 1, gates over 16 bits, own
+       taps, no DC gates
+     - tile
+     - final database
+     - +42.2
+     - 0
+     - -0.4 (flow's own)
+     -
+     - 0 (router)
+     - utilization 57.4%, 826 hold buffers
+   * - `021 <021-tile-area.rst>`_ attempt 2, three groups ungated, hold
+       buffers
+     - tile
+     - final database
+     - +36.4
+     - 0
+     - +1.8 (flow's own)
+     -
+     - 0 (router)
+     - utilization 57.2%, 313 hold buffers
+   * - `021 <021-tile-area.rst>`_ no placement repair on spread cells
+     - tile
+     - GDS, SIGNOFF PASS
+     - +53.6
+     - 0
+     - +8.9 (SS), +6.3 (FF)
+     - 0 tracks
+     - 0 beyond the stock blocks' by the deck
+     - 14,204 cells, utilization 56.8%, IR 0.31%
+   * - `021 <021-tile-area.rst>`_ column on the new tile
+     - column
+     - GDS, SIGNOFF PASS
+     - +69.4
+     - 0
+     - +21.3 (SS), +7.4 (FF)
+     - 0 edges
+     - 0 beyond the stock blocks' by the deck
+     - die 111.7 x 921.6 um, 24,962 cells, IR 0.88%
+   * - `021 <021-tile-area.rst>`_ flat timing
+     - both
+     - flat timing on the final layouts, hold at SS and FF
+     - +9.7
+     - 0
+     - +18.3 (SS), +7.2 (FF)
+     -
+     -
+     - revision 2: 5 of 117 rows over in each mode, all output minima at SS
 
 The pictures of the tile, ``tile_place.png`` and ``tile_route.png`` (800 px
 wide), outline and name the four banks, mark each bank's pin edge and the

@@ -5,35 +5,35 @@ column,bench_gather_port_words_per_cycle,0.925
 column,bench_gather_remote_cycles,11
 column,bench_gather_requests_per_cycle,1.052
 column,bench_stream_words_per_cycle,3
-column,cell_area_um2,3429.64
+column,cell_area_um2,3361.94
 column,core_area_um2,100730
 column,die_area_um2,102983
 column,excepted_endpoints,1414
 column,exceptions,12
-column,hold_slack_ns,0.005269
+column,hold_slack_ns,0.007358
 column,max_delays_ns,11.111
 column,period_ns,1.111
-column,power_mw,210.257
-column,setup_slack_ns,0.080115
-column,synth_cells,12632
+column,power_mw,201.293
+column,setup_slack_ns,0.069383
+column,synth_cells,12620
 column,timed_endpoints,20728
-column,wire_length_um,709432
+column,wire_length_um,699554
 tile,bench_bilateral_words_per_cycle,2.547
 tile,bench_gather_local_cycles,4
 tile,bench_gather_port_words_per_cycle,0.925
 tile,bench_gather_remote_cycles,11
 tile,bench_gather_requests_per_cycle,1.052
 tile,bench_stream_words_per_cycle,3
-tile,cell_area_um2,2718.43
+tile,cell_area_um2,2578.63
 tile,core_area_um2,9511.41
 tile,die_area_um2,9973.19
 tile,excepted_endpoints,2060
 tile,exceptions,14
-tile,hold_slack_ns,0.004861
+tile,hold_slack_ns,0.006275
 tile,max_delays_ns,11.111
 tile,period_ns,1.111
-tile,power_mw,25.4712
-tile,setup_slack_ns,0.049999
-tile,synth_cells,13461
-tile,timed_endpoints,17894
-tile,wire_length_um,146833
+tile,power_mw,24.3633
+tile,setup_slack_ns,0.053576
+tile,synth_cells,12686
+tile,timed_endpoints,18022
+tile,wire_length_um,141235

@@ -698,6 +698,9 @@ if {$stage eq "synth"} {
     set target [expr {$tile_utilization * $core_area}]
     set summary {}
     # SUMMARY
+    lappend summary "Tile area by unit, class, stage and cause"
+    lappend summary "written by scripts/area_tables.tcl (make area-tile) from $::env(AREA_DB) and the stages before it"
+    lappend summary ""
     lappend summary "UTILIZATION BY CAUSE"
     lappend summary ""
     lappend summary [format "Core %.1f um2. The outline was sized for %.0f%% (%.1f um2) with the flops at their scan size." \
