@@ -243,7 +243,8 @@ every pin over its limit is listed in the run's report.
 tile and then on the column, and then every check above on the final
 layouts. It prints each step's verdict and fails unless every failing step,
 or every failing item of the targets check, is listed in
-``signoff/pending``. It runs outside CI.
+the pending list ``tb/pending``, which the sign-off command reads as well.
+It runs outside CI.
 
 Bad inputs
 ----------

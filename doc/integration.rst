@@ -7,8 +7,8 @@ clock and ring ports sit on the west edge. It runs ``clk`` at 900 MHz and
 ``ring_clk`` at 200 MHz on one supply. This note lists what the column needs
 from the chip around it. The pins, protocols and registers are specified in
 *Wastwater-MC interface*, and the design in *Wastwater-MC specification*.
-Figures are from run 020 of the run records, the release run, unless another
-run is given.
+Figures are from run 022 of the run records, the release run of release
+1.1, unless another run is given.
 
 Placement and outline
 ---------------------
@@ -73,7 +73,7 @@ Clocks
   column's own register clock, so the chip's tree must balance the array's
   port registers against the column's insertion.
 
-.. list-table:: Insertion delay from the column's pin, earliest to latest register (run 020)
+.. list-table:: Insertion delay from the column's pin, earliest to latest register (run 022)
    :header-rows: 1
 
    * - clock
@@ -81,13 +81,13 @@ Clocks
      - TT
      - FF
    * - ``clk``
-     - 381.5 to 460.7 ps
-     - 283.3 to 345.2 ps
-     - 227.8 to 284.3 ps
+     - 377.4 to 476.1 ps
+     - 284.0 to 357.5 ps
+     - 229.5 to 290.2 ps
    * - ``ring_clk``
-     - 332.9 to 403.3 ps
-     - 249.6 to 300.6 ps
-     - 202.8 to 241.9 ps
+     - 318.4 to 382.4 ps
+     - 241.5 to 290.2 ps
+     - 197.4 to 240.0 ps
 
 - Nothing in the column divides or gates a clock on the way out. No port
   carries a clock.
@@ -289,9 +289,9 @@ after the commit that they were built from.
 The constraint files source the sign-off command's SDC procedures
 (``at_mean_arrival``), which the chip's timer must also load. The timer's own
 SDC writer is not used, because it drops the ``set_timing_derate`` lines.
-Before the hand-off is written, every port arc of the tile's views is
-checked against the tile's own timing within 5 ps. The column's views are
-not checked that way.
+Before the hand-off is written, every port arc of the views of both levels
+is checked against that level's own timing within 5 ps (2,064 arcs a corner
+for the tile, 7,868 for the column, worst 1.37 ps).
 
 What the views rest on
 ----------------------
@@ -308,18 +308,21 @@ What the views rest on
 Known limits
 ------------
 
-- Tile utilization is 58.5% against the 56% of the requirements (the check
-  allows one point either way). The frozen outline was sized at 56.0% from
-  the synthesized cells, and the port buffers, clock trees, hold buffers and
-  high-fanout buffers add 2.5 points that no run has taken back (runs 015
-  and 020).
+- Tile utilization is 56.8% against the 56% of the requirements (the check
+  allows one point either way), in the outline frozen at 56.0% (run 021).
 - The tile's port budgets of revision 2 rest on three builds of the column
   (runs 016, 018 and 019). The column's flow repairs its legs against the
   tile's views, not against the budgets, so a column built anew must be
-  timed flat again against revision 2 (``make flat-timing``); on the
-  released layouts every row is within budget.
-- The tile's setup slack at SS is +50.0 ps, most of it spent by revision 2's
-  wider input maxima on the fill and gather ports.
+  timed flat again against revision 2 (``make flat-timing``). On the
+  released layouts every setup row and every hold row at FF is within
+  budget. Five output minima are exceeded at SS (``fill_rsp_data`` by
+  23.2 ps, ``arr_ld1_data`` 7.9, ``arr_ld0_data`` 5.7, ``ring_out_addr``
+  1.7, ``gather_req_addr`` 1.6), because revision 2 derived its minima at FF
+  alone. Flat hold slack there is +36.5 ps or more.
+- The tile's setup slack at SS is +53.6 ps, most of it spent by revision 2's
+  wider input maxima on the fill and gather ports. Flat setup slack in
+  ``func`` is +9.7 ps, on the column's own path from its network port's read
+  select to ``net_rsp_data``.
 - A remote gather gives one load port at most ``LOAD_FIFO_DEPTH``/13 words
   per cycle (0.92 at 12 entries), a tile's gather port at most one request
   per cycle, and a fill port one access per cycle, so indirect loads slow
@@ -329,4 +332,3 @@ Known limits
 - The ring takes one command at a time.
 - The column's locked limits carry no power entry for the tiles, so the
   column's drop check takes each tile's power from the tile's own run.
-- Hold at SS is not timed flat; the minimum budgets rest on FF.

@@ -795,6 +795,16 @@ run 019. On the column of run 019 every one of the 78 rows in each mode is
 within it (``019-flat-budget-func.rpt``, ``019-flat-budget-shift.rpt`` in
 the run records).
 
+Flat timing has read hold at SS as well since run 021, and on the column
+built around the tile of run 021 five output minima are exceeded there
+(``fill_rsp_data`` by 23.2 ps, ``arr_ld1_data`` 7.9, ``arr_ld0_data`` 5.7,
+``ring_out_addr`` 1.7, ``gather_req_addr`` 1.6), while every setup row and
+every hold row at FF is within revision 2 and hold slack at those ports is
++36.5 ps or more. Revision 2 stays as it is while the tile's area is
+recovered, so those rows stay on the pending list. The generator now takes
+a minimum from the smaller of the SS and FF figures, so a next revision
+covers both corners.
+
 .. list-table:: Revision 2, func
    :header-rows: 1
    :widths: 16 10 10 10 10 44

@@ -462,6 +462,16 @@ names the commit that its figures come from.
      -
      -
      - revision 2: 5 of 117 rows over in each mode, all output minima at SS
+   * - `022 <022-release.rst>`_ release run, commit 5871b2c
+     - both
+     - clean ``make signoff`` with ``--release``, SIGNOFF PASS at both levels
+     - +53.6 tile, +69.4 column
+     - 0
+     - +6.3, +7.4 (FF)
+     - 0
+     - 0 beyond the stock blocks' by the deck
+     - byte for byte as the working tree's run 021; 48 minutes; flat timing
+       open on five SS output minima of revision 2
 
 The pictures of the tile, ``tile_place.png`` and ``tile_route.png`` (800 px
 wide), outline and name the four banks, mark each bank's pin edge and the
