@@ -106,6 +106,10 @@ Own checks
   both levels and their manifest in 25 s, and checked the column's views
   again within 1.37 ps.
 
+CI passed at commit 5871b2c in a fresh clone with an empty home folder in
+539 s, its ten steps with the tool name search and the budget generator's
+cases among them.
+
 Not checked
 -----------
 
