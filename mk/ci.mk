@@ -63,3 +63,4 @@ ci-cases:
 	$(MAKE) --no-print-directory tools-names
 	$(MAKE) --no-print-directory tools-names-case
 	$(MAKE) --no-print-directory budget-rev2-cases
+	$(MAKE) --no-print-directory scan-swap-cases

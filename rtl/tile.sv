@@ -174,7 +174,8 @@ module tile
   );
 
   // ARRAY LINK
-  // arr_tile_ready falls with rst_n at once and rises after the core reset.
+  // arr_tile_ready falls as the core logic enters reset, two clk cycles after
+  // rst_n asserts, and rises when that logic is released.
   assign arr_tile_ready = core_up;
 
   array_link u_link (
