@@ -20,4 +20,15 @@ source [file join [file dirname [info script]] tile.sdc]
 if {![info exists budget_revision]} {
   set budget_revision 2
 }
+# A few output minima of revision 2 are wider at SS, where the column's
+# capture registers lag the tile's further than at FF. The sign-off's slow
+# corner takes them, and every other session the FF values. Flat timing
+# sets budget_corner itself.
+if {![info exists budget_corner]} {
+  set budget_corner fast
+  if {([info exists ::SIGNOFF_ROLE] && $::SIGNOFF_ROLE eq "slow")
+      || ([info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) eq "slow")} {
+    set budget_corner slow
+  }
+}
 source [file join [file dirname [info script]] tile_shift_budget_rev$budget_revision.sdc]

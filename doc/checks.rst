@@ -155,18 +155,27 @@ they come from, with hold at SS and at FF in tables of their own. The
 outside delay is counted from the register that the
 tile's sign-off counts a budget from (the one nearest the mean clock arrival
 over the tile's registers, late for a maximum and early for a minimum), in
-each instance. ``make budget-rev2`` writes revision 2 from the latest run of
-each mode (``scripts/budget_rev2.tcl``), and keeps each budget of the file
-that it replaces where that is wider; ``BUDGET_FRESH=1`` starts anew. A hold
-budget follows the smaller of the SS and FF figures. The generator stops on
-a line of the previous file that it cannot read, and on a run without SS hold
-figures. ``make budget-rev2-cases``, which CI runs, holds it to these rules.
+each instance. Each session reads the tile's SDC with ``budget_corner`` set
+to its own corner, so the SS rows are judged against the SS hold budgets and
+the FF rows against the FF ones, and the report shows the value that it
+judged.
+
+``make budget-rev2`` writes revision 2 from the latest run of each mode
+(``scripts/budget_rev2.tcl``). A budget of the file that it replaces stays
+unless the flat figure of its corner breaks it, and a broken budget is
+derived again at that corner alone, so a group can get one hold budget for
+SS and another for FF. ``BUDGET_FRESH=1`` starts anew, from the FF hold
+figures, with an SS value of its own only where the SS figure breaks the FF
+one. The generator stops on a line of the previous file that it cannot
+read, and on a run without SS hold figures. ``make budget-rev2-cases``,
+which CI runs, holds it to these rules.
 
 It fails on negative setup slack or hold slack at either corner, on a port over its budget in the
 revision in force (revision 2), on a tile pin that the tile's SDC constrains
 but flat timing leaves untimed, on a net without parasitics, on a constraint
 that matches nothing, on a tile constraint that it does not read, on tile
-constraints that never read the revision variable, and on a missing input.
+constraints that never read the revision variable or give no budget at the
+session's corner, and on a missing input.
 
 Liberty views
 -------------
@@ -319,12 +328,21 @@ Bad inputs
      - ``flat-timing-cases``
      - an input delay that holds at FF and misses hold at SS by 12.1 ps
        fails on hold at SS alone
+   * - ``flat_corner_tile.sdc``, ``flat_corner_fixed_tile.sdc``,
+       ``flat_corner_unread_tile.sdc``
+     - ``flat-timing-cases``
+     - an output minimum of -35 ps at SS and -15 ps at FF must pass, since
+       the output needs -25.4 ps at SS; the copy that takes -15 ps at every
+       corner fails at SS, and the one without an SS value stops the slow
+       session
    * - ``budget_previous.sdc``, ``budget_previous_bad.sdc``
      - ``budget-rev2-cases``
-     - a wider previous bound is kept and a narrower one replaced, a line
-       that cannot be read stops the generator and leaves the file as it
-       was, ``BUDGET_FRESH=1`` ignores the previous file, and a hold budget
-       follows the smaller of the SS and FF figures
+     - without a previous file only the output minimum gets a value for
+       each corner; a previous budget that covers its figure stays and one
+       that its figure breaks moves at that corner alone; the generator
+       keeps every value of its own file; a line that cannot be read stops
+       it and leaves the file as it was; ``BUDGET_FRESH=1`` ignores the
+       previous file
    * - ``liberty_case.def`` and its view, written at run time, with
        ``liberty_shift_arc.tcl``
      - ``liberty-check-cases``

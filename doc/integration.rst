@@ -287,7 +287,13 @@ after the commit that they were built from.
        shift pairs); revision 2 is in force
 
 The constraint files source the sign-off command's SDC procedures
-(``at_mean_arrival``), which the chip's timer must also load. The timer's own
+(``at_mean_arrival``), which the chip's timer must also load. Four output
+minima of the tile's revision 2 (``arr_``, ``gather_``, ``fill_`` and
+``ring_out_``) have one value for SS and another for FF. A session that
+times the tile at SS must set the Tcl variable ``budget_corner`` to
+``slow`` before it reads the tile's constraints, or run with
+``SIGNOFF_ROLE`` set to ``slow`` as the sign-off does. Every other session
+gets the FF values. The timer's own
 SDC writer is not used, because it drops the ``set_timing_derate`` lines.
 Before the hand-off is written, every port arc of the views of both levels
 is checked against that level's own timing within 5 ps (2,064 arcs a corner
@@ -310,15 +316,9 @@ Known limits
 
 - Tile utilization is 56.8% against the 56% of the requirements (the check
   allows one point either way), in the outline frozen at 56.0% (run 021).
-- The tile's port budgets of revision 2 rest on three builds of the column
-  (runs 016, 018 and 019). The column's flow repairs its legs against the
-  tile's views, not against the budgets, so a column built anew must be
-  timed flat again against revision 2 (``make flat-timing``). On the
-  released layouts every setup row and every hold row at FF is within
-  budget. Five output minima are exceeded at SS (``fill_rsp_data`` by
-  23.2 ps, ``arr_ld1_data`` 7.9, ``arr_ld0_data`` 5.7, ``ring_out_addr``
-  1.7, ``gather_req_addr`` 1.6), because revision 2 derived its minima at FF
-  alone. Flat hold slack there is +36.5 ps or more.
+- The column's flow repairs its legs against the tile's views, not against
+  the tile's port budgets, so a column built anew must be timed flat again
+  against revision 2 (``make flat-timing``).
 - The tile's setup slack at SS is +53.6 ps, most of it spent by revision 2's
   wider input maxima on the fill and gather ports. Flat setup slack in
   ``func`` is +9.7 ps, on the column's own path from its network port's read

@@ -744,7 +744,8 @@ are not timed. ``rst_n`` and ``ring_rst_n`` enter synchronizers and are timed
 as crossings. The scan ports are timed in ``shift`` only.
 
 Flat timing runs on the column's and the eight tiles' routed netlists, each
-with its own parasitics, at SS for setup and FF for hold, in both modes. It
+with its own parasitics, at SS for setup and hold and at FF for hold, in
+both modes. It
 reports each tile port's budget against its worst flat need over the eight
 instances, and the budgets were revised once from the worst context.
 
@@ -764,12 +765,12 @@ port on its own clock) in all eight placements:
 - the maximum delay is the largest outside delay that any instance needs at
   SS, plus a tenth of the functional period of the port's clock (111.1 ps on
   ``clk``, 500 ps on ``ring_clk``),
-- the minimum delay is the smallest outside delay that any instance sees at
-  FF, less 5 ps,
+- the minimum delay is set for each hold corner, SS and FF, as the
+  smallest outside delay that any instance sees at that corner, less 5 ps,
 - both are rounded outward to 5 ps,
-- and no budget is narrower than in the derivation before it: a new
-  derivation keeps the earlier maximum where that is larger and the earlier
-  minimum where that is smaller.
+- and a budget of the derivation before it stays unless the flat figure of
+  its own corner breaks it; only a broken budget is derived again, at that
+  corner alone.
 
 The column's flow repairs its legs against the tile's timing views, not
 against these budgets, so a leg that has slack there moves from one build to
@@ -785,25 +786,36 @@ minimum in hold buffers: on the layouts of run 018, a hold margin of 15 ps
 took 675 buffers at the tree's stage and 5 ps took 327. A derivation that
 raised the input minima (the column's earliest arrivals had risen) let the
 column pad its legs less on the next build, and five groups fell 1 to 8 ps
-under them; keeping the earlier minima closed that, which is why a new
-derivation only widens. Revision 2 is written by ``make budget-rev2`` from
-the flat run of each mode, and the tile's sign-off configuration bounds it.
+under them. Keeping the earlier minima closed that, which is why a new
+derivation leaves every budget that still covers its figure where it is.
+Revision 2 is written by ``make budget-rev2`` from the flat run of each
+mode, and the tile's sign-off configuration bounds it.
 
-It now rests on three flat contexts: the column of run 016 (the first
-derivation, run 017), the final column of run 018, and the first column of
-run 019. On the column of run 019 every one of the 78 rows in each mode is
-within it (``019-flat-budget-func.rpt``, ``019-flat-budget-shift.rpt`` in
-the run records).
+It now rests on four flat contexts: the column of run 016 (the first
+derivation, run 017), the final column of run 018, the first column of run
+019 and, for the SS minima, the layouts of release 1.1 (run 024). On those
+layouts every one of the 117 rows in each mode is within it
+(``024-flat-budget-func.rpt``, ``024-flat-budget-shift.rpt`` in the run
+records).
 
-Flat timing has read hold at SS as well since run 021, and on the column
-built around the tile of run 021 five output minima are exceeded there
+Flat timing has read hold at SS as well since run 021. On the layouts of
+release 1.1 five output minima, derived at FF, were exceeded there
 (``fill_rsp_data`` by 23.2 ps, ``arr_ld1_data`` 7.9, ``arr_ld0_data`` 5.7,
-``ring_out_addr`` 1.7, ``gather_req_addr`` 1.6), while every setup row and
-every hold row at FF is within revision 2 and hold slack at those ports is
-+36.5 ps or more. Revision 2 stays as it is while the tile's area is
-recovered, so those rows stay on the pending list. The generator now takes
-a minimum from the smaller of the SS and FF figures, so a next revision
-covers both corners.
+``ring_out_addr`` 1.7, ``gather_req_addr`` 1.6), with flat hold slack of
++36.5 ps or more at those ports. At SS the column's registers are clocked
+12 to 24 ps after each tile's on average (435.6 ps against 411.5 to
+423.5 ps), and the 5% OCV spread of an insertion delay of about 440 ps
+comes on top, while both shrink at FF.
+Run 024 therefore gives the ``arr_``, ``gather_``, ``fill_`` and
+``ring_out_`` output minima a value for each corner, from that corner's flat
+figures, and leaves every other budget as it was. The tile's mode
+constraints select the values by the Tcl variable ``budget_corner``: the
+sign-off's slow corner (``SIGNOFF_ROLE`` set to ``slow``) takes the SS
+values, and every other session, the flow's included, the FF ones. Flat
+timing judges each corner against its own. One minimum for both corners,
+the SS one, would make the tile hold its fill response 30 ps longer at FF
+than the FF budget asks, for 220 more hold buffers a tile (17.7 um2, run
+024).
 
 .. list-table:: Revision 2, func
    :header-rows: 1
@@ -819,30 +831,34 @@ covers both corners.
      - 0.645 ns
      - 0.005 ns
      - 0.610 ns
-     - -0.040 ns
+     - -0.055 ns SS, -0.040 ns FF
      - max in 533.6 ps ``u_tile4`` (018), min in 16.0 ps ``u_tile3`` (016),
-       max out 495.2 ps ``u_tile0`` (019), min out -30.8 ps ``u_tile3`` (018)
+       max out 495.2 ps ``u_tile0`` (019), min out -47.9 ps ``u_tile6`` at
+       SS (022), -30.8 ps ``u_tile3`` at FF (018)
    * - ``gather_``
      - 0.870 ns
      - 0.035 ns
      - 0.745 ns
-     - -0.025 ns
+     - -0.035 ns SS, -0.025 ns FF
      - max in 755.1 ps ``u_tile0`` (018), min in 46.2 ps ``u_tile2`` (016),
-       max out 718.5 ps ``u_tile7`` (016), min out -11.9 ps ``u_tile5`` (016)
+       max out 718.5 ps ``u_tile7`` (016), min out -26.6 ps ``u_tile5`` at
+       SS (022), -11.9 ps ``u_tile5`` at FF (016)
    * - ``fill_``
      - 0.890 ns
      - 0.030 ns
      - 0.830 ns
-     - -0.045 ns
+     - -0.075 ns SS, -0.045 ns FF
      - max in 774.2 ps ``u_tile7`` (018), min in 42.0 ps ``u_tile2`` (016),
-       max out 715.1 ps ``u_tile0`` (018), min out -36.8 ps ``u_tile5`` (018)
+       max out 715.1 ps ``u_tile0`` (018), min out -68.2 ps ``u_tile4`` at
+       SS (022), -36.8 ps ``u_tile5`` at FF (018)
    * - ``ring_in_``, ``ring_out_``
      - 0.770 ns
      - 0.035 ns
      - 2.005 ns
-     - -0.015 ns
+     - -0.025 ns SS, -0.015 ns FF
      - max in 268.1 ps ``u_tile3`` (018), min in 48.8 ps ``u_tile7`` (016),
-       max out 1503.5 ps ``u_tile7`` (018), min out -6.1 ps ``u_tile1`` (018)
+       max out 1503.5 ps ``u_tile7`` (018), min out -16.7 ps ``u_tile1`` at
+       SS (022), -6.1 ps ``u_tile1`` at FF (018)
    * - ``scan_in[0]``, ``scan_out[0]``
      - 0.785 ns
      - 0.035 ns
@@ -859,7 +875,9 @@ covers both corners.
        max out 654.1 ps ``u_tile7`` (018), min out -15.8 ps ``u_tile1`` (018)
 
 Figures from the column of run 016 were derived with the first margins
-(25 ps and 10 ps), the others with the margins above.
+(25 ps and 10 ps), the others with the margins above. Where one value is
+given, it holds at SS and FF. The figures marked 022 are those of the
+release 1.1 layouts.
 
 The end tiles set nearly every maximum, because their legs to the crossbar
 beside ``u_tile3`` and ``u_tile4`` are the longest, about 420 um, and the

@@ -223,12 +223,15 @@ budget-rev2:
 # and the next case must fail on a second revision that does not. The shift
 # case reads its revisions from files of their own, as the tile's shift
 # constraints do, and must fail on a second revision that is short of the
-# launch. The other cases must stop on tile constraints without revisions
+# launch. The corner case gives the output's hold budget a value for each
+# corner, and must pass because each corner is judged against its own,
+# while its copy that takes the FF value at every corner must fail on hold
+# at SS. The other cases must stop on tile constraints without revisions
 # where two are asked for, parasitics missing in the tile, a tile pin that
 # the column leaves untimed, a tile constraint that flat timing does not
-# read, a column or tile constraint that matches nothing, and a missing
-# file. The budget generator must refuse a run without revisions and ports
-# of no group.
+# read, a budget without a value at the session's corner, a column or tile
+# constraint that matches nothing, and a missing file. The budget generator
+# must refuse a run without revisions and ports of no group.
 FLAT_CASE_NETLIST = tests/cases/flat_bad.v
 FLAT_CASE_SPEF = tests/cases/flat_bad_column.spef
 FLAT_CASES_OUT = $(FLAT_OUT)/cases
@@ -264,6 +267,18 @@ flat-timing-cases: budget-rev2-cases
 	! $(call flat_timing,$(FLAT_CASE_NETLIST),$(FLAT_CASE_NETLIST),$(FLAT_CASE_SPEF),tests/cases/flat_bad_tile.spef,tests/cases/flat_budget.sdc,\
 	  tests/cases/flat_budget_tile.sdc,$(FLAT_CASES_OUT)/revision_unread,1 2)
 	grep 'never reads budget_revision' $(FLAT_CASES_OUT)/revision_unread/flat_slow.log
+	$(call flat_timing,$(FLAT_CASE_NETLIST),$(FLAT_CASE_NETLIST),$(FLAT_CASE_SPEF),tests/cases/flat_bad_tile.spef,tests/cases/flat_budget.sdc,\
+	  tests/cases/flat_corner_tile.sdc,$(FLAT_CASES_OUT)/corner,1 2)
+	sed -n '/^Hold at the slow corner$$/,/^$$/p' $(FLAT_CASES_OUT)/corner/flat_budget.rpt | grep -E '^data_out +output +clk +-50 +-35 .* pass '
+	sed -n '/^Hold at the fast corner$$/,/^$$/p' $(FLAT_CASES_OUT)/corner/flat_budget.rpt | grep -E '^data_out +output +clk +-50 +-15 .* pass '
+	grep -q ', 0 of 6 port budgets exceeded in revision 2, 1 in revision 1,' $(FLAT_CASES_OUT)/corner/flat_fast.log
+	! $(call flat_timing,$(FLAT_CASE_NETLIST),$(FLAT_CASE_NETLIST),$(FLAT_CASE_SPEF),tests/cases/flat_bad_tile.spef,tests/cases/flat_budget.sdc,\
+	  tests/cases/flat_corner_fixed_tile.sdc,$(FLAT_CASES_OUT)/corner_fixed,1 2)
+	sed -n '/^Hold at the slow corner$$/,/^$$/p' $(FLAT_CASES_OUT)/corner_fixed/flat_budget.rpt | grep -E '^data_out +output +clk +-50 +-15 .* FAIL '
+	grep 'FAIL, 1 port budgets of revision 2 exceeded' $(FLAT_CASES_OUT)/corner_fixed/flat_fast.log
+	! $(call flat_timing,$(FLAT_CASE_NETLIST),$(FLAT_CASE_NETLIST),$(FLAT_CASE_SPEF),tests/cases/flat_bad_tile.spef,tests/cases/flat_budget.sdc,\
+	  tests/cases/flat_corner_unread_tile.sdc,$(FLAT_CASES_OUT)/corner_unread,1 2)
+	grep 'flat_corner_unread_tile.sdc at the slow corner: key "slow" not known' $(FLAT_CASES_OUT)/corner_unread/flat_slow.log
 	! tclsh scripts/budget_rev2.tcl $(FLAT_CASES_OUT)/budget $(FLAT_CASES_OUT)/budget/rev2.sdc 2> $(FLAT_CASES_OUT)/budget/rev2.log
 	grep 'read no budget revisions' $(FLAT_CASES_OUT)/budget/rev2.log
 	! tclsh scripts/budget_rev2.tcl $(FLAT_CASES_OUT)/revision $(FLAT_CASES_OUT)/revision/rev2.sdc 2> $(FLAT_CASES_OUT)/revision/rev2.log
@@ -288,16 +303,18 @@ flat-timing-cases: budget-rev2-cases
 	grep 'flat_none.spef is missing' $(FLAT_CASES_OUT)/missing/flat_slow.log
 	@echo "flat timing: every case fails or flags as it should"
 
-# The generator's widen-only rule, on the figures of the revision case with
-# the case tile's two ports renamed to array ports, since the generator knows
-# the tile's port groups alone. A previous file's wider bounds must be kept
-# and its narrower ones replaced by the new derivation, a line that the
+# The generator's rule, on the figures of the revision case with the case
+# tile's two ports renamed to array ports, since the generator knows the
+# tile's port groups alone. Without a previous file, the output's hold figure
+# is lower at SS than the FF budget allows, so that group alone gets a value
+# for each corner. With one, a previous budget that covers its figure must
+# stay, and one that its figure breaks must move at that corner alone. The
+# generator run again on its own file must keep every value, a line that the
 # generator did not write must stop it and leave the file as it was, and
-# BUDGET_FRESH=1 must give the derivation without a previous file. The
-# output's hold figure is lower at SS than at FF, so its minimum must come
-# from SS.
+# BUDGET_FRESH=1 must give the derivation without a previous file.
 BUDGET_CASES_OUT = $(FLAT_CASES_OUT)/budget_rev2
 budget_case = tclsh scripts/budget_rev2.tcl $(BUDGET_CASES_OUT)/figures $(BUDGET_CASES_OUT)/$(1).sdc func
+budget_values = sed -e 's/ *;\#.*//' -e '/^\#/d' $(BUDGET_CASES_OUT)/$(1).sdc
 
 .PHONY: budget-rev2-cases
 budget-rev2-cases:
@@ -310,17 +327,27 @@ budget-rev2-cases:
 	done
 
 	$(call budget_case,fresh) > $(BUDGET_CASES_OUT)/fresh.log
-	! grep -q 'previous budget kept' $(BUDGET_CASES_OUT)/fresh.sdc
-	grep -E '^set_output_delay .* -min -35 .*;# -25\.4 at u_tile0/arr_tile_ready \(SS\)$$' $(BUDGET_CASES_OUT)/fresh.sdc
-	grep -E '^set_input_delay .* -min 35 .*;# 44\.7 at u_tile0/arr_st_valid \(FF\)$$' $(BUDGET_CASES_OUT)/fresh.sdc
+	! grep -q 'moved from' $(BUDGET_CASES_OUT)/fresh.sdc
+	grep -F 'set_output_delay {*}$$core_clock -min [dict get {slow -35 fast -15} $$budget_corner] [get_ports' $(BUDGET_CASES_OUT)/fresh.sdc
+	grep -E '^set_output_delay .* -min .*;# -25\.4 at u_tile0/arr_tile_ready \(SS\), -7\.5 at u_tile0/arr_tile_ready \(FF\)$$' \
+	  $(BUDGET_CASES_OUT)/fresh.sdc
+	grep -E '^set_input_delay \{\*\}\$$core_clock -min 35 \[get_ports .*;# 92\.9 at u_tile0/arr_st_valid \(SS\), 44\.7 at' \
+	  $(BUDGET_CASES_OUT)/fresh.sdc
 
-	cp tests/cases/budget_previous.sdc $(BUDGET_CASES_OUT)/widen.sdc
-	$(call budget_case,widen) > $(BUDGET_CASES_OUT)/widen.log
-	grep -E '^set_input_delay .* -max 400 .*, previous budget kept$$' $(BUDGET_CASES_OUT)/widen.sdc
-	grep -E '^set_output_delay .* -min -200 .*, previous budget kept$$' $(BUDGET_CASES_OUT)/widen.sdc
-	grep -Fx "$$(grep -E '^set_input_delay .* -min ' $(BUDGET_CASES_OUT)/fresh.sdc)" $(BUDGET_CASES_OUT)/widen.sdc
-	grep -Fx "$$(grep -E '^set_output_delay .* -max ' $(BUDGET_CASES_OUT)/fresh.sdc)" $(BUDGET_CASES_OUT)/widen.sdc
-	test $$(grep -c 'previous budget kept' $(BUDGET_CASES_OUT)/widen.sdc) -eq 2
+	cp tests/cases/budget_previous.sdc $(BUDGET_CASES_OUT)/kept.sdc
+	$(call budget_case,kept) > $(BUDGET_CASES_OUT)/kept.log
+	grep -E '^set_input_delay .* -max 400 \[get_ports .*;# 96\.1 at u_tile0/arr_st_valid$$' $(BUDGET_CASES_OUT)/kept.sdc
+	grep -E '^set_output_delay .* -max 50 \[get_ports .*;# -18\.6 at u_tile0/arr_tile_ready$$' $(BUDGET_CASES_OUT)/kept.sdc
+	grep -F 'set_input_delay {*}$$core_clock -min [dict get {slow 60 fast 35} $$budget_corner]' $(BUDGET_CASES_OUT)/kept.sdc \
+	  | grep -F '(FF, moved from 60)'
+	grep -F 'set_output_delay {*}$$core_clock -min [dict get {slow -35 fast -20} $$budget_corner]' $(BUDGET_CASES_OUT)/kept.sdc \
+	  | grep -F '(SS, moved from -20)'
+	test $$(grep -c 'moved from' $(BUDGET_CASES_OUT)/kept.sdc) -eq 2
+
+	cp $(BUDGET_CASES_OUT)/kept.sdc $(BUDGET_CASES_OUT)/again.sdc
+	$(call budget_case,again) > $(BUDGET_CASES_OUT)/again.log
+	cmp <($(call budget_values,kept)) <($(call budget_values,again))
+	! grep -q 'moved from' $(BUDGET_CASES_OUT)/again.sdc
 
 	cp tests/cases/budget_previous_bad.sdc $(BUDGET_CASES_OUT)/malformed.sdc
 	! $(call budget_case,malformed) > $(BUDGET_CASES_OUT)/malformed.log 2>&1
@@ -333,4 +360,4 @@ budget-rev2-cases:
 	BUDGET_FRESH=1 $(call budget_case,restart_malformed) > $(BUDGET_CASES_OUT)/restart_malformed.log
 	cmp $(BUDGET_CASES_OUT)/fresh.sdc $(BUDGET_CASES_OUT)/restart.sdc
 	cmp $(BUDGET_CASES_OUT)/fresh.sdc $(BUDGET_CASES_OUT)/restart_malformed.sdc
-	@echo "budget revision 2: every case keeps, replaces or stops as it should"
+	@echo "budget revision 2: every case keeps, moves or stops as it should"

@@ -100,13 +100,13 @@ proc unclocked_everywhere {session port} {
 }
 
 # WORST CONTEXT
-# Setup takes the largest outside delay that any instance needs, hold the
-# smallest one that any instance sees at either corner. One hold budget
-# serves the tile's sign-off at SS and at FF, and on the layouts of release
-# 1.0 every output whose hold figure is negative sees its smallest one at SS
-# (fill_rsp_data -51.3 ps at SS, -22.9 ps at FF).
+# Setup takes the largest outside delay that any instance needs at SS. Hold
+# takes, for each corner, the smallest one that any instance sees there,
+# because the tile's sign-off judges each hold corner against its own budget.
+# On the layouts of release 1.1 the column's capture registers lag the tile's
+# further at SS than at FF (fill_rsp_data -68.2 ps at SS, -37.6 ps at FF).
 set needs {}
-foreach session [list $slow [dict merge $slow [dict get $slow hold]] $fast] corner {SS SS FF} {
+foreach session [list $slow [dict merge $slow [dict get $slow hold]] $fast] need {max slow fast} {
   set side [dict get $session side]
   foreach row [dict get $session rows] {
     set port [dict get $row port]
@@ -122,10 +122,10 @@ foreach session [list $slow [dict merge $slow [dict get $slow hold]] $fast] corn
       fail "the group of $port mixes the clocks [dict get $needs $key clock] and [dict get $row clock]"
     }
     dict set needs $key clock [dict get $row clock]
-    if {![dict exists $needs $key $side]
-        || ($side eq "max" && $used > [lindex [dict get $needs $key $side] 0])
-        || ($side eq "min" && $used < [lindex [dict get $needs $key $side] 0])} {
-      dict set needs $key $side [list $used [dict get $row context] $corner]
+    if {![dict exists $needs $key $need]
+        || ($side eq "max" && $used > [lindex [dict get $needs $key $need] 0])
+        || ($side eq "min" && $used < [lindex [dict get $needs $key $need] 0])} {
+      dict set needs $key $need [list $used [dict get $row context]]
     }
   }
 }
@@ -158,11 +158,22 @@ foreach {clock variable} {clk core_period ring_clk ring_period} {
 set hold_margin 5
 set step 5
 set setup_margins {}
+proc setup_budget {need margin} {
+  return [expr {int(ceil(($need + $margin) / double($::step))) * $::step}]
+}
+proc hold_budget {need} {
+  return [expr {int(floor(($need - $::hold_margin) / double($::step))) * $::step}]
+}
+
+# A derivation without a previous file takes its hold budget from FF, where
+# the flow repairs hold, and gives SS a value of its own only where the SS
+# figure breaks that budget.
 set budgets {}
+set checks {max {setup at SS} slow {hold at SS} fast {hold at FF}}
 dict for {key sides} $needs {
-  foreach side {max min} {
-    if {![dict exists $sides $side]} {
-      fail "the group [lindex $key 0] of [lindex $key 1]s has no flat figure for $side delay"
+  dict for {need check} $checks {
+    if {![dict exists $sides $need]} {
+      fail "the group [lindex $key 0] of [lindex $key 1]s has no flat figure for $check"
     }
   }
   set clock [dict get $sides clock]
@@ -171,56 +182,71 @@ dict for {key sides} $needs {
   }
   set setup_margin [expr {[dict get $periods $clock] / 10.0}]
   dict set setup_margins $clock $setup_margin
-  set setup_need [lindex [dict get $sides max] 0]
-  set hold_need [lindex [dict get $sides min] 0]
-  set max [expr {int(ceil(($setup_need + $setup_margin) / double($step))) * $step}]
-  set min [expr {int(floor(($hold_need - $hold_margin) / double($step))) * $step}]
-  dict set budgets $key [list $max $min]
+  set fast_min [hold_budget [lindex [dict get $sides fast] 0]]
+  set slow_min $fast_min
+  if {[lindex [dict get $sides slow] 0] < $fast_min} {
+    set slow_min [hold_budget [lindex [dict get $sides slow] 0]]
+  }
+  dict set budgets $key [dict create max [setup_budget [lindex [dict get $sides max] 0] $setup_margin] \
+    slow $slow_min fast $fast_min]
 }
 
 # PREVIOUS DERIVATION
 # The flat figures move from one build to the next, since the column's flow
 # repairs its legs against the tile's view and not against these budgets:
 # after a derivation that raised the input minima by 5 to 15 ps, the column
-# padded its legs less and five groups fell 1 to 8 ps under them. A new
-# derivation therefore only widens: each budget keeps the previous file's
-# -max where that is larger and its -min where that is smaller. BUDGET_FRESH=1
-# starts from the flat figures alone.
-set kept {}
+# padded its legs less and five groups fell 1 to 8 ps under them. A budget of
+# the previous file therefore stays wherever its corner's flat figure keeps
+# within it, and only a budget that the figure breaks is derived again, at
+# that corner alone. BUDGET_FRESH=1 starts from the flat figures alone.
+set moved {}
 if {[file exists $output] && !([info exists env(BUDGET_FRESH)] && $env(BUDGET_FRESH) eq "1")} {
   set channel [open $output]
   set previous [read $channel]
   close $channel
+  set number {-?[0-9.]+}
+  set ports {\[get_ports (?:-filter "direction == (?:input|output)" (\S+)|\{([^\}]+)\})\]}
   foreach line [split $previous "\n"] {
     if {[string match "#*" $line] || [string trim $line] eq ""} { continue }
-    if {![regexp {^set_(input|output)_delay \S+ -(max|min) (-?[0-9.]+) \[get_ports (?:-filter "direction == (?:input|output)" (\S+)|\{([^\}]+)\})\]} \
-          $line -> direction side value star literal]} {
+    if {[regexp "^set_(input|output)_delay \\S+ -(max|min) ($number) $ports" $line -> direction side value star literal]} {
+      set values [expr {$side eq "max" ? [list max $value] : [list slow $value fast $value]}]
+    } elseif {[regexp "^set_(input|output)_delay \\S+ -min \\\[dict get \\{slow ($number) fast ($number)\\} \\\$budget_corner\\\] $ports" \
+                $line -> direction slow_value fast_value star literal]} {
+      set values [list slow $slow_value fast $fast_value]
+    } else {
       fail "$output: cannot read the line '$line'"
     }
     set pattern [expr {$star ne "" ? $star : $literal}]
     set key [list $pattern $direction]
     if {![dict exists $budgets $key]} { continue }
-    lassign [dict get $budgets $key] max min
-    if {$side eq "max" && $value > $max} {
-      dict set budgets $key [list $value $min]
-      dict set kept $key max 1
-    } elseif {$side eq "min" && $value < $min} {
-      dict set budgets $key [list $max $value]
-      dict set kept $key min 1
+    dict for {need value} $values {
+      set figure [lindex [dict get $needs $key $need] 0]
+      if {($need eq "max" && $figure > $value) || ($need ne "max" && $figure < $value)} {
+        set derived [expr {$need eq "max"
+          ? [setup_budget $figure [dict get $setup_margins [dict get $needs $key clock]]] : [hold_budget $figure]}]
+        dict set budgets $key $need $derived
+        dict set moved $key $need $value
+      } else {
+        dict set budgets $key $need $value
+      }
     }
   }
 }
 
 # CONSTRAINTS
+# A group whose hold budgets differ between the corners picks its -min by
+# budget_corner, which the tile's mode constraints set.
 set run [expr {[info exists env(BUDGET_RUN)] && $env(BUDGET_RUN) ne "" ? ", run $env(BUDGET_RUN)" : ""}]
 set lines {}
 lappend lines "# Generated by scripts/budget_rev2.tcl (make budget-rev2) from the flat timing of"
 lappend lines "# [dict get $inputs column_netlist] and [dict get $inputs tile_netlist] in $mode$run."
 set margins [join [lmap {clock margin} $setup_margins {format "%g ps on %s" $margin $clock}] ", "]
-lappend lines "# Setup budgets are each group's worst flat need plus a tenth of its clock's functional"
-lappend lines "# period ($margins), hold budgets its earliest flat arrival at SS or FF less"
-lappend lines "# $hold_margin ps, rounded outward to $step ps, and no budget narrower than in the previous"
-lappend lines "# derivation. Regenerate rather than edit."
+lappend lines "# Setup budgets are each group's worst flat need at SS plus a tenth of its clock's functional"
+lappend lines "# period ($margins)."
+lappend lines "# Hold budgets are set for SS and for FF, each from that corner's earliest flat arrival less"
+lappend lines "# $hold_margin ps, and all are rounded outward to $step ps. A budget of the previous derivation stays unless"
+lappend lines "# its corner's flat figure breaks it. Without one, SS takes the FF hold budget unless its own"
+lappend lines "# figure breaks that. Regenerate rather than edit."
 set section ""
 set bounds {}
 foreach {title pattern entry} $groups {
@@ -237,16 +263,24 @@ foreach {title pattern entry} $groups {
     }
     set query [expr {[string first * $pattern] >= 0
       ? "\[get_ports -filter \"direction == $direction\" $pattern\]" : "\[get_ports {$pattern}\]"}]
-    lassign [dict get $budgets $key] max min
-    lassign [dict get $needs $key max] setup_need setup_at
-    lassign [dict get $needs $key min] hold_need hold_at hold_corner
+    set max [dict get $budgets $key max]
+    set slow_min [dict get $budgets $key slow]
+    set fast_min [dict get $budgets $key fast]
+    set min [expr {$slow_min == $fast_min ? $slow_min : "\[dict get {slow $slow_min fast $fast_min} \$budget_corner\]"}]
+    set notes {}
+    foreach need {max slow fast} {
+      lassign [dict get $needs $key $need] figure context
+      set details [expr {$need eq "max" ? {} : [list [dict get {slow SS fast FF} $need]]}]
+      if {[dict exists $moved $key $need]} {
+        lappend details "moved from [dict get $moved $key $need]"
+      }
+      dict set notes $need [expr {[llength $details] ? "$figure at $context ([join $details {, }])" : "$figure at $context"}]
+    }
     set command [expr {$direction eq "input" ? "set_input_delay" : "set_output_delay"}]
     set reference "{*}\$[dict get $clock_variables $clock]"
-    set setup_note [expr {[dict exists $kept $key max] ? ", previous budget kept" : ""}]
-    set hold_note [expr {[dict exists $kept $key min] ? ", previous budget kept" : ""}]
-    lappend lines "$command $reference -max $max $query ;# $setup_need at $setup_at$setup_note"
-    lappend lines "$command $reference -min $min $query ;# $hold_need at $hold_at ($hold_corner)$hold_note"
-    dict set bounds $entry $direction [list $min $max]
+    lappend lines "$command $reference -max $max $query ;# [dict get $notes max]"
+    lappend lines "$command $reference -min $min $query ;# [dict get $notes slow], [dict get $notes fast]"
+    dict set bounds $entry $direction [list [tcl::mathfunc::max $slow_min $fast_min] $max]
   }
 }
 set channel [open $output w]
@@ -256,7 +290,9 @@ puts "budget revision 2: wrote $output from $folder"
 
 # SIGN-OFF BOUNDS
 # The port entries of the tile's sign-off configuration that hold the
-# constraints to this revision, printed for that file.
+# constraints to this revision, printed for that file. The sign-off holds
+# every corner's -min under the first bound, so that bound is the larger of
+# a group's two minima.
 dict for {entry directions} $bounds {
   puts ""
   puts "\[\[timing.port\]\]"

@@ -44,7 +44,9 @@ proc ps {value} {
 # exceptions at the tile's ports belong to the column in flat timing. The
 # tile's slew limits are left out, because the clock check holds its trees
 # to them on the tile itself and they move no slack. A command that is not
-# listed here stops the run, because it would be left out unseen.
+# listed here stops the run, because it would be left out unseen. The
+# session's corner is set as budget_corner, so that a budget with a value for
+# each hold corner gives this corner's, and one that has none stops the run.
 set recorded_commands {
   create_clock set_clock_uncertainty set_timing_derate set_driving_cell set_load set_case_analysis
   set_input_delay set_output_delay set_max_delay set_min_delay set_false_path set_multicycle_path
@@ -63,6 +65,7 @@ proc record_command {args} {
 proc read_tile_constraints {sdc revision} {
   set ::tile_commands {}
   set reader [interp create]
+  $reader eval [list set budget_corner $::corner]
   if {$revision ne ""} {
     $reader eval [list set budget_revision $revision]
     $reader eval {trace add variable budget_revision read {apply {{args} {set ::revision_read 1}}}}
@@ -81,7 +84,9 @@ proc read_tile_constraints {sdc revision} {
   set failed [catch {$reader eval [list source $sdc]} message]
   set revision_read [$reader eval {info exists ::revision_read}]
   interp delete $reader
-  if {$failed} {
+  if {$failed && ![string match "flat timing:*" $message]} {
+    error "flat timing: cannot read $sdc at the $::corner corner: $message"
+  } elseif {$failed} {
     error $message
   }
   if {$revision ne "" && !$revision_read} {
@@ -727,6 +732,8 @@ if {$corner eq "fast"} {
   } else {
     puts $report "The budgets are reported and not judged."
   }
+  puts $report "Each corner's rows show the budgets that the tile constraints give at that corner (budget_corner"
+  puts $report "slow for setup and hold at SS, fast for hold at FF)."
   puts $report "The time is the latest (setup) or earliest (hold) arrival at the tile's loads for inputs, and"
   puts $report "the required time at the tile's driver for outputs."
   set slow_hold [dict get $slow hold]

@@ -1,0 +1,23 @@
+create_clock -name clk -period 1500 [get_ports clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Revision 2 gives data_out a hold budget for each corner. The column's
+# capture needs -25 ps at SS and -8 ps at FF, so the FF value alone is too
+# narrow at SS. Sessions that do not name a corner take the FF values, as
+# the tile's own constraints do.
+if {![info exists budget_revision]} {
+  set budget_revision 2
+}
+if {![info exists budget_corner]} {
+  set budget_corner fast
+}
+set input_budget [dict get {1 20 2 120} $budget_revision]
+set output_minimum [dict get {1 -50 2 {slow -35 fast -15}} $budget_revision]
+if {$budget_revision == 2} {
+  set output_minimum [dict get $output_minimum $budget_corner]
+}
+set_input_delay -clock clk -max $input_budget [get_ports data_in]
+set_input_delay -clock clk -min 0 [get_ports data_in]
+set_output_delay -clock clk -max 200 [get_ports data_out]
+set_output_delay -clock clk -min $output_minimum [get_ports data_out]
