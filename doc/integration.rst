@@ -27,7 +27,10 @@ Placement and outline
      - ``arr_`` pins of ``u_tile0`` (south) to ``u_tile7`` (north), each at
        the height of the tile pin that it serves, on M4
    * - west edge, middle
-     - ``net_``, ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``
+     - ``net_req_``, ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``
+       (centred at 460.8 um)
+   * - west edge, channel between ``u_tile4`` and ``u_tile5``
+     - ``net_rsp_`` (centred at 576.0 um)
    * - west edge, south end
      - ``ring_in_``, ``ring_out_``, ``scan_``
    * - signal layers inside

@@ -475,8 +475,10 @@ spine), and the column is 111.744 x 921.600 um, 102,983 um2.
   and the scan chains come back from ``u_tile7``'s north edge down the spine.
   The end strips carry the ring and scan between the spine and the tiles'
   south and north edges.
-- The ``net_``, ``clk`` and ``ring_clk`` pins are on the west edge in the
-  middle, beside the crossbar.
+- The ``net_req_``, ``clk`` and ``ring_clk`` pins are on the west edge in
+  the middle, beside the crossbar. The ``net_rsp_`` pins face the channel
+  between ``u_tile4`` and ``u_tile5``, where the network port's response
+  slots are placed (run 025).
 - The column's ``arr_`` pins leave the east edge in tile order, each at the
   height of the tile pin that it serves. Sign-off requires a buffer at every
   port, and the east strip holds them beside the tile's pins. Its rows are

@@ -155,9 +155,51 @@ What follows
   does, so the column's repair sees this path at about +10 ps and left it
   there because it meets.
 
-The path itself spans about 80 um east and 100 um south: ``read_sel[0]``
-and the first multiplexer stage sit in the channel between two tiles
-(x 80 um, y 576 um), and the port lies on the west edge at y 472 um.
+Improving the path
+------------------
+
+The path spans about 80 um east and 100 um south. The network port's 512
+response slot registers, ``read_sel`` and the first multiplexer stages sit
+in the channel between ``u_tile4`` and ``u_tile5`` (y 571 to 593 um), while
+the ``net_rsp_`` pins shared the middle of the west edge with the request
+pins (``net_rsp_data[104]`` at y 472 um). Its wire there, through two
+repeaters, takes about 180 ps at SS.
+
+- Attempt 1 placed the ``net_rsp_`` pins centred on that channel (576.0 um)
+  and left the request pins where they were. The flow's routed timing read
+  ``net_rsp_data`` at +119.0 ps against +37.3 ps before, but the ECO stage
+  stopped on one ring clock pin at 65.36 ps of slew at SS
+  (``clkbuf_2_1_0_ring_clk/A``, at the end of a 57 um trunk segment), against
+  the 65 ps limit.
+- Attempt 2 added trunk buffers at most 50 um apart (60 before). The column
+  reached its final stage, and flat timing on it, with the release 1.1 tile,
+  gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 column
+     - attempt 2
+   * - flat setup at SS, func
+     - +9.7 ps, ``net_rsp_data[104]``
+     - +70.1 ps, ``net_req_ready``
+   * - flat hold at SS / FF, func
+     - +18.3 / +7.2 ps
+     - +18.3 / +6.4 ps
+   * - flat setup at SS, shift
+     - +4,188.9 ps
+     - +4,260.6 ps
+   * - revision 2 rows over, func and shift
+     - 0 of 117 (run 024)
+     - 0 of 117
+   * - flow's routed setup / hold
+     - +37.3 / +7.3 ps
+     - +72.1 / +6.3 ps
+
+The response path is no longer the column's worst, and both changes are in
+the release flow. The sign-off's figure for it stays above flat timing's by
+the reference spread, for the reason above.
 
 Not run
 -------

@@ -67,8 +67,13 @@ foreach mterm [$tile_master getMTerms] {
 }
 
 # WEST PINS
-set network [concat {clk ring_clk rst_n ring_rst_n} [port_bits {net_*}]]
+set network [concat {clk ring_clk rst_n ring_rst_n} [port_bits {net_req_*}]]
 place_edge_pins $network west [expr {$die_h / 2.0}] $pin_layers_horizontal
+
+# The placer puts the network port's response slots in the channel above
+# u_tile4, so their pins face that channel rather than the middle.
+set response_center [expr {$end_channel_height + 5 * ($tile_h + $channel_height) - $channel_height / 2.0}]
+place_edge_pins [port_bits {net_rsp_*}] west $response_center $pin_layers_horizontal
 
 set ring [concat [port_bits {ring_in_*}] [port_bits {ring_out_*}] {scan_en scan_mode} [port_bits {scan_in*}] [port_bits {scan_out*}]]
 place_edge_pins $ring west [expr {$end_channel_height + $tile_h / 2.0}] $pin_layers_horizontal

@@ -10,9 +10,10 @@ set tile_halo 1.000
 set column_min_row_width 1.0
 
 # CLOCK TREE
-# Trunk buffers stand at most 60 um apart. Unbuffered, the trunk's long nets
-# gave 95 ps of slew at trunk buffer inputs at the typical corner.
-set clock_buffer_distance 60.0
+# Trunk buffers stand at most 50 um apart. Unbuffered, the trunk's long nets
+# gave 95 ps of slew at trunk buffer inputs at the typical corner, and a
+# 57 um segment of the ring trunk reached 65.4 ps at SS.
+set clock_buffer_distance 50.0
 
 # ROUTING
 # The global router counts every track, and the detailed router could not
