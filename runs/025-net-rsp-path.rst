@@ -197,8 +197,12 @@ repeaters, takes about 180 ps at SS.
      - +37.3 / +7.3 ps
      - +72.1 / +6.3 ps
 
-The response path is no longer the column's worst, and both changes are in
-the release flow. The sign-off's figure for it stays above flat timing's by
+The router left no violation. The column's sign-off on that database, run
+alone in a copy of the tree, passed every check but two that need the rest
+of a release run: ``levels`` (no tile run of its own beside it) and
+``record`` (its setup slack of +117.4 ps and its power without the tiles'
+differ from the recorded figures). The response path is no longer the
+column's worst, and both changes are in the release flow. The sign-off's figure for it stays above flat timing's by
 the reference spread, for the reason above.
 
 Not run

@@ -472,6 +472,42 @@ names the commit that its figures come from.
      - 0 beyond the stock blocks' by the deck
      - byte for byte as the working tree's run 021; 48 minutes; flat timing
        open on five SS output minima of revision 2
+   * - `024 <024-budget-rev2-corners.rst>`_ revision 2 with SS minima
+     - both
+     - flat timing on the release 1.1 layouts
+     - +9.7
+     - 0
+     - +18.3 (SS), +7.2 (FF)
+     -
+     -
+     - revision 2: 0 of 117 rows over in func and in shift
+   * - `024 <024-budget-rev2-corners.rst>`_ one minimum for both corners
+     - tile
+     - final database from ``4_place``
+     - +5.1 (flow's own)
+     - 0
+     - +9.8
+     -
+     - 0 (router)
+     - utilization 57.15%, 508 hold buffers; not taken
+   * - `025 <025-net-rsp-path.rst>`_ response pins, attempt 1
+     - column
+     - ECO stage on the release 1.1 tile
+     - +119.0 on ``net_rsp_data`` (flow's own)
+     -
+     -
+     -
+     -
+     - stopped: ring trunk pin at 65.36 ps of slew at SS
+   * - `025 <025-net-rsp-path.rst>`_ response pins, trunk buffers at 50 um
+     - column
+     - final, flat timing on the release 1.1 tile
+     - +70.1 (flat)
+     - 0
+     - +18.3 (SS), +6.4 (FF), flat
+     -
+     - 0 (router)
+     - revision 2: 0 of 117 rows over in each mode
 
 The pictures of the tile, ``tile_place.png`` and ``tile_route.png`` (800 px
 wide), outline and name the four banks, mark each bank's pin edge and the
