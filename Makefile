@@ -25,10 +25,14 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDF* \
 # gated by synthesis, which saves their hold multiplexers.
 SYNTH_CLOCK_GATE_tile := ICGx1_ASAP7_75t_R
 SYNTH_GATE_BITS_tile := 16
-# Registers that take the array's store data, drive the banks' write data or
-# the fill response stay ungated, because a gate's later clock costs hold
-# buffers at their ports and pins.
-SYNTH_GATE_EXCEPT_tile := u_st_port.word_data* u_store_engine.access_data* u_fill.rsp_data*
+# The store port's data, the banks' write data and the fill response are
+# gated too, which saves 20 um2 of hold multiplexers. The later clock behind
+# those gates cost 28 hold buffers at the store port's registers in run 023
+# (2.5 um2).
+SYNTH_GATE_EXCEPT_tile :=
+# The tile is synthesized at the highest effort, 14 um2 smaller than at
+# medium effort by synthesis's own figures, with the clock still met.
+build/tile/synth.hash build/tile/synth.v: SYNTH_EFFORT = 4
 
 # SOURCES
 PACKAGE := rtl/wwmc_pkg.sv

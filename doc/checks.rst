@@ -114,9 +114,13 @@ Targets
 -------
 
 - Tile utilization is the area of every cell, tap and macro over the core.
-  The core is the box of the rows and the macros. It passes within one point
-  of 56%, above or below, because the outline is rounded to the track grid.
-  Filler and decap cells are not counted.
+  The core is the box of the rows and the macros. Filler and decap cells are
+  not counted. It passes at or below 56.0% (5,326.4 um2 of the frozen core).
+  The outline was frozen at 56.0% from the synthesized cells at their scan
+  size, so all that the layout adds after the floorplan has to fit within
+  that figure. Rounding the outline to the 0.576 um grid was spent when it
+  was frozen. There is no lower bound, because the outline is frozen and a
+  lower figure only leaves more of the same die to fill.
 - The SLVT share counts standard cells without taps, fillers, decaps and
   macros. It must be at most 25% in the tile, in the column's own logic and
   in the whole column (the column's cells plus eight times the tile's).
@@ -281,8 +285,12 @@ Bad inputs
      - a scan input is tied low, so tracing stops with "chain breaks"
    * - ``targets_tile_bad.def`` with ``targets_ir_bad.json``
      - ``targets-cases``
-     - 0.9% utilization, half the cells SLVT, a signal wire on M7 and a tile
-       drop of 2.4%
+     - half the cells SLVT, a signal wire on M7 and a tile drop of 2.4%. Its
+       0.9% utilization passes
+   * - ``targets_tile_limit.def``, ``targets_tile_full.def``
+     - ``targets-cases``
+     - the first, at 56.00% of its core, must pass on utilization, and the
+       second, one site fuller at 56.10%, must fail on it
    * - ``targets_column_bad.def`` with ``targets_tile_abstract.lef``
      - ``targets-cases``
      - a 14.4 um channel, a signal wire on M8, too many SLVT cells in the

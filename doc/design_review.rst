@@ -246,8 +246,8 @@ are named as the column bench selects them.
        later, as *Wastwater-MC interface* states; only the reset bypass of
        ``shift`` makes the fall asynchronous.
      - low
-     - Corrected in the specification. A comment in ``rtl/tile.sv`` still
-       reads the old way and is left, because the RTL is frozen.
+     - Corrected in the specification, and in a comment of ``rtl/tile.sv``
+       later, which leaves the synthesized netlist unchanged.
      - bench run ``core_reset``; the constrained check of the tile's
        sign-off (run 021)
    * - 23

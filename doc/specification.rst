@@ -423,18 +423,29 @@ Each further 1,000 cells add 214 um2 of core, about 2.2 um of tile height and
   west edge, over the west banks and the first 18 um of logic beside them.
   Its own wires keep to M1 to M5 there, and its abstract shows M6 free in
   the band apart from the M6 supply straps, which cross it.
-- Each row piece gets its own evenly spaced taps, as few as keep every site
-  within 28.5 um of one in its own row, under the kit's 30 um, and no end
-  caps. The central rows take two taps and the rows beside the banks one,
-  432 taps in all (12.6 um2, against 1,161 and 33.9 um2 with the stock
-  checkerboard and end caps of release 1.0).
+- Rows alternate N and FS, so each well is shared by two neighbouring rows,
+  and a tap serves the wells of both. Taps go into the even rows, evenly
+  spaced so that every site lies within 28.5 um of one along each of its
+  wells, under the kit's 30 um, with no end caps. An odd row piece that is
+  not lined on both sides by even row pieces, beside a bank's halo or at the
+  top of the core, gets taps of its own. That gives 219 taps (6.4 um2,
+  against 432 in every row in run 021 and 1,161 with the stock checkerboard
+  and end caps of release 1.0). The placement stage checks the reach of
+  every cell along its wells.
 - Slew and capacitance repair runs on the tile's final placement only. The
   timing-driven placer's own repair passes, which buffered nets while the
   cells were still spread, had left 68 um2 of buffers that the final
   placement did not need (run 021).
 - Hold repair may take the library's hold buffers (HB1xp67 to HB4xp67),
   which give more delay for their area than BUFx2. The kit's flow bars
-  every ``xp`` cell, and so does every other step here.
+  every ``xp`` cell, and so does every other step here. At the tree's
+  stage the tile repairs hold only at ends that miss the margin, and setup
+  only where a path fails, at placement, after the tree and on the global
+  route, where the route stage sizes cells before it buffers and never
+  removes a buffer, since the port buffers must stay (run 023).
+- ``scan_en`` gets a planned tree after the first placement: one BUFx8 at
+  the port and one for each group of at most 160 pins, found by halving the
+  loads along the longer side of their box (32 groups in run 023).
 - The tile's signal routes start on M2 and leave M1 to the cells' pins
   (run 020). Routed stubs of M1 across a pin widened it over the cell's own
   V0 and broke V0.M1.AUX.3 of the deck, which blocks that route from M2 do
@@ -545,7 +556,11 @@ north and south in the spine to the crossbar registers and to each tile's
 balanced against the column's own registers, so the crossbar registers and
 the tiles' port registers see the same edge within the budget's skew. Inside a
 tile the SRAM clock pins hang on the register tree rather than a separate
-macro tree, so the banks are not clocked early against the flops around them.
+macro tree. Each bank's clock buffer hangs one level above a leaf buffer of
+that tree, so the bank is clocked one stage ahead of the flops around it
+(116 ps against 187 ps at SS in run 023). Its write data then meets the
+SRAM's hold window at FF without hold buffers (141 of them on ``wd_in`` in
+run 021), while setup into the banks keeps over 400 ps at SS.
 ``ring_clk`` runs the same way to the ring master and to each tile's
 ``ring_clk`` pin. Its hops between tiles are short, so hold on the ring
 depends on the skew between neighbours rather than on the wire.
@@ -571,26 +586,22 @@ reset, so every register with a reset value sees clock edges during reset.
 In the tile, synthesis also puts clock gates in place of hold multiplexers
 where at least 16 register bits share an enable that is timed and not late.
 It may split such a set over several gates, so a gate can hold fewer bits.
-In run 021 that gave 64 gates over 802 bits (the engines' address
+In run 023 that gave 78 gates over 1,003 bits (the engines' address
 generators, the load ports' data, the crossbar's return data, the gather
-and fill write data), while 71 bits kept their multiplexers for a late or
-untimed enable. The scan stage joins every gate's test enable to
-``scan_en``, and it stops on a gate without one and on a gate in front of
-any synchronizer flop.
+and fill write data, the store port's data, the store engine's bank write
+data and the fill response). The scan stage joins every gate's test enable
+to ``scan_en``, and it stops on a gate without one, on a gate whose test
+enable is on another net, and on a gate in front of any synchronizer flop.
 
-Three register groups stay ungated: the store port's data
-(``u_st_port.word_data``), the store engine's bank write data
-(``u_store_engine.access_data``) and the fill response
-(``u_fill.rsp_data``). Behind a gate a register's clock no longer arrives
-with its neighbours', because the tree balances a gate's branch against the
-others only coarsely. With these three gated, in the first attempt of run
-021, the store port's registers were clocked about 11 ps later against
-``arr_st_data``, and the write data and response registers earlier against
-the banks' clock and the output's minimum, which took the hold buffers from
-393 to 826. The other gated groups at ports and bank pins (the fill and
-gather write data, ``u_fill.address_q``) were left gated, because their hold
-paths needed no more buffers. The tree sizes a gate up to ICGx5. The DC
-gates, at 0.70 um2 against 0.32, are barred in the tile.
+Behind a gate a register's clock no longer arrives with its neighbours',
+because the tree balances a gate's branch against the others only coarsely.
+In run 021 the store port's data, the bank write data and the fill response
+were left ungated for that reason, since gating them there took the hold
+buffers from 393 to 826. With the banks clocked one stage ahead and hold
+repair only at ends that miss their margin, run 023 gates them as well: it
+saves 20 um2 of hold multiplexers, and the later clock costs 28 hold buffers
+at the store port's registers (2.5 um2). The tree sizes a gate up to ICGx5.
+The DC gates, at 0.70 um2 against 0.32, are barred in the tile.
 
 The two clocks are asynchronous. Every crossing is a request or acknowledge
 bit through a two-flop synchronizer wrapper, with the data held and qualified

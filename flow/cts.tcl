@@ -24,11 +24,12 @@ if {[llength $bank_pins] == 0} {
 puts "clock tree: [llength $bank_pins] SRAM clock pins held apart"
 
 # TREE
+set hold_options {}
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)/clock_tree.tcl
 }
 clock_tree_build -root_buf $tile_clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $tile_clock_cluster_diameter
 
 # Leaf nets of one clock: nets behind the root, through buffers but not
 # clock gates, that reach a register's clock pin. A bank reads its own enable,
@@ -59,6 +60,13 @@ proc leaf_drivers {root} {
     }
   }
   return $leaves
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return "NULL"
 }
 
 proc iterm_location {iterm} {
@@ -96,6 +104,15 @@ foreach entry $bank_pins {
   }
   set parent [[[$best getInst] findITerm A] getNet]
 
+  # The bank's buffer hangs one level above that leaf buffer, so the bank is
+  # clocked one stage ahead of the registers around it. Its write data then
+  # meets the SRAM's hold window at FF without hold buffers (141 on wd_in in
+  # run 021), while setup into the banks kept over 400 ps at SS.
+  set upper [net_driver $parent]
+  if {$upper ne "NULL" && [regexp {^BUF} [[$upper getMaster] getName]]} {
+    set parent [[$upper findITerm A] getNet]
+  }
+
   set bank [$iterm getInst]
   set box [$bank getBBox]
   set inward [expr {[$bank getOrient] eq "MY" ? 1 : -1}]
@@ -132,8 +149,13 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # The database before this repair is kept for the report of hold classes.
 estimate_parasitics -placement
 save_stage 5_cts_tree
-repair_timing -setup
-repair_hold -hold_margin $hold_margin
+# Setup is repaired here only where the tree leaves a path failing. A repair
+# on a tree that meets its clock still resized some 700 cells for slack the
+# route stage does not need, 4 um2 more in run 023.
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup
+}
+repair_hold -hold_margin $hold_margin {*}$hold_options
 detailed_placement
 check_placement
 

@@ -20,6 +20,68 @@ global_placement -timing_driven -density $place_density {*}$place_options
 # SCAN
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# SCAN ENABLE TREE
+# scan_en reaches every scan flop and clock gate of the tile. Repair split
+# it into groups of 32 pins behind BUFx3 cells (11.4 um2 in run 021). The
+# tile instead gets one buffer for each group of scan_enable_group pins,
+# found by halving the loads along the longer side of their box, and one
+# buffer at the port that drives those.
+proc split_by_place {iterms limit} {
+  if {[llength $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set points [lmap iterm $iterms {concat [center [$iterm getInst]] [list $iterm]}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set points [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+  set half [expr {[llength $points] / 2}]
+  return [concat \
+    [split_by_place [lmap point [lrange $points 0 [expr {$half - 1}]] {lindex $point 2}] $limit] \
+    [split_by_place [lmap point [lrange $points $half end] {lindex $point 2}] $limit]]
+}
+
+set block [ord::get_db_block]
+if {[$block getName] eq "tile"} {
+  set enable_net [$block findNet scan_en]
+  set enable_pins {}
+  foreach iterm [$enable_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend enable_pins $iterm }
+  }
+  set enable_master [[ord::get_db] findMaster $scan_enable_buffer]
+  set pin_box [[$block findBTerm scan_en] getBBox]
+  set root [odb::dbInst_create $block $enable_master scan_en_root]
+  $root setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [$pin_box yMax]
+  $root setPlacementStatus PLACED
+  set trunk [odb::dbNet_create $block scan_en_trunk]
+  [$root findITerm A] connect $enable_net
+  [$root findITerm Y] connect $trunk
+  set count 0
+  foreach group [split_by_place $enable_pins $scan_enable_group] {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [center [$iterm getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set buffer [odb::dbInst_create $block $enable_master scan_en_group_$count]
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block scan_en_group_$count]
+    [$buffer findITerm A] connect $trunk
+    [$buffer findITerm Y] connect $net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr count
+  }
+  global_connect
+  puts "scan enable: [llength $enable_pins] pins behind $count buffers of $scan_enable_buffer"
+}
+
 # SECOND PLACEMENT
 # The chains follow the first placement, so the second only settles their
 # nets and the buffers of scan_en and the high-fanout nets.
@@ -30,38 +92,75 @@ repair_design
 # SETUP REPAIR
 # Gates are sized and wires buffered for setup already here, on estimated
 # wires, so that the placed slack judges the floorplan and not the sizes
-# that synthesis chose without wires.
-repair_timing -setup
+# that synthesis chose without wires. The tile is repaired only where a
+# path fails. On a placement that met its clock by 89 ps the repair still
+# resized 446 cells (2.2 um2) in run 023, and the tree's stage then had
+# more hold to mend.
+if {[$block getName] ne "tile" || [sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup
+}
 detailed_placement
 check_placement
 
 # TAP REACH
+# A cell's wells are each shared with the neighbouring row on that side. A
+# well is served by a tap in the cell's own row, or by one in the row that
+# shares it, where the row piece of the cell or of the tap runs from one to
+# the other.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set row_step [expr {round($row_height * $dbu)}]
+set core_y [[$block getCoreArea] yMin]
+set spans [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend spans [expr {([$box yMin] - $core_y) / $row_step}] [list [$box xMin] [$box xMax]]
+}
 set taps [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $tap_cell} {
     lassign [$inst getLocation] x y
-    dict lappend taps $y $x
+    dict lappend taps [expr {($y - $core_y) / $row_step}] $x
   }
 }
 set reach [expr {round($tap_reach * $dbu)}]
+
+proc in_span {spans index x other_x} {
+  if {![dict exists $spans $index]} { return 0 }
+  foreach span [dict get $spans $index] {
+    lassign $span low high
+    if {$low <= $x && $x < $high} { return [expr {$low <= $other_x && $other_x < $high}] }
+  }
+  return 0
+}
+
+proc tap_serves {taps spans index x tap_index reach} {
+  if {![dict exists $taps $tap_index]} { return 0 }
+  foreach tap_x [dict get $taps $tap_index] {
+    if {abs($tap_x - $x) > $reach} { continue }
+    if {$tap_index == $index || [in_span $spans $index $x $tap_x] || [in_span $spans $tap_index $tap_x $x]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set far 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getName] eq $tap_cell} { continue }
   lassign [$inst getLocation] x y
-  set near 0
-  if {[dict exists $taps $y]} {
-    foreach tap_x [dict get $taps $y] {
-      if {abs($tap_x - $x) <= $reach} { set near 1; break }
-    }
+  set index [expr {($y - $core_y) / $row_step}]
+  if {[tap_serves $taps $spans $index $x $index $reach]} { continue }
+  if {[tap_serves $taps $spans $index $x [expr {$index - 1}] $reach]
+      && [tap_serves $taps $spans $index $x [expr {$index + 1}] $reach]} {
+    continue
   }
-  if {!$near} { incr far }
+  incr far
 }
-puts "tap reach: $far cells further than $tap_reach um from a tap in their row"
+puts "tap reach: $far cells further than $tap_reach um from a tap along one of their wells"
 if {$far > 0} {
-  error "tap reach: $far cells without a tap within $tap_reach um"
+  error "tap reach: $far cells without a tap within $tap_reach um along one of their wells"
 }
 
 # PLACED TIMING

@@ -20,7 +20,19 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
 global_route -congestion_report_file $::env(OUT_DIR)/7_route_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup
+# Setup is repaired on the global route's wires only where a path misses,
+# by sizing first and with buffers only if sizing is not enough. In run 023
+# a repair of routes that met the clock resized 80 cells for slack that the
+# final stage did not need, and with buffering allowed it inserted some 100
+# buffers that left the worst slack where sizing alone took it. Buffer
+# removal is barred, because it took out port buffers, which the sign-off
+# wants at every port that switches.
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -skip_buffering -skip_buffer_removal
+}
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -skip_buffer_removal
+}
 set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts [format "route: worst hold slack %.1f ps on the global route" $hold_slack]
 if {$hold_slack < $hold_margin} {

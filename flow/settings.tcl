@@ -85,6 +85,8 @@ set scan_keep_plain {\.(stage|sync_stage|align_stage)\\?\[[0-9]+\\?\]}
 
 # PLACEMENT
 set place_density 0.70
+set scan_enable_buffer BUFx8_ASAP7_75t_L
+set scan_enable_group 160 ;# about 170 fF of pins, under half the buffer's limit
 
 # CLOCK TREE
 # M5 has 19 ohm/um against the 51 of the platform's clock estimate, and the
@@ -103,6 +105,10 @@ set clock_bank_buffer BUFx12f_ASAP7_75t_L
 set clock_sink_slew 60
 set clock_cluster_size 24
 set clock_cluster_diameter 24
+# In the tile, most leaves of 24 um held 12 to 16 sinks. At 36 um they fill
+# closer to the 24 that the slew allows, which took some 55 buffers (4 um2)
+# off the tile's tree in run 023.
+set tile_clock_cluster_diameter 36
 set clock_max_skew 30
 set clock_slew_limit 60 ;# typical corner, every pin of the tree
 set hold_margin 5

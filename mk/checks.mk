@@ -145,17 +145,24 @@ targets-column:
 	$(check_targets) --lef build/tile/tile.lef --level column --def $(COLUMN_DEF) --tile-def $(TILE_DEF) \
 	  --ir-tile $(TILE_SIGNOFF_REPORT) --ir-column $(COLUMN_SIGNOFF_REPORT)
 
-# Each bad case must fail on the items that it breaks.
+# Each bad case must fail on the items that it breaks. A tile at 56.0% of its
+# core must pass on utilization and one at 56.1% must fail on it.
 targets-cases:
 	@mkdir -p $(CHECKS_OUT)/targets
 	! $(check_targets) --level tile --def tests/cases/targets_tile_bad.def \
 	  --ir-tile tests/cases/targets_ir_bad.json > $(CHECKS_OUT)/targets/tile_bad.log
-	grep -c -E '^FAIL (utilization|slvt_share|routing_layers|ir_split) ' $(CHECKS_OUT)/targets/tile_bad.log | grep -qx 4
+	grep -c -E '^FAIL (slvt_share|routing_layers|ir_split) ' $(CHECKS_OUT)/targets/tile_bad.log | grep -qx 3
+	! $(check_targets) --level tile --def tests/cases/targets_tile_limit.def \
+	  --ir-tile tests/cases/targets_ir_bad.json > $(CHECKS_OUT)/targets/tile_limit.log
+	grep -q -E '^PASS utilization +56\.00% ' $(CHECKS_OUT)/targets/tile_limit.log
+	! $(check_targets) --level tile --def tests/cases/targets_tile_full.def \
+	  --ir-tile tests/cases/targets_ir_bad.json > $(CHECKS_OUT)/targets/tile_full.log
+	grep -q -E '^FAIL utilization +56\.10% ' $(CHECKS_OUT)/targets/tile_full.log
 	! $(check_targets) --lef tests/cases/targets_tile_abstract.lef --level column --def tests/cases/targets_column_bad.def \
 	  --tile-def tests/cases/targets_tile_bad.def --ir-tile $(CHECKS_OUT)/targets/none.json \
 	  --ir-column $(CHECKS_OUT)/targets/none.json > $(CHECKS_OUT)/targets/column_bad.log
 	grep -c -E '^FAIL (slvt_column|channels|routing_layers) |^FAIL ir_split +no IR figure' $(CHECKS_OUT)/targets/column_bad.log | grep -qx 4
-	@echo "targets: both bad cases fail on every item they break"
+	@echo "targets: every bad case fails on the items it breaks, and the tile at 56.0% passes"
 
 # FLAT TIMING
 # The column and its eight tiles from their routed netlists and parasitics,

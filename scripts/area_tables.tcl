@@ -350,6 +350,7 @@ if {$stage eq "synth"} {
     {tie cells}                     {}                            {^TIE}               {}
     {port buffers}                  {^(input|output)\d+$}         {^(BUF|HB)}          {}
     {scan port buffers}             {^scan_(in|out)_buffer_\d+$}  {^(BUF|HB)}          {}
+    {scan enable buffers}           {^scan_en_(root|group_\d+)$}  {^BUF}               {}
     {SRAM clock buffers}            {^clkbuf_bank_\d+$}           {^BUF}               {}
     {clock tree buffers}            {^clkbuf_}                    {^(BUF|INV|CKINV)}   {}
     {repair_design buffers}         {^(rebuffer|load_slew)\d+$}   {^(BUF|INV)}         {4_place}

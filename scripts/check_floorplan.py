@@ -12,7 +12,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # TARGETS
 TILE_UTILIZATION = 0.56
-UTILIZATION_SLACK = 0.01  # the outline is rounded up to the track grid
+UTILIZATION_SLACK = 0.01  # a placed tile lacks its clock tree and hold buffers
 OUTLINE_GRID_UM = 0.576
 MAX_CHANNEL_UM = 12.0
 SIGNAL_LAYERS = {"tile": ("M1", "M6"), "column": ("M2", "M7")}

@@ -8,8 +8,7 @@ import subprocess
 import sys
 
 # TARGETS
-TILE_UTILIZATION = 0.56
-UTILIZATION_BAND = 0.01
+TILE_UTILIZATION = 0.56  # at most, in the frozen outline
 SLVT_SHARE = 0.25
 MAX_CHANNEL_UM = 12.0
 SIGNAL_LAYERS = {"tile": (1, 6), "column": (2, 7)}
@@ -188,10 +187,10 @@ def check_utilization(report, design, masters, sites):
         width, height = masters[master]["size"]
         area += width * height
     utilization = area / core_area
-    report.item("utilization", abs(utilization - TILE_UTILIZATION) <= UTILIZATION_BAND + 1e-9,
-                "%.1f%% of a %.3f x %.3f um core (cells, taps and macros %.0f um2), target %.0f%% +/- %.0f"
+    report.item("utilization", utilization <= TILE_UTILIZATION + 1e-9,
+                "%.2f%% of a %.3f x %.3f um core (cells, taps and macros %.1f um2), at most %.1f%% (%.1f um2)"
                 % (100 * utilization, core[2] - core[0], core[3] - core[1], area,
-                   100 * TILE_UTILIZATION, 100 * UTILIZATION_BAND))
+                   100 * TILE_UTILIZATION, TILE_UTILIZATION * core_area))
 
 
 def check_slvt(report, name, cells, slvt):

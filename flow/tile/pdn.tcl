@@ -8,29 +8,57 @@ open_stage $::env(IN_DB)
 # min_row_width would get no tap, so they are dropped.
 cut_rows -halo_width_x $macro_pin_halo -halo_width_y $macro_halo -row_min_width $min_row_width
 
-# Each row piece gets evenly spaced taps, as few as keep every site within
-# tap_cover of one, and no end caps, which ASAP7 does not need. The stock
-# checkerboard with end caps put 1,161 taps into the tile, 34 um2.
+# Rows alternate N and FS, so each well is shared by two neighbouring rows
+# and a tap serves the wells of both. Taps go into the even rows, evenly
+# spaced so that every site lies within tap_cover of one, with no end caps,
+# which ASAP7 does not need. An odd row piece that is not lined by even row
+# pieces over its whole span on both sides, as beside a bank's halo or at the
+# top of the core, gets taps of its own. Taps in every row took 432 cells in
+# run 021.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set tap_master [[ord::get_db] findMaster $tap_cell]
 set site [expr {round($site_width * $dbu)}]
-set taps 0
+set row_step [expr {round($row_height * $dbu)}]
+set core_y [[$block getCoreArea] yMin]
+
+set spans [dict create]
 foreach row [$block getRows] {
   set box [$row getBBox]
+  dict lappend spans [expr {([$box yMin] - $core_y) / $row_step}] [list [$box xMin] [$box xMax]]
+}
+
+proc lined {spans index low high} {
+  if {![dict exists $spans $index]} { return 0 }
+  foreach span [dict get $spans $index] {
+    if {[lindex $span 0] <= $low && [lindex $span 1] >= $high} { return 1 }
+  }
+  return 0
+}
+
+set taps 0
+set own 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set index [expr {([$box yMin] - $core_y) / $row_step}]
+  if {$index % 2 == 1 && [lined $spans [expr {$index - 1}] [$box xMin] [$box xMax]]
+      && [lined $spans [expr {$index + 1}] [$box xMin] [$box xMax]]} {
+    continue
+  }
+  if {$index % 2 == 1} { incr own }
   set width [expr {[$box xMax] - [$box xMin]}]
   set count [expr {int(ceil($width / (2.0 * $tap_cover * $dbu)))}]
-  for {set index 0} {$index < $count} {incr index} {
-    set centre [expr {[$box xMin] + $width * (2 * $index + 1) / (2.0 * $count)}]
+  for {set slot 0} {$slot < $count} {incr slot} {
+    set centre [expr {[$box xMin] + $width * (2 * $slot + 1) / (2.0 * $count)}]
     set x [expr {[$box xMin] + round(($centre - [$box xMin] - [$tap_master getWidth] / 2.0) / $site) * $site}]
-    set tap [odb::dbInst_create $block $tap_master "TAP_[$row getName]_$index"]
+    set tap [odb::dbInst_create $block $tap_master "TAP_[$row getName]_$slot"]
     $tap setOrient [$row getOrient]
     $tap setLocation $x [$box yMin]
     $tap setPlacementStatus LOCKED
     incr taps
   }
 }
-puts "taps: $taps in [llength [$block getRows]] row pieces"
+puts "taps: $taps in [llength [$block getRows]] row pieces, $own odd pieces with taps of their own"
 
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
