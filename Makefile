@@ -131,6 +131,12 @@ TILE_FINAL := $(addprefix build/tile/8_final.,odb def v sdc spef)
 $(TILE_FINAL) &: build/tile/final.hash
 	$(call layout,flow/final.tcl,build/tile,$(abspath build/tile/7_route.odb),8_final,$(abspath $(TILE_SDC)),,)
 
+# The tile's stages run on four threads. They repeat exactly at that count,
+# and run 023's tile came out the same on eight.
+TILE_STAGES := $(addprefix build/tile/,1_floorplan.odb 2_pdn.odb 3_scan.odb 4_place.odb 5_cts.odb 6_groute.odb 7_route.odb) \
+  $(TILE_FINAL) $(TILE_VIEWS)
+$(TILE_STAGES): LAYOUT_THREADS = 4
+
 build/tile/8_final.gds: build/tile/8_final.def flow/stream.py
 	$(call stream,tile,$<,$@)
 

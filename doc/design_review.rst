@@ -7,7 +7,9 @@ a failing case that was shown step by step. Findings 1 to 13 come from that
 first review, which looked at ordinary operation, limits and mode changes,
 and the budgets. Findings 14 to 16 come from a second review of the plan.
 Findings 17 to 23 come from a review, made the same way, of the tile's area
-changes of run 021 (clock gates put in by synthesis, taps, hold buffers).
+changes of run 021 (clock gates put in by synthesis, taps, hold buffers), and
+findings 24 to 27 from one of runs 023 to 025 (the tile's clock and taps, hold
+minima for each corner, the network response pins).
 Every fix is now part of *Wastwater-MC specification* or *Wastwater-MC
 interface*.
 
@@ -260,3 +262,45 @@ are named as the column bench selects them.
        Run 024 gives those four output groups an SS minimum of their own,
        and every row is then within revision 2 at SS and FF.
      - flat timing of runs 021 and 024 (budget report, both modes)
+   * - 24
+     - The tile's constraints give the SS minima only where ``budget_corner``
+       or ``SIGNOFF_ROLE`` says slow, and every other session, the flow's
+       included, silently takes the FF values. The flow holds both corners
+       in one session, so it repairs SS hold against -45 ps at
+       ``fill_rsp_data`` where the column needs -68.2 ps, and a chip timer
+       that reads both corners at once cannot apply both values.
+     - medium
+     - Documented in the specification and the integration notes: the two
+       corners must be timed in sessions of their own, as the sign-off and
+       flat timing do, and the typical corner takes the FF values. The tile
+       meets the SS minima by its slower cells, not by repair, and its
+       sign-off at SS judges them.
+     - the tile's sign-off at SS (run 026)
+   * - 25
+     - Run 024 judged the new SS minima against the flat figures that they
+       were derived from, so its 0 of 117 shows only that the files are
+       written right. The tile of run 023 and the column of run 025 had
+       never been timed flat together.
+     - medium
+     - Revision 2 is frozen as run 024 wrote it, and ``make budget-rev2`` is
+       not run for a release. The release layouts were timed flat against
+       it: one row, ``scan_out[0]`` at SS, was 0.2 ps over, on the bare
+       wire from ``u_tile3`` to ``u_tile4``. The column now puts a buffer on
+       each scan hop between tiles.
+     - flat timing of run 026 (budget report, both modes)
+   * - 26
+     - The integration notes and the README still gave the tile at 56.8%
+       within a band of one point, flat setup of +9.7 ps on
+       ``net_rsp_data`` and run 022's insertion delays after runs 023 to
+       025.
+     - low
+     - Refreshed from the release run.
+     - the README and integration notes at release 1.2 (run 026)
+   * - 27
+     - The tile's layout stages took the thread count from the environment,
+       while its utilization sits 11.5 um2 under 56.0% and moved by up to
+       11 um2 between neighbouring attempts.
+     - low
+     - The tile's stages are pinned to four threads, as the column's are to
+       eight. Run 023's tile came out byte for byte the same on eight.
+     - the release run's tile (run 026)

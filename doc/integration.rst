@@ -296,7 +296,9 @@ minima of the tile's revision 2 (``arr_``, ``gather_``, ``fill_`` and
 times the tile at SS must set the Tcl variable ``budget_corner`` to
 ``slow`` before it reads the tile's constraints, or run with
 ``SIGNOFF_ROLE`` set to ``slow`` as the sign-off does. Every other session
-gets the FF values. The timer's own
+gets the FF values, so SS and FF must be timed in sessions of their own. A
+session that holds both corners applies the FF minima at SS too, which is
+what the tile's own flow does. The timer's own
 SDC writer is not used, because it drops the ``set_timing_derate`` lines.
 Before the hand-off is written, every port arc of the views of both levels
 is checked against that level's own timing within 5 ps (2,064 arcs a corner

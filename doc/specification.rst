@@ -830,6 +830,22 @@ the SS one, would make the tile hold its fill response 30 ps longer at FF
 than the FF budget asks, for 220 more hold buffers a tile (17.7 um2, run
 024).
 
+Revision 2 is frozen as run 024 wrote it. Its SS minima were derived from
+the same flat figures that run 024 then judged, so that judgement shows
+only that the files are written right. The release layouts, built on the
+tile of run 023 and the column of run 025, are judged against the frozen
+files by ``make flat-timing``, which is the test of the budgets.
+``make budget-rev2`` stays for a later revision and is not run for a
+release.
+
+The flow reads the tile's constraints once in a session that holds both
+corners, so it repairs hold against the FF minima at SS as well. The SS
+minima are judged by the tile's sign-off at SS and by flat timing, and the
+tile meets them by the slower cells of SS, not by repair. A timer that reads SS and FF in one session can
+apply only one value, so the two corners must be timed in sessions of their
+own, as the sign-off and flat timing do. The typical corner takes the FF
+values, and flat timing does not read it.
+
 .. list-table:: Revision 2, func
    :header-rows: 1
    :widths: 16 10 10 10 10 44

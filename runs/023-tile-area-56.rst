@@ -364,6 +364,12 @@ of the placed tile (``make equiv-tile-proof``) found the netlist equivalent
 to the RTL. The floorplan check of CI passed on the placed tile (55.6%), as
 did the sign-off's early run.
 
+The placement stage's tap check, which now follows each cell's wells into
+the neighbouring rows, was seen to fail by hand: on the final ``4_place``
+database with the 67 taps between y 40 and 60 um removed, it stopped with
+``tap reach: 4918 cells without a tap within 30.0 um along one of their
+wells``, and it passed the database as built. No case of it is committed.
+
 What was not checked
 --------------------
 

@@ -472,6 +472,16 @@ names the commit that its figures come from.
      - 0 beyond the stock blocks' by the deck
      - byte for byte as the working tree's run 021; 48 minutes; flat timing
        open on five SS output minima of revision 2
+   * - `023 <023-tile-area-56.rst>`_ attempt 20, tile at 55.88%
+     - tile
+     - final, sign-off's slack and electrical checks
+     - +51.6 (flow), +59.9 (sign-off)
+     - 0
+     - +9.8 (flow), +4.6 (FF, sign-off)
+     -
+     - 0 (router)
+     - 5,314.9 um2 of cells, taps and macros, 55.88%; 219 taps, 35 hold
+       buffers; twenty attempts in the record
    * - `024 <024-budget-rev2-corners.rst>`_ revision 2 with SS minima
      - both
      - flat timing on the release 1.1 layouts

@@ -29,6 +29,17 @@ clock_tree_even
 # the tile, so that a scan path launches and captures on one leaf.
 source [file join [file dirname [info script]] .. scan_stitch.tcl]
 
+# SCAN HOPS
+# Each tile's scan_out[0] drives the next tile's scan_in[0] over a bare wire
+# across the channel, so the hold of that hop rests on the skew between the
+# two tiles alone. At SS that left the hop from u_tile3 0.2 ps short of the
+# tile's output minimum in func. A buffer on each hop holds it apart, at no
+# cost to the chain at the shift clock.
+for {set k 1} {$k < $tile_count} {incr k} {
+  insert_buffer -load_pins [get_pins "u_tile$k/scan_in\[0\]"] -buffer_cell $scan_hop_buffer \
+    -buffer_name scan_hop_$k -net_name scan_hop_net_$k
+}
+
 estimate_parasitics -placement
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

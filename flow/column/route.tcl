@@ -43,13 +43,29 @@ check_placement
 global_route -end_incremental
 
 # DETAILED ROUTE
-detailed_route -output_drc $::env(OUT_DIR)/7_route_drc.rpt {*}$route_options
-if {![file exists $::env(OUT_DIR)/7_route_drc.rpt]} {
-  error "route: the router wrote no violation report"
+# The router can stop with violations left where their count no longer
+# falls, and a further call goes on from its wires. On the tile of run 023
+# the first call left 58 beside u_tile4, and a second closed them.
+proc route_violations {} {
+  if {![file exists $::env(OUT_DIR)/7_route_drc.rpt]} {
+    error "route: the router wrote no violation report"
+  }
+  set channel [open $::env(OUT_DIR)/7_route_drc.rpt]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $count
 }
-set channel [open $::env(OUT_DIR)/7_route_drc.rpt]
-set drc_count [regexp -all -line {^\s*violation type:} [read $channel]]
-close $channel
+
+set route_calls 3
+set calls 0
+set drc_count -1
+while {$drc_count != 0 && $calls < $route_calls} {
+  file delete $::env(OUT_DIR)/7_route_drc.rpt
+  detailed_route -output_drc $::env(OUT_DIR)/7_route_drc.rpt {*}$route_options
+  incr calls
+  set drc_count [route_violations]
+  puts "route: $drc_count violations left after call $calls"
+}
 puts "route: $drc_count violations left"
 
 # TIMING

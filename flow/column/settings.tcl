@@ -15,6 +15,9 @@ set column_min_row_width 1.0
 # 57 um segment of the ring trunk reached 65.4 ps at SS.
 set clock_buffer_distance 50.0
 
+# SCAN
+set scan_hop_buffer BUFx2_ASAP7_75t_L
+
 # ROUTING
 # The global router counts every track, and the detailed router could not
 # fill the crossing of the lanes and the crossbar beside u_tile4 at that
