@@ -69,7 +69,7 @@ if {[$block getName] eq "tile"} {
     set buffer [odb::dbInst_create $block $enable_master scan_en_group_$count]
     $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block scan_en_group_$count]
+    set net [odb::dbNet_create $block scan_en_net_$count]
     [$buffer findITerm A] connect $trunk
     [$buffer findITerm Y] connect $net
     foreach iterm $group {
