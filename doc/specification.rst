@@ -443,9 +443,11 @@ Each further 1,000 cells add 214 um2 of core, about 2.2 um of tile height and
   only where a path fails, at placement, after the tree and on the global
   route, where the route stage sizes cells before it buffers and never
   removes a buffer, since the port buffers must stay (run 023).
-- ``scan_en`` gets a planned tree after the first placement: one BUFx8 at
+- ``scan_en`` gets a planned tree after the first placement: one BUFx12 at
   the port and one for each group of at most 160 pins, found by halving the
-  loads along the longer side of their box (32 groups in run 023).
+  loads along the longer side of their box (32 groups of about 134 pins).
+  With BUFx8 cells (run 023) one group reached 323 ps of slew at SS on its
+  extracted wires, against the 320 ps limit (run 026).
 - The tile's signal routes start on M2 and leave M1 to the cells' pins
   (run 020). Routed stubs of M1 across a pin widened it over the cell's own
   V0 and broke V0.M1.AUX.3 of the deck, which blocks that route from M2 do

@@ -85,8 +85,8 @@ set scan_keep_plain {\.(stage|sync_stage|align_stage)\\?\[[0-9]+\\?\]}
 
 # PLACEMENT
 set place_density 0.70
-set scan_enable_buffer BUFx8_ASAP7_75t_L
-set scan_enable_group 160 ;# about 170 fF of pins, under half the buffer's limit
+set scan_enable_buffer BUFx12_ASAP7_75t_L ;# a BUFx8 reached 323 ps of slew at SS over a group and its wire
+set scan_enable_group 160 ;# halving gives 32 groups of about 134 pins
 
 # CLOCK TREE
 # M5 has 19 ohm/um against the 51 of the platform's clock estimate, and the

@@ -24,16 +24,16 @@ tile,bench_gather_port_words_per_cycle,0.925
 tile,bench_gather_remote_cycles,11
 tile,bench_gather_requests_per_cycle,1.052
 tile,bench_stream_words_per_cycle,3
-tile,cell_area_um2,2578.63
+tile,cell_area_um2,2504.96
 tile,core_area_um2,9511.41
 tile,die_area_um2,9973.19
 tile,excepted_endpoints,2060
 tile,exceptions,14
-tile,hold_slack_ns,0.006275
+tile,hold_slack_ns,0.00558
 tile,max_delays_ns,11.111
 tile,period_ns,1.111
-tile,power_mw,24.3633
-tile,setup_slack_ns,0.053576
-tile,synth_cells,12686
-tile,timed_endpoints,18022
-tile,wire_length_um,141235
+tile,power_mw,24.0483
+tile,setup_slack_ns,0.063566
+tile,synth_cells,12413
+tile,timed_endpoints,18050
+tile,wire_length_um,135499

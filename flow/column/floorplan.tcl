@@ -45,6 +45,17 @@ for {set k 0} {$k < $tile_count} {incr k} {
   [$block findInst u_tile$k] setPlacementStatus FIRM
 }
 
+# RESPONSE CHANNEL
+# The network port's response logic is placed in the channel above u_tile4.
+# Where the tiles' west band ends there (x 36 to 54 um) the detailed router
+# met more wires than tracks, so global placement fills at most 30% of
+# that stretch. The blockage is soft, because the taps stand in it.
+set channel_y [expr {$end_channel_height + 4 * ($tile_h + $channel_height) + $tile_h}]
+set blockage [odb::dbBlockage_create $block [expr {round(36.0 * $dbu)}] [expr {round($channel_y * $dbu)}] \
+  [expr {round(54.0 * $dbu)}] [expr {round(($channel_y + $channel_height) * $dbu)}]]
+$blockage setMaxDensity $response_channel_density
+$blockage setSoft
+
 # ARRAY PINS
 # Each column array pin sits at the height of the tile pin that it serves,
 # across the strip of port buffers.

@@ -5,6 +5,7 @@ set channel_height 11.520
 set end_channel_height 5.760
 set east_strip_width 4.032
 set tile_halo 1.000
+set response_channel_density 30 ;# percent
 # The rows of the east strip are 1.9 um wide, and they hold the array port
 # buffers beside the tiles' pins.
 set column_min_row_width 1.0
