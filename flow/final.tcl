@@ -6,6 +6,15 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# SOFT BLOCKAGES
+# A soft blockage serves global placement alone, and a DEF reader refuses one
+# that is partial as well, so they go before the final database is written.
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # FILL
 # Plain fillers only: decap cells placed after routing can break the spacing
 # to the wires above them.
