@@ -269,6 +269,15 @@ Bad inputs
    * - case
      - target
      - fails because
+   * - ``scan_swap_open_bad.v``, ``scan_swap_off_bad.v``,
+       ``scan_swap_sync_bad.v``
+     - ``scan-swap-cases``
+     - the scan stage stops on a clock gate without a test enable, on one
+       whose test enable is on ``scan_mode``, and on a synchronizer flop
+       behind a gate; ``scan_swap_good.v``, ``scan_swap_tie_good.v`` (a
+       tie cell that drives only a gate) and ``scan_swap_enable_good.v``
+       (a gate enabled by ``scan_en``) must pass, and the last two stopped
+       the stage before release 1.2
    * - ``xcheck_reset_open.sv``, in place of the reset synchronizer
      - ``xcheck-cases``
      - the aligned reset never asserts, so valid, credit and ready outputs

@@ -7,8 +7,8 @@ clock and ring ports sit on the west edge. It runs ``clk`` at 900 MHz and
 ``ring_clk`` at 200 MHz on one supply. This note lists what the column needs
 from the chip around it. The pins, protocols and registers are specified in
 *Wastwater-MC interface*, and the design in *Wastwater-MC specification*.
-Figures are from run 022 of the run records, the release run of release
-1.1, unless another run is given.
+Figures are from run 026 of the run records, the release run of release
+1.2, unless another run is given.
 
 Placement and outline
 ---------------------
@@ -76,7 +76,7 @@ Clocks
   column's own register clock, so the chip's tree must balance the array's
   port registers against the column's insertion.
 
-.. list-table:: Insertion delay from the column's pin, earliest to latest register (run 022)
+.. list-table:: Insertion delay from the column's pin, earliest to latest register (run 026)
    :header-rows: 1
 
    * - clock
@@ -84,13 +84,13 @@ Clocks
      - TT
      - FF
    * - ``clk``
-     - 377.4 to 476.1 ps
-     - 284.0 to 357.5 ps
-     - 229.5 to 290.2 ps
+     - 359.8 to 469.6 ps
+     - 269.9 to 350.4 ps
+     - 217.8 to 285.5 ps
    * - ``ring_clk``
-     - 318.4 to 382.4 ps
-     - 241.5 to 290.2 ps
-     - 197.4 to 240.0 ps
+     - 323.9 to 394.1 ps
+     - 246.5 to 297.9 ps
+     - 199.3 to 243.1 ps
 
 - Nothing in the column divides or gates a clock on the way out. No port
   carries a clock.
@@ -302,7 +302,7 @@ what the tile's own flow does. The timer's own
 SDC writer is not used, because it drops the ``set_timing_derate`` lines.
 Before the hand-off is written, every port arc of the views of both levels
 is checked against that level's own timing within 5 ps (2,064 arcs a corner
-for the tile, 7,868 for the column, worst 1.37 ps).
+for the tile, 7,868 for the column, worst 1.32 ps).
 
 What the views rest on
 ----------------------
@@ -319,15 +319,25 @@ What the views rest on
 Known limits
 ------------
 
-- Tile utilization is 56.8% against the 56% of the requirements (the check
-  allows one point either way), in the outline frozen at 56.0% (run 021).
+- Tile utilization is 55.94% against the 56% of the requirements, in the
+  outline frozen at 56.0% (run 026). That leaves 6.1 um2, while one change
+  of the tile's inputs moved the tree and hold buffers by up to 11 um2
+  between neighbouring attempts (run 023).
 - The column's flow repairs its legs against the tile's views, not against
   the tile's port budgets, so a column built anew must be timed flat again
   against revision 2 (``make flat-timing``).
-- The tile's setup slack at SS is +53.6 ps, most of it spent by revision 2's
-  wider input maxima on the fill and gather ports. Flat setup slack in
-  ``func`` is +9.7 ps, on the column's own path from its network port's read
-  select to ``net_rsp_data``.
+- The tile's own flow holds SS and FF in one session and so repairs SS hold
+  against the FF minima of revision 2. The tile meets the SS minima by its
+  slower cells at SS, which its sign-off and flat timing check.
+- The sign-off's timer takes the reference register of an output's budget
+  at its late arrival for setup and its early arrival for hold, so it reads
+  every output's slack of both levels too high by up to that register's
+  spread between early and late arrival (62.3 ps at SS in the column, run
+  025). Flat timing takes the reference as a capture clock, and its figures
+  are the ones to use for the outputs. The chip's timer should read the
+  reference the same way.
+- Flat setup slack in ``func`` is +25.7 ps, on ``net_req_ready``
+  from the network port's ready register (run 026).
 - A remote gather gives one load port at most ``LOAD_FIFO_DEPTH``/13 words
   per cycle (0.92 at 12 entries), a tile's gather port at most one request
   per cycle, and a fill port one access per cycle, so indirect loads slow

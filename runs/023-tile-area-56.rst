@@ -370,6 +370,18 @@ database with the 67 taps between y 40 and 60 um removed, it stopped with
 ``tap reach: 4918 cells without a tap within 30.0 um along one of their
 wells``, and it passed the database as built. No case of it is committed.
 
+Afterwards
+----------
+
+The whole sign-off of the release run found two faults in attempt 20 (run
+026). Each ``scan_en`` group buffer and its net had one name, which a
+Verilog netlist cannot hold, so the sign-off's netlist reader stopped and
+the 32 group nets had no parasitics. With names of their own, one group of
+about 134 pins read 323 ps of slew at SS on its extracted wires against the
+320 ps limit. The groups now have BUFx12 buffers, which leaves the tile at
+55.94% (5,320.3 um2), 6.1 um2 under 56.0%, with setup +63.6 ps and hold
++5.6 ps in the sign-off's slack check.
+
 What was not checked
 --------------------
 

@@ -518,6 +518,45 @@ names the commit that its figures come from.
      -
      - 0 (router)
      - revision 2: 0 of 117 rows over in each mode
+   * - `026 <026-release.rst>`_ run 023 tile, run 025 column, together
+     - both
+     - flat timing on the final layouts
+     - +49.8 (flat)
+     - 0
+     - +12.9 (SS), +5.0 (FF), flat
+     -
+     - 0 (router, after the ECO stage)
+     - ``scan_out[0]`` 0.2 ps over its SS minimum; buffers on the scan hops
+   * - `026 <026-release.rst>`_ first release run
+     - tile
+     - sign-off
+     - +59.9
+     - 0
+     - +4.6 (FF)
+     - 0
+     -
+     - stopped: ``scan_en`` group nets named as their buffers; then 323 ps
+       of slew on one group at SS
+   * - `026 <026-release.rst>`_ column on the BUFx12 tile
+     - column
+     - detailed route, stopped after 19 minutes
+     -
+     -
+     -
+     -
+     - 150 to 230 (router)
+     - violations in the channel above ``u_tile4``; two global route
+       reserves there stopped at 156 and 228
+   * - `026 <026-release.rst>`_ release run, commit 7b90be0
+     - both
+     - clean ``make signoff`` with ``--release``, SIGNOFF PASS at both levels
+     - +63.6 tile, +85.2 column; flat +25.7
+     - 0
+     - +5.6, +6.4 (FF); flat +5.9 (FF)
+     - 0
+     - 0 beyond the stock blocks' by the deck
+     - tile 55.94%, response channel at 30% density; 0 of 117 budget rows
+       over in each mode; 37 minutes
 
 The pictures of the tile, ``tile_place.png`` and ``tile_route.png`` (800 px
 wide), outline and name the four banks, mark each bank's pin edge and the
