@@ -9,7 +9,9 @@ and the budgets. Findings 14 to 16 come from a second review of the plan.
 Findings 17 to 23 come from a review, made the same way, of the tile's area
 changes of run 021 (clock gates put in by synthesis, taps, hold buffers), and
 findings 24 to 27 from one of runs 023 to 025 (the tile's clock and taps, hold
-minima for each corner, the network response pins).
+minima for each corner, the network response pins). Findings 28 to 32 come
+from a review, made the same way before the RTL changed, of the split of the
+``clk`` scan chain into 16 chains (``SCAN_CHAINS`` = 17).
 Every fix is now part of *Wastwater-MC specification* or *Wastwater-MC
 interface*.
 
@@ -304,3 +306,58 @@ are named as the column bench selects them.
      - The tile's stages are pinned to four threads, as the column's are to
        eight. Run 023's tile came out byte for byte the same on eight.
      - the release run's tile (run 026)
+   * - 28
+     - The plan's budget table has no scan rows. With ``scan_in`` at a
+       minimum of 0 ps at FF in ``shift``, the port buffer alone leaves
+       +1.1 ps of hold, so 17 inputs padded for a first flop 10 ps late
+       take 68 BUFx2 (4.96 um2). With the 30 new port buffers the tile
+       reaches 56.01%.
+     - medium
+     - Both revisions give the scan ports bit by bit. Revision 1 gives each
+       new port the values of chain 0 (``clk``) or of the ``ring_clk``
+       chain. Revision 2 gains rows for ``scan_in[1]`` to ``[16]`` and
+       ``scan_out[1]`` to ``[16]`` from the worst flat context at SS and FF.
+       The column puts a hold cell (HB4xp67, about 30 ps at FF) on every
+       ``clk`` hop between tiles, so that the hold delay is paid in the
+       column's channels and the tile pads none of its scan ports.
+     - the tile's utilization and hold buffers, flat timing and the budget
+       report of run 027
+   * - 29
+     - The plan's bands come from the planned outline. In the frozen
+       96.192 um tile the central band is at most 62.75 um (about 60.4 um
+       inside the core margin), and the band between the banks at most
+       19.68 um.
+     - low
+     - The specification gives both bands from the frozen outline. The 17
+       ``scan_in`` pins and the ring pins fit in the middle of the south
+       edge.
+     - the floorplan check in CI (pin sides and keep-outs)
+   * - 30
+     - The plan gives rows only in the spine, the crossbar channel and the
+       east strip, so the hop buffers of six channels would have no site.
+     - low
+     - The column has rows, rails and straps in every channel (the
+       floorplan script fills the whole core outside the tiles' halos), so
+       the hop cells are placed beside the tiles' pins. The specification
+       says so.
+     - the column's placement check and detailed route (run 027)
+   * - 31
+     - Each tile segment ends on the flop nearest its pin. Nothing keeps
+       such an end off a synchronizer's first stage, which fails the
+       crossings check after layout.
+     - low
+     - No change needed in the flow. Synchronizer flops (the ``stage``,
+       ``sync_stage`` and ``align_stage`` registers of the wrappers) are
+       never swapped for scan flops, so they are on no chain. Every chain
+       ends on a flop with a reset value, so that ``scan_out`` is known
+       after reset.
+     - the tile's and the column's crossings check (run 027)
+   * - 32
+     - The column's ``scan_out`` pins follow the last registers of the
+       stitch after global placement, and the stitch along the tree's
+       leaves can end a chain elsewhere.
+     - low
+     - The second stitch ends each chain on the flop with a reset value
+       that lies nearest its pin, so the end stays beside the pin. The
+       specification gives where the pins lie.
+     - the column's stitch log and the scan-column check (run 027)
