@@ -80,7 +80,7 @@ equiv-tile-proof: build/tile/4_place.odb
 	$(GATESYN) ref --top tile $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
 	  --findings $(EQCHECK_TILE_DIR)/findings.txt -o $(EQCHECK_TILE_DIR)/in/ref.v $(RTL) > $(EQCHECK_TILE_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQCHECK_TILE_DIR)/ref.log; exit 1; }
-	sed -E -e '/^ *scan_out,$$/d' -e 's/^( *)output (\[1:0\] )?scan_out;/\1wire \2scan_out;/' \
+	sed -E -e '/^ *scan_out,$$/d' -e 's/^( *)output (\[[0-9]+:0\] )?scan_out;/\1wire \2scan_out;/' \
 	  build/tile/4_place.v > $(EQCHECK_TILE_DIR)/in/net.v
 	! grep -qE '^ *(output.*)?scan_out[,;)]' $(EQCHECK_TILE_DIR)/in/net.v
 	cp -r build/tile/stages $(EQCHECK_TILE_DIR)/in/stages
