@@ -54,9 +54,9 @@ module tile
   input  logic        scan_en,
   input  logic        scan_mode,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [1:0]  scan_in,         // chains are stitched after placement
+  input  logic [SCAN_CHAINS-1:0] scan_in,  // chains are stitched after placement
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [1:0]  scan_out,
+  output logic [SCAN_CHAINS-1:0] scan_out,
   input  logic [2:0]  tile_id
 );
 
@@ -151,7 +151,7 @@ module tile
   assign ring_out_data = ring_out.data;
   assign ring_out_taken = ring_out.taken;
 
-  assign scan_out = 2'b00;
+  assign scan_out = '0;
 
   tile_control u_control (
     .clk            (clk),
