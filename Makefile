@@ -81,7 +81,7 @@ build/tile/scan.hash: build/tile/2_pdn.odb $(FLOW_COMMON) flow/scan_swap.tcl FOR
 build/tile/3_scan.odb: build/tile/scan.hash
 	$(call layout,flow/scan_swap.tcl,build/tile,$(abspath build/tile/2_pdn.odb),3_scan,$(abspath $(TILE_SDC)),,)
 
-build/tile/place.hash: build/tile/3_scan.odb $(TILE_CONSTRAINTS) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl FORCE
+build/tile/place.hash: build/tile/3_scan.odb $(TILE_CONSTRAINTS) $(FLOW_COMMON) flow/place.tcl flow/tap_reach.tcl flow/scan_stitch.tcl FORCE
 	$(call hash_inputs)
 
 build/tile/4_place.odb: build/tile/place.hash
@@ -216,7 +216,7 @@ build/column/scan.hash: build/column/2_pdn.odb $(COLUMN_COMMON) flow/scan_swap.t
 build/column/3_scan.odb: build/column/scan.hash
 	$(call layout,flow/scan_swap.tcl,build/column,$(abspath build/column/2_pdn.odb),3_scan,$(abspath $(COLUMN_SDC)),$(abspath build/tile/tile.lef),$(abspath build/tile/tile_slow.lib))
 
-build/column/place.hash: build/column/3_scan.odb $(COLUMN_CONSTRAINTS) $(COLUMN_COMMON) flow/place.tcl flow/scan_stitch.tcl FORCE
+build/column/place.hash: build/column/3_scan.odb $(COLUMN_CONSTRAINTS) $(COLUMN_COMMON) flow/place.tcl flow/tap_reach.tcl flow/scan_stitch.tcl FORCE
 	$(call hash_inputs)
 
 build/column/4_place.odb: build/column/place.hash

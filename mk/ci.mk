@@ -64,3 +64,4 @@ ci-cases:
 	$(MAKE) --no-print-directory tools-names-case
 	$(MAKE) --no-print-directory budget-rev2-cases
 	$(MAKE) --no-print-directory scan-swap-cases
+	$(MAKE) --no-print-directory tap-reach-cases
