@@ -31,13 +31,19 @@ set_output_delay {*}$ring_clock -max 2200 [get_ports -filter "direction == outpu
 set_output_delay {*}$ring_clock -min 0 [get_ports -filter "direction == output" {ring_in_* ring_out_*}]
 
 # SCAN PORTS
-# Chain 0 runs on clk and chain 1 on ring_clk. Each scan port has half the
-# period of its chain's clock on either side.
-set_input_delay {*}$core_clock -max [expr {$core_period / 2}] [get_ports {scan_in[0]}]
-set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[0]}]
-set_output_delay {*}$core_clock -max [expr {$core_period / 2}] [get_ports {scan_out[0]}]
-set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[0]}]
-set_input_delay {*}$ring_clock -max [expr {$ring_period / 2}] [get_ports {scan_in[1]}]
-set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[1]}]
-set_output_delay {*}$ring_clock -max [expr {$ring_period / 2}] [get_ports {scan_out[1]}]
-set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[1]}]
+# Chains 0 to 15 run on clk and chain 16 on ring_clk. Each scan port has half
+# the period of its chain's clock on either side.
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend core_scan_inputs "scan_in\[$chain\]"
+  lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_clock -max [expr {$core_period / 2}] [get_ports $core_scan_inputs]
+set_input_delay {*}$core_clock -min 0 [get_ports $core_scan_inputs]
+set_output_delay {*}$core_clock -max [expr {$core_period / 2}] [get_ports $core_scan_outputs]
+set_output_delay {*}$core_clock -min 0 [get_ports $core_scan_outputs]
+set_input_delay {*}$ring_clock -max [expr {$ring_period / 2}] [get_ports {scan_in[16]}]
+set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[16]}]
+set_output_delay {*}$ring_clock -max [expr {$ring_period / 2}] [get_ports {scan_out[16]}]
+set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[16]}]

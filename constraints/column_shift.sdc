@@ -15,10 +15,17 @@ source [file join [file dirname [info script]] column.sdc]
 
 # PORTS
 # Every port has half the period of its own domain's clock on either side.
-set core_inputs [get_ports -filter "direction == input" {arr_* net_* scan_in[0]}]
-set core_outputs [get_ports -filter "direction == output" {arr_* net_* scan_out[0]}]
-set ring_inputs [get_ports -filter "direction == input" {ring_in_* ring_out_* scan_in[1]}]
-set ring_outputs [get_ports -filter "direction == output" {ring_in_* ring_out_* scan_out[1]}]
+# Chains 0 to 15 run on clk and chain 16 on ring_clk.
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend core_scan_inputs "scan_in\[$chain\]"
+  lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set core_inputs [get_ports -filter "direction == input" [concat {arr_* net_*} $core_scan_inputs]]
+set core_outputs [get_ports -filter "direction == output" [concat {arr_* net_*} $core_scan_outputs]]
+set ring_inputs [get_ports -filter "direction == input" {ring_in_* ring_out_* scan_in[16]}]
+set ring_outputs [get_ports -filter "direction == output" {ring_in_* ring_out_* scan_out[16]}]
 set_input_delay {*}$core_clock -max [expr {$core_period / 2}] $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max [expr {$core_period / 2}] $core_outputs

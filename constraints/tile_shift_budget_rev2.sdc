@@ -36,7 +36,13 @@ set_input_delay {*}$core_clock -max 5230 [get_ports {scan_in[0]}] ;# 5100.5 at u
 set_input_delay {*}$core_clock -min 35 [get_ports {scan_in[0]}] ;# 90.8 at u_tile0/scan_in[0] (SS), 44.4 at u_tile0/scan_in[0] (FF)
 set_output_delay {*}$core_clock -max 340 [get_ports {scan_out[0]}] ;# 202.8 at u_tile7/scan_out[0]
 set_output_delay {*}$core_clock -min -45 [get_ports {scan_out[0]}] ;# -32.8 at u_tile4/scan_out[0] (SS), -31.6 at u_tile4/scan_out[0] (FF)
-set_input_delay {*}$ring_clock -max 5575 [get_ports {scan_in[1]}] ;# 5071.9 at u_tile0/scan_in[1]
-set_input_delay {*}$ring_clock -min 20 [get_ports {scan_in[1]}] ;# 64.6 at u_tile0/scan_in[1] (SS), 31.8 at u_tile0/scan_in[1] (FF)
-set_output_delay {*}$ring_clock -max 1155 [get_ports {scan_out[1]}] ;# 566.2 at u_tile7/scan_out[1]
-set_output_delay {*}$ring_clock -min -25 [get_ports {scan_out[1]}] ;# -17.7 at u_tile1/scan_out[1] (SS), -10.4 at u_tile1/scan_out[1] (FF)
+
+# Added in run 027 by the rule above, for ports that the rows before did not cover
+set_input_delay {*}$ring_clock -max 5575 [get_ports {scan_in[16]}] ;# 5072.3 at u_tile0/scan_in[16]
+set_input_delay {*}$ring_clock -min 25 [get_ports {scan_in[16]}] ;# 64.1 at u_tile0/scan_in[16] (SS), 30.8 at u_tile0/scan_in[16] (FF)
+set_output_delay {*}$ring_clock -max 800 [get_ports {scan_out[16]}] ;# 296.7 at u_tile7/scan_out[16]
+set_output_delay {*}$ring_clock -min -10 [get_ports {scan_out[16]}] ;# -3.3 at u_tile4/scan_out[16] (SS), -1.9 at u_tile4/scan_out[16] (FF)
+set_input_delay {*}$core_clock -max 5260 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}] ;# 5145.9 at u_tile0/scan_in[8]
+set_input_delay {*}$core_clock -min 35 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}] ;# 84.7 at u_tile0/scan_in[9] (SS), 44.8 at u_tile0/scan_in[9] (FF)
+set_output_delay {*}$core_clock -max 750 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}] ;# 636.3 at u_tile7/scan_out[13]
+set_output_delay {*}$core_clock -min -5 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}] ;# 28.4 at u_tile3/scan_out[8] (SS), 2.6 at u_tile3/scan_out[11] (FF)

@@ -75,9 +75,10 @@ set column_clock_layers M5-M7
 
 # SCAN
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_chains {clk 16 ring_clk 1} ;# clock and number of chains, in chain order
 set scan_band 5.4 ;# height of one serpentine band of a chain
 set scan_leaf_band 10.8 ;# height of one band of leaf centres, once the tree stands
-set scan_port_buffer BUFx3_ASAP7_75t_L ;# at a scan port without one
+set scan_port_buffer BUFx2_ASAP7_75t_L ;# at a scan port without one
 # The flops of the synchronizer wrappers (stage in sync_cell, sync_stage and
 # align_stage in reset_sync) stay plain flops off the chains, because a
 # synchronizer's first stage may feed nothing but its second.

@@ -59,28 +59,56 @@ if {[llength [dict get $slow revisions]] == 0} {
 # A row of the flat report joins the first group whose pattern matches its
 # bus or its port. Brackets in a pattern are literal. The last column names
 # the entry of the tile's sign-off configuration that bounds the group.
-set groups {
-  {ARRAY PORTS}  arr_*        arr_*
-  {GATHER PORTS} gather_*     gather_*
-  {FILL PORTS}   fill_*       fill_*
-  {RING PORTS}   ring_in_*    ring_in_*
-  {RING PORTS}   ring_out_*   ring_out_*
-  {SCAN PORTS}   {scan_in[0]}  {scan_*[0]}
-  {SCAN PORTS}   {scan_out[0]} {scan_*[0]}
-  {SCAN PORTS}   {scan_in[1]}  {scan_*[1]}
-  {SCAN PORTS}   {scan_out[1]} {scan_*[1]}
-}
+# Scan chains 1 to 15 share one group of each direction on clk, and chain 16
+# has its own on ring_clk. A pattern may list several ports. The sign-off
+# binds the first entry that matches a port, so scan_in* and scan_out* come
+# after the entries of chains 0 and 16.
+set chains_on_clk {1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
+set groups [list \
+  {ARRAY PORTS}  arr_*        arr_* \
+  {GATHER PORTS} gather_*     gather_* \
+  {FILL PORTS}   fill_*       fill_* \
+  {RING PORTS}   ring_in_*    ring_in_* \
+  {RING PORTS}   ring_out_*   ring_out_* \
+  {SCAN PORTS}   {scan_in[0]}  {scan_*[0]} \
+  {SCAN PORTS}   {scan_out[0]} {scan_*[0]} \
+  {SCAN PORTS}   {scan_in[16]}  {scan_*[16]} \
+  {SCAN PORTS}   {scan_out[16]} {scan_*[16]} \
+  {SCAN PORTS}   [join [lmap chain $chains_on_clk { set port "scan_in\[$chain\]" }]] scan_in* \
+  {SCAN PORTS}   [join [lmap chain $chains_on_clk { set port "scan_out\[$chain\]" }]] scan_out* \
+]
 set clock_variables {clk core_clock ring_clk ring_clock}
 
+# A row of bits (bus[high:low]) belongs to a group only if every one of its
+# bits does.
 proc group_of {port} {
   regsub {\[[0-9:]+\]$} $port "" bus
-  foreach {title pattern entry} $::groups {
-    set literal [string map {\[ \\\[ \] \\\]} $pattern]
-    if {[string match $literal $bus] || [string match $literal $port]} {
-      return $pattern
+  set names [list $port]
+  if {[regexp {\[(\d+):(\d+)\]$} $port -> high low]} {
+    set names {}
+    for {set bit $low} {$bit <= $high} {incr bit} {
+      lappend names "$bus\[$bit\]"
     }
   }
-  fail "no port group takes $port"
+  set found ""
+  foreach name $names {
+    set group ""
+    foreach {title pattern entry} $::groups {
+      foreach member $pattern {
+        set literal [string map {\[ \\\[ \] \\\]} $member]
+        if {[string match $literal $bus] || [string match $literal $name]} {
+          set group $pattern
+          break
+        }
+      }
+      if {$group ne ""} { break }
+    }
+    if {$group eq "" || ($found ne "" && $group ne $found)} {
+      fail "no port group takes $port"
+    }
+    set found $group
+  }
+  return $found
 }
 
 # A port without a figure is left out only where flat timing found it reached
@@ -199,7 +227,14 @@ dict for {key sides} $needs {
 # the previous file therefore stays wherever its corner's flat figure keeps
 # within it, and only a budget that the figure breaks is derived again, at
 # that corner alone. BUDGET_FRESH=1 starts from the flat figures alone.
+# BUDGET_ADD_ONLY=1 keeps every row of the previous file as it stands, its
+# comment included, and derives only the groups that it has no row for, as
+# for ports that a later change of the tile adds. A kept row that its
+# corner's figure breaks is then reported, not moved, and the run fails.
+set add_only [expr {[info exists env(BUDGET_ADD_ONLY)] && $env(BUDGET_ADD_ONLY) eq "1"}]
 set moved {}
+set kept {}
+set broken {}
 if {[file exists $output] && !([info exists env(BUDGET_FRESH)] && $env(BUDGET_FRESH) eq "1")} {
   set channel [open $output]
   set previous [read $channel]
@@ -219,9 +254,15 @@ if {[file exists $output] && !([info exists env(BUDGET_FRESH)] && $env(BUDGET_FR
     set pattern [expr {$star ne "" ? $star : $literal}]
     set key [list $pattern $direction]
     if {![dict exists $budgets $key]} { continue }
+    dict set kept $key 1
     dict for {need value} $values {
       set figure [lindex [dict get $needs $key $need] 0]
-      if {($need eq "max" && $figure > $value) || ($need ne "max" && $figure < $value)} {
+      set breaks [expr {($need eq "max" && $figure > $value) || ($need ne "max" && $figure < $value)}]
+      if {$breaks && $add_only} {
+        lappend broken "[lindex $key 0] ([lindex $key 1], [dict get {max {setup at SS} slow {hold at SS} fast {hold at FF}} $need]):\
+          $figure at [lindex [dict get $needs $key $need] 1] against $value"
+        dict set budgets $key $need $value
+      } elseif {$breaks} {
         set derived [expr {$need eq "max"
           ? [setup_budget $figure [dict get $setup_margins [dict get $needs $key clock]]] : [hold_budget $figure]}]
         dict set budgets $key $need $derived
@@ -247,13 +288,24 @@ lappend lines "# Hold budgets are set for SS and for FF, each from that corner's
 lappend lines "# $hold_margin ps, and all are rounded outward to $step ps. A budget of the previous derivation stays unless"
 lappend lines "# its corner's flat figure breaks it. Without one, SS takes the FF hold budget unless its own"
 lappend lines "# figure breaks that. Regenerate rather than edit."
+if {$add_only} {
+  if {![info exists previous]} {
+    fail "BUDGET_ADD_ONLY=1 keeps the rows of $output, which was not read"
+  }
+  set lines [list [string trimright $previous "\n"]]
+  set added 0
+}
 set section ""
 set bounds {}
 foreach {title pattern entry} $groups {
   foreach direction {input output} {
     set key [list $pattern $direction]
     if {![dict exists $budgets $key]} { continue }
-    if {$title ne $section} {
+    if {$add_only && ![dict exists $kept $key] && !$added} {
+      set when [expr {[info exists env(BUDGET_RUN)] && $env(BUDGET_RUN) ne "" ? " in run $env(BUDGET_RUN)" : ""}]
+      lappend lines "" "# Added$when by the rule above, for ports that the rows before did not cover"
+      set added 1
+    } elseif {!$add_only && $title ne $section} {
       lappend lines "" "# $title"
       set section $title
     }
@@ -278,15 +330,23 @@ foreach {title pattern entry} $groups {
     }
     set command [expr {$direction eq "input" ? "set_input_delay" : "set_output_delay"}]
     set reference "{*}\$[dict get $clock_variables $clock]"
-    lappend lines "$command $reference -max $max $query ;# [dict get $notes max]"
-    lappend lines "$command $reference -min $min $query ;# [dict get $notes slow], [dict get $notes fast]"
+    if {!$add_only || ![dict exists $kept $key]} {
+      lappend lines "$command $reference -max $max $query ;# [dict get $notes max]"
+      lappend lines "$command $reference -min $min $query ;# [dict get $notes slow], [dict get $notes fast]"
+    }
     dict set bounds $entry $direction [list [tcl::mathfunc::max $slow_min $fast_min] $max]
   }
+}
+if {$add_only && !$added} {
+  puts "budget revision 2: every group has a row already, $output is unchanged"
 }
 set channel [open $output w]
 puts $channel [join $lines "\n"]
 close $channel
 puts "budget revision 2: wrote $output from $folder"
+foreach row $broken {
+  puts "budget revision 2: a kept row is broken: $row"
+}
 
 # SIGN-OFF BOUNDS
 # The port entries of the tile's sign-off configuration that hold the
@@ -294,12 +354,18 @@ puts "budget revision 2: wrote $output from $folder"
 # every corner's -min under the first bound, so that bound is the larger of
 # a group's two minima.
 dict for {entry directions} $bounds {
-  puts ""
-  puts "\[\[timing.port\]\]"
-  puts "name = \"$entry\""
-  puts "modes = \[\"$mode\"\]"
-  dict for {direction range} $directions {
-    lassign $range min max
-    puts [format "%s_ns = \[%s, %s\]" $direction [expr {$min / 1000.0}] [expr {$max / 1000.0}]]
+  foreach name $entry {
+    puts ""
+    puts "\[\[timing.port\]\]"
+    puts "name = \"$name\""
+    puts "modes = \[\"$mode\"\]"
+    dict for {direction range} $directions {
+      lassign $range min max
+      puts [format "%s_ns = \[%s, %s\]" $direction [expr {$min / 1000.0}] [expr {$max / 1000.0}]]
+    }
   }
+}
+if {[llength $broken]} {
+  puts stderr "budget revision 2: [llength $broken] kept budgets broken by their flat figures"
+  exit 1
 }

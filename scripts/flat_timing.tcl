@@ -421,6 +421,54 @@ dict for {revision other} $revision_budgets {
 if {[dict size $budgets] == 0} {
   error "flat timing: $::env(FLAT_TILE_SDC) gives no port budget"
 }
+
+# COVERAGE
+# Every tile port needs a budget of each side in some revision, but for the
+# clocks, the ports that case analysis holds and those that a maximum delay
+# bounds from them (the resets and the strap). A port that only another
+# revision covers is timed on that revision's clock, and its row fails for
+# want of a budget in the revision in force.
+set exempt {}
+foreach command $tile_commands {
+  set name [lindex $command 0]
+  if {$name eq "set_max_delay"} {
+    set at [lsearch -exact $command -from]
+    if {$at < 0} { continue }
+    set query [lindex $command $at+1]
+  } elseif {$name in {create_clock set_case_analysis}} {
+    set query [lindex $command end]
+  } else {
+    continue
+  }
+  if {[is_query $query] && [lindex $query 1] in $port_queries} {
+    foreach bit [query_ports $query $directions] {
+      dict set exempt $bit 1
+    }
+  }
+}
+set uncovered {}
+set timed_budgets $budgets
+dict for {bit direction} $directions {
+  if {[dict exists $exempt $bit]} { continue }
+  foreach side {max min} {
+    if {[dict exists $budgets $bit $side]} { continue }
+    set clock ""
+    dict for {revision other} $revision_budgets {
+      if {[dict exists $other $bit $side]} {
+        set clock [lindex [dict get $other $bit $side] 0]
+      }
+    }
+    if {$clock eq ""} {
+      lappend uncovered "$bit ([dict get {max setup min hold} $side])"
+    } else {
+      dict set timed_budgets $bit $side [list $clock -]
+    }
+  }
+}
+if {[llength $uncovered] > 0} {
+  error "flat timing: no budget revision covers [llength $uncovered] tile port sides, first\
+    [join [lrange $uncovered 0 3] {, }]"
+}
 dict for {name period} $tile_periods {
   set clock [get_clocks -quiet $name]
   if {$clock eq "" || abs([get_property $clock period] - $period) > 0.01} {
@@ -500,8 +548,8 @@ foreach side $session_sides {
   set unclocked_pins {}
   foreach tile $tiles {
     dict for {bit direction} $directions {
-      if {![dict exists $budgets $bit $side]} { continue }
-      lassign [dict get $budgets $bit $side] clock budget
+      if {![dict exists $timed_budgets $bit $side]} { continue }
+      lassign [dict get $timed_budgets $bit $side] clock budget
       set pin [get_pins $tile/$bit]
       set inner [get_nets -quiet $tile/$bit]
       if {$inner eq ""} {
@@ -578,13 +626,13 @@ foreach side $session_sides {
   # as if it were clocked, and the report says so.
   set groups {}
   dict for {bit direction} $directions {
-    if {![dict exists $budgets $bit $side]} { continue }
+    if {![dict exists $timed_budgets $bit $side]} { continue }
     regsub {\[\d+\]$} $bit "" bus
     set values [lmap revision $labels {
       expr {[dict exists $revision_budgets $revision $bit $side]
         ? [lindex [dict get $revision_budgets $revision $bit $side] 1] : "-"}
     }]
-    dict lappend groups [list $bus $direction [lindex [dict get $budgets $bit $side] 0] $values] $bit
+    dict lappend groups [list $bus $direction [lindex [dict get $timed_budgets $bit $side] 0] $values] $bit
   }
 
   set rows {}
@@ -623,7 +671,7 @@ foreach side $session_sides {
     }
     dict set row used [ps $used]
     dict set row margins $margins
-    dict set row within [expr {[lindex $margins end] >= 0 ? "yes" : "no"}]
+    dict set row within [expr {[is_time [lindex $margins end]] && [lindex $margins end] >= 0 ? "yes" : "no"}]
     dict set row context $context
     dict set row time [ps $time]
     dict set row slack [ps [lindex $worst_slack 0]]
@@ -739,6 +787,7 @@ if {$corner eq "fast"} {
   set slow_hold [dict get $slow hold]
   set checks [list $slow "setup at SS" $slow_hold "hold at SS" $fast "hold at FF"]
   set over {}
+  set unbudgeted {}
   set over_counts [dict create {*}[concat {*}[lmap revision $labels { list $revision 0 }]]]
   foreach {session check} $checks title {"Setup at the slow corner" "Hold at the slow corner" "Hold at the fast corner"} {
     set notes {}
@@ -764,6 +813,9 @@ if {$corner eq "fast"} {
             lappend over [list $margin [dict get $row port] $check]
           }
         }
+      }
+      if {$judged && [lindex [dict get $row budgets] end] eq "-" && [dict get $row used] ne "-"} {
+        lappend unbudgeted "[dict get $row port] ($check)"
       }
     }
     foreach note $notes {
@@ -842,6 +894,9 @@ if {$corner eq "fast"} {
   set failures {}
   if {$judged && [dict get $over_counts $in_force] > 0} {
     lappend failures "[dict get $over_counts $in_force] port budgets of revision $in_force exceeded"
+  }
+  if {[llength $unbudgeted] > 0} {
+    lappend failures "[llength $unbudgeted] rows without a budget in revision $in_force ([join [lrange $unbudgeted 0 3] {, }])"
   }
   set negative {}
   foreach {session check} $checks {

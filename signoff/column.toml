@@ -35,19 +35,24 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
-# Scan chain 0 runs on clk and chain 1 on ring_clk. In func each scan port has
-# half the period of its chain's clock on either side.
+# Scan chains 0 to 15 run on clk and chain 16 on ring_clk. In func each scan
+# port has half the period of its chain's clock on either side. The first
+# entry that matches a port binds, so chain 16 comes first.
 [[timing.port]]
-name = "scan_*[0]"
-modes = ["func"]
-input_ns = [0.0, 0.555]
-output_ns = [0.0, 0.555]
-
-[[timing.port]]
-name = "scan_*[1]"
+name = "scan_*[16]"
 modes = ["func"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.555]
 
 # In shift every port has half of the 10 ns period on either side.
 [[timing.port]]

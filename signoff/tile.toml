@@ -55,7 +55,8 @@ name = "ring_out_*"
 modes = ["func"]
 output_ns = [-0.015, 2.005]
 
-# Scan chain 0 runs on clk and chain 1 on ring_clk.
+# Scan chains 0 to 15 run on clk and chain 16 on ring_clk. The first entry
+# that matches a port binds, so scan_in* and scan_out* come last.
 [[timing.port]]
 name = "scan_*[0]"
 modes = ["func"]
@@ -63,10 +64,20 @@ input_ns = [0.035, 0.785]
 output_ns = [-0.045, 0.34]
 
 [[timing.port]]
-name = "scan_*[1]"
+name = "scan_*[16]"
 modes = ["func"]
-input_ns = [0.02, 3.075]
-output_ns = [-0.025, 1.155]
+input_ns = [0.025, 3.075]
+output_ns = [-0.01, 0.8]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.035, 0.815]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [-0.005, 0.75]
 
 # Revision 2 of the shift budgets, from the flat run of that mode. The array
 # ports and scan inputs carry the column's half-period port delays and its
@@ -106,10 +117,20 @@ input_ns = [0.035, 5.23]
 output_ns = [-0.045, 0.34]
 
 [[timing.port]]
-name = "scan_*[1]"
+name = "scan_*[16]"
 modes = ["shift"]
-input_ns = [0.02, 5.575]
-output_ns = [-0.025, 1.155]
+input_ns = [0.025, 5.575]
+output_ns = [-0.01, 0.8]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.035, 5.26]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [-0.005, 0.75]
 
 # CROSSINGS
 [[crossing]]

@@ -29,16 +29,33 @@ clock_tree_even
 # the tile, so that a scan path launches and captures on one leaf.
 source [file join [file dirname [info script]] .. scan_stitch.tcl]
 
-# SCAN HOPS
-# Each tile's scan_out[0] drives the next tile's scan_in[0] over a bare wire
-# across the channel, so the hold of that hop rests on the skew between the
-# two tiles alone. At SS that left the hop from u_tile3 0.2 ps short of the
-# tile's output minimum in func. A buffer on each hop holds it apart, at no
-# cost to the chain at the shift clock.
-for {set k 1} {$k < $tile_count} {incr k} {
-  insert_buffer -load_pins [get_pins "u_tile$k/scan_in\[0\]"] -buffer_cell $scan_hop_buffer \
-    -buffer_name scan_hop_$k -net_name scan_hop_net_$k
+# TILE HOPS
+# Each tile's ring_out and scan_out pins drive the next tile's ring_in and
+# scan_in pins over a bare wire across the channel, so the hold of such a hop
+# rests on the skew between the two tiles alone. At SS that left a clk scan
+# hop 0.2 ps short of the tile's output minimum in func (run 026), and the
+# ring hops from u_tile2 6.6 ps short in run 027. The column's scan inputs
+# reach u_tile0 from their port buffers, 3.3 ps short of the tile's input
+# minimum at FF in run 027. A hold cell in front of every ring_in and scan_in
+# pin of a tile, about 30 ps at FF and 60 ps at SS, holds them apart, at no
+# cost to the ring at 5 ns or the chains at the shift clock, and it widens
+# the tile's scan budgets of revision 2, so that the tile pads none of its
+# scan ports.
+unset_dont_use [get_lib_cells $tile_hop_buffer]
+set hops 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} { continue }
+    set pin [[$iterm getMTerm] getName]
+    if {![string match ring_in_* $pin] && ![string match scan_in* $pin]} { continue }
+    insert_buffer -load_pins [get_pins "[$inst getName]/$pin"] -buffer_cell $tile_hop_buffer \
+      -buffer_name tile_hop_$hops -net_name tile_hop_net_$hops
+    incr hops
+  }
 }
+set_dont_use [get_lib_cells $tile_hop_buffer]
+puts "tile hops: $hops hold cells in front of the tiles' ring and scan inputs"
 
 estimate_parasitics -placement
 repair_timing -setup

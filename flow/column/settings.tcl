@@ -16,8 +16,8 @@ set column_min_row_width 1.0
 # 57 um segment of the ring trunk reached 65.4 ps at SS.
 set clock_buffer_distance 50.0
 
-# SCAN
-set scan_hop_buffer BUFx2_ASAP7_75t_L
+# TILE HOPS
+set tile_hop_buffer HB4xp67_ASAP7_75t_L
 
 # ROUTING
 # The global router counts every track, and the detailed router could not
