@@ -29,8 +29,9 @@ pass or a skip.
    * - ``scan-tile``, ``scan-column``
      - the placed, scan-stitched tile netlist, and for the column its
        netlist with the tile's
-     - every chain delivers the pattern after exactly its traced length, with
-       its traced inversion
+     - every chain is whole, on its planned clock and no longer than planned,
+       the ``clk`` chains are balanced, and every chain delivers the pattern
+       after exactly its traced length, with its traced inversion
    * - ``targets-tile``, ``targets-column``
      - the newest DEF of the level that is not older than its placement, the
        flow's settings and each level's sign-off report
@@ -95,16 +96,49 @@ Scan shift simulation
 ``scan_in[c]`` to ``scan_out[c]``. It passes through buffers and inverters,
 counts the scan flops, enters a hardened tile at its ``scan_in[c]`` pin and
 leaves at its ``scan_out[c]`` pin, and keeps the parity of the chain from the
-inverted flop outputs and the inverters. It fails when a chain breaks,
-branches or loops, or when a scan flop of the top module is on no chain. The
-number of chains is read from the package (``SCAN_CHAINS``).
+inverted flop outputs and the inverters. Each tile chain is traced once and
+counted in all eight instances. The clock pin of every scan flop is followed
+back through buffers, inverters, the ``CLK`` pin of clock gates and the
+tile's clock pins to a port of the top module.
+
+The number of chains is read from the package (``SCAN_CHAINS``) and the plan
+is given to the tracer in ``mk/checks.mk``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - rule
+     - tile
+     - column
+   * - clock
+     - chains 0 to 15 on ``clk``, chain 16 on ``ring_clk``
+     - the same
+   * - balance of the ``clk`` chains
+     - at most one flop between the longest and the shortest
+     - the longest at most 1% longer than the shortest
+   * - ceiling
+     - none
+     - 2,240 flops a chain
+
+The tracer fails when a chain breaks, branches or loops, when it reaches
+another chain's ``scan_out`` pin or enters a tile at another chain's
+``scan_in`` pin, when it holds no flop, and when a scan flop of the top
+module or of the tile is on no chain. It also fails when a chain has flops
+on more than one clock, when its clock is not the planned one, when a clock
+path stops at a cell that is not a buffer, inverter or clock gate, and on
+any rule of the table above. Every failure is printed, and the chain file
+for the bench is written only when there is none.
 
 ``tb/scan_tb.sv`` then holds ``scan_en`` and ``scan_mode`` at 1 and the
-resets inactive, and shifts both chains at 100 MHz on both clocks. It drives
-0011 repeated for the chain's length plus 16 cycles, then a single one
-followed by zeros for as long again. Every sample from the chain's length on
-must equal the bit driven that many cycles earlier, inverted where the parity
-says so, and the single one must come out after exactly the traced length.
+resets inactive, and shifts every chain at 100 MHz, with ``clk`` and
+``ring_clk`` driven by the same bench clock. It drives 0011 repeated for
+the chain's length plus 16 cycles, then a single one followed by zeros for
+as long again. Every sample from the chain's length on must equal the bit
+driven that many cycles earlier, inverted where the parity says so, and the
+single one must come out after exactly the traced length. A chain that runs
+from ``clk`` flops into ``ring_clk`` flops shifts clean on the single bench
+clock, so only the tracer's clock rule finds it.
 
 The column chains run through the tile netlist eight times, so both netlists
 are read together. The run is zero-delay, which judges connection and clock
@@ -172,14 +206,26 @@ SS and another for FF. ``BUDGET_FRESH=1`` starts anew, from the FF hold
 figures, with an SS value of its own only where the SS figure breaks the FF
 one. The generator stops on a line of the previous file that it cannot
 read, and on a run without SS hold figures. ``make budget-rev2-cases``,
-which CI runs, holds it to these rules.
+which CI runs, holds it to these rules. With ``BUDGET_ADD_ONLY=1`` every row
+of the previous file stays as it stands, and only ports without a row gain
+one, by the same rule. A kept row that its flat figure breaks is then
+reported and the generator fails; it was seen to do so on the layouts of run
+027, on ``gather_*`` outputs 0.5 ps over at SS.
+
+Every tile port must have a budget of each side in some revision, but for
+the clock ports, the ports that case analysis holds and the ports that a
+maximum delay bounds from them (the resets and ``tile_id``). A port that only
+another revision covers is timed on that revision's clock, and its row
+fails for want of a budget in the revision in force, so that the generator
+can still derive it from the run.
 
 It fails on negative setup slack or hold slack at either corner, on a port over its budget in the
 revision in force (revision 2), on a tile pin that the tile's SDC constrains
 but flat timing leaves untimed, on a net without parasitics, on a constraint
 that matches nothing, on a tile constraint that it does not read, on tile
 constraints that never read the revision variable or give no budget at the
-session's corner, and on a missing input.
+session's corner, on a port that no revision covers or that the revision in
+force leaves without a budget, and on a missing input.
 
 Liberty views
 -------------
@@ -278,20 +324,48 @@ Bad inputs
        tie cell that drives only a gate) and ``scan_swap_enable_good.v``
        (a gate enabled by ``scan_en``) must pass, and the last two stopped
        the stage before release 1.2
+   * - ``tap_reach_bad.def``, ``tap_reach_good.def``
+     - ``tap-reach-cases``
+     - the placement stage's tap check stops on exactly four cells: one
+       30.024 um from its taps, one with a tap below it only, one in the top
+       row and one whose tap above lies across a cut in both rows. The good
+       DEF, the same with five more taps, must pass. Eight of its cells are
+       served only through the rows above and below, three of them past a
+       row cut that the tap's or the cell's own row piece spans
    * - ``xcheck_reset_open.sv``, in place of the reset synchronizer
      - ``xcheck-cases``
      - the aligned reset never asserts, so valid, credit and ready outputs
        stay unknown
-   * - ``scan_good.v``
+   * - ``scan_good.v``, ``scan_column_good.v``
      - ``scan-cases``
-     - must pass: three flops on ``clk`` (one behind a clock gate, one after
-       an inverter) and two on ``ring_clk``
+     - must trace and shift clean with three chains (0 and 1 on ``clk``, 2 on
+       ``ring_clk``). The tile has three and two flops on ``clk`` (one behind
+       a clock gate, one after an inverter, two behind a clock buffer) and
+       two on ``ring_clk``. The column holds two such tiles and flops of its
+       own, seven flops on each ``clk`` chain
    * - ``scan_gated_bad.v``
      - ``scan-cases``
      - its clock gate is shut in shift, so the pattern never arrives
    * - ``scan_open_bad.v``
      - ``scan-cases``
      - a scan input is tied low, so tracing stops with "chain breaks"
+   * - ``scan_joined_bad.v``
+     - ``scan-cases``
+     - a ``ring_clk`` flop ends ``clk`` chain 1, so the tracer fails with
+       "chain 1 has flops on more than one clock"
+   * - ``scan_swapped_bad.v``
+     - ``scan-cases``
+     - ``scan_out[0]`` and ``scan_out[1]`` are swapped, so the tracer fails
+       with "tile chain 0 reaches scan_out[1] instead of scan_out[0]"
+   * - ``scan_unbalanced_bad.v``
+     - ``scan-cases``
+     - the ``clk`` chains hold four flops and one, which fails the rule of
+       one flop and the rule of 1%
+   * - ``scan_good.v`` with chain 1 planned on ``ring_clk``,
+       ``scan_column_good.v`` with a ceiling of six flops
+     - ``scan-cases``
+     - "chain 1 is on clk, the plan puts it on ring_clk", and "chain 0
+       holds 7 flops, more than the ceiling of 6"
    * - ``targets_tile_bad.def`` with ``targets_ir_bad.json``
      - ``targets-cases``
      - half the cells SLVT, a signal wire on M7 and a tile drop of 2.4%. Its
@@ -338,6 +412,11 @@ Bad inputs
      - ``flat-timing-cases``
      - the first must pass with revision 1 over and revision 2 within
        budget; in the second, revision 2 is over
+   * - ``flat_uncovered_tile.sdc``, ``flat_added_tile.sdc``
+     - ``flat-timing-cases``
+     - in the first no revision budgets ``data_out``, and the run stops; in
+       the second only revision 1 does, and the three rows of ``data_out``
+       fail for want of a budget in revision 2
    * - ``flat_shift_tile.sdc`` with its two revisions
      - ``flat-timing-cases``
      - revision 2 of the shift budgets is 6 ps short of the launch

@@ -78,7 +78,7 @@ xcheck-tile-netlist: $(CELL_MODELS)
 	$(call need,$(TILE_NETLIST),place-tile)
 	@mkdir -p $(XCHECK_OUT)
 	cp $(TILE_NETLIST) $(XCHECK_OUT)/tile_netlist.v
-	$(call expect_pass,xcheck_tile_tb,$(XCHECK_OUT)/tile_netlist.v $(XCHECK_CELLS) tb/xcheck_tile_tb.sv,$(XCHECK_OUT)/tile_netlist.log,,,XCHECK)
+	$(call expect_pass,xcheck_tile_tb,$(CHECK_PACKAGE) $(XCHECK_OUT)/tile_netlist.v $(XCHECK_CELLS) tb/xcheck_tile_tb.sv,$(XCHECK_OUT)/tile_netlist.log,,,XCHECK)
 
 # The column's netlist runs with the tile's netlist in all eight places.
 xcheck-column-netlist: $(CELL_MODELS)
@@ -97,14 +97,21 @@ xcheck-cases: $(CELL_MODELS)
 SCAN_OUT := $(CHECKS_OUT)/scan
 SCAN_SOURCES := $(CHECK_PACKAGE) $(CHECK_MACRO_MODELS) $(CELL_MODELS) tb/scan_tb.sv
 
-# $(call trace_chains,netlists,top,chain file)
-trace_chains = python3 scripts/scan_chains.py $(addprefix --netlist ,$(1)) --top $(2) --chains $(CHECK_CHAINS) --out $(3)
+# Chains 0 to 15 shift on clk and chain 16 on ring_clk. A tile's clk chains
+# may differ by one flop, and the column's by 1% of the shortest, with none
+# over 2,240 flops.
+SCAN_PLAN := --chains $(CHECK_CHAINS) --clock clk:0-15 --clock ring_clk:16
+SCAN_PLAN_TILE := $(SCAN_PLAN) --balance-flops 1
+SCAN_PLAN_COLUMN := $(SCAN_PLAN) --balance-percent 1 --max-flops 2240
+
+# $(call trace_chains,netlists,top,chain file,plan)
+trace_chains = python3 scripts/scan_chains.py $(addprefix --netlist ,$(1)) --top $(2) $(4) --out $(3)
 
 scan-tile: $(CELL_MODELS)
 	$(call need,$(TILE_NETLIST),place-tile)
 	@mkdir -p $(SCAN_OUT)/tile
 	cp $(TILE_NETLIST) $(SCAN_OUT)/tile/tile.v
-	$(call trace_chains,$(SCAN_OUT)/tile/tile.v,tile,$(SCAN_OUT)/tile/chains.txt)
+	$(call trace_chains,$(SCAN_OUT)/tile/tile.v,tile,$(SCAN_OUT)/tile/chains.txt,$(SCAN_PLAN_TILE))
 	$(call expect_pass,scan_tb,$(SCAN_OUT)/tile/tile.v $(SCAN_SOURCES),$(SCAN_OUT)/tile/shift.log,SCAN_TOP=tile,chains=$(SCAN_OUT)/tile/chains.txt,SCAN)
 
 # The column's chains run through the eight tiles, so both netlists are read.
@@ -114,19 +121,66 @@ scan-column: $(CELL_MODELS)
 	@mkdir -p $(SCAN_OUT)/column
 	cp $(COLUMN_NETLIST) $(SCAN_OUT)/column/column.v
 	cp $(TILE_NETLIST) $(SCAN_OUT)/column/tile.v
-	$(call trace_chains,$(SCAN_OUT)/column/column.v $(SCAN_OUT)/column/tile.v,column,$(SCAN_OUT)/column/chains.txt)
+	$(call trace_chains,$(SCAN_OUT)/column/column.v $(SCAN_OUT)/column/tile.v,column,$(SCAN_OUT)/column/chains.txt,$(SCAN_PLAN_COLUMN))
 	$(call expect_pass,scan_tb,$(SCAN_OUT)/column/column.v $(SCAN_OUT)/column/tile.v $(SCAN_SOURCES),$(SCAN_OUT)/column/shift.log,SCAN_TOP=column,chains=$(SCAN_OUT)/column/chains.txt,SCAN)
 
-# A small netlist shifts clean, the same with a clock gate shut in shift must
-# fail in simulation, and one with an open scan input must fail in tracing.
+# The cases have three chains, 0 and 1 on clk and 2 on ring_clk, and the
+# bench is built for that width. The good tile and the column of two such
+# tiles must trace and shift clean. The tile with its clock gate shut in
+# shift must fail in simulation. The others must stop the tracer on their
+# own message, and so must the good netlists against a plan that puts chain
+# 1 on ring_clk and a ceiling one flop below the column's chains.
+SCAN_CASES_OUT := $(SCAN_OUT)/cases
+SCAN_CASE_PLAN := --chains 3 --clock clk:0-1 --clock ring_clk:2
+SCAN_CASE_BENCH := SCAN_CHAIN_COUNT=3
+
+# $(call scan_case_fails,name,netlists,top,plan,message)
+define scan_case_fails
+	@! $(call trace_chains,$(2),$(3),$(SCAN_CASES_OUT)/$(1).txt,$(4)) > $(SCAN_CASES_OUT)/$(1).log \
+	  || { cat $(SCAN_CASES_OUT)/$(1).log; echo "scan case $(1) passed where it should fail"; exit 1; }
+	@grep -qF -e '$(strip $(5))' $(SCAN_CASES_OUT)/$(1).log \
+	  || { cat $(SCAN_CASES_OUT)/$(1).log; echo "scan case $(1) failed, but not on the line"; echo '$(strip $(5))'; exit 1; }
+	@echo "scan case $(1) fails as it should: $$(grep -m1 -F -e '$(strip $(5))' $(SCAN_CASES_OUT)/$(1).log)"
+endef
+
 scan-cases: $(CELL_MODELS)
-	@mkdir -p $(SCAN_OUT)/cases
-	$(call trace_chains,tests/cases/scan_good.v,tile,$(SCAN_OUT)/cases/good.txt)
-	$(call expect_pass,scan_tb,tests/cases/scan_good.v $(SCAN_SOURCES),$(SCAN_OUT)/cases/good.log,SCAN_TOP=tile,chains=$(SCAN_OUT)/cases/good.txt,SCAN)
-	$(call trace_chains,tests/cases/scan_gated_bad.v,tile,$(SCAN_OUT)/cases/gated_bad.txt)
-	$(call expect_fail,scan_tb,tests/cases/scan_gated_bad.v $(SCAN_SOURCES),$(SCAN_OUT)/cases/gated_bad.log,SCAN_TOP=tile,chains=$(SCAN_OUT)/cases/gated_bad.txt,SCAN)
-	! $(call trace_chains,tests/cases/scan_open_bad.v,tile,$(SCAN_OUT)/cases/open_bad.txt) > $(SCAN_OUT)/cases/open_bad.log
-	grep 'FAIL: chain breaks' $(SCAN_OUT)/cases/open_bad.log
+	@rm -rf $(SCAN_CASES_OUT) && mkdir -p $(SCAN_CASES_OUT)
+	$(call trace_chains,tests/cases/scan_good.v,tile,$(SCAN_CASES_OUT)/good.txt,$(SCAN_CASE_PLAN) --balance-flops 1)
+	$(call expect_pass,scan_tb,tests/cases/scan_good.v $(SCAN_SOURCES),$(SCAN_CASES_OUT)/good.log,SCAN_TOP=tile $(SCAN_CASE_BENCH),\
+	  chains=$(SCAN_CASES_OUT)/good.txt,SCAN)
+	$(call trace_chains,tests/cases/scan_column_good.v tests/cases/scan_good.v,column,$(SCAN_CASES_OUT)/column_good.txt,\
+	  $(SCAN_CASE_PLAN) --balance-percent 1 --max-flops 7)
+	$(call expect_pass,scan_tb,tests/cases/scan_column_good.v tests/cases/scan_good.v $(SCAN_SOURCES),$(SCAN_CASES_OUT)/column_good.log,\
+	  SCAN_TOP=column $(SCAN_CASE_BENCH),chains=$(SCAN_CASES_OUT)/column_good.txt,SCAN)
+	$(call trace_chains,tests/cases/scan_gated_bad.v,tile,$(SCAN_CASES_OUT)/gated_bad.txt,$(SCAN_CASE_PLAN) --balance-flops 1)
+	$(call expect_fail,scan_tb,tests/cases/scan_gated_bad.v $(SCAN_SOURCES),$(SCAN_CASES_OUT)/gated_bad.log,SCAN_TOP=tile $(SCAN_CASE_BENCH),\
+	  chains=$(SCAN_CASES_OUT)/gated_bad.txt,SCAN)
+	$(call scan_case_fails,open_bad,tests/cases/scan_open_bad.v,tile,$(SCAN_CASE_PLAN),FAIL: chain breaks at net s4 of tile chain 2)
+	$(call scan_case_fails,joined_bad,tests/cases/scan_joined_bad.v,tile,$(SCAN_CASE_PLAN),FAIL: chain 1 has flops on more than one clock: clk (2 flops$(comma) first core.d$$_DFF_P_)$(comma) ring_clk (1 flop$(comma) first ring.a$$_DFF_P_))
+	$(call scan_case_fails,swapped_bad,tests/cases/scan_swapped_bad.v,tile,$(SCAN_CASE_PLAN),FAIL: tile chain 0 reaches scan_out[1] instead of scan_out[0])
+	$(call scan_case_fails,unbalanced_bad,tests/cases/scan_unbalanced_bad.v,tile,$(SCAN_CASE_PLAN) --balance-flops 1,\
+	  FAIL: the clk chains differ by 3 flops (chain 1 holds 1$(comma) chain 0 holds 4)$(comma) more than 1)
+	$(call scan_case_fails,unbalanced_percent_bad,tests/cases/scan_unbalanced_bad.v,tile,$(SCAN_CASE_PLAN) --balance-percent 1,\
+	  FAIL: the clk chains differ by 300.00% (chain 1 holds 1$(comma) chain 0 holds 4)$(comma) more than 1%)
+	$(call scan_case_fails,plan_bad,tests/cases/scan_good.v,tile,--chains 3 --clock clk:0 --clock ring_clk:1-2,\
+	  FAIL: chain 1 is on clk$(comma) the plan puts it on ring_clk)
+	$(call scan_case_fails,ceiling_bad,tests/cases/scan_column_good.v tests/cases/scan_good.v,column,$(SCAN_CASE_PLAN) --max-flops 6,\
+	  FAIL: chain 0 holds 7 flops$(comma) more than the ceiling of 6)
+	@echo "scan-cases: the good netlists pass and every bad case fails on its own message"
+
+# SCAN WIRE
+# Pin-to-pin length of every scan connection of the routed tile and column,
+# chain by chain, for the run records. The column's figure leaves out the
+# chains' runs inside the tiles.
+.PHONY: scan-wire
+scan-wire:
+	@mkdir -p $(SCAN_OUT)/wire
+	@for level in tile column; do \
+	  test -f build/$$level/8_final.odb || { echo "scan wire: build/$$level/8_final.odb is missing"; exit 1; }; \
+	  SCAN_WIRE_DB=build/$$level/8_final.odb $(call check_timing,scripts/scan_wire.tcl,$(SCAN_OUT)/wire/$$level.log) \
+	    || { tail -3 $(SCAN_OUT)/wire/$$level.log; exit 1; }; \
+	  grep -h 'scan wire: [a-z]' $(SCAN_OUT)/wire/$$level.log; \
+	done
 
 # TARGETS
 TARGET_LEFS = $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef \
@@ -210,7 +264,9 @@ $(FLAT_MODES:%=flat-timing-%): flat-timing-%:
 
 # Revision 2 of the tile's budgets is written for each mode from its latest
 # run, whatever its verdict, so that it can follow a changed layout.
-# BUDGET_RUN names the run in the files' headers.
+# BUDGET_RUN names the run in the files' headers. With BUDGET_ADD_ONLY=1 in
+# the environment every row already there stays as it stands, and only ports
+# without a row gain one.
 BUDGET_REV2_func := constraints/tile_budget_rev2.sdc
 BUDGET_REV2_shift := constraints/tile_shift_budget_rev2.sdc
 BUDGET_RUN ?=
@@ -286,6 +342,13 @@ flat-timing-cases: budget-rev2-cases
 	! $(call flat_timing,$(FLAT_CASE_NETLIST),$(FLAT_CASE_NETLIST),$(FLAT_CASE_SPEF),tests/cases/flat_bad_tile.spef,tests/cases/flat_budget.sdc,\
 	  tests/cases/flat_corner_unread_tile.sdc,$(FLAT_CASES_OUT)/corner_unread,1 2)
 	grep 'flat_corner_unread_tile.sdc at the slow corner: key "slow" not known' $(FLAT_CASES_OUT)/corner_unread/flat_slow.log
+	! $(call flat_timing,$(FLAT_CASE_NETLIST),$(FLAT_CASE_NETLIST),$(FLAT_CASE_SPEF),tests/cases/flat_bad_tile.spef,tests/cases/flat_budget.sdc,\
+	  tests/cases/flat_uncovered_tile.sdc,$(FLAT_CASES_OUT)/uncovered,1 2)
+	grep 'no budget revision covers 2 tile port sides, first data_out (setup), data_out (hold)' $(FLAT_CASES_OUT)/uncovered/flat_slow.log
+	! $(call flat_timing,$(FLAT_CASE_NETLIST),$(FLAT_CASE_NETLIST),$(FLAT_CASE_SPEF),tests/cases/flat_bad_tile.spef,tests/cases/flat_budget.sdc,\
+	  tests/cases/flat_added_tile.sdc,$(FLAT_CASES_OUT)/added,1 2)
+	grep -E '^data_out +output +clk +200 +- .* FAIL ' $(FLAT_CASES_OUT)/added/flat_budget.rpt
+	grep 'FAIL, 3 rows without a budget in revision 2 (data_out (setup at SS)' $(FLAT_CASES_OUT)/added/flat_fast.log
 	! tclsh scripts/budget_rev2.tcl $(FLAT_CASES_OUT)/budget $(FLAT_CASES_OUT)/budget/rev2.sdc 2> $(FLAT_CASES_OUT)/budget/rev2.log
 	grep 'read no budget revisions' $(FLAT_CASES_OUT)/budget/rev2.log
 	! tclsh scripts/budget_rev2.tcl $(FLAT_CASES_OUT)/revision $(FLAT_CASES_OUT)/revision/rev2.sdc 2> $(FLAT_CASES_OUT)/revision/rev2.log

@@ -12,16 +12,19 @@ module tile (clk,
  input ring_rst_n;
  input scan_en;
  input scan_mode;
- input [1:0] scan_in;
- output [1:0] scan_out;
+ input [2:0] scan_in;
+ output [2:0] scan_out;
 
  wire gated_clk;
+ wire leaf_clk;
  wire s0;
  wire s1;
  wire s2;
  wire s3;
  wire s4;
  wire s5;
+ wire s6;
+ wire s7;
  wire d0;
 
  BUFx2_ASAP7_75t_L input0 (.A(scan_in[0]),
@@ -47,11 +50,23 @@ module tile (clk,
     .QN(d0),
     .SE(scan_en),
     .SI(s3));
+ BUFx4_ASAP7_75t_L clock_leaf (.A(clk),
+    .Y(leaf_clk));
+ SDFHx1_ASAP7_75t_L \core.d$_DFF_P_  (.CLK(leaf_clk),
+    .D(s7),
+    .QN(s6),
+    .SE(scan_en),
+    .SI(scan_in[1]));
+ SDFHx1_ASAP7_75t_L \core.e$_DFF_P_  (.CLK(leaf_clk),
+    .D(s6),
+    .QN(s7),
+    .SE(scan_en),
+    .SI(s6));
  SDFHx1_ASAP7_75t_L \ring.a$_DFF_P_  (.CLK(ring_clk),
     .D(s5),
     .QN(s4),
     .SE(scan_en),
-    .SI(scan_in[1]));
+    .SI(scan_in[2]));
  SDFHx1_ASAP7_75t_L \ring.b$_DFF_P_  (.CLK(ring_clk),
     .D(s4),
     .QN(s5),
@@ -59,5 +74,6 @@ module tile (clk,
     .SI(s4));
  TAPCELL_ASAP7_75t_L tap0 ();
  assign scan_out[0] = d0;
- assign scan_out[1] = s5;
+ assign scan_out[1] = s7;
+ assign scan_out[2] = s5;
 endmodule

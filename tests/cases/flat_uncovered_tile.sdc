@@ -1,0 +1,10 @@
+create_clock -name clk -period 1500 [get_ports clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Neither revision gives data_out a budget.
+if {![info exists budget_revision]} {
+  set budget_revision 2
+}
+set_input_delay -clock clk -max 120 [get_ports data_in]
+set_input_delay -clock clk -min 0 [get_ports data_in]
