@@ -487,9 +487,13 @@ def check_column(report, design, sites, macros):
         if not low <= y <= high:
             astray.append("%s at y %.1f" % (name, y))
     report.item("arr_tile_order", not astray, "; ".join(astray[:4]) or "every arr_ bit beside its tile")
-    south = [n for n, p in design["pins"].items() if n.startswith(("ring_in_", "ring_out_", "scan_")) and p["location"]
+    # The clk chains' scan_out pins follow their chains' last registers up
+    # the west edge, so only the ring and the scan inputs and controls are
+    # held to the south end.
+    south = [n for n, p in design["pins"].items() if n.startswith(("ring_in_", "ring_out_", "scan_"))
+             and not n.startswith("scan_out") and p["location"]
              and p["location"][1] > (design["die"][1] + design["die"][3]) / 2]
-    report.item("ring_south_end", not south, "; ".join(south[:4]) or "ring and scan pins in the south half")
+    report.item("ring_south_end", not south, "; ".join(south[:4]) or "ring and scan input pins in the south half")
 
     check_chains(report, design, macros, level="column")
 
