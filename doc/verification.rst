@@ -81,7 +81,8 @@ not a multiple of 1.111 ns its edges drift across the core cycle by about
 1 ps every 10 ns. Both resets first assert at 2 ns from whatever state the
 design started in, and no output is judged until three core cycles later. The
 bench keeps its own random generator, so a run repeats exactly in every
-simulator. A watchdog ends every run at 400 us of simulated time. A reset in
+simulator. A watchdog ends every run at 400 us of simulated time, and the long
+stream run at 1.4 ms. A reset in
 the middle of a run asserts at a random phase at least 50 ps from a ``clk``
 edge.
 
@@ -251,6 +252,21 @@ sequences listed there.
        earlier or its new value), and one store engine writing a word eight
        times (the last write stays).
      -
+   * - ``+test=long_stream``
+     - both load engines of tile 0 sweep their bank 4,097 times, 2^20 + 256
+       words each, with the other arrays in reset. Every word is checked as
+       in the other runs, and ``ISSUED`` of each engine must then read
+       exactly the stream length, which sets bit 20.
+     -
+
+The sign-off runs the first twelve, which must stay under 40 seconds
+together. The long stream takes 1,048,944 cycles (1.17 ms of simulated time)
+from the start to its last word, so ``make long-stream`` runs it in the
+four-state simulator instead, in about 20 seconds on four threads (65 to 90
+seconds in Verilator). ``make long-stream-mutant`` runs it again on a copy of
+the RTL under ``build/checks/long_stream/mutant`` in which every engine's
+count loses bit 20 on each step, and passes only when the run fails on its
+first ``ISSUED`` read. CI runs both with its other failing cases.
 
 Figures
 -------
@@ -356,14 +372,20 @@ them:
   acts.
 - ``sent != 0`` in the pop of a load FIFO forced true (tile 4). The array
   never pops a word that was not sent.
-- Bit 20 of a load engine's ``ISSUED`` stuck at 0 (tile 106), which needs a
-  million accesses in one stream.
 
 One survivor had a pin-visible effect: with the ring master's answer
 condition inverted in the logic of ``ready`` (column 99), ``ring_in_ready``
 rose while a command was still going round the ring. The ring driver of the
 bench now fails any cycle in which ``ring_in_ready`` is high while its
 command is outstanding, and the mutant fails the ``network`` run.
+
+Bit 20 of load1's ``ISSUED`` stuck at 0 (tile 106,
+``g_load[1].u_engine.u_generator.issued[20]``) can be seen at the pins too,
+but only after more than 2^20 accesses in one stream. No run of the
+sign-off issues that many, so it still survives there, and the long stream
+run catches it. That run was built once against the sign-off's own mutated
+tile. With this mutant on it fails with ``ld1 ISSUED reads 256 (00000100),
+expected 1048832 (00100100)``, and with none on it passes.
 
 The runs were extended for the others found in earlier draws, which now fail:
 load0 gathers from the store port and from load1 in every tile, three-level
