@@ -309,8 +309,12 @@ runs/tile_route.png: build/tile/8_final.def flow/picture.tcl
 	$(call picture,build/tile/8_final.def,build/tile/8_final.png,$(PICTURE_LEFS),1)
 	cp build/tile/8_final.png $@
 
+# The placed column still holds the soft, partial blockage over the response
+# channel, which the picture's DEF reader refuses, so its copy goes without
+# blockages.
 runs/column_place.png: build/column/4_place.odb build/tile/tile.lef flow/picture.tcl
-	$(call picture,build/column/4_place.def,build/column/4_place.png,$(PICTURE_LEFS) build/tile/tile.lef)
+	sed '/^BLOCKAGES/,/^END BLOCKAGES/d' build/column/4_place.def > build/column/4_place_picture.def
+	$(call picture,build/column/4_place_picture.def,build/column/4_place.png,$(PICTURE_LEFS) build/tile/tile.lef)
 	cp build/column/4_place.png $@
 
 runs/column_route.png: build/column/8_final.def build/tile/tile.lef flow/picture.tcl

@@ -317,9 +317,10 @@ are named as the column bench selects them.
        new port the values of chain 0 (``clk``) or of the ``ring_clk``
        chain. Revision 2 gains rows for ``scan_in[1]`` to ``[16]`` and
        ``scan_out[1]`` to ``[16]`` from the worst flat context at SS and FF.
-       The column puts a hold cell (HB4xp67, about 30 ps at FF) on every
-       ``clk`` hop between tiles, so that the hold delay is paid in the
-       column's channels and the tile pads none of its scan ports.
+       The column puts a hold cell (HB4xp67, about 30 ps at FF) in front
+       of every ``scan_in`` and ``ring_in`` pin of every tile, so that the
+       hold delay is paid in the column's channels and the tile pads none
+       of its scan ports.
      - the tile's utilization and hold buffers, flat timing and the budget
        report of run 027
    * - 29

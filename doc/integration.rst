@@ -32,7 +32,10 @@ Placement and outline
    * - west edge, channel between ``u_tile4`` and ``u_tile5``
      - ``net_rsp_`` (centred at 576.0 um)
    * - west edge, south end
-     - ``ring_in_``, ``ring_out_``, ``scan_``
+     - ``ring_in_``, ``ring_out_``, ``scan_in``, ``scan_en``, ``scan_mode``,
+       ``scan_out[16]``
+   * - west edge, 226.6 to 700.0 um
+     - ``scan_out[0]`` to ``[15]``, each beside its chain's last register
    * - signal layers inside
      - M2 to M7, all obstructed in the abstract, which covers M1 to M9
    * - supply
@@ -217,37 +220,60 @@ Scan
        mode
    * - ``scan_en``
      - 1 to shift, 0 in functional mode
-   * - ``scan_in[0]``, ``scan_out[0]``
-     - chain on ``clk``
-   * - ``scan_in[1]``, ``scan_out[1]``
+   * - ``scan_in[0]`` to ``[15]``, ``scan_out[0]`` to ``[15]``
+     - chains on ``clk``
+   * - ``scan_in[16]``, ``scan_out[16]``
      - chain on ``ring_clk``
 
 Each chain runs through ``u_tile0`` to ``u_tile7`` in order, and then
-through the column's own registers down the spine to ``scan_out``. Within a
-tile and within the column, the chain visits the registers of one clock leaf
-after the other.
+through the column's own registers down the spine to its ``scan_out`` pin.
+The scan inputs sit at the south end of the west edge. Each ``clk`` chain's
+``scan_out`` pin sits on the west edge beside the chain's last register,
+from 700.0 um (``scan_out[0]``) down to 226.6 um (``scan_out[15]``), and
+``scan_out[16]`` at 32.6 um, beside the ring master (*Wastwater-MC
+specification*, Floorplan). Within a tile and within the column, a chain
+visits the registers of one clock leaf after the other.
 
 .. list-table::
    :header-rows: 1
 
-   * - chain
-     - per tile
+   * - chains
+     - clock
+     - each tile
      - column's own
-     - total
-   * - 0 (``clk``)
-     - 4,039 flops
-     - 3,272 flops
-     - 35,584 flops
-   * - 1 (``ring_clk``)
+     - in all
+   * - 0 to 6
+     - ``clk``
+     - 253 flops
+     - 204 flops
+     - 2,228 flops
+   * - 7
+     - ``clk``
+     - 252 flops
+     - 204 flops
+     - 2,220 flops
+   * - 8 to 15
+     - ``clk``
+     - 252 flops
+     - 205 flops
+     - 2,221 flops
+   * - 16
+     - ``ring_clk``
      - 119 flops
      - 246 flops
      - 1,198 flops
 
+One scan load takes 2,228 shift cycles, set by chains 0 to 6, so 22.3 us at
+100 MHz, where one ``clk`` chain of 35,584 flops took 356 us before release
+1.3. Every chain stays on one clock, so no chain has a lockup latch. The
+tester may shift both clocks from one source, as the shift simulation does.
+
 The ASAP7 scan flop has only an inverted output, so the data inverts along
-a chain, and the pattern tools must be given the chain order from the
+a chain, and a chain of an odd length inverts end to end (chains 0 to 6 and
+8 to 15 here). The pattern tools must be given the chain order from the
 routed netlist. In the RTL ``scan_out`` is tied to 0, because the chains are
 stitched during layout. Shift runs at 100 MHz, and ``make scan-column``
-shifts a pattern through both chains of the routed netlist.
+shifts a pattern through all 17 chains of the routed netlist.
 
 Hand-off views
 --------------

@@ -415,7 +415,8 @@ Each further 1,000 cells add 214 um2 of core, about 2.2 um of tile height and
 - The ``arr_`` pins sit in the middle of the east edge (201 pins), load0,
   load1, the ready pair and the store port from south to north.
 - The ring and scan inputs sit in the middle of the south edge and their
-  outputs on the north edge, on M5.
+  outputs on the north edge, on M5, the scan pins in chain order from west
+  to east.
 - The fill logic lies west of centre, the bank arbiters and the 3-by-4
   crossbar in the centre, and the engines, FIFOs and array-port registers
   east of centre.
@@ -488,6 +489,10 @@ spine), and the column is 111.744 x 921.600 um, 102,983 um2.
   and the scan chains come back from ``u_tile7``'s north edge down the spine.
   The end strips carry the ring and scan between the spine and the tiles'
   south and north edges.
+- Each ``clk`` chain's ``scan_out`` pin sits on the west edge beside the
+  chain's last register, where its piece of the column's own flops ends
+  (table below). ``scan_out[16]`` sits with the scan inputs at the south
+  end, beside the ring master.
 - The ``net_req_``, ``clk`` and ``ring_clk`` pins are on the west edge in
   the middle, beside the crossbar. The ``net_rsp_`` pins face the channel
   between ``u_tile4`` and ``u_tile5``, where the network port's response
@@ -498,6 +503,34 @@ spine), and the column is 111.744 x 921.600 um, 102,983 um2.
   1.9 um wide, so the floorplan keeps rows down to 1 um.
 - Standard-cell rows fill the spine, every channel, the end strips and the
   east strip.
+
+The column's chain ends follow from where each chain's piece of the column's
+own flops ends along the southward path. The placement stage puts each
+``scan_out`` pin on the west edge, on M4, at the height of its chain's last
+register after the first stitch, on the nearest free track. In run 027:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - pins
+     - heights (um)
+     - beside
+   * - ``scan_out[0]`` to ``[2]``
+     - 700.0, 690.2, 678.7
+     - ``u_tile5`` and ``u_tile6``
+   * - ``scan_out[3]`` to ``[5]``
+     - 600.3, 582.2, 569.7
+     - the channel between ``u_tile4`` and ``u_tile5``
+   * - ``scan_out[6]`` to ``[9]``
+     - 467.9, 453.7, 453.6, 424.0
+     - the crossbar's channel between ``u_tile3`` and ``u_tile4``
+   * - ``scan_out[10]`` to ``[15]``
+     - 377.2, 346.6, 345.9, 314.0, 274.3, 226.6
+     - ``u_tile2`` and ``u_tile3``
+   * - ``scan_out[16]``
+     - 32.6
+     - the ring master, at the spine's south end
 
 Routing through the crossbar cut
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -662,18 +695,73 @@ A reset of one domain alone leaves the other running.
 Scan
 ----
 
-Scan uses one chain per clock domain: chain 0 on ``clk`` and chain 1 on
-``ring_clk``. The flops are swapped for scan flops after the floorplan and
-stitched by location after the first global placement. In the tile the
-chains are stitched again once the clock tree stands, leaf by leaf in
-serpentine bands, so that neighbours on a chain share a clock leaf and a scan
-path needs no hold buffer. Chains enter a tile at
-its south edge and leave at its north edge, so the column's chains run
-through ``u_tile0`` to ``u_tile7`` in order and then through the column's own
-registers to ``scan_out``. The ASAP7 scan flop has only an inverted output, so
-the chains invert. In ``shift``, ``scan_en`` and ``scan_mode`` are held at 1
-by case analysis and ``scan_mode`` bypasses the reset synchronizers. No chain
-ends on the first stage of a synchronizer.
+Scan uses separate chains for each clock domain: chains 0 to 15 on ``clk``
+and chain 16 on ``ring_clk`` (``SCAN_CHAINS`` = 17). One ``clk`` chain used
+to hold every ``clk`` flop of the column, 35,584 of them, so a scan load took
+35,584 shift cycles (356 us at 100 MHz). Sixteen chains of about 2,224 flops
+take 2,229 cycles at most (22.3 us).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 20 20 20
+
+   * - chain
+     - clock
+     - flops in each tile
+     - flops of the column's own
+     - flops in all
+   * - 0 to 6
+     - ``clk``
+     - 253
+     - 204
+     - 2,228
+   * - 7
+     - ``clk``
+     - 252
+     - 204
+     - 2,220
+   * - 8 to 15
+     - ``clk``
+     - 252
+     - 205
+     - 2,221
+   * - 16
+     - ``ring_clk``
+     - 119
+     - 246
+     - 1,198
+
+The flops are swapped for scan flops after the floorplan and stitched by
+location after the first global placement, and again along the leaves of the
+finished clock tree. Each segment is balanced within one flop, and the
+segments that a tile leaves one flop short take the longer pieces of the
+column, so the ``clk`` chains differ by 8 flops (0.4%). The counts above
+are those of run 027, and the scan check takes them from the netlists.
+
+- In a tile, each chain's last flop is chosen first: the flop with a reset
+  value nearest its ``scan_out`` pin, so that ``scan_out`` is known once
+  reset has been applied. Those flops lie in the configuration registers.
+  The other flops of each clock are cut into strips from west to east, one a
+  chain in chain order, and each strip runs north from its ``scan_in`` pin
+  leaf by leaf in serpentine bands, so that most neighbours on a chain share
+  a clock leaf.
+- In the column, the chains come out of ``u_tile7``'s north edge and run
+  south through the column's own flops, which are cut into pieces along one
+  southward path, one a chain: chain 0 takes the northernmost piece and
+  chain 15 the southernmost. Each chain ends on the last flop with a reset
+  value along its piece, and its ``scan_out`` pin is placed on the west edge
+  beside that flop. The ``ring_clk`` chain ends in the ring master at the
+  spine's south end.
+- The column puts a hold cell on each ``clk`` hop between tiles, so the hold
+  of the tile's scan ports is paid in the column's channels.
+
+The ASAP7 scan flop has only an inverted output, so a segment of an odd
+length inverts, and the scan check takes each chain's parity from the
+netlist. In ``shift``, ``scan_en`` and ``scan_mode`` are held at 1 by case
+analysis and ``scan_mode`` bypasses the reset synchronizers. Synchronizer
+flops stay plain flops and are on no chain, so no chain ends on the first
+stage of a synchronizer. Every chain stays on one clock, so no chain needs a
+lockup latch.
 
 Power grid and IR drop
 ----------------------
@@ -897,18 +985,36 @@ values, and flat timing does not read it.
      - -0.045 ns
      - max in 671.4 ps ``u_tile0`` (018), min in 44.5 ps ``u_tile0`` (019),
        max out 313.1 ps ``u_tile7`` (016), min out -37.1 ps ``u_tile3`` (018)
-   * - ``scan_in[1]``, ``scan_out[1]``
+   * - ``scan_in[1]`` to ``[15]``, ``scan_out[1]`` to ``[15]``
+     - 0.815 ns
+     - 0.035 ns
+     - 0.750 ns
+     - -0.005 ns
+     - max in 700.9 ps ``u_tile0``, min in 44.8 ps ``u_tile0`` at FF, max
+       out 636.3 ps ``u_tile7``, min out 2.6 ps ``u_tile3`` at FF (027)
+   * - ``scan_in[16]``, ``scan_out[16]``
      - 3.075 ns
-     - 0.020 ns
-     - 1.155 ns
-     - -0.025 ns
-     - max in 2572.8 ps ``u_tile0`` (018), min in 27.7 ps ``u_tile0`` (019),
-       max out 654.1 ps ``u_tile7`` (018), min out -15.8 ps ``u_tile1`` (018)
+     - 0.025 ns
+     - 0.800 ns
+     - -0.010 ns
+     - max in 2572.3 ps ``u_tile0``, min in 30.8 ps ``u_tile0`` at FF, max
+       out 296.7 ps ``u_tile7``, min out -3.3 ps ``u_tile4`` at SS (027)
 
 Figures from the column of run 016 were derived with the first margins
 (25 ps and 10 ps), the others with the margins above. Where one value is
 given, it holds at SS and FF. The figures marked 022 are those of the
 release 1.1 layouts.
+
+The rows of ``scan_in[1]`` to ``[16]`` and ``scan_out[1]`` to ``[16]`` are
+new in run 027. The split of the ``clk`` chain added chains 1 to 15 on
+``clk`` and moved the ``ring_clk`` chain from bit 1 to bit 16, so no frozen
+row described those ports. Revision 1 gives the new ``clk`` ports the values
+of ``scan_in[0]`` and ``scan_out[0]`` and bit 16 those of the ``ring_clk``
+chain. Revision 2 gained their rows by its own rule from the worst of the
+eight contexts of run 027 (``make budget-rev2`` with
+``BUDGET_ADD_ONLY=1``, which keeps every other row as frozen and fails
+where its flat figure breaks one). Chains 1 to 15 share one row of each
+direction, and bit 16 has its own.
 
 The end tiles set nearly every maximum, because their legs to the crossbar
 beside ``u_tile3`` and ``u_tile4`` are the longest, about 420 um, and the

@@ -5,7 +5,7 @@ column,bench_gather_port_words_per_cycle,0.925
 column,bench_gather_remote_cycles,11
 column,bench_gather_requests_per_cycle,1.052
 column,bench_stream_words_per_cycle,3
-column,cell_area_um2,3497.95
+column,cell_area_um2,3420.63
 column,core_area_um2,100730
 column,die_area_um2,102983
 column,excepted_endpoints,1414
@@ -15,9 +15,9 @@ column,max_delays_ns,11.111
 column,period_ns,1.111
 column,power_mw,201.293
 column,setup_slack_ns,0.085209
-column,synth_cells,12644
+column,synth_cells,12616
 column,timed_endpoints,20728
-column,wire_length_um,692700
+column,wire_length_um,721717
 tile,bench_bilateral_words_per_cycle,2.547
 tile,bench_gather_local_cycles,4
 tile,bench_gather_port_words_per_cycle,0.925
