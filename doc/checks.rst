@@ -217,7 +217,9 @@ the clock ports, the ports that case analysis holds and the ports that a
 maximum delay bounds from them (the resets and ``tile_id``). A port that only
 another revision covers is timed on that revision's clock, and its row
 fails for want of a budget in the revision in force, so that the generator
-can still derive it from the run.
+can still derive it from the run. Rows that a revision gained after its
+derivation carry a comment line that starts ``# Added in run``, and the
+report names their ports under its header.
 
 It fails on negative setup slack or hold slack at either corner, on a port over its budget in the
 revision in force (revision 2), on a tile pin that the tile's SDC constrains

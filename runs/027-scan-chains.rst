@@ -142,7 +142,11 @@ On the column of the first build the generator reported one kept row broken
 should. Flat timing now fails on a port that no revision covers and on a row
 that the revision in force leaves without a budget, and has cases for both.
 
-The release layouts of this run, with the hop cells, meet every row:
+The budget report now names the rows that revision 2 gained and why
+(``Revision 2 gained the rows of scan_in[15:1] in run 027, for ports that
+its rows before did not cover.``). The final layouts of this run, with the
+hop cells, meet every row (``027-flat-budget-func.rpt`` and
+``027-flat-budget-shift.rpt``):
 
 ::
 
@@ -211,7 +215,8 @@ Three fixes at the cause were built and rejected:
      - the buffer took the gate's load, so the registers moved only 6 ps
        later, and ``fill_rsp_data`` still took 55 hold buffers
 
-The tile is listed in ``tb/pending`` at 56.08%.
+The tile is listed in ``tb/pending`` at 56.08%. Its area tables are
+``027-tile-area.rpt``.
 
 Sign-off
 --------

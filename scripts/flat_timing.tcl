@@ -80,9 +80,16 @@ proc read_tile_constraints {sdc revision} {
     proc unknown {args} {
       error "flat timing: the tile constraints use [lindex $args 0], which flat timing does not read"
     }
+    set ::sourced_files {}
+    rename source source_file
+    proc source {path} {
+      lappend ::sourced_files $path
+      uplevel 1 [list source_file $path]
+    }
   }
   set failed [catch {$reader eval [list source $sdc]} message]
   set revision_read [$reader eval {info exists ::revision_read}]
+  set ::tile_sdc_files($revision) [$reader eval {set ::sourced_files}]
   interp delete $reader
   if {$failed && ![string match "flat timing:*" $message]} {
     error "flat timing: cannot read $sdc at the $::corner corner: $message"
@@ -469,6 +476,34 @@ if {[llength $uncovered] > 0} {
   error "flat timing: no budget revision covers [llength $uncovered] tile port sides, first\
     [join [lrange $uncovered 0 3] {, }]"
 }
+proc group_name {bits} {
+  if {[llength $bits] == 1} {
+    return [lindex $bits 0]
+  }
+  set indices [lmap bit $bits { if {[regexp {\[(\d+)\]$} $bit -> index]} { set index } else continue }]
+  regsub {\[\d+\]$} [lindex $bits 0] "" bus
+  return "$bus\[[tcl::mathfunc::max {*}$indices]:[tcl::mathfunc::min {*}$indices]\]"
+}
+
+# ADDED ROWS
+# A revision that gained rows after its derivation marks them with a comment
+# line that starts "# Added in run", and the report names their ports.
+set added_rows {}
+foreach path $::tile_sdc_files($in_force) {
+  set channel [open $path]
+  set marked ""
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^# Added in run (\S+)} $line -> run]} {
+      set marked $run
+    } elseif {[string trim $line] eq ""} {
+      set marked ""
+    } elseif {$marked ne "" && [regexp {\[get_ports \{([^\}]+)\}\]} $line -> ports]} {
+      dict set added_rows [group_name $ports] $marked
+    }
+  }
+  close $channel
+}
+
 dict for {name period} $tile_periods {
   set clock [get_clocks -quiet $name]
   if {$clock eq "" || abs([get_property $clock period] - $period) > 0.01} {
@@ -525,14 +560,6 @@ foreach clock [dict keys $tile_periods] {
 # Each side that the session times gets its figures, budget rows and worst
 # path. Bus bits that share a budget in every revision form one row, which
 # names the worst bit and its instance.
-proc group_name {bits} {
-  if {[llength $bits] == 1} {
-    return [lindex $bits 0]
-  }
-  set indices [lmap bit $bits { if {[regexp {\[(\d+)\]$} $bit -> index]} { set index } else continue }]
-  regsub {\[\d+\]$} [lindex $bits 0] "" bus
-  return "$bus\[[tcl::mathfunc::max {*}$indices]:[tcl::mathfunc::min {*}$indices]\]"
-}
 
 set results {}
 foreach side $session_sides {
@@ -784,6 +811,9 @@ if {$corner eq "fast"} {
   puts $report "slow for setup and hold at SS, fast for hold at FF)."
   puts $report "The time is the latest (setup) or earliest (hold) arrival at the tile's loads for inputs, and"
   puts $report "the required time at the tile's driver for outputs."
+  dict for {ports run} $added_rows {
+    puts $report "Revision $in_force gained the rows of $ports in run $run, for ports that its rows before did not cover."
+  }
   set slow_hold [dict get $slow hold]
   set checks [list $slow "setup at SS" $slow_hold "hold at SS" $fast "hold at FF"]
   set over {}
