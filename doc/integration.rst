@@ -7,8 +7,8 @@ clock and ring ports sit on the west edge. It runs ``clk`` at 900 MHz and
 ``ring_clk`` at 200 MHz on one supply. This note lists what the column needs
 from the chip around it. The pins, protocols and registers are specified in
 *Wastwater-MC interface*, and the design in *Wastwater-MC specification*.
-Figures are from run 026 of the run records, the release run of release
-1.2, unless another run is given.
+Figures are from run 028 of the run records, the release run of release
+1.3, unless another run is given.
 
 Placement and outline
 ---------------------
@@ -79,7 +79,7 @@ Clocks
   column's own register clock, so the chip's tree must balance the array's
   port registers against the column's insertion.
 
-.. list-table:: Insertion delay from the column's pin, earliest to latest register (run 026)
+.. list-table:: Insertion delay from the column's pin, earliest to latest register (run 028)
    :header-rows: 1
 
    * - clock
@@ -87,13 +87,13 @@ Clocks
      - TT
      - FF
    * - ``clk``
-     - 359.8 to 469.6 ps
-     - 269.9 to 350.4 ps
-     - 217.8 to 285.5 ps
+     - 397.6 to 518.6 ps
+     - 300.9 to 383.7 ps
+     - 243.8 to 313.7 ps
    * - ``ring_clk``
-     - 323.9 to 394.1 ps
-     - 246.5 to 297.9 ps
-     - 199.3 to 243.1 ps
+     - 389.5 to 471.4 ps
+     - 290.5 to 345.3 ps
+     - 232.9 to 273.5 ps
 
 - Nothing in the column divides or gates a clock on the way out. No port
   carries a clock.
@@ -327,8 +327,8 @@ session that holds both corners applies the FF minima at SS too, which is
 what the tile's own flow does. The timer's own
 SDC writer is not used, because it drops the ``set_timing_derate`` lines.
 Before the hand-off is written, every port arc of the views of both levels
-is checked against that level's own timing within 5 ps (2,064 arcs a corner
-for the tile, 7,868 for the column, worst 1.32 ps).
+is checked against that level's own timing within 5 ps (2,184 arcs a corner
+for the tile, 7,988 for the column, worst 1.31 ps).
 
 What the views rest on
 ----------------------
@@ -345,10 +345,11 @@ What the views rest on
 Known limits
 ------------
 
-- Tile utilization is 55.94% against the 56% of the requirements, in the
-  outline frozen at 56.0% (run 026). That leaves 6.1 um2, while one change
-  of the tile's inputs moved the tree and hold buffers by up to 11 um2
-  between neighbouring attempts (run 023).
+- Tile utilization is 56.08% against the 56% of the requirements, in the
+  outline frozen at 56.0%, 7.4 um2 over (run 027). The 17 chains' port
+  buffers took 3.1 um2, and hold repair at the gated registers that capture
+  ``fill_req``, ``gather_rsp`` and ``arr_st`` moves by up to 11 um2 from
+  one tree to the next (runs 023 and 027).
 - The column's flow repairs its legs against the tile's views, not against
   the tile's port budgets, so a column built anew must be timed flat again
   against revision 2 (``make flat-timing``).
@@ -362,8 +363,9 @@ Known limits
   025). Flat timing takes the reference as a capture clock, and its figures
   are the ones to use for the outputs. The chip's timer should read the
   reference the same way.
-- Flat setup slack in ``func`` is +25.7 ps, on ``net_req_ready``
-  from the network port's ready register (run 026).
+- Flat setup slack in ``func`` is +48.6 ps, on ``net_rsp_data[107]``
+  from the network port's read select, and flat hold at FF +3.3 ps, on a
+  store port input of ``u_tile5``.
 - A remote gather gives one load port at most ``LOAD_FIFO_DEPTH``/13 words
   per cycle (0.92 at 12 entries), a tile's gather port at most one request
   per cycle, and a fill port one access per cycle, so indirect loads slow

@@ -176,8 +176,9 @@ Ring, scan, clocks and straps:
      - shift enable; test mode (bypasses the reset synchronizers)
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 2
-     - chain 0 on ``clk``, chain 1 on ``ring_clk``; ``scan_out`` is 0 in RTL
+     - 17
+     - chains 0 to 15 on ``clk``, chain 16 on ``ring_clk``; ``scan_out`` is 0
+       in RTL
    * - ``tile_id``
      - in
      - 3

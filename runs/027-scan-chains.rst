@@ -112,9 +112,11 @@ A tile's ``ring_out`` and ``scan_out`` pins drive the next tile's inputs
 over a bare wire, so the hold of each hop rests on the skew between two
 tiles alone, and it moved by 10 to 20 ps between builds of the column. The
 column now puts a hold cell (HB4xp67, about 30 ps at FF and 60 ps at SS) in
-front of every ``ring_in`` and ``scan_in`` pin of every tile, 427 of them in
-its channels. That also made the new ``scan_out`` minimum of revision 2
-positive at FF (+2.6 ps), so the tile pads none of its scan outputs.
+front of every ``ring_in`` and ``scan_in`` pin of every tile, 488 of them,
+most in its channels. The hop cells on the ``clk`` chains, in place since
+the first build of this run, also made the new ``scan_out`` minimum of
+revision 2 positive at FF (+2.6 ps), so the tile pads none of its scan
+outputs.
 
 Budget revision 2
 -----------------
@@ -230,6 +232,18 @@ Setup +59.6 ps at SS, hold +4.1 ps at FF, clock slew within the limit at
 every corner, equivalence with the RTL with ``scan_en`` at 0, and 26 of 30
 mutants killed (19 of 20 in control), the survivor at bit 20 of a load
 engine's ``ISSUED`` among the four.
+
+The column's sign-off on the final layout passed 28 checks, with setup
++78.1 ps at SS and hold +2.4 ps at FF, and failed two::
+
+  FAIL  levels       fail tile: .../report.json says PASS, but changed since: rtl/wwmc_pkg.sv
+  FAIL  record       fail cell_area_um2: 3420.6, recorded as 3497.9 (within 70)
+                     fail wire_length_um: 7.2172e+05, recorded as 6.927e+05 (within 1.39e+04)
+
+The package's comment had changed after the tile's run, and the release run
+signs off both levels from one checkout. The 488 hop cells and the longer
+scan wires moved the column's cell area and wire length, which were
+recorded again from the size, placement and routing checks.
 
 Not checked
 -----------

@@ -557,6 +557,54 @@ names the commit that its figures come from.
      - 0 beyond the stock blocks' by the deck
      - tile 55.94%, response channel at 30% density; 0 of 117 budget rows
        over in each mode; 37 minutes
+   * - `027 <027-scan-chains.rst>`_ 17 chains, chain 0's budgets on the new ports
+     - both
+     - flat timing on the final layouts
+     - +53.1 (flat)
+     - 0
+     - +20.6 (SS), +6.1 (FF), flat
+     -
+     - 0 (router)
+     - tile 56.05%; ``scan_out[15:0]`` 296 ps over its setup budget, new
+       rows derived; ``gather_*`` 0.5 ps over at SS
+   * - `027 <027-scan-chains.rst>`_ input capture gates one stage ahead
+     - tile
+     - detailed route
+     - +32.9
+     - 0
+     - +4.1 (FF)
+     - 0
+     - 0 (router)
+     - 55.99%, but 17 clock tree pins over 65 ps of slew (70.1 ps at FF);
+       rejected, and two variants of it too
+   * - `027 <027-scan-chains.rst>`_ final tile, revision 2's new rows
+     - tile
+     - sign-off
+     - +59.6
+     - 0
+     - +4.1 (FF)
+     - 0
+     - 0 beyond the stock blocks' by the deck
+     - 56.08% (184 hold buffers), listed in ``tb/pending``
+   * - `027 <027-scan-chains.rst>`_ hold cells in front of every ring and scan input of a tile
+     - column
+     - sign-off
+     - +78.1; flat +48.6
+     - 0
+     - +2.4 (FF); flat +3.3 (FF)
+     - 0
+     - 0 beyond the stock blocks' by the deck
+     - 488 hop cells; 0 of 121 budget rows over in each mode
+   * - `028 <028-release.rst>`_ release run, commit 5c2ef25
+     - both
+     - sign-off with the release bars
+     - +59.6 tile, +78.1 column; flat +48.6
+     - 0
+     - +4.1, +2.4 (FF); flat +3.3 (FF)
+     - 0
+     - 0 beyond the stock blocks' by the deck
+     - tile 56.08%, listed; 0 of 121 budget rows over in each mode; 50
+       minutes
 
 The pictures of the tile, ``tile_place.png`` and ``tile_route.png`` (800 px
 wide), outline and name the four banks, mark each bank's pin edge and the
