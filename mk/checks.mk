@@ -199,6 +199,24 @@ targets-column:
 	$(check_targets) --lef build/tile/tile.lef --level column --def $(COLUMN_DEF) --tile-def $(TILE_DEF) \
 	  --ir-tile $(TILE_SIGNOFF_REPORT) --ir-column $(COLUMN_SIGNOFF_REPORT)
 
+# FLOORPLAN ON THE FINAL LAYOUTS
+FLOORPLAN_TILE_DEF ?= build/tile/8_final.def
+FLOORPLAN_COLUMN_DEF ?= build/column/8_final.def
+FLOORPLAN_TILE_LEF ?= build/tile/tile.lef
+check_floorplan = PLATFORM_DIR='$(CHECK_KIT)' python3 scripts/check_floorplan.py
+
+.PHONY: floorplan-final floorplan-final-tile floorplan-final-column
+floorplan-final: floorplan-final-tile floorplan-final-column
+
+floorplan-final-tile:
+	$(call need,$(FLOORPLAN_TILE_DEF),final-tile)
+	$(check_floorplan) --level tile --def $(FLOORPLAN_TILE_DEF)
+
+floorplan-final-column:
+	$(call need,$(FLOORPLAN_COLUMN_DEF),final-column)
+	$(call need,$(FLOORPLAN_TILE_LEF),views-tile)
+	$(check_floorplan) --level column --def $(FLOORPLAN_COLUMN_DEF) --lef $(FLOORPLAN_TILE_LEF)
+
 # Each bad case must fail on the items that it breaks. A tile at 56.0% of its
 # core must pass on utilization and one at 56.1% must fail on it.
 targets-cases:

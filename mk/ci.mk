@@ -46,7 +46,9 @@ ci-floorplan-tile:
 	PLATFORM_DIR='$(PLATFORM_DIR)' python3 scripts/check_floorplan.py --level tile --def $(CI_TILE_DEF)
 
 # The floorplan and placement checks must fail on the bad cases and pass on
-# the good ones.
+# the good ones. The routed column lands on its cells' M1 pins through vias
+# and passes, while an M1 wire, an M1 patch or a via up to M8 fails the layer
+# item alone.
 ci-cases:
 	PLATFORM_DIR='$(PLATFORM_DIR)' python3 scripts/check_floorplan.py --level tile \
 	  --def tests/cases/floorplan_tile_good.def --settings tests/cases/floorplan_settings.tcl
@@ -58,6 +60,20 @@ ci-cases:
 	! PLATFORM_DIR='$(PLATFORM_DIR)' python3 scripts/check_floorplan.py --level column \
 	  --def tests/cases/floorplan_column_bad.def --settings tests/cases/floorplan_settings.tcl \
 	  --lef tests/cases/floorplan_tile_abstract.lef
+	PLATFORM_DIR='$(PLATFORM_DIR)' python3 scripts/check_floorplan.py --level column \
+	  --def tests/cases/floorplan_column_routed_good.def --settings tests/cases/floorplan_settings.tcl \
+	  --lef tests/cases/floorplan_tile_abstract.lef
+	@mkdir -p $(CI_OUT)/floorplan
+	! PLATFORM_DIR='$(PLATFORM_DIR)' python3 scripts/check_floorplan.py --level column \
+	  --def tests/cases/floorplan_column_m1_wire_bad.def --settings tests/cases/floorplan_settings.tcl \
+	  --lef tests/cases/floorplan_tile_abstract.lef > $(CI_OUT)/floorplan/m1_wire_bad.log
+	grep -E '^FAIL routing_layers .*; M1 by wire of scan_buffered$$' $(CI_OUT)/floorplan/m1_wire_bad.log
+	grep -qx '10 passed, 1 failed' $(CI_OUT)/floorplan/m1_wire_bad.log
+	! PLATFORM_DIR='$(PLATFORM_DIR)' python3 scripts/check_floorplan.py --level column \
+	  --def tests/cases/floorplan_column_m8_via_bad.def --settings tests/cases/floorplan_settings.tcl \
+	  --lef tests/cases/floorplan_tile_abstract.lef > $(CI_OUT)/floorplan/m8_via_bad.log
+	grep -E '^FAIL routing_layers .*; M1 by patch of scan_in\[0\]; M8 by via of scan_out\[0\]$$' $(CI_OUT)/floorplan/m8_via_bad.log
+	grep -qx '10 passed, 1 failed' $(CI_OUT)/floorplan/m8_via_bad.log
 	! PLATFORM_DIR='$(PLATFORM_DIR)' SLOW_LIBS='$(CI_LIBS)' python3 scripts/check_placed.py \
 	  --def tests/cases/placed_bad.def --sdc tests/cases/placed_bad.sdc --out $(CI_OUT)/placed-bad
 	$(MAKE) --no-print-directory tools-names

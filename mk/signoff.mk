@@ -23,6 +23,8 @@ SIGNOFF_STEPS := \
   clocks:clocks-tile,clocks-column \
   check_targets.tile:targets-tile \
   check_targets.column:targets-column \
+  check_floorplan.tile:floorplan-final-tile \
+  check_floorplan.column:floorplan-final-column \
   flat_timing:flat-timing \
   liberty:liberty-check-tile,liberty-check-column
 

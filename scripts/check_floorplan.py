@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed tile or column, and the flow's settings, to the floorplan and scan targets."""
+"""Hold a placed or routed tile or column, and the flow's settings, to the floorplan and scan targets."""
 
 import argparse
 import os
@@ -20,6 +20,8 @@ SUPPLY_TOP = {"tile": "M6", "column": "M9"}
 TILE_COUNT = 8
 BANK_MASTER = "fakeram_256x64"
 TILE_MASTER = "tile"
+WIRING = ("ROUTED", "NEW", "FIXED", "COVER", "NOSHIELD")
+ORIENTS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
 
 TILE_PIN_SIDES = [
     ("gather_", "W", True),
@@ -49,11 +51,13 @@ class Failure(Exception):
 
 
 # LEF
-def read_lef(path, macros, sites):
+def read_lef(path, macros, sites, vias):
     name = None
     site = None
     pin = None
     layer = None
+    via = None
+    rule = None
     with open(path) as handle:
         for raw in handle:
             words = raw.split()
@@ -71,7 +75,19 @@ def read_lef(path, macros, sites):
                 name = words[1]
                 macros[name] = {"class": "", "size": (0.0, 0.0), "pins": {}}
             elif name is None:
-                continue
+                if via is not None:
+                    if key in ("LAYER", "LAYERS"):
+                        vias[via].update(word for word in words[1:] if word != ";")
+                    elif key == "END" and words[1:2] == [via]:
+                        via = None
+                elif rule is not None:
+                    if key == "END" and words[1:2] == [rule]:
+                        rule = None
+                elif key == "VIARULE" and len(words) > 1:
+                    rule = words[1]
+                elif key == "VIA" and len(words) > 1:
+                    via = words[1]
+                    vias[via] = set()
             elif key == "CLASS" and pin is None:
                 macros[name]["class"] = " ".join(w for w in words[1:] if w != ";")
             elif key == "SIZE":
@@ -109,7 +125,64 @@ def def_statements(text, section):
     return [s.strip() for s in re.split(r";\s*\n", body) if s.strip().startswith("-")]
 
 
-def read_def(path):
+def read_def_vias(text, vias):
+    for statement in def_statements(text, "VIAS") or []:
+        layers = set(re.findall(r"\+\s+(?:RECT|POLYGON)\s+(\S+)", statement))
+        generated = re.search(r"\+\s+LAYERS\s+(\S+)\s+\S+\s+(\S+)", statement)
+        if generated:
+            layers |= set(generated.groups())
+        vias[unescape(statement.split()[1])] = layers
+
+
+def wiring_metal(statement, vias):
+    """Metal shapes that a regular net's wiring draws, as (layer, kind) pairs."""
+    tokens = statement.replace("(", " ( ").replace(")", " ) ").split()
+    drawn = []
+    layer = None
+    point = False
+    index = 0
+    while index < len(tokens):
+        token = tokens[index]
+        index += 1
+        if token in WIRING:
+            layer = tokens[index] if index < len(tokens) else None
+            point = False
+            index += 1
+        elif layer is None:
+            continue
+        elif token in ("+", ";"):
+            layer = None
+        elif token == "TAPER":
+            continue
+        elif token in ("TAPERRULE", "STYLE", "MASK"):
+            index += 1
+        elif token == "(":
+            index = tokens.index(")", index) + 1
+            if point:
+                drawn.append((layer, "wire"))
+            point = True
+        elif token == "VIRTUAL":
+            index = tokens.index(")", index) + 1
+            point = True
+        elif token == "RECT":
+            index = tokens.index(")", index) + 1
+            drawn.append((layer, "patch"))
+        else:
+            metal = sorted((name for name in vias.get(token, ()) if layer_number(name) is not None), key=layer_number)
+            if len(metal) != 2 or layer not in metal:
+                raise Failure("via %s on %s is in no LEF or VIAS section" % (token, layer))
+            # A via counts on its upper metal only. Its lower metal lands on
+            # a cell's pin or on a wire of that layer, which counts by
+            # itself, so the column's landings on the cells' M1 pins are no
+            # M1 routing.
+            drawn.append((metal[1], "via"))
+            layer = metal[0] if layer == metal[1] else metal[1]
+            if index < len(tokens) and tokens[index] in ORIENTS:
+                index += 1
+    return drawn
+
+
+def read_def(path, vias):
     with open(path) as handle:
         text = handle.read()
     design = {"path": path}
@@ -159,13 +232,14 @@ def read_def(path):
         pins[unescape(words[1])] = pin
     design["pins"] = pins
 
+    vias = dict(vias)
+    read_def_vias(text, vias)
     nets = {}
     for statement in def_statements(text, "NETS") or []:
         head = statement.split("+")[0]
         words = head.split()
         connections = [(unescape(a), unescape(b)) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
-        layers = set(re.findall(r"(?:ROUTED|NEW|FIXED|COVER)\s+(M\d+)", statement))
-        nets[unescape(words[1])] = {"connections": connections, "layers": layers}
+        nets[unescape(words[1])] = {"connections": connections, "metal": wiring_metal(statement, vias)}
     design["nets"] = nets
 
     special_layers = set()
@@ -500,18 +574,29 @@ def check_column(report, design, sites, macros):
 
 def check_layers(report, level, design):
     low, high = (layer_number(v) for v in SIGNAL_LAYERS[level])
-    outside = set()
-    for pin in design["pins"].values():
+    outside = defaultdict(list)
+    for name, pin in design["pins"].items():
         if pin["use"] in ("POWER", "GROUND"):
             continue
-        outside |= {layer for layer in pin["layers"] if not low <= (layer_number(layer) or 0) <= high}
-    for net in design["nets"].values():
-        outside |= {layer for layer in net["layers"] if not low <= layer_number(layer) <= high}
+        for layer in pin["layers"]:
+            if not low <= (layer_number(layer) or 0) <= high:
+                outside[layer].append("pin %s" % name)
+    routed = set()
+    for name, net in design["nets"].items():
+        for layer, kind in net["metal"]:
+            routed.add(layer)
+            if not low <= (layer_number(layer) or 0) <= high:
+                outside[layer].append("%s of %s" % (kind, name))
     supply_top = layer_number(SUPPLY_TOP[level])
-    supply = {layer for layer in design["special_layers"] if layer_number(layer) > supply_top}
-    report.item("routing_layers", not outside and not supply,
-                "signal M%d to M%d, supply up to %s; %s" % (low, high, SUPPLY_TOP[level],
-                                                          ", ".join(sorted(outside | supply)) or "nothing outside"))
+    for layer in design["special_layers"]:
+        if layer_number(layer) > supply_top:
+            outside[layer].append("supply")
+    found = ["%s by %s%s" % (layer, shapes[0], " and %d more" % (len(shapes) - 1) if len(shapes) > 1 else "")
+             for layer, shapes in sorted(outside.items())]
+    wires = "routed on %s" % ", ".join(sorted(routed, key=lambda layer: layer_number(layer) or 0)) if routed else "not routed"
+    report.item("routing_layers", not outside,
+                "signal M%d to M%d, supply up to %s; %s; %s" % (low, high, SUPPLY_TOP[level], wires,
+                                                              "; ".join(found) or "nothing outside"))
 
 
 def check_chains(report, design, macros, level):
@@ -611,7 +696,7 @@ def check_chains(report, design, macros, level):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", choices=["tile", "column"], required=True)
-    parser.add_argument("--def", dest="def_path", required=True, help="placed DEF")
+    parser.add_argument("--def", dest="def_path", required=True, help="placed or routed DEF")
     parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "settings.tcl"))
     parser.add_argument("--lef", action="append", default=[], help="more LEF files (the tile's abstract)")
     args = parser.parse_args()
@@ -622,11 +707,12 @@ def main():
         lefs = [settings.get("tech_lef")] + tcl_list(settings.get("cell_lefs", "")) + tcl_list(settings.get("macro_lefs", "")) + args.lef
         macros = {}
         sites = {}
+        vias = {}
         for lef in lefs:
             if not lef or not os.path.isfile(lef):
                 raise Failure("LEF %s is missing" % lef)
-            read_lef(lef, macros, sites)
-        design = read_def(args.def_path)
+            read_lef(lef, macros, sites, vias)
+        design = read_def(args.def_path, vias)
         missing = sorted({c["master"] for c in design["components"].values()} - set(macros))
         if missing:
             raise Failure("masters without a LEF: %s" % ", ".join(missing[:5]))
