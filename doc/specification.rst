@@ -698,8 +698,8 @@ Scan
 Scan uses separate chains for each clock domain: chains 0 to 15 on ``clk``
 and chain 16 on ``ring_clk`` (``SCAN_CHAINS`` = 17). One ``clk`` chain used
 to hold every ``clk`` flop of the column, 35,584 of them, so a scan load took
-35,584 shift cycles (356 us at 100 MHz). Sixteen chains of about 2,224 flops
-take 2,229 cycles at most (22.3 us).
+35,584 shift cycles (356 us at 100 MHz). A load now takes as many cycles as
+the longest chain has flops, 2,228 (22.3 us).
 
 .. list-table::
    :header-rows: 1
@@ -754,6 +754,22 @@ are those of run 027, and the scan check takes them from the netlists.
   spine's south end.
 - The column puts a hold cell on each ``clk`` hop between tiles, so the hold
   of the tile's scan ports is paid in the column's channels.
+
+On the final layout the scan check also reads the column's DEF. Each
+``scan_out`` pin must be driven, through buffers and inverters alone, by the
+last register of its chain as traced, and must lie on the west edge within
+25 um of that register's height. The bound has two parts:
+
+- 14.0 um, the longest run of other pins on the west edge (the 147
+  ``net_req_``, clock and reset pins), past which a pin can be pushed to the
+  nearest free track.
+- 10.8 um, one band of leaf centres. The stitch along the finished tree
+  orders the flops by such bands and ends each chain on the flop with a
+  reset value in its piece nearest the pin, which can lie one band away.
+
+In run 028 the farthest pin is ``scan_out[8]``, 11.8 um from its register.
+After placement, before the second stitch, the chain ends lie up to 57.5 um
+from their pins, so the rule holds for the final layout only.
 
 The ASAP7 scan flop has only an inverted output, so a segment of an odd
 length inverts, and the scan check takes each chain's parity from the

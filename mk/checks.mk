@@ -104,6 +104,12 @@ SCAN_PLAN := --chains $(CHECK_CHAINS) --clock clk:0-15 --clock ring_clk:16
 SCAN_PLAN_TILE := $(SCAN_PLAN) --balance-flops 1
 SCAN_PLAN_COLUMN := $(SCAN_PLAN) --balance-percent 1 --max-flops 2240
 
+# The column's scan_out pins are held to their chains' last registers on the
+# final layout only, because the chains are stitched again along the
+# finished tree and the placed netlist's ends are not the final ones.
+SCAN_COLUMN_DEF ?=
+SCAN_PIN_DISTANCE := 25
+
 # $(call trace_chains,netlists,top,chain file,plan)
 trace_chains = python3 scripts/scan_chains.py $(addprefix --netlist ,$(1)) --top $(2) $(4) --out $(3)
 
@@ -121,7 +127,10 @@ scan-column: $(CELL_MODELS)
 	@mkdir -p $(SCAN_OUT)/column
 	cp $(COLUMN_NETLIST) $(SCAN_OUT)/column/column.v
 	cp $(TILE_NETLIST) $(SCAN_OUT)/column/tile.v
-	$(call trace_chains,$(SCAN_OUT)/column/column.v $(SCAN_OUT)/column/tile.v,column,$(SCAN_OUT)/column/chains.txt,$(SCAN_PLAN_COLUMN))
+	$(if $(SCAN_COLUMN_DEF),$(call need,$(SCAN_COLUMN_DEF),final-column))
+	$(call trace_chains,$(SCAN_OUT)/column/column.v $(SCAN_OUT)/column/tile.v,column,$(SCAN_OUT)/column/chains.txt,\
+	  $(SCAN_PLAN_COLUMN) $(if $(SCAN_COLUMN_DEF),--def $(SCAN_COLUMN_DEF) --pin-distance $(SCAN_PIN_DISTANCE)))
+	$(if $(SCAN_COLUMN_DEF),,@echo "scan pins: not checked on $(COLUMN_NETLIST), only with SCAN_COLUMN_DEF set to the final layout")
 	$(call expect_pass,scan_tb,$(SCAN_OUT)/column/column.v $(SCAN_OUT)/column/tile.v $(SCAN_SOURCES),$(SCAN_OUT)/column/shift.log,SCAN_TOP=column,chains=$(SCAN_OUT)/column/chains.txt,SCAN)
 
 # The cases have three chains, 0 and 1 on clk and 2 on ring_clk, and the

@@ -43,3 +43,48 @@ scan-swap-cases:
 	$(call scan_swap_case_fails,off_bad,gate_a has a test enable on scan_mode$(comma) which no tie cell drives)
 	$(call scan_swap_case_fails,sync_bad,synchronizer flop u_sync.stage\[0\] is clocked through gate_b)
 	@echo "scan stage: the good case passes and every bad case stops on its own message"
+
+# SCAN PIN CASES
+# A column of one case tile with three chains, each ending on a register of
+# its own, read with its DEF. The good layout puts every scan_out pin on the
+# west edge beside its chain's last register. Each bad one must stop on its
+# own message: a pin moved 61 um north, two pins traded in place, a port
+# buffer left on an older last register, a pin missing, a routing line that
+# cannot be read, and a DEF that does not exist.
+SCAN_PIN_CASES_OUT := build/checks/scan_pins
+SCAN_PIN_CASE_NETLISTS := --netlist tests/cases/scan_pins_column.v --netlist tests/cases/scan_good.v
+SCAN_PIN_CASE_PLAN := --chains 3 --clock clk:0-1 --clock ring_clk:2 --pin-distance 25
+
+# $(call scan_pin_case,name,def)
+scan_pin_case = python3 scripts/scan_chains.py $(SCAN_PIN_CASE_NETLISTS) --top column $(SCAN_PIN_CASE_PLAN) \
+  --def $(2) --out $(SCAN_PIN_CASES_OUT)/$(1).txt > $(SCAN_PIN_CASES_OUT)/$(1).log
+
+# $(call scan_pin_case_fails,name,def,message)
+define scan_pin_case_fails
+	@! $(call scan_pin_case,$(1),$(2)) || { cat $(SCAN_PIN_CASES_OUT)/$(1).log; echo "scan pin case $(1) passed where it should fail"; exit 1; }
+	@grep -qF -e '$(strip $(3))' $(SCAN_PIN_CASES_OUT)/$(1).log \
+	  || { cat $(SCAN_PIN_CASES_OUT)/$(1).log; echo "scan pin case $(1) failed, but not on '$(strip $(3))'"; exit 1; }
+	@echo "scan pin case $(1) fails as it should: $$(grep -m1 -F -e '$(strip $(3))' $(SCAN_PIN_CASES_OUT)/$(1).log)"
+endef
+
+.PHONY: scan-pin-cases
+scan-pin-cases:
+	@rm -rf $(SCAN_PIN_CASES_OUT) && mkdir -p $(SCAN_PIN_CASES_OUT)
+	@$(call scan_pin_case,good,tests/cases/scan_pins_good.def) || { cat $(SCAN_PIN_CASES_OUT)/good.log; echo "scan pin case good failed"; exit 1; }
+	@grep -h '^scan pins: 3 scan_out pins' $(SCAN_PIN_CASES_OUT)/good.log
+	$(call scan_pin_case_fails,far_bad,tests/cases/scan_pins_far_bad.def,\
+	  FAIL: scan_out[1] lies 61.425 um from the height of spine.c$$_DFF_P_$(comma) the last register of chain 1$(comma) more than 25 um)
+	$(call scan_pin_case_fails,swapped_bad,tests/cases/scan_pins_swapped_bad.def,\
+	  FAIL: scan_out[0] lies 28.275 um from the height of spine.b$$_DFF_P_$(comma) the last register of chain 0$(comma) more than 25 um)
+	$(call scan_pin_case_fails,stale_bad,tests/cases/scan_pins_stale_bad.def,\
+	  FAIL: scan_out[0] is driven by spine.a$$_DFF_P_ in the layout$(comma) but chain 0 ends on spine.b$$_DFF_P_)
+	$(call scan_pin_case_fails,missing_bad,tests/cases/scan_pins_missing_bad.def,\
+	  FAIL: tests/cases/scan_pins_missing_bad.def has no pin scan_out[2])
+	$(call scan_pin_case_fails,garbled_bad,tests/cases/scan_pins_garbled_bad.def,\
+	  FAIL: tests/cases/scan_pins_garbled_bad.def line 54: unknown routing line in NETS)
+	$(call scan_pin_case_fails,absent_bad,$(SCAN_PIN_CASES_OUT)/absent.def,\
+	  FAIL: [Errno 2] No such file or directory)
+	@echo "scan pins: the good layout passes and every bad one fails on its own message"
+
+# CI runs the pin cases with the scan stage's cases.
+scan-swap-cases: scan-pin-cases

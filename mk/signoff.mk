@@ -9,7 +9,7 @@ SIGNOFF_ARGS ?=
 PENDING := tb/pending
 SIGNOFF_LOGS := build/signoff/logs
 FINAL_CHECKS := TILE_NETLIST=build/tile/8_final.v COLUMN_NETLIST=build/column/8_final.v \
-  TILE_DEF=build/tile/8_final.def COLUMN_DEF=build/column/8_final.def \
+  TILE_DEF=build/tile/8_final.def COLUMN_DEF=build/column/8_final.def SCAN_COLUMN_DEF=build/column/8_final.def \
   FLAT_COLUMN_NETLIST=build/column/8_final.v FLAT_TILE_NETLIST=build/tile/8_final.v \
   FLAT_COLUMN_SPEF=build/column/8_final.spef FLAT_TILE_SPEF=build/tile/8_final.spef
 

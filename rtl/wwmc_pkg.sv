@@ -14,7 +14,7 @@ package wwmc_pkg;
   localparam int STORE_FIFO_DEPTH = 8;
   localparam int ARRAY_BUFFER_WORDS = 4;
   localparam int XBAR_BUFFER_DEPTH = 4;
-  localparam int SCAN_CHAINS = 17;  // 16 on clk and one on ring_clk, 2,229 shift cycles a load (run 027)
+  localparam int SCAN_CHAINS = 17;  // 16 on clk and one on ring_clk, 2,228 shift cycles a load (run 027)
 
   // LATENCIES
   // fill_rsp follows fill_req at the tile's pins by exactly this many cycles

@@ -243,6 +243,7 @@ class Segment:
         self.inverts = 0
         self.visited = set()
         self.clocks = {}  # (port, inverted): [flops, first flop]
+        self.last = None  # ("flop" or "block", instance) before scan_out
 
     def add_clock(self, clock, flops, first):
         entry = self.clocks.setdefault(clock, [0, first])
@@ -353,6 +354,7 @@ class Tracer:
                 if target in result.visited:
                     raise Failure("%s chain %d loops back to %s" % (name, chain, target))
                 result.visited.add(target)
+                result.last = ("flop", target)
                 result.flops += 1
                 result.inverts ^= 1
                 if (target, "CLK") not in graph.pins:
@@ -368,6 +370,7 @@ class Tracer:
             if instance in entered:
                 raise Failure("%s chain %d loops back to %s" % (name, chain, instance))
             entered.add(instance)
+            result.last = ("block", instance)
             inner = self.segment(master, chain, seen_modules + (name,))
             result.flops += inner.flops
             result.inverts ^= inner.inverts
@@ -394,6 +397,273 @@ class Tracer:
             if flops:
                 loose.append("%d scan flops of %s are on no chain, first %s" % (len(flops), name, flops[0]))
         return loose
+
+
+# LAYOUT
+# The placed or routed DEF of the top: the die, the rows, every component's
+# place, every pin's shape and every net's connections. Routing and the
+# sections that the check has no use for are skipped, but any other line
+# fails, so that a format the reader does not know cannot pass unread.
+DEF_STATEMENTS = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "TECHNOLOGY", "HISTORY", "UNITS", "DIEAREA",
+                  "ROW", "TRACKS", "GCELLGRID"}
+DEF_SKIPPED = {"PROPERTYDEFINITIONS", "VIAS", "NONDEFAULTRULES", "REGIONS", "GROUPS", "BLOCKAGES", "SPECIALNETS",
+               "FILLS", "STYLES", "SCANCHAINS"}
+DEF_SECTIONS = {"COMPONENTS", "PINS", "NETS"}
+PLACEMENT = {"PLACED", "FIXED", "COVER"}
+
+
+def def_name(token):
+    return re.sub(r"\\(.)", r"\1", token) if "\\" in token else token
+
+
+def orient_box(box, orient):
+    x0, y0, x1, y1 = box
+    turn = {
+        "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+        "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (-y, -x), "FE": lambda x, y: (y, x),
+    }[orient]
+    corners = [turn(x0, y0), turn(x1, y1)]
+    return (min(c[0] for c in corners), min(c[1] for c in corners), max(c[0] for c in corners), max(c[1] for c in corners))
+
+
+class Layout:
+    def __init__(self, path):
+        self.path = path
+        self.units = None
+        self.die = None
+        self.row_ys = set()
+        self.components = {}   # name: (master, x, y) in database units, or (master, None, None) unplaced
+        self.pins = {}         # name: box in database units, or None unplaced
+        self.nets = {}         # (instance or PIN, pin): net
+        self.connections = {}  # net: [(instance or PIN, pin)]
+        self.read()
+
+    def fail(self, number, line, why):
+        raise Failure("%s line %d: %s: %s" % (self.path, number, why, line.strip()[:120]))
+
+    def read(self):
+        section = None
+        skipping = None
+        statement = []
+        start = 0
+        routing = False
+        ended = False
+        with open(self.path) as handle:
+            for number, line in enumerate(handle, 1):
+                text = line.strip()
+                if not text or text.startswith("#"):
+                    continue
+                if ended:
+                    self.fail(number, line, "text after END DESIGN")
+                words = text.split()
+                if skipping is not None:
+                    if words[:2] == ["END", skipping]:
+                        skipping = None
+                    continue
+                if section is not None:
+                    if not statement and words[:2] == ["END", section]:
+                        section = None
+                        continue
+                    if not statement:
+                        if words[0] != "-":
+                            self.fail(number, line, "no statement starts here in %s" % section)
+                        start = number
+                        routing = False
+                    elif routing and words[0] not in ("+", "NEW"):
+                        self.fail(number, line, "unknown routing line in %s" % section)
+                    if section == "NETS" and not routing:
+                        if "+" in words:
+                            cut = words.index("+")
+                            statement += words[:cut]
+                            routing = True
+                        else:
+                            statement += words
+                    elif section != "NETS":
+                        statement += words
+                    if text.endswith(";"):
+                        if statement and statement[-1].endswith(";"):
+                            statement[-1] = statement[-1][:-1]
+                            if not statement[-1]:
+                                statement.pop()
+                        {"COMPONENTS": self.component, "PINS": self.pin, "NETS": self.net}[section](statement, start, line)
+                        statement = []
+                        routing = False
+                    continue
+                keyword = words[0]
+                if keyword in DEF_SECTIONS:
+                    section = keyword
+                elif keyword in DEF_SKIPPED:
+                    skipping = keyword
+                elif keyword in DEF_STATEMENTS:
+                    if not text.endswith(";"):
+                        self.fail(number, line, "statement does not end on its line")
+                    self.header(words, number, line)
+                elif words[:2] == ["END", "DESIGN"]:
+                    ended = True
+                else:
+                    self.fail(number, line, "unknown statement")
+        if statement or section or skipping:
+            raise Failure("%s ends inside %s" % (self.path, section or skipping))
+        if not ended:
+            raise Failure("%s has no END DESIGN" % self.path)
+        for need, what in ((self.units, "UNITS"), (self.die, "DIEAREA"), (self.row_ys, "ROW"), (self.components, "COMPONENTS"),
+                           (self.pins, "PINS"), (self.connections, "NETS")):
+            if not need:
+                raise Failure("%s has no %s" % (self.path, what))
+
+    def header(self, words, number, line):
+        try:
+            if words[0] == "UNITS":
+                self.units = int(words[3])
+            elif words[0] == "DIEAREA":
+                points = [int(w) for w in words[1:-1] if w not in ("(", ")")]
+                if len(points) < 4:
+                    self.fail(number, line, "DIEAREA needs two corners")
+                self.die = (min(points[0::2]), min(points[1::2]), max(points[0::2]), max(points[1::2]))
+            elif words[0] == "ROW":
+                self.row_ys.add(int(words[4]))
+        except (IndexError, ValueError):
+            self.fail(number, line, "cannot read the statement")
+
+    def placement(self, words, start, line):
+        for index, word in enumerate(words):
+            if word in PLACEMENT:
+                try:
+                    if words[index + 1] != "(" or words[index + 4] != ")":
+                        raise ValueError
+                    return int(words[index + 2]), int(words[index + 3]), words[index + 5]
+                except (IndexError, ValueError):
+                    self.fail(start, line, "cannot read the place")
+        return None
+
+    def component(self, words, start, line):
+        if len(words) < 3:
+            self.fail(start, line, "component without a master")
+        place = self.placement(words, start, line)
+        if place is None and "UNPLACED" not in words:
+            self.fail(start, line, "component neither placed nor unplaced")
+        name = def_name(words[1])
+        self.components[name] = (words[2],) + (place[:2] if place else (None, None))
+
+    def pin(self, words, start, line):
+        name = def_name(words[1])
+        place = self.placement(words, start, line)
+        box = None
+        if "LAYER" in words:
+            index = words.index("LAYER") + 2
+            while index < len(words) and words[index] != "(":
+                index += 1
+            try:
+                shape = [int(words[index + k]) for k in (1, 2, 5, 6)]
+                if words[index + 4] != "(" or words[index + 7] != ")":
+                    raise ValueError
+            except (IndexError, ValueError):
+                self.fail(start, line, "cannot read the shape of pin %s" % name)
+            if place is not None:
+                x, y, orient = place
+                if orient not in ("N", "S", "E", "W", "FN", "FS", "FE", "FW"):
+                    self.fail(start, line, "unknown orientation %s" % orient)
+                x0, y0, x1, y1 = orient_box(shape, orient)
+                box = (x + x0, y + y0, x + x1, y + y1)
+        elif place is not None:
+            self.fail(start, line, "pin %s is placed without a shape" % name)
+        self.pins[name] = box
+
+    def net(self, words, start, line):
+        if len(words) < 2:
+            self.fail(start, line, "net without a name")
+        name = def_name(words[1])
+        rest = words[2:]
+        joined = []
+        while rest:
+            if len(rest) < 4 or rest[0] != "(" or rest[3] != ")":
+                self.fail(start, line, "cannot read the connections of net %s" % name)
+            joined.append((def_name(rest[1]), def_name(rest[2])))
+            rest = rest[4:]
+        self.connections[name] = joined
+        for connection in joined:
+            self.nets[connection] = name
+
+
+# SCAN PINS
+# Each scan_out pin of the top must be driven, through buffers and inverters
+# alone, by the last register of its chain as traced in the netlist, and must
+# lie on the west edge within the given distance of that register's height.
+def pin_failures(layout, segments, modules, top, distance_um):
+    failures = []
+    distances = {}
+    rows = sorted(layout.row_ys)
+    row_height = min((b - a for a, b in zip(rows, rows[1:]) if b > a), default=0)
+    for chain, segment in sorted(segments.items()):
+        port = "scan_out[%d]" % chain
+        if port not in layout.pins:
+            failures.append("%s has no pin %s" % (layout.path, port))
+            continue
+        box = layout.pins[port]
+        if box is None:
+            failures.append("pin %s is not placed in %s" % (port, layout.path))
+            continue
+        if box[0] != layout.die[0]:
+            failures.append("pin %s is not on the west edge: it starts at x = %.3f um, the die at %.3f um"
+                            % (port, box[0] / layout.units, layout.die[0] / layout.units))
+
+        net = layout.nets.get(("PIN", port))
+        register = None
+        path = []
+        while net is not None and register is None and len(path) < 50:
+            drivers = []
+            for instance, pin in layout.connections.get(net, []):
+                if instance == "PIN":
+                    continue
+                master = layout.components.get(instance, (None,))[0]
+                if master is None:
+                    failures.append("net %s connects %s, which is no component of %s" % (net, instance, layout.path))
+                    drivers = None
+                    break
+                child = modules.get(master)
+                if (child.directions.get(pin.split("[")[0]) == "output") if child else pin in CELL_OUTPUTS:
+                    drivers.append((instance, pin, master))
+            if drivers is None:
+                break
+            if len(drivers) != 1:
+                failures.append("net %s towards %s has %d drivers in %s" % (net, port, len(drivers), layout.path))
+                break
+            instance, pin, master = drivers[0]
+            if SCAN_FLOP.match(master) and pin == "QN":
+                register = instance
+            elif PASS_CELL.match(master) and pin == "Y":
+                path.append(instance)
+                net = layout.nets.get((instance, "A"))
+            else:
+                failures.append("%s is driven by %s (%s) pin %s, which is no scan flop, buffer or inverter"
+                                % (port, instance, master, pin))
+                break
+        if register is None:
+            if net is None:
+                failures.append("%s has no driving net in %s" % (port, layout.path))
+            continue
+
+        kind, last = segment.last
+        if kind != "flop":
+            failures.append("chain %d ends in %s, so no register of %s lies beside %s" % (chain, last, top, port))
+            continue
+        if register != last:
+            failures.append("%s is driven by %s in the layout, but chain %d ends on %s" % (port, register, chain, last))
+            continue
+        _, x, y = layout.components[register]
+        if x is None:
+            failures.append("%s, the last register of chain %d, is not placed" % (register, chain))
+            continue
+        pin_y = (box[1] + box[3]) / 2.0
+        register_y = y + row_height / 2.0
+        distances[chain] = abs(pin_y - register_y) / layout.units
+        print("scan pins: %s at y = %.3f um, driven through %d %s by %s at y = %.3f um, %.3f um apart"
+              % (port, pin_y / layout.units, len(path), "cell" if len(path) == 1 else "cells", register,
+                 register_y / layout.units, distances[chain]))
+        if distances[chain] > distance_um:
+            failures.append("%s lies %.3f um from the height of %s, the last register of chain %d, more than %g um"
+                            % (port, distances[chain], register, chain, distance_um))
+    return failures, distances
 
 
 # PLAN
@@ -458,8 +728,12 @@ def main():
     parser.add_argument("--max-flops", type=int, help="ceiling on the length of every chain")
     parser.add_argument("--balance-flops", type=int, help="most flops between chains of one clock")
     parser.add_argument("--balance-percent", type=float, help="most percent between chains of one clock")
+    parser.add_argument("--def", dest="layout", help="placed or routed DEF of the top, for the scan_out pins")
+    parser.add_argument("--pin-distance", type=float, help="most um between a scan_out pin and its last register's height")
     parser.add_argument("--out", required=True, help="one line a chain: index, flops, inverts")
     args = parser.parse_args()
+    if (args.layout is None) != (args.pin_distance is None):
+        parser.error("--def and --pin-distance go together")
 
     failures = []
     segments = {}
@@ -488,6 +762,9 @@ def main():
         if not failures:
             failures += tracer.loose_flops()
         failures += plan_failures(segments, planned, args.max_flops, args.balance_flops, args.balance_percent)
+        if args.layout is not None:
+            found, distances = pin_failures(Layout(args.layout), segments, modules, args.top, args.pin_distance)
+            failures += found
     except (Failure, OSError) as error:
         failures.append(str(error))
 
@@ -500,6 +777,10 @@ def main():
     for clock in sorted(set(planned.values())):
         lengths = [segments[chain].flops for chain in segments if planned[chain] == clock]
         print("scan chains: %d on %s, %d to %d flops" % (len(lengths), clock, min(lengths), max(lengths)))
+    if args.layout is not None:
+        worst = max(distances, key=distances.get)
+        print("scan pins: %d scan_out pins on the west edge beside their chains' last registers, the farthest scan_out[%d] "
+              "at %.3f um, within %g um" % (len(distances), worst, distances[worst], args.pin_distance))
     print("scan chains: PASS, %d chains, %d flops" % (args.chains, sum(segment.flops for segment in segments.values())))
     return 0
 
