@@ -20,6 +20,65 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
 global_route -congestion_report_file $::env(OUT_DIR)/7_route_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# NEAR-LIMIT NETS
+# Slew repair at placement leaves nets that meet the limit narrowly. On the
+# routed wires of run 029 an INVx1 that carries u_fill.write_data to all four
+# banks reached 333 ps at SS. A driver whose loads come within
+# route_slew_margin of the limit on the global route's wires is sized up
+# within its own family, never buffered: buffering such nets at 5% cost
+# 114 buffers (8.8 um2) in run 029.
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { continue }
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin ne ""} { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+  }
+  return $worst
+}
+
+proc larger_drives {master} {
+  if {![regexp {^([A-Za-z0-9]+?)x\d+f?_(ASAP7_75t_[A-Z]+)$} [$master getName] -> base flavor]} { return {} }
+  set barred [concat $::dont_use_cells $::tile_dont_use_cells]
+  set cells {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach cell [$lib getMasters] {
+      set name [$cell getName]
+      if {![regexp "^${base}x\\d+f?_${flavor}\$" $name] || [master_area $cell] <= [master_area $master]} { continue }
+      if {[lsearch -exact [lmap pattern $barred {string match $pattern $name}] 1] >= 0} { continue }
+      lappend cells [list $name [master_area $cell]]
+    }
+  }
+  return [lmap cell [lsort -real -index 1 $cells] {lindex $cell 0}]
+}
+
+set slew_target [expr {$signal_slew_limit * (1.0 - $route_slew_margin / 100.0)}]
+set resized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^ICG} [$master getName]]} { continue }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+    set slew [worst_load_slew $net]
+    if {$slew <= $slew_target} { continue }
+    set best [$master getName]
+    set best_slew $slew
+    foreach cell [larger_drives $master] {
+      replace_cell [$inst getName] $cell
+      set new_slew [worst_load_slew $net]
+      if {$new_slew < 0.95 * $best_slew} {
+        set best $cell
+        set best_slew $new_slew
+      }
+      if {$best_slew <= $slew_target} { break }
+    }
+    replace_cell [$inst getName] $best
+    if {$best ne [$master getName]} { incr resized }
+  }
+}
+puts [format "route: %d drivers sized up for slew within %.0f%% of the limit" $resized $route_slew_margin]
 # Setup is repaired on the global route's wires only where a path misses,
 # by sizing first and with buffers only if sizing is not enough. In run 023
 # a repair of routes that met the clock resized 80 cells for slack that the

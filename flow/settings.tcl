@@ -119,6 +119,8 @@ set hold_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 
 # ROUTING
 set route_time_limit 1200 ;# seconds; violations left at the limit stay in the report
+set signal_slew_limit 320 ;# ps, the libraries' default_max_transition at SS
+set route_slew_margin 5 ;# percent of the slew limit kept in hand on the global route's wires
 
 # FILL
 # Each threshold has its own fillers, which the placer sets beside cells of
