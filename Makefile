@@ -93,13 +93,13 @@ build/tile/abstract.hash: build/tile/8_final.odb $(TILE_CONSTRAINTS) $(FLOW_COMM
 # Each corner's view is written from the routed tile in a session of its own,
 # because a session with several corners loaded writes the slow
 # clock-to-output into every view.
-build/tile/tile.lef build/tile/tile_slow.lib &: build/tile/abstract.hash
+build/tile/tile.lef build/tile/tile_slow.lib build/tile/tile_slow_reference.txt &: build/tile/abstract.hash
 	$(call layout,flow/tile/abstract.tcl,build/tile,$(abspath build/tile/8_final.odb),9_abstract_slow,$(abspath $(TILE_SDC)),,,$(SLOW_LIBS) $(MACRO_LIBS),slow)
 
-build/tile/tile_typical.lib: build/tile/abstract.hash
+build/tile/tile_typical.lib build/tile/tile_typical_reference.txt &: build/tile/abstract.hash
 	$(call layout,flow/tile/abstract.tcl,build/tile,$(abspath build/tile/8_final.odb),9_abstract_typical,$(abspath $(TILE_SDC)),,,$(TYPICAL_LIBS) $(MACRO_LIBS),typical)
 
-build/tile/tile_fast.lib: build/tile/abstract.hash
+build/tile/tile_fast.lib build/tile/tile_fast_reference.txt &: build/tile/abstract.hash
 	$(call layout,flow/tile/abstract.tcl,build/tile,$(abspath build/tile/8_final.odb),9_abstract_fast,$(abspath $(TILE_SDC)),,,$(FAST_LIBS) $(MACRO_LIBS),fast)
 
 TILE_VIEWS := build/tile/tile.lef build/tile/tile_slow.lib build/tile/tile_typical.lib build/tile/tile_fast.lib
@@ -230,8 +230,10 @@ COLUMN_STAGES := $(addprefix build/column/,1_floorplan.odb 2_pdn.odb 3_scan.odb 
 $(COLUMN_STAGES): LAYOUT_THREADS = 8
 
 # The tree balances the trunk against each tile's insertion delay from its
-# views, and hold is repaired at FF with the tile's fast view.
-build/column/cts.hash: build/column/4_place.odb $(TILE_VIEWS) $(COLUMN_CONSTRAINTS) $(COLUMN_COMMON) flow/column/cts.tcl flow/scan_stitch.tcl $(wildcard tools/hooks/*.tcl) FORCE
+# views, each tile is then clocked against the column's registers by the
+# latency of its reference register, and hold is repaired at FF with the
+# tile's fast view.
+build/column/cts.hash: build/column/4_place.odb $(TILE_VIEWS) build/tile/tile_slow_reference.txt $(COLUMN_CONSTRAINTS) $(COLUMN_COMMON) flow/column/cts.tcl flow/scan_stitch.tcl $(wildcard tools/hooks/*.tcl) FORCE
 	$(call hash_inputs)
 
 build/column/5_cts.odb: build/column/cts.hash

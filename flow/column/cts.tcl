@@ -24,6 +24,100 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 clock_tree_even
 
+# TILE CLOCKS
+# Revision 2 of the tile budgets was derived from a column whose own
+# registers were clocked 16.6 ps after the tiles' reference registers on
+# average at SS (run 022). The tree has put them 5.7 to 28.9 ps after in
+# the builds since, and each ps moves every row between a tile and the
+# column. So a tile whose reference register comes out more than
+# tile_clock_tolerance ahead of tile_clock_offset gets a clock buffer in
+# front of its clk pin, of the size that brings it nearest. A tile can only
+# be made later here, never earlier.
+proc column_register_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[get_property [get_property $pin instance] ref_name] eq "tile"} { continue }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+proc tile_offset {tile latency} {
+  return [expr {[column_register_arrival clk] - [get_property [get_pins $tile/clk] arrival_max_rise] - $latency}]
+}
+
+proc remove_tile_clock_buffer {tile} {
+  set block [ord::get_db_block]
+  set buffer [$block findInst clkbuf_tile_$tile]
+  if {$buffer eq "NULL"} { return }
+  set pin [[$block findInst $tile] findITerm clk]
+  set trunk [[$buffer findITerm A] getNet]
+  set branch [[$buffer findITerm Y] getNet]
+  $pin disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $branch
+  $pin connect $trunk
+}
+
+proc add_tile_clock_buffer {tile cell} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set pin [[$block findInst $tile] findITerm clk]
+  set trunk [$pin getNet]
+  set master [[ord::get_db] findMaster $cell]
+  set buffer [odb::dbInst_create $block $master clkbuf_tile_$tile]
+  lassign [$pin getAvgXY] found x y
+  $buffer setLocation [expr {$x - 3 * $dbu}] [expr {$y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block clknet_tile_$tile]
+  $branch setSigType CLOCK
+  $pin disconnect
+  [$buffer findITerm A] connect $trunk
+  [$buffer findITerm Y] connect $branch
+  $pin connect $branch
+}
+
+set reference_file [string map {.lib _reference.txt} [lindex $::env(EXTRA_LIBS) 0]]
+set channel [open $reference_file]
+set latency ""
+foreach line [split [read $channel] "\n"] {
+  if {[lindex $line 0] eq "clk"} { set latency [lindex $line 2] }
+}
+close $channel
+if {![string is double -strict $latency]} {
+  error "tile clocks: no latency of the reference register of clk in $reference_file"
+}
+estimate_parasitics -placement
+for {set k 0} {$k < $tile_count} {incr k} {
+  set tile u_tile$k
+  set offset [tile_offset $tile $latency]
+  set best none
+  set best_gap [expr {abs($offset - $tile_clock_offset)}]
+  if {$offset > $tile_clock_offset + $tile_clock_tolerance} {
+    foreach cell $clock_buffers {
+      remove_tile_clock_buffer $tile
+      add_tile_clock_buffer $tile $cell
+      estimate_parasitics -placement
+      set gap [expr {abs([tile_offset $tile $latency] - $tile_clock_offset)}]
+      if {$gap < $best_gap} {
+        set best $cell
+        set best_gap $gap
+      }
+    }
+    remove_tile_clock_buffer $tile
+    if {$best ne "none"} {
+      add_tile_clock_buffer $tile $best
+    }
+    estimate_parasitics -placement
+  }
+  puts [format "tile clocks: %s reference %.1f ps ahead of the column's registers, %.1f ps with %s" \
+    $tile $offset [tile_offset $tile $latency] $best]
+}
+global_connect
+detailed_placement
+
 # SCAN
 # The chains are stitched again along the leaves of the finished tree, as in
 # the tile, so that a scan path launches and captures on one leaf.

@@ -16,6 +16,13 @@ set column_min_row_width 1.0
 # 57 um segment of the ring trunk reached 65.4 ps at SS.
 set clock_buffer_distance 50.0
 
+# TILE CLOCKS
+# The routed column of run 029 came out about 5 ps later against its tiles
+# than the tree's estimate, so aiming at 10 ps puts it near the 16.6 ps of
+# run 022, from which revision 2 of the budgets was derived.
+set tile_clock_offset 10.0 ;# ps at SS, the tiles' reference registers ahead of the column's registers
+set tile_clock_tolerance 4.0 ;# ps
+
 # TILE HOPS
 set tile_hop_buffer HB4xp67_ASAP7_75t_L
 

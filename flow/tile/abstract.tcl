@@ -22,3 +22,20 @@ if {$corner eq "slow"} {
   cut_band_cover $::env(OUT_DIR)/tile.lef
 }
 write_timing_model -library_name tile_$corner $::env(OUT_DIR)/tile_$corner.lib
+
+# REFERENCE REGISTERS
+# The port budgets count from the register that the constraints pick nearest
+# the mean clock arrival. Its latency from the clk pin, late and early, lets
+# the column clock each tile against its own registers.
+set channel [open $::env(OUT_DIR)/tile_${corner}_reference.txt w]
+foreach {clock reference} [list clk $::core_clock ring_clk $::ring_clock] {
+  set index [lsearch $reference -reference_pin]
+  if {$index < 0} {
+    error "abstract: the budgets of $clock count from no reference register"
+  }
+  set pin [lindex $reference [expr {$index + 1}]]
+  puts $channel [format "%s %s %.2f %.2f" $clock [get_full_name $pin] \
+    [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+}
+close $channel
+
