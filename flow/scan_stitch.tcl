@@ -271,8 +271,10 @@ foreach {clock chain_count} $scan_chains {
   foreach order $segments end [expr {[llength $ends] ? $ends : [lrepeat [llength $segments] ""]}] {
     # The chain ends on the flop with a reset value that lies nearest its
     # scan_out pin, so that scan_out is known once reset has been applied. The
-    # column's first stitch takes the last such flop along its piece instead,
-    # and moves the pin beside it.
+    # column's first stitch takes the last such flop along its piece instead.
+    # Each stitch of the column then moves the pin beside the chain's end,
+    # because the pieces of the second stitch, cut along the tree's leaves,
+    # left one end 29.9 um from its pin in run 029.
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set pin_box [$scan_out getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -299,7 +301,7 @@ foreach {clock chain_count} $scan_chains {
       error "scan chain $chain: no flop on $clock has a reset value"
     }
     set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
-    if {$place_end} {
+    if {$southward} {
       place_west_pin $scan_out [lindex $order end]
     }
 
