@@ -28,10 +28,16 @@ pass or a skip.
      - the same as ``xcheck``
    * - ``scan-tile``, ``scan-column``
      - the placed, scan-stitched tile netlist, and for the column its
-       netlist with the tile's
+       netlist with the tile's, and its final DEF where ``SCAN_COLUMN_DEF``
+       names it
      - every chain is whole, on its planned clock and no longer than planned,
-       the ``clk`` chains are balanced, and every chain delivers the pattern
-       after exactly its traced length, with its traced inversion
+       the ``clk`` chains are balanced, every chain delivers the pattern
+       after exactly its traced length, with its traced inversion, and every
+       column ``scan_out`` pin lies beside its chain's last register
+   * - ``floorplan-final-tile``, ``floorplan-final-column``
+     - each level's final DEF, and the tile's abstract for the column
+     - the floorplan, pin and layer targets of the placement check hold on
+       the routed layout
    * - ``targets-tile``, ``targets-column``
      - the newest DEF of the level that is not older than its placement, the
        flow's settings and each level's sign-off report
@@ -143,6 +149,23 @@ clock, so only the tracer's clock rule finds it.
 The column chains run through the tile netlist eight times, so both netlists
 are read together. The run is zero-delay, which judges connection and clock
 gating in shift, not shift timing. Sign-off's shift mode covers the timing.
+
+With ``SCAN_COLUMN_DEF`` set, which ``make signoff`` sets to the final
+layout, the tracer also reads the column's DEF. It follows each
+``scan_out`` net back through buffers and inverters to the scan flop that
+drives it, and fails when that flop is not the chain's traced last register,
+when a pin is missing, unplaced or off the west edge, when a pin lies more
+than 25 um from its register's height, on a DEF line that it cannot read,
+and on a missing DEF. The bound is derived in the specification's Scan
+section.
+
+The floorplan check reads a routed DEF's wiring by the DEF syntax. A wire
+between two points counts on its layer and a patch (``RECT``) on its own,
+and a via counts on its upper metal only, because after a via the path
+continues on the via's other layer. Read as a routed layer, the lower metal
+of the column's single V1 landings on its cells' M1 pins had failed the
+column's layer rule (79,120 such statements in release 1.3), while the
+targets check, which counts wires with two points only, passed.
 
 Targets
 -------
@@ -334,6 +357,23 @@ Bad inputs
        DEF, the same with five more taps, must pass. Eight of its cells are
        served only through the rows above and below, three of them past a
        row cut that the tap's or the cell's own row piece spans
+   * - ``floorplan_column_m1_wire_bad.def``,
+       ``floorplan_column_m8_via_bad.def``
+     - ``ci-cases``
+     - the floorplan check fails the layer item alone, on an M1 wire, and on
+       an M1 patch with a via up to M8; ``floorplan_column_routed_good.def``,
+       with single V1 landings on M1 pins, vias from its own ``VIAS``
+       section and wires up to M7, must pass, and failed before release 1.4
+   * - ``scan_pins_far_bad.def``, ``scan_pins_swapped_bad.def``,
+       ``scan_pins_stale_bad.def``, ``scan_pins_missing_bad.def``,
+       ``scan_pins_garbled_bad.def`` and a DEF that does not exist, with
+       ``scan_pins_column.v``
+     - ``scan-pin-cases``
+     - the scan check fails on a pin 61.4 um from its chain's end, on two
+       pins traded in place, on a port buffer left on an older last
+       register, on a missing pin, on a routing line it cannot read and on
+       the missing file, each on its own message; ``scan_pins_good.def``
+       must pass
    * - ``xcheck_reset_open.sv``, in place of the reset synchronizer
      - ``xcheck-cases``
      - the aligned reset never asserts, so valid, credit and ready outputs

@@ -444,6 +444,12 @@ Each further 1,000 cells add 214 um2 of core, about 2.2 um of tile height and
   only where a path fails, at placement, after the tree and on the global
   route, where the route stage sizes cells before it buffers and never
   removes a buffer, since the port buffers must stay (run 023).
+- Slew repair at placement leaves nets that meet the 320 ps limit narrowly,
+  and one of them, an INVx1 that carries ``u_fill.write_data`` to all four
+  banks, reached 333 ps at SS on the routed wires of run 029. At the route
+  stage every driver whose loads come within 5% of the limit on the global
+  route's wires is sized up within its own family (25 drivers in run 029).
+  Buffering those nets at the same margin took 114 buffers (8.8 um2).
 - ``scan_en`` gets a planned tree after the first placement: one BUFx12 at
   the port and one for each group of at most 160 pins, found by halving the
   loads along the longer side of their box (32 groups of about 134 pins).
@@ -505,9 +511,10 @@ spine), and the column is 111.744 x 921.600 um, 102,983 um2.
   east strip.
 
 The column's chain ends follow from where each chain's piece of the column's
-own flops ends along the southward path. The placement stage puts each
-``scan_out`` pin on the west edge, on M4, at the height of its chain's last
-register after the first stitch, on the nearest free track. In run 027:
+own flops ends along the southward path. Each stitch puts each ``scan_out``
+pin on the west edge, on M4, at the height of its chain's last register, on
+the nearest free track, the second stitch along the finished tree. In run
+029:
 
 .. list-table::
    :header-rows: 1
@@ -517,19 +524,19 @@ register after the first stitch, on the nearest free track. In run 027:
      - heights (um)
      - beside
    * - ``scan_out[0]`` to ``[2]``
-     - 700.0, 690.2, 678.7
+     - 693.8, 689.7, 656.8
      - ``u_tile5`` and ``u_tile6``
    * - ``scan_out[3]`` to ``[5]``
-     - 600.3, 582.2, 569.7
+     - 598.5, 582.2, 582.3
      - the channel between ``u_tile4`` and ``u_tile5``
    * - ``scan_out[6]`` to ``[9]``
-     - 467.9, 453.7, 453.6, 424.0
+     - 499.1, 467.9, 453.7, 434.8
      - the crossbar's channel between ``u_tile3`` and ``u_tile4``
    * - ``scan_out[10]`` to ``[15]``
-     - 377.2, 346.6, 345.9, 314.0, 274.3, 226.6
+     - 385.7, 344.4, 343.6, 321.7, 271.8, 216.1
      - ``u_tile2`` and ``u_tile3``
    * - ``scan_out[16]``
-     - 32.6
+     - 51.9
      - the ring master, at the spine's south end
 
 Routing through the crossbar cut
@@ -589,7 +596,17 @@ both, shift    10 ns     scan chains
 north and south in the spine to the crossbar registers and to each tile's
 ``clk`` pin. The tiles' insertion delay, taken from their timing views, is
 balanced against the column's own registers, so the crossbar registers and
-the tiles' port registers see the same edge within the budget's skew. Inside a
+the tiles' port registers see the same edge within the budget's skew. The
+tree builder balances that only coarsely. Between builds the column's
+registers have come out 5.7 to 28.9 ps after the tiles' reference registers
+on average at SS, and every budget row between a tile and the column moves
+with that offset. Once the tree stands, each tile whose reference register
+is more than 14 ps ahead of the column's registers therefore gets a clock
+buffer in front of its ``clk`` pin, of the size that brings it nearest
+10 ps (run 029). The tile's abstract stage writes the latency of that
+register for the column to read. Revision 2 of the budgets was derived at
+16.6 ps (run 022), and the routed column comes out about 5 ps later than
+the tree's estimate. Inside a
 tile the SRAM clock pins hang on the register tree rather than a separate
 macro tree. Each bank's clock buffer hangs one level above a leaf buffer of
 that tree, so the bank is clocked one stage ahead of the flops around it
@@ -637,6 +654,16 @@ repair only at ends that miss their margin, run 023 gates them as well: it
 saves 20 um2 of hold multiplexers, and the later clock costs 28 hold buffers
 at the store port's registers (2.5 um2). The tree sizes a gate up to ICGx5.
 The DC gates, at 0.70 um2 against 0.32, are barred in the tile.
+
+The registers that capture ``fill_req``, ``gather_rsp`` and ``arr_st`` hang
+behind such gates, up to 15 ps at FF after the reference register that
+their input budgets count from, so their bits miss hold by an amount that
+moves with each tree (33 to 156 ends before repair). Where a port misses
+hold once the tree stands, its port buffer becomes a hold cell, the largest
+one no larger than the buffer first and a larger one only where that falls
+short, and no swap may cost the port setup. In run 029 that took 287 of the
+515 port buffers, left 60 ends under the margin in place of 346, and took
+the tile's hold buffers from 184 (14.5 um2) to 65 (3.9 um2).
 
 The two clocks are asynchronous. Every crossing is a request or acknowledge
 bit through a two-flop synchronizer wrapper, with the data held and qualified
@@ -750,7 +777,8 @@ are those of run 027, and the scan check takes them from the netlists.
   southward path, one a chain: chain 0 takes the northernmost piece and
   chain 15 the southernmost. Each chain ends on the last flop with a reset
   value along its piece, and its ``scan_out`` pin is placed on the west edge
-  beside that flop. The ``ring_clk`` chain ends in the ring master at the
+  beside that flop. The second stitch ends each chain on the flop with a
+  reset value nearest the pin, and moves the pin beside it again. The ``ring_clk`` chain ends in the ring master at the
   spine's south end.
 - The column puts a hold cell on each ``clk`` hop between tiles, so the hold
   of the tile's scan ports is paid in the column's channels.
@@ -763,13 +791,18 @@ last register of its chain as traced, and must lie on the west edge within
 - 14.0 um, the longest run of other pins on the west edge (the 147
   ``net_req_``, clock and reset pins), past which a pin can be pushed to the
   nearest free track.
-- 10.8 um, one band of leaf centres. The stitch along the finished tree
-  orders the flops by such bands and ends each chain on the flop with a
-  reset value in its piece nearest the pin, which can lie one band away.
+- 10.8 um, one band of leaf centres, by which the end that the second
+  stitch chooses could lie from the pin while that stitch left the pins
+  where the first had put them.
 
-In run 028 the farthest pin is ``scan_out[8]``, 11.8 um from its register.
-After placement, before the second stitch, the chain ends lie up to 57.5 um
-from their pins, so the rule holds for the final layout only.
+In run 028 the farthest pin was ``scan_out[8]``, 11.8 um from its register,
+and the first column of run 029 had ``scan_out[6]`` 29.9 um from its own,
+which the check failed. With the pins moved by the second stitch, the
+farthest in run 029 is ``scan_out[8]``, 4.6 um away. After placement, before
+the second stitch, the chain ends lie up to 57.5 um from their pins, so the
+rule holds for the final layout only. Two chains whose ends lie within the
+bound of each other could trade pins unseen, since the rule holds each pin
+to its own chain's end only.
 
 The ASAP7 scan flop has only an inverted output, so a segment of an odd
 length inverts, and the scan check takes each chain's parity from the

@@ -605,6 +605,34 @@ names the commit that its figures come from.
      - 0 beyond the stock blocks' by the deck
      - tile 56.08%, listed; 0 of 121 budget rows over in each mode; 50
        minutes
+   * - `029 <029-tile-hold-cost.rst>`_ eleven fixes of the gated input registers' hold
+     - tile
+     - tree, eight of them routed
+     - +31.3 to +58.4 (tree)
+     - 0
+     - +5.0 (tree)
+     - 0
+     - not judged
+     - 55.92% to 56.19% at the tree, 55.98% to 56.07% routed; see record
+   * - `029 <029-tile-hold-cost.rst>`_ port buffers as hold cells, slew sizing on the global route
+     - tile
+     - sign-off
+     - +57.4
+     - 0
+     - +2.3 (FF)
+     - 0
+     - 0 beyond the stock blocks' by the deck
+     - 55.99% (65 hold buffers, 287 port hold cells)
+   * - `029 <029-tile-hold-cost.rst>`_ tiles clocked against the column's registers, scan pins moved
+     - column
+     - flat timing on the final layouts
+     - +68.8 (before the pins moved); flat +42.9
+     - 0
+     - +6.0 (FF); flat +4.7 (FF)
+     - 0
+     - 0 beyond the stock blocks' by the deck
+     - 0 of 121 budget rows over in each mode, 12 before the tiles were
+       clocked; farthest scan pin 4.6 um
 
 The pictures of the tile, ``tile_place.png`` and ``tile_route.png`` (800 px
 wide), outline and name the four banks, mark each bank's pin edge and the

@@ -5,7 +5,7 @@ column,bench_gather_port_words_per_cycle,0.925
 column,bench_gather_remote_cycles,11
 column,bench_gather_requests_per_cycle,1.052
 column,bench_stream_words_per_cycle,3
-column,cell_area_um2,3420.63
+column,cell_area_um2,3370.36
 column,core_area_um2,100730
 column,die_area_um2,102983
 column,excepted_endpoints,1414
@@ -15,16 +15,16 @@ column,max_delays_ns,11.111
 column,period_ns,1.111
 column,power_mw,201.293
 column,setup_slack_ns,0.085209
-column,synth_cells,12616
+column,synth_cells,12686
 column,timed_endpoints,20728
-column,wire_length_um,721717
+column,wire_length_um,678018
 tile,bench_bilateral_words_per_cycle,2.547
 tile,bench_gather_local_cycles,4
 tile,bench_gather_port_words_per_cycle,0.925
 tile,bench_gather_remote_cycles,11
 tile,bench_gather_requests_per_cycle,1.052
 tile,bench_stream_words_per_cycle,3
-tile,cell_area_um2,2504.96
+tile,cell_area_um2,2509.9
 tile,core_area_um2,9511.41
 tile,die_area_um2,9973.19
 tile,excepted_endpoints,2060
@@ -34,6 +34,6 @@ tile,max_delays_ns,11.111
 tile,period_ns,1.111
 tile,power_mw,24.0483
 tile,setup_slack_ns,0.063566
-tile,synth_cells,12413
+tile,synth_cells,12425
 tile,timed_endpoints,18050
-tile,wire_length_um,135499
+tile,wire_length_um,137951
