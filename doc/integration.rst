@@ -7,8 +7,8 @@ clock and ring ports sit on the west edge. It runs ``clk`` at 900 MHz and
 ``ring_clk`` at 200 MHz on one supply. This note lists what the column needs
 from the chip around it. The pins, protocols and registers are specified in
 *Wastwater-MC interface*, and the design in *Wastwater-MC specification*.
-Figures are from run 028 of the run records, the release run of release
-1.3, unless another run is given.
+Figures are from run 030 of the run records, the release run of release
+1.4, unless another run is given.
 
 Placement and outline
 ---------------------
@@ -34,7 +34,7 @@ Placement and outline
    * - west edge, south end
      - ``ring_in_``, ``ring_out_``, ``scan_in``, ``scan_en``, ``scan_mode``,
        ``scan_out[16]``
-   * - west edge, 226.6 to 700.0 um
+   * - west edge, 216.1 to 693.8 um
      - ``scan_out[0]`` to ``[15]``, each beside its chain's last register
    * - signal layers inside
      - M2 to M7, all obstructed in the abstract, which covers M1 to M9
@@ -79,7 +79,7 @@ Clocks
   column's own register clock, so the chip's tree must balance the array's
   port registers against the column's insertion.
 
-.. list-table:: Insertion delay from the column's pin, earliest to latest register (run 028)
+.. list-table:: Insertion delay from the column's pin, earliest to latest register (run 030)
    :header-rows: 1
 
    * - clock
@@ -87,13 +87,13 @@ Clocks
      - TT
      - FF
    * - ``clk``
-     - 397.6 to 518.6 ps
-     - 300.9 to 383.7 ps
-     - 243.8 to 313.7 ps
+     - 406.4 to 533.1 ps
+     - 308.1 to 398.1 ps
+     - 250.6 to 322.6 ps
    * - ``ring_clk``
-     - 389.5 to 471.4 ps
-     - 290.5 to 345.3 ps
-     - 232.9 to 273.5 ps
+     - 313.1 to 391.2 ps
+     - 235.1 to 296.6 ps
+     - 190.0 to 242.0 ps
 
 - Nothing in the column divides or gates a clock on the way out. No port
   carries a clock.
@@ -229,9 +229,10 @@ Each chain runs through ``u_tile0`` to ``u_tile7`` in order, and then
 through the column's own registers down the spine to its ``scan_out`` pin.
 The scan inputs sit at the south end of the west edge. Each ``clk`` chain's
 ``scan_out`` pin sits on the west edge beside the chain's last register,
-from 700.0 um (``scan_out[0]``) down to 226.6 um (``scan_out[15]``), and
-``scan_out[16]`` at 32.6 um, beside the ring master (*Wastwater-MC
-specification*, Floorplan). Within a tile and within the column, a chain
+from 693.8 um (``scan_out[0]``) down to 216.1 um (``scan_out[15]``), and
+``scan_out[16]`` at 51.9 um, beside the ring master (*Wastwater-MC
+specification*, Floorplan). Each pin lies within 4.6 um of its chain's last
+register's height. Within a tile and within the column, a chain
 visits the registers of one clock leaf after the other.
 
 .. list-table::
@@ -328,7 +329,7 @@ what the tile's own flow does. The timer's own
 SDC writer is not used, because it drops the ``set_timing_derate`` lines.
 Before the hand-off is written, every port arc of the views of both levels
 is checked against that level's own timing within 5 ps (2,184 arcs a corner
-for the tile, 7,988 for the column, worst 1.31 ps).
+for the tile, 7,988 for the column, worst 1.28 ps).
 
 What the views rest on
 ----------------------
@@ -345,14 +346,16 @@ What the views rest on
 Known limits
 ------------
 
-- Tile utilization is 56.08% against the 56% of the requirements, in the
-  outline frozen at 56.0%, 7.4 um2 over (run 027). The 17 chains' port
-  buffers took 3.1 um2, and hold repair at the gated registers that capture
-  ``fill_req``, ``gather_rsp`` and ``arr_st`` moves by up to 11 um2 from
-  one tree to the next (runs 023 and 027).
+- Tile utilization is 55.99% against the 56% of the requirements, 1.1 um2
+  under the outline frozen at 56.0% (run 029). The hold of the gated
+  registers that capture ``fill_req``, ``gather_rsp`` and ``arr_st`` is now
+  paid by their port buffers, which became hold cells, but a later tree
+  that costs more hold elsewhere can take the tile over again.
 - The column's flow repairs its legs against the tile's views, not against
-  the tile's port budgets, so a column built anew must be timed flat again
-  against revision 2 (``make flat-timing``).
+  the tile's port budgets. It clocks each tile against its own registers by
+  the tile's reference latency (run 029), which keeps the offset that
+  revision 2 was derived at only to within about 10 ps, so a column built
+  anew must be timed flat again against revision 2 (``make flat-timing``).
 - The tile's own flow holds SS and FF in one session and so repairs SS hold
   against the FF minima of revision 2. The tile meets the SS minima by its
   slower cells at SS, which its sign-off and flat timing check.
@@ -363,9 +366,10 @@ Known limits
   025). Flat timing takes the reference as a capture clock, and its figures
   are the ones to use for the outputs. The chip's timer should read the
   reference the same way.
-- Flat setup slack in ``func`` is +48.6 ps, on ``net_rsp_data[107]``
-  from the network port's read select, and flat hold at FF +3.3 ps, on a
-  store port input of ``u_tile5``.
+- Flat setup slack in ``func`` is +42.9 ps, on ``net_req_ready`` from the
+  column's reset alignment flop through its buffer tree, and flat hold at
+  FF +4.7 ps, inside ``u_tile5``. The tile's own hold at FF is +2.3 ps, at
+  an input whose port buffer is a hold cell.
 - A remote gather gives one load port at most ``LOAD_FIFO_DEPTH``/13 words
   per cycle (0.92 at 12 entries), a tile's gather port at most one request
   per cycle, and a fill port one access per cycle, so indirect loads slow

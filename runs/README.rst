@@ -633,6 +633,16 @@ names the commit that its figures come from.
      - 0 beyond the stock blocks' by the deck
      - 0 of 121 budget rows over in each mode, 12 before the tiles were
        clocked; farthest scan pin 4.6 um
+   * - `030 <030-release.rst>`_ release run, commit e5a0eab
+     - both
+     - sign-off with the release bars
+     - +57.4 tile, +86.8 column; flat +42.9
+     - 0
+     - +2.3, +6.5 (FF); flat +4.7 (FF)
+     - 0
+     - 0 beyond the stock blocks' by the deck
+     - tile 55.99%; 0 of 121 budget rows over in each mode; every own check
+       passes; 48 minutes
 
 The pictures of the tile, ``tile_place.png`` and ``tile_route.png`` (800 px
 wide), outline and name the four banks, mark each bank's pin edge and the
