@@ -438,8 +438,9 @@ Each further 1,000 cells add 214 um2 of core, about 2.2 um of tile height and
   cells were still spread, had left 68 um2 of buffers that the final
   placement did not need (run 021).
 - Hold repair may take the library's hold buffers (HB1xp67 to HB4xp67),
-  which give more delay for their area than BUFx2. The kit's flow bars
-  every ``xp`` cell, and so does every other step here. At the tree's
+  which give more delay for their area than BUFx2, and so may the swap of
+  port buffers described under Clocks. The kit's flow bars every ``xp``
+  cell, and so does every other step here. At the tree's
   stage the tile repairs hold only at ends that miss the margin, and setup
   only where a path fails, at placement, after the tree and on the global
   route, where the route stage sizes cells before it buffers and never
