@@ -51,17 +51,22 @@ scan-swap-cases:
 # own message: a pin moved 61 um north, two pins traded in place, a port
 # buffer left on an older last register, a pin missing, a routing line that
 # cannot be read, and a DEF that does not exist.
+#
+# In the near layout the ends of chains 0 and 1 lie 8.1 um apart, so trading
+# their pins' places stays within 25 um of both ends and only the order of
+# the pins fails it. Trading the pins' nets in the netlist, with or without
+# their places, must fail the trace, and trading them in the layout alone
+# must fail the pins' drivers.
 SCAN_PIN_CASES_OUT := build/checks/scan_pins
-SCAN_PIN_CASE_NETLISTS := --netlist tests/cases/scan_pins_column.v --netlist tests/cases/scan_good.v
 SCAN_PIN_CASE_PLAN := --chains 3 --clock clk:0-1 --clock ring_clk:2 --pin-distance 25
 
-# $(call scan_pin_case,name,def)
-scan_pin_case = python3 scripts/scan_chains.py $(SCAN_PIN_CASE_NETLISTS) --top column $(SCAN_PIN_CASE_PLAN) \
-  --def $(2) --out $(SCAN_PIN_CASES_OUT)/$(1).txt > $(SCAN_PIN_CASES_OUT)/$(1).log
+# $(call scan_pin_case,name,def,column netlist)
+scan_pin_case = python3 scripts/scan_chains.py --netlist $(or $(3),tests/cases/scan_pins_column.v) --netlist tests/cases/scan_good.v \
+  --top column $(SCAN_PIN_CASE_PLAN) --def $(2) --out $(SCAN_PIN_CASES_OUT)/$(1).txt > $(SCAN_PIN_CASES_OUT)/$(1).log
 
-# $(call scan_pin_case_fails,name,def,message)
+# $(call scan_pin_case_fails,name,def,message,column netlist)
 define scan_pin_case_fails
-	@! $(call scan_pin_case,$(1),$(2)) || { cat $(SCAN_PIN_CASES_OUT)/$(1).log; echo "scan pin case $(1) passed where it should fail"; exit 1; }
+	@! $(call scan_pin_case,$(1),$(2),$(4)) || { cat $(SCAN_PIN_CASES_OUT)/$(1).log; echo "scan pin case $(1) passed where it should fail"; exit 1; }
 	@grep -qF -e '$(strip $(3))' $(SCAN_PIN_CASES_OUT)/$(1).log \
 	  || { cat $(SCAN_PIN_CASES_OUT)/$(1).log; echo "scan pin case $(1) failed, but not on '$(strip $(3))'"; exit 1; }
 	@echo "scan pin case $(1) fails as it should: $$(grep -m1 -F -e '$(strip $(3))' $(SCAN_PIN_CASES_OUT)/$(1).log)"
@@ -72,6 +77,9 @@ scan-pin-cases:
 	@rm -rf $(SCAN_PIN_CASES_OUT) && mkdir -p $(SCAN_PIN_CASES_OUT)
 	@$(call scan_pin_case,good,tests/cases/scan_pins_good.def) || { cat $(SCAN_PIN_CASES_OUT)/good.log; echo "scan pin case good failed"; exit 1; }
 	@grep -h '^scan pins: 3 scan_out pins' $(SCAN_PIN_CASES_OUT)/good.log
+	@$(call scan_pin_case,near_good,tests/cases/scan_pins_near_good.def) \
+	  || { cat $(SCAN_PIN_CASES_OUT)/near_good.log; echo "scan pin case near_good failed"; exit 1; }
+	@grep -h '^scan pins: 3 scan_out pins' $(SCAN_PIN_CASES_OUT)/near_good.log
 	$(call scan_pin_case_fails,far_bad,tests/cases/scan_pins_far_bad.def,\
 	  FAIL: scan_out[1] lies 61.425 um from the height of spine.c$$_DFF_P_$(comma) the last register of chain 1$(comma) more than 25 um)
 	$(call scan_pin_case_fails,swapped_bad,tests/cases/scan_pins_swapped_bad.def,\
@@ -84,7 +92,15 @@ scan-pin-cases:
 	  FAIL: tests/cases/scan_pins_garbled_bad.def line 54: unknown routing line in NETS)
 	$(call scan_pin_case_fails,absent_bad,$(SCAN_PIN_CASES_OUT)/absent.def,\
 	  FAIL: [Errno 2] No such file or directory)
-	@echo "scan pins: the good layout passes and every bad one fails on its own message"
+	$(call scan_pin_case_fails,near_places_bad,tests/cases/scan_pins_near_places_bad.def,\
+	  FAIL: scan_out[0] lies south of scan_out[1] (y = 141.612 against 149.760 um)$(comma) but chain 0 ends north of chain 1)
+	$(call scan_pin_case_fails,near_nets_bad,tests/cases/scan_pins_near_nets_bad.def,\
+	  FAIL: column chain 0 reaches scan_out[1] instead of scan_out[0],tests/cases/scan_pins_column_traded_bad.v)
+	$(call scan_pin_case_fails,near_both_bad,tests/cases/scan_pins_near_both_bad.def,\
+	  FAIL: column chain 0 reaches scan_out[1] instead of scan_out[0],tests/cases/scan_pins_column_traded_bad.v)
+	$(call scan_pin_case_fails,near_layout_nets_bad,tests/cases/scan_pins_near_nets_bad.def,\
+	  FAIL: scan_out[0] is driven by spine.c$$_DFF_P_ in the layout$(comma) but chain 0 ends on spine.b$$_DFF_P_)
+	@echo "scan pins: the good layouts pass and every bad one fails on its own message"
 
 # CI runs the pin cases with the scan stage's cases.
 scan-swap-cases: scan-pin-cases

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import itertools
 import re
 import sys
 
@@ -592,6 +593,7 @@ class Layout:
 def pin_failures(layout, segments, modules, top, distance_um):
     failures = []
     distances = {}
+    heights = {}  # chain: (pin y, register y) in database units
     rows = sorted(layout.row_ys)
     row_height = min((b - a for a, b in zip(rows, rows[1:]) if b > a), default=0)
     for chain, segment in sorted(segments.items()):
@@ -657,12 +659,29 @@ def pin_failures(layout, segments, modules, top, distance_um):
         pin_y = (box[1] + box[3]) / 2.0
         register_y = y + row_height / 2.0
         distances[chain] = abs(pin_y - register_y) / layout.units
+        heights[chain] = (pin_y, register_y)
         print("scan pins: %s at y = %.3f um, driven through %d %s by %s at y = %.3f um, %.3f um apart"
               % (port, pin_y / layout.units, len(path), "cell" if len(path) == 1 else "cells", register,
                  register_y / layout.units, distances[chain]))
         if distances[chain] > distance_um:
             failures.append("%s lies %.3f um from the height of %s, the last register of chain %d, more than %g um"
                             % (port, distances[chain], register, chain, distance_um))
+
+    # PIN ORDER
+    # Two chains whose ends lie within the distance of each other can trade
+    # their pins' places and still pass it, so the pins must also lie along
+    # the edge in the order of their registers. Registers on one row set no
+    # order.
+    for first, second in itertools.combinations(sorted(heights), 2):
+        first_pin, first_register = heights[first]
+        second_pin, second_register = heights[second]
+        if (first_pin - second_pin) * (first_register - second_register) < 0:
+            failures.append("scan_out[%d] lies %s of scan_out[%d] (y = %.3f against %.3f um), but chain %d ends %s of "
+                            "chain %d (y = %.3f against %.3f um), so the two pins are out of their chains' order"
+                            % (first, "south" if first_pin < second_pin else "north", second,
+                               first_pin / layout.units, second_pin / layout.units,
+                               first, "south" if first_register < second_register else "north", second,
+                               first_register / layout.units, second_register / layout.units))
     return failures, distances
 
 
@@ -779,8 +798,8 @@ def main():
         print("scan chains: %d on %s, %d to %d flops" % (len(lengths), clock, min(lengths), max(lengths)))
     if args.layout is not None:
         worst = max(distances, key=distances.get)
-        print("scan pins: %d scan_out pins on the west edge beside their chains' last registers, the farthest scan_out[%d] "
-              "at %.3f um, within %g um" % (len(distances), worst, distances[worst], args.pin_distance))
+        print("scan pins: %d scan_out pins on the west edge beside their chains' last registers and in their order, "
+              "the farthest scan_out[%d] at %.3f um, within %g um" % (len(distances), worst, distances[worst], args.pin_distance))
     print("scan chains: PASS, %d chains, %d flops" % (args.chains, sum(segment.flops for segment in segments.values())))
     return 0
 
