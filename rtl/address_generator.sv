@@ -7,6 +7,7 @@ module address_generator
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // CONTROL
   /* verilator lint_off UNUSEDSIGNAL */
@@ -56,6 +57,8 @@ module address_generator
   logic [9:0]                    level1_origin;
   logic [ADDRESS_BITS-1:0]       level2_origin;     // the base, in indirect mode
   logic                          more;              // indices left to take
+  logic                          walk_enable;
+  logic                          walk_clk;          // addresses and issue count
 
   logic                          empty;
   logic                          last;
@@ -162,7 +165,19 @@ module address_generator
   // adder off the path from the source FIFO's head.
   assign address = indirect ? level2_origin + next_address : next_address;
 
-  always_ff @(posedge clk) begin
+  // ADDRESS AND COUNT CLOCK
+  // Opened by every term that loads an address or the issue count, reset
+  // included, since the count clears in reset.
+  assign walk_enable = !rst_n | start | index_take | issue;
+
+  clock_gate u_walk_gate (
+    .clk         (clk),
+    .enable      (walk_enable),
+    .test_enable (scan_en),
+    .gated_clk   (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk) begin
     if (start) begin
       next_address <= ADDRESS_BITS'(cfg.base[9:0]);
       level1_origin <= cfg.base[9:0];
@@ -188,7 +203,7 @@ module address_generator
   assign index_take = index_offered & !stop & (!next_valid | issue);
 
   // ISSUE COUNT
-  always_ff @(posedge clk) begin
+  always_ff @(posedge walk_clk) begin
     if (!rst_n) begin
       issued <= '0;
     end else if (start) begin

@@ -6,6 +6,7 @@ module gather_port
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   // LOAD ENGINES
   input  logic [1:0]                request,
@@ -39,12 +40,12 @@ module gather_port
   logic                   have_credit;
   logic                   rsp_valid_q;
 
-  logic [SLOT_BITS:0]     queue [QUEUE_DEPTH];   // engine and slot of each request
-  logic [QUEUE_BITS-1:0]  push_index;
-  logic [QUEUE_BITS-1:0]  pop_index;
+  logic [SLOT_BITS:0]     queue [QUEUE_DEPTH];   // engine and slot of each request, newest first
   logic [QUEUE_BITS:0]    queue_count;
+  logic [SLOT_BITS:0]     oldest;
   logic                   pending;
   logic                   pop;
+  logic                   spend_clk;             // request address and order queue
 
   // REQUEST ARBITRATION
   // A credit just registered at the pin can be spent in the same cycle, which
@@ -82,16 +83,35 @@ module gather_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (spend) begin
-      req_address <= grant[1] ? address[1] : address[0];
-    end
+  // Only a spent credit loads the request address and the order queue, so
+  // both take a clock gated on it and need no enable of their own.
+  clock_gate u_spend_gate (
+    .clk         (clk),
+    .enable      (spend),
+    .test_enable (scan_en),
+    .gated_clk   (spend_clk)
+  );
+
+  always_ff @(posedge spend_clk) begin
+    req_address <= grant[1] ? address[1] : address[0];
   end
 
   // ORDER QUEUE
-  always_ff @(posedge clk) begin
-    if (spend) begin
-      queue[push_index] <= {grant[1], grant[1] ? slot[1] : slot[0]};
+  // Every request shifts the queue by one entry, which keeps the oldest at
+  // queue_count - 1 and gives no entry a write enable.
+  always_ff @(posedge spend_clk) begin
+    queue[0] <= {grant[1], grant[1] ? slot[1] : slot[0]};
+    for (int i = 1; i < QUEUE_DEPTH; i++) begin
+      queue[i] <= queue[i-1];
+    end
+  end
+
+  always_comb begin
+    oldest = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (queue_count == (QUEUE_BITS + 1)'(i + 1)) begin
+        oldest = queue[i];
+      end
     end
   end
 
@@ -100,16 +120,8 @@ module gather_port
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      push_index <= '0;
-      pop_index <= '0;
       queue_count <= '0;
     end else begin
-      if (spend) begin
-        push_index <= (push_index == QUEUE_BITS'(QUEUE_DEPTH - 1)) ? '0 : push_index + 1'b1;
-      end
-      if (pop) begin
-        pop_index <= (pop_index == QUEUE_BITS'(QUEUE_DEPTH - 1)) ? '0 : pop_index + 1'b1;
-      end
       queue_count <= queue_count + (QUEUE_BITS + 1)'(spend) - (QUEUE_BITS + 1)'(pop);
     end
   end
@@ -129,8 +141,8 @@ module gather_port
     end
   end
 
-  assign write[0] = pop & !queue[pop_index][SLOT_BITS];
-  assign write[1] = pop & queue[pop_index][SLOT_BITS];
-  assign write_slot = queue[pop_index][SLOT_BITS-1:0];
+  assign write[0] = pop & !oldest[SLOT_BITS];
+  assign write[1] = pop & oldest[SLOT_BITS];
+  assign write_slot = oldest[SLOT_BITS-1:0];
 
 endmodule

@@ -6,6 +6,7 @@ module load_engine
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic [2:0]           tile_id,
 
   // CONTROL
@@ -55,6 +56,7 @@ module load_engine
   address_generator u_generator (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .cfg           (cfg),
     .source_select (source_select),
     .start         (start),

@@ -4,6 +4,7 @@ module store_engine
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // CONTROL
   input  engine_cfg_t      cfg,
@@ -46,6 +47,7 @@ module store_engine
   ) u_generator (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .cfg           (cfg),
     .source_select (source_select),
     .start         (start),

@@ -194,6 +194,7 @@ module tile
     load_engine u_engine (
       .clk            (clk),
       .rst_n          (core_rst_n),
+      .scan_en        (scan_en),
       .tile_id        (tile_id),
       .cfg            (engine_cfg[e]),
       .start          (engine_start[e]),
@@ -224,6 +225,7 @@ module tile
   store_engine u_store_engine (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .cfg            (engine_cfg[ENGINE_STORE]),
     .start          (engine_start[ENGINE_STORE]),
     .stop           (engine_stop[ENGINE_STORE]),
@@ -402,6 +404,7 @@ module tile
   gather_port u_gather (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .request     (gather_request),
     .address     (load_address),
     .slot        (load_slot),
