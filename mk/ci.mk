@@ -81,3 +81,4 @@ ci-cases:
 	$(MAKE) --no-print-directory budget-rev2-cases
 	$(MAKE) --no-print-directory scan-swap-cases
 	$(MAKE) --no-print-directory tap-reach-cases
+	$(MAKE) --no-print-directory power-windows-cases

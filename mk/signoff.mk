@@ -26,7 +26,8 @@ SIGNOFF_STEPS := \
   check_floorplan.tile:floorplan-final-tile \
   check_floorplan.column:floorplan-final-column \
   flat_timing:flat-timing \
-  liberty:liberty-check-tile,liberty-check-column
+  liberty:liberty-check-tile,liberty-check-column \
+  power_windows:power-windows
 
 .PHONY: signoff signoff-run-tile signoff-run-column
 signoff:
