@@ -60,6 +60,14 @@ pass or a skip.
      - the tile's synthesized netlist and each stage database
      - every cell has a class and every change between stages a known
        cause; writes the area tables
+   * - ``power-idle-tile``, ``power-shift-tile``, ``power-idle-column``,
+       ``power-shift-column``
+     - each level's final netlist and database, the sign-off's typical
+       extraction, the mode's constraints, and at the column the tile's
+       typical view and its report of the same window
+     - the window's bench passes, the run's clocks have the constraints'
+       periods, and 95% or more of the pins are annotated; writes the
+       window's power report
    * - ``tools-names``
      - every tracked file outside ``tools/``
      - no file names one of the four design tools or holds one of their own
@@ -156,8 +164,12 @@ layout, the tracer also reads the column's DEF. It follows each
 drives it, and fails when that flop is not the chain's traced last register,
 when a pin is missing, unplaced or off the west edge, when a pin lies more
 than 25 um from its register's height, on a DEF line that it cannot read,
-and on a missing DEF. The bound is derived in the specification's Scan
-section.
+and on a missing DEF. It also fails when two pins lie along the west edge in
+the reverse order of their chains' last registers, so that chains whose ends
+lie within 25 um of each other cannot trade their pins' places (chains 11
+and 12 of release 1.4 end 1.08 um apart). Registers on one row set no order.
+A trade of the pins' nets is caught by the trace from ``scan_in[c]`` to
+``scan_out[c]``. The bound is derived in the specification's Scan section.
 
 The floorplan check reads a routed DEF's wiring by the DEF syntax. A wire
 between two points counts on its layer and a patch (``RECT``) on its own,
@@ -374,6 +386,21 @@ Bad inputs
        register, on a missing pin, on a routing line it cannot read and on
        the missing file, each on its own message; ``scan_pins_good.def``
        must pass
+   * - ``scan_pins_near_places_bad.def``, ``scan_pins_near_nets_bad.def``
+       and ``scan_pins_near_both_bad.def``, with
+       ``scan_pins_column_traded_bad.v`` or ``scan_pins_column.v``
+     - ``scan-pin-cases``
+     - two chains whose ends lie 8.1 um apart trade their pins' places,
+       their nets, or both; the places fail on the pin order alone, which
+       passed before release 1.5, and the nets on the trace;
+       ``scan_pins_near_good.def`` must pass
+   * - ``power_scope_bad.saif``, the nets' record of ``power_case.saif``
+       read as it is, and a SPEF that does not exist
+     - ``power-windows-cases``
+     - the power window stops on a record without the design's scope (in
+       the pin step and in the timer), at 57.69% of pins annotated, and on
+       the missing extraction; ``power_case.saif`` given to every pin must
+       pass
    * - ``xcheck_reset_open.sv``, in place of the reset synchronizer
      - ``xcheck-cases``
      - the aligned reset never asserts, so valid, credit and ready outputs
@@ -509,6 +536,25 @@ Bad inputs
      - each line that names a tool or holds its command, option or message
        id is listed, and a plain OpenROAD line is not
 
+Power windows
+-------------
+
+We measure each level's power in two windows besides the sign-off's
+workload, at TT and from the same inputs as the sign-off's power figure. In
+the idle window both resets are held for their minimum lengths and no
+configuration is written. Every input then stays idle, with the array's
+ready high. The window runs 4,000 ``clk`` cycles from 500 ns, after the
+store credits that a tile hands out after reset. In the shift window both
+clocks run at 10 ns with ``scan_en``, ``scan_mode`` and the resets high, and
+every chain takes the scan check's 0011 pattern. The window starts once the
+longest chain holds the pattern and lasts as long again, so every scan flop
+toggles once in two cycles. The simulator records nets, so each net's
+activity is given to every pin on it before the timer reads the file. Pins
+of the clock tree ahead of any gate take their clock's activity, so the
+run's periods must match the constraints. The SRAMs count with their Liberty
+power plus 3 mW each, and the report also gives the figure without them. At
+the column each tile counts with its own run in the same window.
+
 What the checks do not cover
 ----------------------------
 
@@ -529,3 +575,6 @@ What the checks do not cover
 - A view and the own timing it is compared with come from the same timer,
   so the Liberty check finds what the view writer leaves out or moves, not
   an error of the timer itself.
+- The power windows count no glitches, only the steady half of the scan
+  load, and each tile of the column with its own window rather than with
+  the activity that it sees inside the column.

@@ -11,7 +11,8 @@ changes of run 021 (clock gates put in by synthesis, taps, hold buffers), and
 findings 24 to 27 from one of runs 023 to 025 (the tile's clock and taps, hold
 minima for each corner, the network response pins). Findings 28 to 32 come
 from a review, made the same way before the RTL changed, of the split of the
-``clk`` scan chain into 16 chains (``SCAN_CHAINS`` = 17).
+``clk`` scan chain into 16 chains (``SCAN_CHAINS`` = 17). Row 33 covers the
+clock gates that release 1.5 adds to the tile's RTL for power.
 Every fix is now part of *Wastwater-MC specification* or *Wastwater-MC
 interface*.
 
@@ -362,3 +363,20 @@ are named as the column bench selects them.
        that lies nearest its pin, so the end stays beside the pin. The
        specification gives where the pins lie.
      - the column's stitch log and the scan-column check (run 027)
+   * - 33
+     - The new gates (the gather port's request address and order queue on
+       a spent credit, each address generator's addresses and issue count)
+       can fail in three ways. A gate closed in the first cycle after a
+       reset leaves the issue count uncleared. A gate closed in shift
+       leaves its registers out of their chains. A gate whose enable comes
+       from the ring clock, or that closes while a crossing is in flight,
+       drops a word.
+     - medium
+     - The generator's gate includes the synchronized reset, so the issue
+       count sees clock edges during reset, as the other gates with reset
+       values do. Each gate's test enable is ``scan_en``, so it is open
+       through shift. Both enables come from ``clk`` registers and ports
+       alone, and no register of the ring crossing is behind a new gate.
+     - the placed tile's equivalence with the RTL from reset, the placed
+       tile's equivalence with release 1.4's RTL (run 031), the scan shift
+       check on both final layouts, the bench and its mutants (run 032)

@@ -106,8 +106,8 @@ words. The units are listed below in data-flow order.
    * - banks (4)
      - ``fakeram_256x64`` behind the SRAM wrapper
    * - gather port
-     - one remote request per cycle, 4 crossbar credits, an order queue of
-       engine and slot per outstanding request
+     - one remote request per cycle, 4 crossbar credits, a shifting order
+       queue of engine and slot per outstanding request
    * - fill port
      - registered request and response, fixed latency
    * - ring node and crossing
@@ -632,9 +632,17 @@ buffers BUFx12f, which took its worst pin at SS from 61.7 to 56.7 ps. The
 clock check reads every pin of both levels' trees at each corner and mode
 against the limit.
 
-Clock gates, each an ICG behind a wrapper, cover the FIFO storage and the
-configuration shadow registers. A gate's enable includes the synchronized
-reset, so every register with a reset value sees clock edges during reset.
+Clock gates, each an ICG behind a wrapper, cover the FIFO storage, the
+configuration shadow registers, the gather port's request address and order
+queue, and each address generator's addresses and issue count. A gate's
+enable includes the synchronized reset, so every register with a reset value
+sees clock edges during reset. The gather port's gate opens on a spent
+credit, which is the only event that loads either register. The order queue
+shifts by one entry on each request, so the oldest entry lies at
+``queue_count`` - 1 and no entry needs a write enable. The generator's gate
+opens on a start, an index taken or an access issued. These gates come from
+the power report of release 1.4 (run 030), where the registers behind them
+were clocked in every cycle and changed in under 4% of them.
 
 In the tile, synthesis also puts clock gates in place of hold multiplexers
 where at least 16 register bits share an enable that is timed and not late.
@@ -801,9 +809,12 @@ and the first column of run 029 had ``scan_out[6]`` 29.9 um from its own,
 which the check failed. With the pins moved by the second stitch, the
 farthest in run 029 is ``scan_out[8]``, 4.6 um away. After placement, before
 the second stitch, the chain ends lie up to 57.5 um from their pins, so the
-rule holds for the final layout only. Two chains whose ends lie within the
-bound of each other could trade pins unseen, since the rule holds each pin
-to its own chain's end only.
+rule holds for the final layout only. The pins must also lie along the west
+edge in the order of their chains' last registers, because two chains whose
+ends lie within the bound of each other (chains 11 and 12 of run 030 end
+1.08 um apart) could otherwise trade their pins' places unseen. A trade of
+the pins' nets is caught by the trace from ``scan_in[c]`` to ``scan_out[c]``
+in the netlist and by the pins' drivers in the layout.
 
 The ASAP7 scan flop has only an inverted output, so a segment of an odd
 length inverts, and the scan check takes each chain's parity from the
