@@ -82,3 +82,4 @@ ci-cases:
 	$(MAKE) --no-print-directory scan-swap-cases
 	$(MAKE) --no-print-directory tap-reach-cases
 	$(MAKE) --no-print-directory power-windows-cases
+	$(MAKE) --no-print-directory power-tree-cases
