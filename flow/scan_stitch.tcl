@@ -134,10 +134,14 @@ proc place_west_pin {bterm inst} {
     }
     if {$clear} { break }
   }
-  set y [expr {double($origin + $track * $pitch) / $dbu}]
+  move_west_pin $bterm [expr {double($origin + $track * $pitch) / $dbu}]
+}
+
+proc move_west_pin {bterm y} {
+  set layer [[ord::get_db_tech] findLayer [lindex $::pin_layers_horizontal 0]]
   place_pin -pin_name [$bterm getName] -layer [$layer getName] \
     -location [list [expr {$::pin_length / 2.0}] $y] \
-    -pin_size [list $::pin_length [expr {double([$layer getWidth]) / $dbu}]]
+    -pin_size [list $::pin_length [expr {double([$layer getWidth]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]]
 }
 
 # CHAINS
@@ -154,6 +158,7 @@ set band [expr {round($scan_band * $dbu)}]
 set leaf_band [expr {round($scan_leaf_band * $dbu)}]
 set by_leaf [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 set first_chain 0
+set west_pins {}
 foreach {clock chain_count} $scan_chains {
   set flops {}
   foreach inst [$block getInsts] {
@@ -303,6 +308,7 @@ foreach {clock chain_count} $scan_chains {
     set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
     if {$southward} {
       place_west_pin $scan_out [lindex $order end]
+      lappend west_pins [list $scan_out [lindex [center [lindex $order end]] 1]]
     }
 
     # The tile's scan_in has no load until the chain is stitched, so the port
@@ -403,5 +409,21 @@ foreach {clock chain_count} $scan_chains {
     incr chain
   }
   incr first_chain $chain_count
+}
+
+# PIN ORDER
+# A pin pushed past a neighbour's track can land out of the order of the
+# chains' ends, so that two chains ending close together look traded. The
+# tracks already taken are dealt out again from south to north in the order
+# of the ends.
+if {$southward} {
+  set tracks {}
+  foreach pin $west_pins {
+    set box [[lindex $pin 0] getBBox]
+    lappend tracks [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  foreach pin [lsort -real -index 1 $west_pins] y [lsort -integer $tracks] {
+    move_west_pin [lindex $pin 0] [expr {double($y) / $dbu}]
+  }
 }
 global_connect
