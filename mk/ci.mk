@@ -83,3 +83,4 @@ ci-cases:
 	$(MAKE) --no-print-directory tap-reach-cases
 	$(MAKE) --no-print-directory power-windows-cases
 	$(MAKE) --no-print-directory power-tree-cases
+	$(MAKE) --no-print-directory power-cases

@@ -27,7 +27,8 @@ SIGNOFF_STEPS := \
   check_floorplan.column:floorplan-final-column \
   flat_timing:flat-timing \
   liberty:liberty-check-tile,liberty-check-column \
-  power_windows:power-windows
+  power_windows:power-windows \
+  power_report:power-tile,power-column
 
 .PHONY: signoff signoff-run-tile signoff-run-column
 signoff:
