@@ -68,6 +68,17 @@ pass or a skip.
      - the window's bench passes, the run's clocks have the constraints'
        periods, and 95% or more of the pins are annotated; writes the
        window's power report
+   * - ``power-tile``, ``power-column``
+     - each level's sign-off report, power table and activity, its final
+       netlist and database, each corner's libraries, and at the column the
+       tile's leakage files of the same build
+     - every class rebuilt within 0.1% of the sign-off's figure and every
+       instance of the netlist found in the table; writes the power report
+   * - ``power-tree-tile``
+     - the tile's tree-stage DEF and the sign-off's workload activity of
+       its netlist
+     - every activity name matches a pin; writes the estimate of the power
+       outside the banks
    * - ``tools-names``
      - every tracked file outside ``tools/``
      - no file names one of the four design tools or holds one of their own
@@ -394,6 +405,19 @@ Bad inputs
        their nets, or both; the places fail on the pin order alone, which
        passed before release 1.5, and the nets on the trace;
        ``scan_pins_near_good.def`` must pass
+   * - a missing table, ``power_report_nocolumn_bad.tsv``,
+       ``power_report_short_bad.tsv``, ``power_report_stray_bad.tsv``,
+       ``power_report_unparsed_bad.tcl``, ``power_report_total_bad.json``
+     - ``power-cases``
+     - the table is missing, has no leakage column, lacks an instance of
+       the netlist or has a row for none, an activity line cannot be read,
+       and the classes miss the report's total by 1 uW;
+       ``power_report_case.v`` with its report, table, activity, register
+       split and leakage files must pass
+   * - ``power_tree_unmatched_bad.tcl``
+     - ``power-tree-cases``
+     - an activity name matches no pin of the small clock design;
+       ``power_tree_good.tcl`` must pass
    * - ``power_scope_bad.saif``, the nets' record of ``power_case.saif``
        read as it is, and a SPEF that does not exist
      - ``power-windows-cases``
@@ -536,6 +560,35 @@ Bad inputs
      - each line that names a tool or holds its command, option or message
        id is listed, and a plain OpenROAD line is not
 
+Power by class and unit
+-----------------------
+
+``make power-tile`` and ``make power-column`` split the power that sign-off
+reports for a level by class and by unit of the RTL, and write
+``build/checks/power/LEVEL_power.rpt``. Three sessions of the timer read the
+final database with each corner's libraries and the workload's activity
+(``scripts/power_corners.tcl``) and sum leakage by threshold at SS, TT and
+FF. The TT session also reads the typical extraction and takes each
+register's power twice, the second time with every pin but its clock held
+still, which gives the power of its clock pin. ``scripts/power_report.py``
+then joins the sign-off's report, its power table and activity with the
+final netlist. It traces the clock network from the clock ports, and gives
+every cell a unit by its name or by the cone that its output reaches. The
+classes must add up to the sign-off's total within 0.1%, and each class of
+the sign-off must be rebuilt within 0.1% from the same rows. At the column,
+each tile counts with its own run's power, so ``make power-tile`` must run
+first. The check fails on a missing file, column or figure, on a line it
+cannot read, on an instance of the netlist that the table lacks or a row
+that the netlist lacks, on a register whose split disagrees with the table,
+and on power that reads as zero. ``POWER_BUILD`` and ``POWER_RUN`` point it
+at another build, such as a release's.
+
+``make power-tree-tile`` estimates the tile's power outside its banks before
+routing. The sign-off's power check runs the workload on the tree-stage
+netlist and then stops for want of routed parasitics, and the estimate reads
+that run's activity with placement parasitics. On release 1.4 it read
+1.828 mW at the tree, against 1.815 mW from the sign-off on the routed tile.
+
 Power windows
 -------------
 
@@ -578,3 +631,7 @@ What the checks do not cover
 - The power windows count no glitches, only the steady half of the scan
   load, and each tile of the column with its own window rather than with
   the activity that it sees inside the column.
+- The power report's clock pin split and its units for unnamed cells come
+  from the timer and a rule of its own. Leakage at SS and FF uses the
+  workload's activity and is compared with no sign-off figure, and the SRAM
+  has a typical model only.
