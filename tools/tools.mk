@@ -106,3 +106,5 @@ equiv-tile-proof: build/tile/4_place.odb
 	  echo "log_file: 'eqcheck.log'"; } > $(EQCHECK_TILE_DIR)/job.yaml
 	cd $$(realpath $(EQCHECK_TILE_DIR)) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -5 run.log; exit $$status
+
+include tools/equiv_previous.mk
