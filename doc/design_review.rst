@@ -377,6 +377,7 @@ are named as the column bench selects them.
        values do. Each gate's test enable is ``scan_en``, so it is open
        through shift. Both enables come from ``clk`` registers and ports
        alone, and no register of the ring crossing is behind a new gate.
-     - the placed tile's equivalence with the RTL from reset, the placed
-       tile's equivalence with release 1.4's RTL (run 031), the scan shift
-       check on both final layouts, the bench and its mutants (run 032)
+     - the placed tile's equivalence with the RTL from reset, the address
+       generator's equivalence with release 1.4's from reset (run 031), the
+       scan shift check on both final layouts, the bench and its mutants
+       (run 032)

@@ -642,7 +642,7 @@ shifts by one entry on each request, so the oldest entry lies at
 ``queue_count`` - 1 and no entry needs a write enable. The generator's gate
 opens on a start, an index taken or an access issued. These gates come from
 the power report of release 1.4 (run 030), where the registers behind them
-were clocked in every cycle and changed in under 4% of them.
+were clocked in every cycle and changed in at most 10% of them.
 
 In the tile, synthesis also puts clock gates in place of hold multiplexers
 where at least 16 register bits share an enable that is timed and not late.
