@@ -413,10 +413,11 @@ foreach {clock chain_count} $scan_chains {
 
 # PIN ORDER
 # A pin pushed past a neighbour's track can land out of the order of the
-# chains' ends, so that two chains ending close together look traded. The
-# tracks already taken are dealt out again from south to north in the order
-# of the ends.
-if {$southward} {
+# chains' ends, so that two chains ending close together look traded. Once
+# the tree stands, the tracks already taken are dealt out again from south to
+# north in the order of the ends. The first stitch keeps its pins, which the
+# second moves anyway, so that placement does not change.
+if {$southward && $by_leaf} {
   set tracks {}
   foreach pin $west_pins {
     set box [[lindex $pin 0] getBBox]
