@@ -5,35 +5,35 @@ column,bench_gather_port_words_per_cycle,0.925
 column,bench_gather_remote_cycles,11
 column,bench_gather_requests_per_cycle,1.052
 column,bench_stream_words_per_cycle,3
-column,cell_area_um2,3370.36
+column,cell_area_um2,3459.83
 column,core_area_um2,100730
 column,die_area_um2,102983
 column,excepted_endpoints,1414
 column,exceptions,12
-column,hold_slack_ns,0.00639
+column,hold_slack_ns,0.006761
 column,max_delays_ns,11.111
 column,period_ns,1.111
-column,power_mw,201.293
-column,setup_slack_ns,0.085209
-column,synth_cells,12686
-column,timed_endpoints,20728
-column,wire_length_um,678018
+column,power_mw,195.45
+column,setup_slack_ns,0.061952
+column,synth_cells,12589
+column,timed_endpoints,20998
+column,wire_length_um,718723
 tile,bench_bilateral_words_per_cycle,2.547
 tile,bench_gather_local_cycles,4
 tile,bench_gather_port_words_per_cycle,0.925
 tile,bench_gather_remote_cycles,11
 tile,bench_gather_requests_per_cycle,1.052
 tile,bench_stream_words_per_cycle,3
-tile,cell_area_um2,2509.9
+tile,cell_area_um2,2492.42
 tile,core_area_um2,9511.41
 tile,die_area_um2,9973.19
-tile,excepted_endpoints,2060
+tile,excepted_endpoints,2046
 tile,exceptions,14
-tile,hold_slack_ns,0.00558
+tile,hold_slack_ns,0.002108
 tile,max_delays_ns,11.111
 tile,period_ns,1.111
-tile,power_mw,24.0483
-tile,setup_slack_ns,0.063566
-tile,synth_cells,12425
-tile,timed_endpoints,18050
-tile,wire_length_um,137951
+tile,power_mw,23.5818
+tile,setup_slack_ns,0.040276
+tile,synth_cells,12258
+tile,timed_endpoints,18048
+tile,wire_length_um,136091
