@@ -7,8 +7,8 @@ clock and ring ports sit on the west edge. It runs ``clk`` at 900 MHz and
 ``ring_clk`` at 200 MHz on one supply. This note lists what the column needs
 from the chip around it. The pins, protocols and registers are specified in
 *Wastwater-MC interface*, and the design in *Wastwater-MC specification*.
-Figures are from run 030 of the run records, the release run of release
-1.4, unless another run is given.
+Figures are from run 032 of the run records, the release run of release
+1.5, unless another run is given.
 
 Placement and outline
 ---------------------
@@ -34,7 +34,7 @@ Placement and outline
    * - west edge, south end
      - ``ring_in_``, ``ring_out_``, ``scan_in``, ``scan_en``, ``scan_mode``,
        ``scan_out[16]``
-   * - west edge, 216.1 to 693.8 um
+   * - west edge, 229.6 to 710.8 um
      - ``scan_out[0]`` to ``[15]``, each beside its chain's last register
    * - signal layers inside
      - M2 to M7, all obstructed in the abstract, which covers M1 to M9
@@ -66,6 +66,96 @@ The column's sign-off feeds the M9 straps along their full length, so the
 chip's grid must bring the supply to every strap with a drop that it carries
 in its own budget. The 32 SRAMs are counted at 3 mW each at full activity.
 
+The power figures below are at TT (0.70 V, 25 C) with the sign-off's typical
+extraction and the signed-off clocks. Each SRAM counts with its Liberty power
+plus 3 mW, the assumption for a bank at full activity, so a tile carries
+12 mW and the column 96 mW that no simulation measured. The column counts
+each tile with the tile's own figure in the same window. Functional power is
+the sign-off's, on its workload of 14,825.7 ns (13,344 ``clk`` cycles) in
+run 032. Idle and scan shift power come from ``make power-windows`` in the
+same run: idle is 4,000 ``clk`` cycles with both clocks running, no stream
+configured and no traffic at any port, and shift is one chain length at
+100 MHz on all 17 chains with the scan check's pattern.
+
+.. list-table:: Power by window (mW, run 032)
+   :header-rows: 1
+
+   * - level
+     - functional
+     - idle
+     - scan shift
+   * - tile
+     - 23.58 (1.365 outside the banks)
+     - 23.14 (0.936 outside the banks)
+     - 15.22 (3.22 without the 12 mW of the banks)
+   * - column
+     - 195.45 (6.80 outside the tiles)
+     - 191.14 (6.05 outside the tiles)
+     - 125.27 (3.50 outside the tiles)
+
+Neither level draws more in shift than in its functional window, so the
+static drop was not run again at the shift power. The functional power by
+class is:
+
+.. list-table:: Functional power by class (mW, run 032)
+   :header-rows: 1
+
+   * - class
+     - tile
+     - column, outside the tiles
+   * - clock tree
+     - 0.648
+     - 2.505
+   * - register clock pins
+     - 0.493
+     - 3.840
+   * - other sequential
+     - 0.057
+     - 0.026
+   * - combinational
+     - 0.136
+     - 0.337
+   * - leakage
+     - 0.032
+     - 0.088
+   * - SRAMs, Liberty and 3 mW each
+     - 22.217
+     - 
+   * - tiles, each its own run
+     - 
+     - 188.655
+
+Leakage, from ``make power-tile`` and ``make power-column`` on the same
+layouts, one timer session a corner, in uW:
+
+.. list-table:: Leakage (uW, run 032)
+   :header-rows: 1
+
+   * - level
+     - SS
+     - TT
+     - FF
+   * - tile, standard cells
+     - 260.6
+     - 31.5
+     - 18.2
+   * - tile, with its SRAMs
+     - 776.2
+     - 547.1
+     - 533.8
+   * - column, its own cells
+     - 659.7
+     - 87.6
+     - 53.1
+   * - column, with its tiles
+     - 6,868.9
+     - 4,464.5
+     - 4,323.6
+
+The SRAMs have a typical model only, so their 515.6 uW a tile is the same
+estimate at every corner. SLVT cells give 28.7%, 35.6% and 37.7% of the
+tile's standard-cell leakage at SS, TT and FF.
+
 Clocks
 ------
 
@@ -79,7 +169,7 @@ Clocks
   column's own register clock, so the chip's tree must balance the array's
   port registers against the column's insertion.
 
-.. list-table:: Insertion delay from the column's pin, earliest to latest register (run 030)
+.. list-table:: Insertion delay from the column's pin, earliest to latest register (run 032)
    :header-rows: 1
 
    * - clock
@@ -87,13 +177,13 @@ Clocks
      - TT
      - FF
    * - ``clk``
-     - 406.4 to 533.1 ps
-     - 308.1 to 398.1 ps
-     - 250.6 to 322.6 ps
+     - 385.4 to 492.7 ps
+     - 294.8 to 370.8 ps
+     - 243.1 to 306.0 ps
    * - ``ring_clk``
-     - 313.1 to 391.2 ps
-     - 235.1 to 296.6 ps
-     - 190.0 to 242.0 ps
+     - 329.3 to 408.1 ps
+     - 247.7 to 305.6 ps
+     - 200.2 to 251.7 ps
 
 - Nothing in the column divides or gates a clock on the way out. No port
   carries a clock.
@@ -229,10 +319,10 @@ Each chain runs through ``u_tile0`` to ``u_tile7`` in order, and then
 through the column's own registers down the spine to its ``scan_out`` pin.
 The scan inputs sit at the south end of the west edge. Each ``clk`` chain's
 ``scan_out`` pin sits on the west edge beside the chain's last register,
-from 693.8 um (``scan_out[0]``) down to 216.1 um (``scan_out[15]``), and
-``scan_out[16]`` at 51.9 um, beside the ring master (*Wastwater-MC
-specification*, Floorplan). Each pin lies within 4.6 um of its chain's last
-register's height. Within a tile and within the column, a chain
+from 710.8 um (``scan_out[0]``) down to 229.6 um (``scan_out[15]``), and
+``scan_out[16]`` at 44.7 um, beside the ring master (*Wastwater-MC
+specification*, Floorplan). Each pin lies within 5.9 um of its chain's last
+register's height, and the pins lie in the order of their chains' ends. Within a tile and within the column, a chain
 visits the registers of one clock leaf after the other.
 
 .. list-table::
@@ -243,28 +333,28 @@ visits the registers of one clock leaf after the other.
      - each tile
      - column's own
      - in all
-   * - 0 to 6
-     - ``clk``
-     - 253 flops
-     - 204 flops
-     - 2,228 flops
-   * - 7
+   * - 0 to 7
      - ``clk``
      - 252 flops
      - 204 flops
      - 2,220 flops
-   * - 8 to 15
+   * - 8 to 12
      - ``clk``
      - 252 flops
      - 205 flops
      - 2,221 flops
+   * - 13 to 15
+     - ``clk``
+     - 251 flops
+     - 205 flops
+     - 2,213 flops
    * - 16
      - ``ring_clk``
      - 119 flops
      - 246 flops
      - 1,198 flops
 
-One scan load takes 2,228 shift cycles, set by chains 0 to 6, so 22.3 us at
+One scan load takes 2,221 shift cycles, set by chains 8 to 12, so 22.2 us at
 100 MHz, where one ``clk`` chain of 35,584 flops took 356 us before release
 1.3. Every chain stays on one clock, so no chain has a lockup latch. The
 tester may shift both clocks from one source, as the shift simulation does.
@@ -329,7 +419,7 @@ what the tile's own flow does. The timer's own
 SDC writer is not used, because it drops the ``set_timing_derate`` lines.
 Before the hand-off is written, every port arc of the views of both levels
 is checked against that level's own timing within 5 ps (2,184 arcs a corner
-for the tile, 7,988 for the column, worst 1.28 ps).
+for the tile, 7,988 for the column, worst 1.37 ps).
 
 What the views rest on
 ----------------------
@@ -346,11 +436,11 @@ What the views rest on
 Known limits
 ------------
 
-- Tile utilization is 55.99% against the 56% of the requirements, 1.1 um2
-  under the outline frozen at 56.0% (run 029). The hold of the gated
-  registers that capture ``fill_req``, ``gather_rsp`` and ``arr_st`` is now
-  paid by their port buffers, which became hold cells, but a later tree
-  that costs more hold elsewhere can take the tile over again.
+- Tile utilization is 55.80% against the 56% of the requirements, 18.6 um2
+  under the outline frozen at 56.0% (run 031), after the order queue of the
+  gather port lost its write enables. The hold of the gated registers that
+  capture ``fill_req``, ``gather_rsp`` and ``arr_st`` is paid by their port
+  buffers, which became hold cells in run 029.
 - The column's flow repairs its legs against the tile's views, not against
   the tile's port budgets. It clocks each tile against its own registers by
   the tile's reference latency (run 029), which keeps the offset that
@@ -366,10 +456,18 @@ Known limits
   025). Flat timing takes the reference as a capture clock, and its figures
   are the ones to use for the outputs. The chip's timer should read the
   reference the same way.
-- Flat setup slack in ``func`` is +42.9 ps, on ``net_req_ready`` from the
-  column's reset alignment flop through its buffer tree, and flat hold at
-  FF +4.7 ps, inside ``u_tile5``. The tile's own hold at FF is +2.3 ps, at
-  an input whose port buffer is a hold cell.
+- Flat setup slack in ``func`` is +49.8 ps and flat hold at FF +5.0 ps.
+  The tile's own hold at FF is +2.1 ps, at ``arr_st_data[63]``, an input
+  whose port buffer is a hold cell.
+- In scan shift the banks' enables and write enables follow the shifting
+  registers (bank 0's chip enable was high in 75% of the shift window of
+  release 1.4), so bank contents are not kept across a scan load, and the
+  banks draw power in shift.
+- The power figures rest on the SRAM's Liberty, which charges every clock
+  edge whether or not the bank is enabled (about 2.4 mW a bank at 900 MHz),
+  and on the 3 mW a bank that the IR drop target assumes. Idle power is
+  therefore close to functional power, and neither is a measurement of the
+  banks.
 - A remote gather gives one load port at most ``LOAD_FIFO_DEPTH``/13 words
   per cycle (0.92 at 12 entries), a tile's gather port at most one request
   per cycle, and a fill port one access per cycle, so indirect loads slow

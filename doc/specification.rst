@@ -514,8 +514,9 @@ spine), and the column is 111.744 x 921.600 um, 102,983 um2.
 The column's chain ends follow from where each chain's piece of the column's
 own flops ends along the southward path. Each stitch puts each ``scan_out``
 pin on the west edge, on M4, at the height of its chain's last register, on
-the nearest free track, the second stitch along the finished tree. In run
-029:
+the nearest free track, the second stitch along the finished tree, which
+then deals the taken tracks out again in the order of the chains' ends. In
+run 032:
 
 .. list-table::
    :header-rows: 1
@@ -525,19 +526,16 @@ the nearest free track, the second stitch along the finished tree. In run
      - heights (um)
      - beside
    * - ``scan_out[0]`` to ``[2]``
-     - 693.8, 689.7, 656.8
-     - ``u_tile5`` and ``u_tile6``
-   * - ``scan_out[3]`` to ``[5]``
-     - 598.5, 582.2, 582.3
-     - the channel between ``u_tile4`` and ``u_tile5``
-   * - ``scan_out[6]`` to ``[9]``
-     - 499.1, 467.9, 453.7, 434.8
-     - the crossbar's channel between ``u_tile3`` and ``u_tile4``
-   * - ``scan_out[10]`` to ``[15]``
-     - 385.7, 344.4, 343.6, 321.7, 271.8, 216.1
-     - ``u_tile2`` and ``u_tile3``
+     - 710.8, 693.2, 688.1
+     - ``u_tile6`` and the channel between ``u_tile5`` and ``u_tile6``
+   * - ``scan_out[3]`` to ``[8]``
+     - 610.4, 582.2, 543.4, 489.9, 468.0, 467.9
+     - ``u_tile5`` and ``u_tile4``
+   * - ``scan_out[9]`` to ``[15]``
+     - 453.7, 369.8, 348.4, 346.3, 331.4, 281.2, 229.6
+     - ``u_tile3``, ``u_tile2`` and the channels beside them
    * - ``scan_out[16]``
-     - 51.9
+     - 44.7
      - the ring master, at the spine's south end
 
 Routing through the crossbar cut
@@ -735,7 +733,8 @@ Scan uses separate chains for each clock domain: chains 0 to 15 on ``clk``
 and chain 16 on ``ring_clk`` (``SCAN_CHAINS`` = 17). One ``clk`` chain used
 to hold every ``clk`` flop of the column, 35,584 of them, so a scan load took
 35,584 shift cycles (356 us at 100 MHz). A load now takes as many cycles as
-the longest chain has flops, 2,228 (22.3 us).
+the longest chain has flops, 2,221 (22.2 us) since release 1.5 took 10
+registers out of each tile, and 2,228 before.
 
 .. list-table::
    :header-rows: 1
@@ -746,21 +745,21 @@ the longest chain has flops, 2,228 (22.3 us).
      - flops in each tile
      - flops of the column's own
      - flops in all
-   * - 0 to 6
-     - ``clk``
-     - 253
-     - 204
-     - 2,228
-   * - 7
+   * - 0 to 7
      - ``clk``
      - 252
      - 204
      - 2,220
-   * - 8 to 15
+   * - 8 to 12
      - ``clk``
      - 252
      - 205
      - 2,221
+   * - 13 to 15
+     - ``clk``
+     - 251
+     - 205
+     - 2,213
    * - 16
      - ``ring_clk``
      - 119
@@ -772,7 +771,7 @@ location after the first global placement, and again along the leaves of the
 finished clock tree. Each segment is balanced within one flop, and the
 segments that a tile leaves one flop short take the longer pieces of the
 column, so the ``clk`` chains differ by 8 flops (0.4%). The counts above
-are those of run 027, and the scan check takes them from the netlists.
+are those of run 032, and the scan check takes them from the netlists.
 
 - In a tile, each chain's last flop is chosen first: the flop with a reset
   value nearest its ``scan_out`` pin, so that ``scan_out`` is known once
@@ -807,7 +806,8 @@ last register of its chain as traced, and must lie on the west edge within
 In run 028 the farthest pin was ``scan_out[8]``, 11.8 um from its register,
 and the first column of run 029 had ``scan_out[6]`` 29.9 um from its own,
 which the check failed. With the pins moved by the second stitch, the
-farthest in run 029 is ``scan_out[8]``, 4.6 um away. After placement, before
+farthest in run 029 is ``scan_out[8]``, 4.6 um away, and in run 032
+``scan_out[4]``, 5.9 um away. After placement, before
 the second stitch, the chain ends lie up to 57.5 um from their pins, so the
 rule holds for the final layout only. The pins must also lie along the west
 edge in the order of their chains' last registers, because two chains whose

@@ -643,6 +643,34 @@ names the commit that its figures come from.
      - 0 beyond the stock blocks' by the deck
      - tile 55.99%; 0 of 121 budget rows over in each mode; every own check
        passes; 48 minutes
+   * - `031 <031-tile-power.rst>`_ clock gates on the registers' own enables
+     - tile
+     - tree; routed for the sign-off's power alone
+     - +56.8 (tree)
+     - 0
+     - +5.1 (tree)
+     - 0
+     - not judged
+     - 56.02% at the tree, over 56%; 1.380 mW outside the banks (-24.0%)
+   * - `031 <031-tile-power.rst>`_ the same with a shifting order queue
+     - tile
+     - sign-off power, slack and clocks
+     - +40.3
+     - 0
+     - +2.1 (FF)
+     - 0
+     - not judged
+     - 55.80%; 1.365 mW outside the banks (-24.8%)
+   * - `032 <032-release.rst>`_ release run, commit fb42a64
+     - both
+     - sign-off with the release bars
+     - +40.3 tile, +62.0 column; flat +49.8
+     - 0
+     - +2.1, +6.8 (FF); flat +5.0 (FF)
+     - 0
+     - 0 beyond the stock blocks' by the deck
+     - tile 55.80%, 1.365 mW outside the banks; 0 of 121 budget rows over in
+       each mode; every own check passes; 49 minutes
 
 The pictures of the tile, ``tile_place.png`` and ``tile_route.png`` (800 px
 wide), outline and name the four banks, mark each bank's pin edge and the
