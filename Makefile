@@ -123,13 +123,20 @@ build/tile/route.hash: build/tile/5_cts.odb $(TILE_CONSTRAINTS) $(FLOW_COMMON) f
 build/tile/7_route.odb: build/tile/route.hash
 	$(call layout,flow/route.tcl,build/tile,$(abspath build/tile/5_cts.odb),7_route,$(abspath $(TILE_SDC)),,,,,$(FAST_LIBS) $(MACRO_LIBS))
 
-build/tile/final.hash: build/tile/7_route.odb $(TILE_CONSTRAINTS) $(FLOW_COMMON) flow/final.tcl FORCE
+# Release 1.6's tile is release 1.5's routed tile with the ECO of
+# flow/tile/eco.tcl applied (mk/base.mk, mk/eco.mk). TILE_IMPLEMENTATION=flow
+# finishes the tile from this tree's own route instead, as CI does and as the
+# tile's next implementation will.
+TILE_IMPLEMENTATION ?= eco
+TILE_ROUTED := build/tile/$(if $(filter flow,$(TILE_IMPLEMENTATION)),7_route,7_eco).odb
+
+build/tile/final.hash: $(TILE_ROUTED) $(TILE_CONSTRAINTS) $(FLOW_COMMON) flow/final.tcl FORCE
 	$(call hash_inputs)
 
 TILE_FINAL := $(addprefix build/tile/8_final.,odb def v sdc spef)
 
 $(TILE_FINAL) &: build/tile/final.hash
-	$(call layout,flow/final.tcl,build/tile,$(abspath build/tile/7_route.odb),8_final,$(abspath $(TILE_SDC)),,)
+	$(call layout,flow/final.tcl,build/tile,$(abspath $(TILE_ROUTED)),8_final,$(abspath $(TILE_SDC)),,)
 
 # The tile's stages run on four threads. They repeat exactly at that count,
 # and run 023's tile came out the same on eight.
@@ -262,8 +269,19 @@ build/column/7_eco.odb: build/column/eco.hash
 build/column/final.hash: build/column/7_eco.odb $(COLUMN_CONSTRAINTS) $(COLUMN_COMMON) flow/final.tcl FORCE
 	$(call hash_inputs)
 
+# Release 1.6 keeps release 1.5's column layout, built against release 1.5's
+# tile views, and signs it off with the changed tile's views and GDS.
+# COLUMN_IMPLEMENTATION=flow builds it from this tree.
+COLUMN_IMPLEMENTATION ?= base
+
+ifeq ($(COLUMN_IMPLEMENTATION),flow)
 $(COLUMN_FINAL) &: build/column/final.hash
 	$(call layout,flow/final.tcl,build/column,$(abspath build/column/7_eco.odb),8_final,$(abspath $(COLUMN_SDC)),$(abspath build/tile/tile.lef),$(abspath build/tile/tile_slow.lib))
+else
+$(COLUMN_FINAL) &: $(filter $(BASE_BUILD)/column/8_final.%,$(BASE_COLUMN))
+	@mkdir -p build/column
+	cp $^ build/column/
+endif
 
 # The tile's own GDS is merged in place of its abstract.
 build/column/8_final.gds: build/column/8_final.def build/tile/8_final.gds build/tile/tile.lef flow/stream.py

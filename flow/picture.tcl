@@ -27,6 +27,46 @@ foreach inst [$block getInsts] {
 set rulers {} ;# x0 y0 x1 y1 text
 set labels {} ;# x y anchor colour size text
 
+# MARKED CELLS
+# Instances whose names match PICTURE_MARK, such as an ECO's new cells, are
+# highlighted and each group of them near one spot is labelled. Without it
+# the picture is as before.
+set marked {}
+if {[info exists ::env(PICTURE_MARK)] && $::env(PICTURE_MARK) ne ""} {
+  foreach inst [$block getInsts] {
+    if {[string match $::env(PICTURE_MARK) [$inst getName]]} {
+      lappend marked $inst
+    }
+  }
+  if {[llength $marked] == 0} {
+    error "picture: no instance matches $::env(PICTURE_MARK)"
+  }
+  set spots {} ;# x y count
+  foreach inst $marked {
+    lassign [middle [$inst getBBox]] x y
+    set index 0
+    set found -1
+    foreach spot $spots {
+      if {abs([lindex $spot 0] - $x) < 5.0 && abs([lindex $spot 1] - $y) < 5.0} {
+        set found $index
+      }
+      incr index
+    }
+    if {$found < 0} {
+      lappend spots [list $x $y 1]
+    } else {
+      lset spots $found 2 [expr {[lindex $spots $found 2] + 1}]
+    }
+  }
+  foreach spot $spots {
+    lassign $spot x y count
+    set west [expr {$x < $die_w / 2}]
+    set anchor [expr {$west ? "left center" : "right center"}]
+    set x [expr {$west ? $x + 2.0 : $x - 2.0}]
+    lappend labels [list $x $y $anchor yellow 10 "$count new cells"]
+  }
+}
+
 if {[$block getName] eq "column"} {
   # TILES
   set tiles_x0 $die_w
@@ -157,6 +197,9 @@ gui::show {
 
   foreach inst $macros {
     gui::highlight_inst [$inst getName] 1
+  }
+  foreach inst $marked {
+    gui::highlight_inst [$inst getName] 3
   }
   foreach ruler $rulers {
     gui::add_ruler {*}$ruler

@@ -167,6 +167,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan, the chains stitched by location after global placement and again along the clock leaves once the tree stands"
 
+# ECO
+# Release 1.6's tile is release 1.5's routed tile, built from commit fb42a64
+# under build/base, with the banks' scan hold added as an ECO.
+[frozen]
+start = "build/base/src/build/tile/8_final.def"
+keep = ["placement", "pins", "outline", "clock_tree"]
+reason = "the banks' hold in scan shift is an ECO of twelve cells on release 1.5's routed tile, and every other instance stays where it was"
+
 # LAYOUT
 [files]
 synth = "build/tile/synth.v"
