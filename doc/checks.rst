@@ -34,6 +34,11 @@ pass or a skip.
        the ``clk`` chains are balanced, every chain delivers the pattern
        after exactly its traced length, with its traced inversion, and every
        column ``scan_out`` pin lies beside its chain's last register
+   * - ``bank-shift-tile``
+     - the tile netlist (``TILE_NETLIST``), traced as for ``scan-tile``
+     - every bank written through the fill port keeps its words through one
+       random scan load, and no macro sees ``ce_in`` or ``we_in`` other
+       than 0 at a shift edge
    * - ``floorplan-final-tile``, ``floorplan-final-column``
      - each level's final DEF, and the tile's abstract for the column
      - the floorplan, pin and layer targets of the placement check hold on
@@ -189,6 +194,60 @@ continues on the via's other layer. Read as a routed layer, the lower metal
 of the column's single V1 landings on its cells' M1 pins had failed the
 column's layer rule (79,120 such statements in release 1.3), while the
 targets check, which counts wires with two points only, passed.
+
+Banks in scan shift
+-------------------
+
+While ``scan_en`` is high no bank may be enabled or written, so a scan load
+must leave every bank as it was. ``make bank-shift-tile`` shows this on the
+tile's netlist (``TILE_NETLIST``, the final one in ``make signoff``). It
+traces the chains as the scan check does and runs ``tb/bank_shift_tb.sv``
+on the kit's cell models and the project's SRAM model. One 100 MHz bench
+clock drives ``clk`` and ``ring_clk`` throughout, as in the scan check.
+
+- Both resets are held for 100 cycles with ``scan_en`` and ``scan_mode``
+  low and every other input idle, and released 16 cycles before the fill.
+- Every word of the four banks is written once through the fill port, one
+  request a cycle, with random data. We count the writes seen at each
+  macro's pins, which must be exactly 256, and compare each macro's array
+  with the written words (tile address a lies in bank a[1:0] at row
+  a[9:2]). The banks are written through the ports and not loaded from the
+  bench, so this also shows that the bench watches the pins that write the
+  arrays.
+- ``scan_mode`` and ``scan_en`` rise together, and every chain takes random
+  bits for as many cycles as the longest traced chain holds flops (252 in
+  release 1.5). Chain 16 shifts on ``ring_clk`` for the same cycles, more
+  than its length.
+- At every rising edge of a macro's clock while ``scan_en`` is high, its
+  ``ce_in`` and ``we_in`` are sampled as they stood before the edge and must
+  be 0. X or Z fails too, because the model leaves out an access with an
+  unknown enable where the silicon may make it. Every macro must see a clock
+  edge in every shift cycle, so that a stopped clock cannot pass unchecked.
+- After the last shift edge, with ``scan_en`` still high, every array is
+  compared with the written words again. The next edge with ``scan_en`` low
+  is a capture, which makes the access that the loaded registers request,
+  so it is not part of the run.
+
+The bench finds the macros by their instance names in the flat netlist
+(``g_bank[b].u_bank.u_ram``), so a netlist that renames them stops the run.
+On release 1.5's final netlist the run fails. In shift, 915 of its 1,008
+macro edges had ``ce_in`` or ``we_in`` high or unknown, and 100 of the
+1,024 words changed.
+
+``make bank-shift-cases`` runs the same bench on three small tile netlists
+in a few seconds. Their fill registers are the only scan flops, on the scan
+cases' three chains, and they shift 64 cycles because the chains are short.
+The gated case must pass, and the two ungated cases must fail (see the
+table of bad inputs below).
+
+The run does not cover these:
+
+- The timing of ``scan_en`` to the gates that hold the banks. The run is
+  zero-delay.
+- Capture and the first edge after a load.
+- The column. Its tiles are instances of the same netlist.
+- More than one random load. The load comes from the simulator's fixed
+  seed.
 
 Targets
 -------
@@ -459,6 +518,13 @@ Bad inputs
      - ``scan-cases``
      - "chain 1 is on clk, the plan puts it on ring_clk", and "chain 0
        holds 7 flops, more than the ceiling of 6"
+   * - ``bank_shift_pin_bad.v``, ``bank_shift_write_bad.v``, with
+       ``bank_shift_register.sv``
+     - ``bank-shift-cases``
+     - bank 2's ``we_in`` follows its register in shift, which the pin
+       watch finds although no word changes, and bank 1's ``ce_in`` and
+       ``we_in`` both follow theirs, so a word changes too;
+       ``bank_shift_good.v``, with every pin held by ``scan_en``, must pass
    * - ``targets_tile_bad.def`` with ``targets_ir_bad.json``
      - ``targets-cases``
      - half the cells SLVT, a signal wire on M7 and a tile drop of 2.4%. Its

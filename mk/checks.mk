@@ -23,7 +23,7 @@ COLUMN_SIGNOFF_REPORT ?= build/signoff/column/report.json
 .PHONY: checks checks-cases xcheck xcheck-tile xcheck-tile-netlist xcheck-column-netlist xcheck-cases \
   scan-tile scan-column scan-cases targets-tile targets-column targets-cases
 
-checks: xcheck xcheck-tile xcheck-tile-netlist xcheck-column-netlist scan-tile scan-column targets-tile targets-column
+checks: xcheck xcheck-tile xcheck-tile-netlist xcheck-column-netlist scan-tile scan-column bank-shift-tile targets-tile targets-column
 checks-cases: xcheck-cases scan-cases targets-cases flat-timing-cases clocks-cases liberty-check-cases
 
 # $(call expect_pass,top,sources,log,defines,plusargs,marker)
