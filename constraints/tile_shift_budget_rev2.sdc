@@ -46,3 +46,8 @@ set_input_delay {*}$core_clock -max 5260 [get_ports {scan_in[1] scan_in[2] scan_
 set_input_delay {*}$core_clock -min 35 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}] ;# 84.7 at u_tile0/scan_in[9] (SS), 44.8 at u_tile0/scan_in[9] (FF)
 set_output_delay {*}$core_clock -max 750 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}] ;# 636.3 at u_tile7/scan_out[13]
 set_output_delay {*}$core_clock -min -5 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}] ;# 28.4 at u_tile3/scan_out[8] (SS), 2.6 at u_tile3/scan_out[11] (FF)
+
+# Added in run 033 by the rule above, for scan_en, which only the scan_en mode times, from the flat
+# timing of that mode (constraints/tile_scan_en.sdc) on the layouts of release 1.5
+set_input_delay {*}$core_clock -max 6480 [get_ports {scan_en}] ;# 6364.3 at u_tile3/scan_en
+set_input_delay {*}$core_clock -min 40 [get_ports {scan_en}] ;# 78.9 at u_tile1/scan_en (SS), 45.4 at u_tile1/scan_en (FF)

@@ -14,12 +14,17 @@ FINAL_CHECKS := TILE_NETLIST=build/tile/8_final.v COLUMN_NETLIST=build/column/8_
   FLAT_COLUMN_SPEF=build/column/8_final.spef FLAT_TILE_SPEF=build/tile/8_final.spef
 
 SIGNOFF_STEPS := \
+  base:base \
   layout-tile:final-tile,views-tile \
+  eco_compare:eco-compare \
+  eco_slack:eco-slack \
   layout-column:final-column \
   signoff-tile:signoff-run-tile \
   signoff-column:signoff-run-column \
   xcheck:xcheck,xcheck-tile,xcheck-tile-netlist,xcheck-column-netlist \
   scan:scan-tile,scan-column \
+  bank_shift:bank-shift-tile \
+  scan_en_timing:scan-en-timing \
   clocks:clocks-tile,clocks-column \
   check_targets.tile:targets-tile \
   check_targets.column:targets-column \

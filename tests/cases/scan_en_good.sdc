@@ -1,0 +1,11 @@
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+set_case_analysis 1 [get_ports scan_mode]
+set_input_delay -clock clk -max 5000 [get_ports {scan_en data_in scan_in}]
+set_input_delay -clock clk -min 0 [get_ports {data_in scan_in}]
+# The gated flop's clock comes through the gate, so scan_en is held 50 ps longer.
+set_input_delay -clock clk -min 50 [get_ports scan_en]
+set_output_delay -clock clk -max 5000 [get_ports {data_out scan_out}]
+set_output_delay -clock clk -min 0 [get_ports {data_out scan_out}]
