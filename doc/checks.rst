@@ -441,7 +441,7 @@ Bad inputs
        row cut that the tap's or the cell's own row piece spans
    * - ``floorplan_column_m1_wire_bad.def``,
        ``floorplan_column_m8_via_bad.def``
-     - ``ci-cases``
+     - ``floorplan-cases``
      - the floorplan check fails the layer item alone, on an M1 wire, and on
        an M1 patch with a via up to M8; ``floorplan_column_routed_good.def``,
        with single V1 landings on M1 pins, vias from its own ``VIAS``

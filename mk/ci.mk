@@ -12,7 +12,7 @@ CI_COLUMN_NETLIST := build/column/synth.v
 CI_LIBS = $(SLOW_LIBS) $(MACRO_LIBS)
 
 .PHONY: ci ci-lock ci-function-tile ci-function-column ci-placed-tile equiv-tile \
-  ci-early-tile ci-early-column ci-floorplan-tile ci-cases
+  ci-early-tile ci-early-column ci-floorplan-tile ci-cases floorplan-cases
 
 ci: ci-lock ci-function-tile ci-function-column ci-flow ci-placed-tile equiv-tile \
   ci-early-tile ci-early-column ci-floorplan-tile ci-cases
@@ -49,7 +49,7 @@ ci-floorplan-tile:
 # the good ones. The routed column lands on its cells' M1 pins through vias
 # and passes, while an M1 wire, an M1 patch or a via up to M8 fails the layer
 # item alone.
-ci-cases:
+floorplan-cases:
 	PLATFORM_DIR='$(PLATFORM_DIR)' python3 scripts/check_floorplan.py --level tile \
 	  --def tests/cases/floorplan_tile_good.def --settings tests/cases/floorplan_settings.tcl
 	! PLATFORM_DIR='$(PLATFORM_DIR)' python3 scripts/check_floorplan.py --level tile \
@@ -76,11 +76,15 @@ ci-cases:
 	grep -qx '10 passed, 1 failed' $(CI_OUT)/floorplan/m8_via_bad.log
 	! PLATFORM_DIR='$(PLATFORM_DIR)' SLOW_LIBS='$(CI_LIBS)' python3 scripts/check_placed.py \
 	  --def tests/cases/placed_bad.def --sdc tests/cases/placed_bad.sdc --out $(CI_OUT)/placed-bad
-	$(MAKE) --no-print-directory tools-names
-	$(MAKE) --no-print-directory tools-names-case
-	$(MAKE) --no-print-directory budget-rev2-cases
-	$(MAKE) --no-print-directory scan-swap-cases
-	$(MAKE) --no-print-directory tap-reach-cases
-	$(MAKE) --no-print-directory power-windows-cases
-	$(MAKE) --no-print-directory power-tree-cases
-	$(MAKE) --no-print-directory power-cases
+
+# CHECKS' CASES
+# Every check's failing cases that need no full layout, each group with its
+# good cases. New groups join this list. The Liberty check's cases on the
+# routed tile and column (liberty-check-tile-cases, liberty-check-column-cases)
+# read those layouts and are not run here.
+CI_CASES := floorplan-cases tools-names-case budget-rev2-cases scan-swap-cases \
+  tap-reach-cases power-windows-cases power-tree-cases power-cases \
+  xcheck-cases scan-cases targets-cases flat-timing-cases clocks-cases liberty-check-cases area-cases \
+  eco-compare-cases bank-shift-cases scan-en-cases
+
+ci-cases: tools-names $(CI_CASES)

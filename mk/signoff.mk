@@ -31,7 +31,7 @@ SIGNOFF_STEPS := \
   check_floorplan.tile:floorplan-final-tile \
   check_floorplan.column:floorplan-final-column \
   flat_timing:flat-timing \
-  liberty:liberty-check-tile,liberty-check-column \
+  liberty:liberty-check-tile,liberty-check-column,liberty-check-tile-cases,liberty-check-column-cases \
   power_windows:power-windows \
   power_report:power-tile,power-column
 
