@@ -173,7 +173,8 @@ Ring, scan, clocks and straps:
    * - ``scan_en``, ``scan_mode``
      - in
      - 1
-     - shift enable; test mode (bypasses the reset synchronizers)
+     - shift enable, which also holds every bank idle (section Scan shift);
+       test mode (bypasses the reset synchronizers)
    * - ``scan_in``, ``scan_out``
      - in, out
      - 17
@@ -310,6 +311,29 @@ Both clocks run during either reset. A reset of one domain alone:
   dropped; ``REG_APPLIED`` tells which.
 
 No port accepts a transfer while the logic behind it is in reset.
+
+Scan shift
+----------
+
+While ``scan_en`` is high, in any mode:
+
+- no bank is enabled or written, so a shift leaves every word of every bank
+  as it was;
+- the registers on the chains shift, and every port may carry any value.
+
+The first ``clk`` edge with ``scan_en`` low after a scan load makes the
+access that the loaded registers request, as any capture edge does. It can
+therefore read or write one word in each bank, and a readback through the
+ports after a load depends on the loaded state. If both resets are low and
+``scan_mode`` is high when ``scan_en`` falls, every register clears on that
+edge, and no later edge accesses a bank until the resets are released.
+The reason for holding the banks with ``scan_en`` is given in *Wastwater-MC
+specification*, section Scan.
+
+In the RTL the chains do not exist and ``scan_out`` is 0. There ``scan_en``
+holds the banks and opens every clock gate, so the registers behind the
+gates load in every cycle while it is high, and a reset must follow before
+the design is used again. The words in the banks are kept.
 
 Array load ports
 ----------------

@@ -824,6 +824,40 @@ flops stay plain flops and are on no chain, so no chain ends on the first
 stage of a synchronizer. Every chain stays on one clock, so no chain needs a
 lockup latch.
 
+Banks in scan shift
+~~~~~~~~~~~~~~~~~~~
+
+The registers that drive a bank's chip enable and write enable are on the
+chains, so in shift they would follow the shifting data and write the bank
+at random. Each ``bank`` wrapper therefore drives the macro's ``ce_in`` and
+``we_in`` low while ``scan_en`` is high. No bank is enabled or written during
+a shift, and every bank keeps its contents across a scan load.
+
+The first ``clk`` edge with ``scan_en`` low after a load is a capture edge
+like any other. It makes the access that the loaded registers request, so it
+can read or write one word in each bank, at the row and with the data that
+were shifted in. A readback through the ports after a load therefore
+depends on the loaded state. Where later edges must make no access, the
+tester holds both resets low with ``scan_mode`` high before ``scan_en``
+falls. The raw resets then reach every register, which clears on that first
+edge. A word is kept across a scan test only if the last load requests no
+write to its bank.
+
+We hold the banks with ``scan_en`` and not with ``scan_mode``. Holding them
+for the whole test would also hide the capture edges from the macros, and the
+logic that drives the bank pins (the bank arbiters, the bank crossbar and
+the fill port's request registers) could then not be observed through them,
+so it would be untestable.
+
+The bench's ``scan_hold`` test raises ``scan_en`` while the load engines
+and the network port reach every bank of every tile, and lets the network
+port write new words while it is high. It checks that the words written
+before read back unchanged once both resets have followed. A check bound to
+every macro also fails any access while ``scan_en`` is high. It runs in
+``make bench-bound`` with the order queue check, because the sign-off's
+bench may not reach inside the design. What the RTL does with ``scan_en``
+is given in *Wastwater-MC interface*, section Scan shift.
+
 Power grid and IR drop
 ----------------------
 
@@ -891,6 +925,11 @@ from the worst leg. The column's own budgets are the targets above.
      - 2.5 ns
      - 2.5 ns
      - half the ``ring_clk`` period on each side of a short hop
+   * - ``scan_en``
+     - 5.0 ns of 10 ns
+     - none
+     - half the test clock's period, as every scan input has in ``shift``,
+       timed in the ``scan_en`` mode alone (see Scan enable)
 
 Inside the tile this leaves 0.62 ns after an ``arr_`` input and before an
 ``arr_`` output, 0.48 ns after a ``gather_`` or ``fill_`` input and 0.38 ns
@@ -905,7 +944,8 @@ budget.
 
 ``tile_id`` is a strap tied at the column and never switches, so paths from it
 are not timed. ``rst_n`` and ``ring_rst_n`` enter synchronizers and are timed
-as crossings. The scan ports are timed in ``shift`` only.
+as crossings. The scan ports are timed in ``shift`` only, and ``scan_en`` in
+a mode of its own.
 
 Flat timing runs on the column's and the eight tiles' routed netlists, each
 with its own parasitics, at SS for setup and hold and at FF for hold, in
@@ -1097,6 +1137,31 @@ the ``arr_`` outputs 5.62 ns, and the other groups the figures above. The
 ``arr_`` output maximum in shift is set by paths from ``rst_n``, which the
 bypassed synchronizers let through in that mode and which flat timing counts
 as if clocked, so it is about 300 ps tighter than the clocked paths need.
+
+Scan enable
+~~~~~~~~~~~
+
+Both modes hold ``scan_en`` by case analysis, so its paths to the scan
+flops, the clock gates' test enables and the banks' enables are timed in a
+third mode, ``scan_en``, at each level and flat. It holds only
+``scan_mode``, at 1, and gives ``scan_en`` an input delay on ``clk``. Both
+clocks run at 10 ns in it, because ``scan_en`` changes only between the
+last shift edge and the capture edge, which the tester gives at the shift
+rate of 100 MHz. No at-speed capture is specified. The flops of the
+``ring_clk`` chain are timed as if the tester ran both clocks from one
+source, so a tester that does not must change ``scan_en`` while
+``ring_clk`` is stopped.
+
+The delays follow the rule of the other scan inputs. At the column,
+``scan_en`` has half the 10 ns period on either side of the column's
+reference register, 5.0 ns and 0. The tile's revision 1 gives it the same,
+and revision 2 takes the rule of its other rows from flat timing of the
+``scan_en`` mode on the layouts of release 1.5: 6.480 ns from 6364.3 ps at
+``u_tile3`` at SS, and 0.040 ns from 45.4 ps at ``u_tile1`` at FF. The
+column's network adds about 1.36 ns at SS before ``u_tile3``, which is why
+the maximum lies above the column's own. The row stands in both shift
+revisions, because the ``scan_en`` mode reads the shift budgets for every
+other port. In ``shift`` the port is held and the row times nothing.
 
 Timing views of the tile and the column
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

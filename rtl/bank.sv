@@ -1,6 +1,7 @@
 // One 256-word bank of the tile around the SRAM macro.
 module bank (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  row,
@@ -8,13 +9,15 @@ module bank (
   output logic [63:0] read_data
 );
 
+  // Scan shift moves the registers that drive enable and write, so the macro
+  // is held idle while scan_en is high and keeps its contents.
   fakeram_256x64 u_ram (
     .rd_out  (read_data),
     .addr_in (row),
-    .we_in   (write),
+    .we_in   (write & !scan_en),
     .wd_in   (write_data),
     .clk     (clk),
-    .ce_in   (enable)
+    .ce_in   (enable & !scan_en)
   );
 
 endmodule

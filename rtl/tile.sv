@@ -369,6 +369,7 @@ module tile
 
     bank u_bank (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (bank_enable[b]),
       .write      (bank_write[b]),
       .row        (bank_row[b]),
