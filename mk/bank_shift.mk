@@ -4,7 +4,7 @@
 BANK_SHIFT_OUT = $(CHECKS_OUT)/bank_shift
 BANK_SHIFT_SOURCES = $(CHECK_PACKAGE) $(CHECK_MACRO_MODELS) $(CELL_MODELS) tb/bank_shift_tb.sv
 
-.PHONY: bank-shift-tile bank-shift-cases
+.PHONY: bank-shift-tile bank-shift-base bank-shift-cases
 
 bank-shift-tile:
 	@$(MAKE) -s --no-print-directory $(CELL_MODELS)
@@ -14,6 +14,17 @@ bank-shift-tile:
 	$(call trace_chains,$(BANK_SHIFT_OUT)/tile/tile.v,tile,$(BANK_SHIFT_OUT)/tile/chains.txt,$(SCAN_PLAN_TILE))
 	$(call expect_pass,bank_shift_tb,$(BANK_SHIFT_OUT)/tile/tile.v $(BANK_SHIFT_SOURCES),$(BANK_SHIFT_OUT)/tile/shift.log,,\
 	  chains=$(BANK_SHIFT_OUT)/tile/chains.txt,BANKS)
+
+# Release 1.5's final netlist, the ECO's base, has no hold on the banks and
+# must fail the same run.
+bank-shift-base:
+	@$(MAKE) -s --no-print-directory $(CELL_MODELS)
+	$(call need,$(BASE_BUILD)/tile/8_final.v,base)
+	@mkdir -p $(BANK_SHIFT_OUT)/base
+	cp $(BASE_BUILD)/tile/8_final.v $(BANK_SHIFT_OUT)/base/tile.v
+	$(call trace_chains,$(BANK_SHIFT_OUT)/base/tile.v,tile,$(BANK_SHIFT_OUT)/base/chains.txt,$(SCAN_PLAN_TILE))
+	$(call expect_fail,bank_shift_tb,$(BANK_SHIFT_OUT)/base/tile.v $(BANK_SHIFT_SOURCES),$(BANK_SHIFT_OUT)/base/shift.log,,\
+	  chains=$(BANK_SHIFT_OUT)/base/chains.txt,BANKS)
 
 # The cases have the scan check's three chains and a behavioural register
 # for the fill's row and data, which the tracer does not read. Their chains

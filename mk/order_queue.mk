@@ -61,3 +61,17 @@ order-queue-case: $(CELL_MODELS)
 	$(call expect_fail,order_queue_tb,$(ORDER_QUEUE_SOURCES),$(ORDER_QUEUE_OUT)/overfill.log,,overfill,ORDER_QUEUE)
 
 ci-cases: order-queue-case bench-bound scan-hold-cases
+
+# RELEASE 1.5'S RTL
+# The banks of release 1.5 follow their enables while scan_en is high, so
+# the scan_hold run must fail on that RTL, both at the ports and at the
+# bound check.
+SCAN_HOLD_BASE_RTL = $(filter-out rtl/bank.sv rtl/tile.sv,$(CHECK_RTL)) $(BASE_SOURCE)/rtl/bank.sv $(BASE_SOURCE)/rtl/tile.sv
+
+.PHONY: scan-hold-base
+scan-hold-base: $(CELL_MODELS) $(BASE_SOURCE)/Makefile
+	$(call expect_fail,column_tb,$(SCAN_HOLD_BASE_RTL) $(CHECK_MACRO_MODELS) $(CELL_MODELS) $(BOUND_BENCH),$(BOUND_OUT)/base/scan_hold.log,,\
+	  test=scan_hold seed=1 period_ns=1.111,BENCH)
+	@grep -q 'while scan_en is high' $(BOUND_OUT)/base/scan_hold.log \
+	  || { echo "scan-hold-base: the bound check did not fire on release 1.5's RTL"; exit 1; }
+	@echo "scan-hold-base: $$(grep -c 'while scan_en is high' $(BOUND_OUT)/base/scan_hold.log) bound check failures on release 1.5's RTL"

@@ -23,7 +23,8 @@ SIGNOFF_STEPS := \
   signoff-column:signoff-run-column \
   xcheck:xcheck,xcheck-tile,xcheck-tile-netlist,xcheck-column-netlist \
   scan:scan-tile,scan-column \
-  bank_shift:bank-shift-tile \
+  bank_shift:bank-shift-tile,bank-shift-base \
+  bench_bound:bench-bound,scan-hold-base \
   scan_en_timing:scan-en-timing \
   clocks:clocks-tile,clocks-column \
   check_targets.tile:targets-tile \
