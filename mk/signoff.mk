@@ -15,10 +15,10 @@ FINAL_CHECKS := TILE_NETLIST=build/tile/8_final.v COLUMN_NETLIST=build/column/8_
 
 SIGNOFF_STEPS := \
   base:base \
-  layout-tile:final-tile,views-tile \
+  layout-tile:final-tile,views-tile,synth-tile \
   eco_compare:eco-compare \
   eco_slack:eco-slack \
-  layout-column:final-column \
+  layout-column:final-column,synth-column \
   signoff-tile:signoff-run-tile \
   signoff-column:signoff-run-column \
   xcheck:xcheck,xcheck-tile,xcheck-tile-netlist,xcheck-column-netlist \
