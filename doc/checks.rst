@@ -39,6 +39,33 @@ pass or a skip.
      - every bank written through the fill port keeps its words through one
        random scan load, and no macro sees ``ce_in`` or ``we_in`` other
        than 0 at a shift edge
+   * - ``bank-shift-base``
+     - release 1.5's final tile netlist, from ``build/base``
+     - the same run fails, because release 1.5 does not hold its banks
+   * - ``bench-bound``, ``scan-hold-base``
+     - the RTL and the bench with checks bound to every macro, gather port,
+       load FIFO and crossing source; release 1.5's ``bank.sv`` and
+       ``tile.sv`` for the second
+     - every run of the bench's list passes with the bound checks, and the
+       ``scan_hold`` run fails on release 1.5's RTL both at the ports and at
+       the bound check
+   * - ``eco-compare``
+     - release 1.5's final tile DEF, the changed one, the ECO's list and the
+       cells' LEFs
+     - no instance is added, moved, resized or removed and no net's wiring
+       changes unless the list names it; fillers are matched by place and
+       master
+   * - ``eco-slack``
+     - both tiles' final netlists and their own extraction
+     - all eight ``ce_in`` and ``we_in`` pins are timed for setup and hold
+       at SS and FF on both; writes the table of slack before and after
+   * - ``scan-en-timing``
+     - the final netlists of both levels, the sign-off's parasitics, the
+       tile's views and the ``scan_en`` mode's constraints
+     - no negative setup or hold slack on any path from ``scan_en`` at the
+       tile, the column and flat, at SS and FF, every endpoint that
+       ``scan_en`` reaches is timed, and the flat run keeps every row of
+       revision 2
    * - ``floorplan-final-tile``, ``floorplan-final-column``
      - each level's final DEF, and the tile's abstract for the column
      - the floorplan, pin and layer targets of the placement check hold on

@@ -12,7 +12,9 @@ findings 24 to 27 from one of runs 023 to 025 (the tile's clock and taps, hold
 minima for each corner, the network response pins). Findings 28 to 32 come
 from a review, made the same way before the RTL changed, of the split of the
 ``clk`` scan chain into 16 chains (``SCAN_CHAINS`` = 17). Row 33 covers the
-clock gates that release 1.5 adds to the tile's RTL for power.
+clock gates that release 1.5 adds to the tile's RTL for power. Findings 34 to
+38 come from a review, by reading, of the first plan for holding the banks
+in scan shift in release 1.6, made as an ECO on release 1.5's routed tile.
 Every fix is now part of *Wastwater-MC specification* or *Wastwater-MC
 interface*.
 
@@ -381,3 +383,58 @@ are named as the column bench selects them.
        generator's equivalence with release 1.4's from reset (run 031), the
        scan shift check on both final layouts, the bench and its mutants
        (run 032)
+   * - 34
+     - The first ``clk`` edge with ``scan_en`` low after a load makes the
+       access that the loaded registers request, so it can write a bank. A
+       plan that promised every word kept through a scan test would be
+       wrong, and a readback after a load would fail at random.
+     - medium
+     - The specification and the interface state that the banks are held
+       only while ``scan_en`` is high, that the first edge after a load is
+       a capture like any other, and how a tester keeps later edges idle
+       (both resets low with ``scan_mode`` high before ``scan_en`` falls).
+     - the bench's ``scan_hold`` test, which reads the words back only
+       after both resets, and the gate-level bank shift run, which compares
+       the arrays before that edge (run 033)
+   * - 35
+     - A wrong RTL change (a gate on ``scan_mode``, or one pin left out)
+       passes every other check, because the proofs hold ``scan_en`` at 0
+       and the bench never raised it.
+     - high
+     - A bench test raises ``scan_en`` while fill and engine traffic
+       reaches all four banks of every tile, and a check bound to every
+       macro fails any access while it is high.
+     - the ``scan_hold`` test and ``make bench-bound``, both seen to fail
+       on release 1.5's RTL (run 033)
+   * - 36
+     - A timing or hold repair after the ECO touches instances and nets
+       that the ECO's list does not name, and the compare of base and
+       changed layouts then fails, or is loosened to pass.
+     - medium
+     - Any repair is a scripted stage on the changed database that adds
+       what it touches to the same list. The compare fails on anything
+       moved, resized, removed or rewired outside the list.
+     - ``make eco-compare`` on the release layout and
+       ``eco-compare-cases`` in CI, with one cell moved and one net
+       rewired (run 033)
+   * - 37
+     - The equivalence proofs hold ``scan_en`` at 0, so they cannot see the
+       change at all, and a netlist without the new gates proves equal.
+     - high
+     - The documents state that the proofs cover functional mode only. A
+       gate-level run on the final tile netlist shifts one full random load
+       and watches every macro's ``ce_in`` and ``we_in`` on every shift
+       edge.
+     - ``make bank-shift-tile``, which fails on release 1.5's final netlist
+       and passes on release 1.6's, and ``bank-shift-cases`` in CI (run 033)
+   * - 38
+     - Both modes hold ``scan_en`` by case analysis, so its paths to the
+       scan flops, the clock gates' test enables and the new gates are
+       timed in no mode, for setup before the capture edge or for hold
+       against up to about 500 ps of clock insertion.
+     - high
+     - A third timing mode holds only ``scan_mode`` and gives ``scan_en``
+       an input delay on ``clk`` derived as the other scan inputs' delays
+       were. Both shift budget revisions carry a ``scan_en`` row.
+     - ``make scan-en-timing`` at the tile, the column and flat, at SS and
+       FF, and ``scan-en-cases`` in CI (run 033)

@@ -7,8 +7,10 @@ clock and ring ports sit on the west edge. It runs ``clk`` at 900 MHz and
 ``ring_clk`` at 200 MHz on one supply. This note lists what the column needs
 from the chip around it. The pins, protocols and registers are specified in
 *Wastwater-MC interface*, and the design in *Wastwater-MC specification*.
-Figures are from run 032 of the run records, the release run of release
-1.5, unless another run is given.
+Figures are from run 033 of the run records, the release run of release
+1.6, unless another run is given. The tables that name run 032 (release
+1.5) were measured there, and run 033 repeated their power, leakage and
+clock figures within 0.1%.
 
 Placement and outline
 ---------------------
@@ -229,6 +231,9 @@ register clock (``at_mean_arrival``). Outside the column, the chip may use:
    * - ``scan_in``, ``scan_out``
      - not used
      - half of the 10 ns period
+   * - ``scan_en``
+     - held at 0
+     - held at 1; in the ``scan_en`` mode, half of the 10 ns period
 
 Every minimum delay is 0, so the column holds every input and output for the
 hold uncertainty of 8 ps past its register clock. The array's side of the
@@ -309,7 +314,8 @@ Scan
      - 1 in test, which bypasses the reset synchronizers, and 0 in functional
        mode
    * - ``scan_en``
-     - 1 to shift, 0 in functional mode
+     - 1 to shift, which also holds every bank idle, and 0 in functional
+       mode and for capture
    * - ``scan_in[0]`` to ``[15]``, ``scan_out[0]`` to ``[15]``
      - chains on ``clk``
    * - ``scan_in[16]``, ``scan_out[16]``
@@ -365,6 +371,52 @@ a chain, and a chain of an odd length inverts end to end (chains 0 to 6 and
 routed netlist. In the RTL ``scan_out`` is tied to 0, because the chains are
 stitched during layout. Shift runs at 100 MHz, and ``make scan-column``
 shifts a pattern through all 17 chains of the routed netlist.
+
+While ``scan_en`` is high, every bank holds its macro's chip enable and
+write enable low, so no bank is read or written in shift and a scan load
+leaves every bank's contents as they were. The first ``clk`` edge with
+``scan_en`` low after a load is a capture edge like any other. It makes the
+access that the loaded registers request, so it can write one word in each
+bank, and a readback through the ports after a load depends on the loaded
+state. To allow no later access, hold both resets low with ``scan_mode``
+high before ``scan_en`` falls, so that every register clears on that edge.
+A word survives a scan test only if the last load requests no write to its
+bank. The banks are held by ``scan_en`` and not by ``scan_mode``, so the
+capture edges still reach the macros and the logic that drives their pins
+stays testable.
+
+``scan_en`` may change half a 10 ns period after a ``clk`` edge, and must
+be stable from then to the next edge. It is timed in a mode of its own,
+with only ``scan_mode`` held, at the tile, at the column and flat over the
+eight tiles (``make scan-en-timing``). Its paths reach every scan flop's
+scan enable, every clock gate's test enable and the gates that hold the
+banks. The smallest hold margin is at a ``ring_clk`` register of the
+column, which holds only if the tester runs both clocks from one source or
+changes ``scan_en`` while ``ring_clk`` is stopped.
+
+.. list-table:: ``scan_en`` slack, worst of every path from the pin (ps, run 033)
+   :header-rows: 1
+
+   * - level
+     - setup SS
+     - setup FF
+     - hold SS
+     - hold FF
+   * - tile
+     - +3,032.2
+     - +3,155.1
+     - +130.5
+     - +105.2
+   * - column, tiles as views
+     - +3,392.6
+     - +3,969.4
+     - +35.2
+     - +19.0
+   * - flat, eight tiles
+     - +3,098.4
+     - +3,726.1
+     - +35.2
+     - +19.0
 
 Hand-off views
 --------------
@@ -459,10 +511,6 @@ Known limits
 - Flat setup slack in ``func`` is +49.8 ps and flat hold at FF +5.0 ps.
   The tile's own hold at FF is +2.1 ps, at ``arr_st_data[63]``, an input
   whose port buffer is a hold cell.
-- In scan shift the banks' enables and write enables follow the shifting
-  registers (bank 0's chip enable was high in 75% of the shift window of
-  release 1.4), so bank contents are not kept across a scan load, and the
-  banks draw power in shift.
 - The power figures rest on the SRAM's Liberty, which charges every clock
   edge whether or not the bank is enabled (about 2.4 mW a bank at 900 MHz),
   and on the 3 mW a bank that the IR drop target assumes. Idle power is

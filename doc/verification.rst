@@ -162,8 +162,20 @@ sequences listed there.
        ``NET_COUNT``, and ``NET_CTRL.enable`` = 0 holding ``net_req_ready``
        low for 200 cycles. Then ``drain_word_order`` and ``drain_no_room``
        (6 drain beats offered with ``net_rsp_ready`` low: exactly 4 taken,
-       all 6 returned in order once it rises).
+       all 6 returned in order once it rises). The same run then goes on
+       with ``+then=scan_hold``.
      -
+   * - ``scan_hold`` (after ``network``)
+     - 128 words filled in each tile, then both load engines of every tile
+       over all four banks and network drains running. ``scan_en`` rises
+       with ``scan_mode`` for 160 cycles while the network port offers fills
+       of new data to every bank of every tile, then both resets assert,
+       ``scan_en`` falls and the resets are released. Every word drained
+       afterwards must hold its value from before, and none the new data.
+       On a stitched netlist the first edge after the window may write one
+       word in each bank, and one changed word a bank is allowed when
+       ``scan_out`` moved. Release 1.5's RTL fails it with 120 errors.
+     - 34, 35
    * - ``+test=ring``
      - read-back of every tile's and the column's registers, the bits that
        each field keeps, ``TILE_INFO``, ``ID``, ``APPLIED``, reserved
@@ -200,8 +212,20 @@ sequences listed there.
        ``ring_rst_n`` in each of 40 core cycles after a ring write is
        accepted: applied or dropped, as ``APPLIED`` and ``SCRATCH`` show
        together. A write taken at the first ring edge after ``ring_rst_n``
-       asserts gets no answer and is not applied.
+       asserts gets no answer and is not applied. The same run then goes on
+       with ``+then=reset_alone``.
      - 8
+   * - ``reset_alone`` (after ``ring_reset``)
+     - ``rst_n`` alone for 80 ns at a random phase at each of the nine
+       targets in turn, with that tile streaming and network traffic
+       running: the ports behave as for ``core_reset``, a ``RING_STATUS``
+       read taken during the reset reads 1 and one after it 0, the next
+       write is answered after the release and applied once, and the
+       target's registers read their reset values. ``ring_rst_n`` alone for
+       40 ns during a write to each tile, with every tile streaming: the
+       array ports stay up, the write is applied once or dropped, the next
+       write is applied once and every stream completes.
+     -
    * - ``+test=both_reset``
      - both resets together at their minimum lengths in mid-traffic, three
        times at random offsets (once with the ring released after the core),
@@ -260,13 +284,46 @@ sequences listed there.
      -
 
 The sign-off runs the first twelve, which must stay under 40 seconds
-together. The long stream takes 1,048,944 cycles (1.17 ms of simulated time)
+together. It takes no more than twelve runs, so ``scan_hold`` and
+``reset_alone`` follow two of them in the same simulation (``+then=``), and
+each can also run alone as a ``+test``. The long stream takes 1,048,944 cycles (1.17 ms of simulated time)
 from the start to its last word, so ``make long-stream`` runs it in the
 four-state simulator instead, in about 20 seconds on four threads (65 to 90
 seconds in Verilator). ``make long-stream-mutant`` runs it again on a copy of
 the RTL under ``build/checks/long_stream/mutant`` in which every engine's
 count loses bit 20 on each step, and passes only when the run fails on its
 first ``ISSUED`` read. CI runs both with its other failing cases.
+
+Bound checks
+------------
+
+The sign-off's bench may not reach inside the design, so four checks that
+must watch internal signals are bound to modules of the RTL and run in
+``make bench-bound`` instead, with every run of the bench's list, on the
+column and so on all eight tiles. CI runs them with the failing cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bound to
+     - fails when
+     - failing case
+   * - every ``fakeram_256x64``
+     - ``ce_in`` or ``we_in`` is high while ``scan_en`` is high
+     - ``scan-hold-cases`` (a bank with ``ce_in`` or ``we_in`` ungated),
+       and ``scan-hold-base`` on release 1.5's RTL (162 failures)
+   * - every ``gather_port``
+     - the order queue holds more than its 24 entries, or takes a request
+       while full
+     - ``order-queue-case`` (25 requests)
+   * - every ``load_fifo``
+     - a pop arrives while no word is sent and unpopped, which the array
+       load ports rule out
+     - ``interface-checks-case`` with ``+pop_unsent``
+   * - every ``crossing_source``
+     - a transfer starts while the crossing is busy, which the ring rules
+       out
+     - ``interface-checks-case`` with ``+start_busy``
 
 Figures
 -------

@@ -671,6 +671,17 @@ names the commit that its figures come from.
      - 0 beyond the stock blocks' by the deck
      - tile 55.80%, 1.365 mW outside the banks; 0 of 121 budget rows over in
        each mode; every own check passes; 49 minutes
+   * - `033 <033-release.rst>`_ release run, commit 3846524: release 1.5
+       with the ECO holding the banks in scan shift
+     - both
+     - sign-off with the release bars
+     - +40.5 tile, +62.0 column; flat +49.8
+     - 0
+     - +2.2, +6.8 (FF); flat +5.0 (FF)
+     - 0
+     - 0 beyond the stock blocks' by the deck
+     - tile 55.81%, 12 cells added and nothing else changed; 0 of 121 and 0
+       of 124 budget rows over; every own check passes; 48 minutes
 
 The pictures of the tile, ``tile_place.png`` and ``tile_route.png`` (800 px
 wide), outline and name the four banks, mark each bank's pin edge and the
