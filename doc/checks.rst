@@ -3,8 +3,8 @@ Wastwater-MC project checks
 
 Sign-off judges function, timing, layout and power at each level, but it
 does not shift the scan chains, does not look for unknown values after reset,
-and does not measure some of the targets in the specification. We cover those
-with short checks of our own. Each is a make target, writes only under
+and does not measure some of the targets in the specification. Short checks
+of the project cover those. Each is a make target, writes only under
 ``build/checks``, and fails when it cannot run: a missing netlist, DEF or
 report, a parse error, a crash or a missing pass line is a failure, never a
 pass or a skip.
@@ -235,9 +235,9 @@ clock drives ``clk`` and ``ring_clk`` throughout, as in the scan check.
 - Both resets are held for 100 cycles with ``scan_en`` and ``scan_mode``
   low and every other input idle, and released 16 cycles before the fill.
 - Every word of the four banks is written once through the fill port, one
-  request a cycle, with random data. We count the writes seen at each
-  macro's pins, which must be exactly 256, and compare each macro's array
-  with the written words (tile address a lies in bank a[1:0] at row
+  request a cycle, with random data. The bench counts the writes seen at
+  each macro's pins, which must be exactly 256, and compares each macro's
+  array with the written words (tile address a lies in bank a[1:0] at row
   a[9:2]). The banks are written through the ports and not loaded from the
   bench, so this also shows that the bench watches the pins that write the
   arrays.
@@ -685,7 +685,7 @@ that run's activity with placement parasitics. On release 1.4 it read
 Power windows
 -------------
 
-We measure each level's power in two windows besides the sign-off's
+Each level's power is measured in two windows besides the sign-off's
 workload, at TT and from the same inputs as the sign-off's power figure. In
 the idle window both resets are held for their minimum lengths and no
 configuration is written. Every input then stays idle, with the array's

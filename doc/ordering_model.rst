@@ -5,8 +5,8 @@ The column keeps order and counts credits in four places: the load FIFOs,
 whose slots are reserved at issue and filled in any order; the gather
 crossbar, whose fixed fill latency lets responses go back without a tag; the
 network port, which may not accept a drain that it cannot take back; and the
-array link, whose credits restart whenever either ready falls. We checked
-these rules in two Murphi models before the engines and the crossbar were
+array link, whose credits restart whenever either ready falls. These rules
+were checked in two Murphi models before the engines and the crossbar were
 written. ``make model`` runs both, and ``make model-variants`` runs the broken
 variants described below. Neither runs in CI.
 
@@ -181,7 +181,7 @@ spends about 60 s exploring and the rest proving the liveness property.
 
 Before the sizes were cut, the messages model with two requesting tiles, the
 network port and the link in one product ran past five minutes (over 30
-million states), so we split it into the two parts above. The cycle model
+million states), so it was split into the two parts above. The cycle model
 with two ready falls per run took 222 s and was cut to one fall.
 
 Broken variants

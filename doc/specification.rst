@@ -306,8 +306,8 @@ A local load stream runs at one word per cycle when its FIFO covers the whole
 credit loop of 6 cycles. A remote gather adds the 7 cycles between the local
 and the remote FIFO write, so its loop is 13 cycles by the count above. The
 plan rounded this to about 14 and gave ``LOAD_FIFO_DEPTH``/14 as the remote
-rate of one load port. We keep that as the planning figure and expect up to
-``LOAD_FIFO_DEPTH``/13 without contention.
+rate of one load port. That stays the planning figure, and up to
+``LOAD_FIFO_DEPTH``/13 is expected without contention.
 
 .. list-table::
    :header-rows: 1
@@ -843,7 +843,7 @@ falls. The raw resets then reach every register, which clears on that first
 edge. A word is kept across a scan test only if the last load requests no
 write to its bank.
 
-We hold the banks with ``scan_en`` and not with ``scan_mode``. Holding them
+The banks are held with ``scan_en`` and not with ``scan_mode``. Holding them
 for the whole test would also hide the capture edges from the macros, and the
 logic that drives the bank pins (the bank arbiters, the bank crossbar and
 the fill port's request registers) could then not be observed through them,

@@ -11,10 +11,10 @@ read::
 
   placed: worst setup slack 37.5 ps, total negative slack 0.0 ps, worst hold slack 6.3 ps
 
-We now read the LVT and SLVT libraries in full and only the RVT sequential
-view, and bar its flops, so the only RVT cells left are the clock gates that
-the RTL names. The layout stages bar RVT flops as well, because the resizer
-had swapped about 3,300 scan flops of the column to RVT.
+Synthesis now reads the LVT and SLVT libraries in full and only the RVT
+sequential view, and bars its flops, so the only RVT cells left are the clock
+gates that the RTL names. The layout stages bar RVT flops as well, because
+the resizer had swapped about 3,300 scan flops of the column to RVT.
 
 .. list-table::
    :header-rows: 1

@@ -2,8 +2,8 @@
 ====================
 
 ``LOAD_FIFO_DEPTH`` may lie between 6 and 12, and was to be chosen so that a
-tile comes nearest 24,000 cells. We synthesized the tile at 6, 8, 10 and 12
-on copies of the package under ``build/flow/`` (``make sweep-fifo-depth``),
+tile comes nearest 24,000 cells. The tile was synthesized at 6, 8, 10 and
+12 on copies of the package under ``build/flow/`` (``make sweep-fifo-depth``),
 with the same libraries, constraints and settings as the tile's own run.
 
 .. list-table::

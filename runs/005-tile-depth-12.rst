@@ -1,7 +1,7 @@
 005: tile at load FIFO depth 12
 ===============================
 
-The RTL now sets ``LOAD_FIFO_DEPTH`` to 12. We rebuilt the tile from an
+The RTL now sets ``LOAD_FIFO_DEPTH`` to 12. The tile was rebuilt from an
 empty ``build/tile`` through placement (``make ci-flow``), at commit
 5452898 with uncommitted flow changes (the RTL is the same at ca06e9c).
 

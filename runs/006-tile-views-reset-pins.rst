@@ -29,7 +29,7 @@ timer and the view see it. The same shape gives the column's own
 ``rst_n`` to ``net_req_ready`` path (+166 ps under its bound). The path from
 ``ring_rst_n`` to ``ring_in_ready`` of run 004 is gone.
 
-What we changed:
+Changes:
 
 - ``constraints/column_func.sdc`` disables the four view arcs from ``rst_n``
   to ``arr_tile_ready``, ``arr_ld0_valid``, ``arr_ld1_valid`` and

@@ -1,11 +1,11 @@
 012: column spine width, crossbar placement and clock layers
 ============================================================
 
-Run 010 left the column's global route with 20,672 tracks of overflow. We
-read the congestion report by region and the global route's guides net by
-net, tried the floorplans below from the placed column of commit 135907d,
-and routed each globally without its clock trees. Every figure here is from
-estimated or globally routed wires, and rests on the signed-off tile's
+Run 010 left the column's global route with 20,672 tracks of overflow. The
+congestion report was read by region and the global route's guides net by
+net, and the floorplans below were tried from the placed column of commit
+135907d, each routed globally without its clock trees. Every figure here is
+from estimated or globally routed wires, and rests on the signed-off tile's
 views.
 
 Cause
@@ -58,8 +58,8 @@ placer reported no region. Held as a group, it made things worse.
 Fix
 ---
 
-- The spine is 23.04 um wide (40 steps of the 0.576 um grid). We first
-  took 17.28 um, the narrowest width that left single tracks of overflow
+- The spine is 23.04 um wide (40 steps of the 0.576 um grid). The first
+  width tried was 17.28 um, the narrowest that left single tracks of overflow
   once the clock trees were in, but its global route still had 8% of the
   die asking for more than the detailed router can fill (up to 137% beside
   tiles 3 and 4, by the global router's warning), and after twelve minutes

@@ -118,8 +118,8 @@ The budget reports of revision 1 are committed beside this record as
 slack is positive, but the column uses more than the tile's budget on the
 ``arr_`` ports (up to 99 ps on ``arr_ld0_data``, from ``u_tile7``), on the
 long legs to the end tiles (``gather_rsp_data`` 96 ps at ``u_tile0``,
-``fill_req_data`` 68 ps, ``fill_req_addr`` 46 ps) and on ``scan_in``. We
-have not yet split the ``arr_`` overrun into the column's port buffers and
+``fill_req_data`` 68 ps, ``fill_req_addr`` 46 ps) and on ``scan_in``. The
+``arr_`` overrun has not yet been split into the column's port buffers and
 wire and the clock offset between the column's and the tiles' registers.
 The second revision is not written yet.
 

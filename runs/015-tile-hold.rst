@@ -3,11 +3,11 @@
 
 The tile of run 013 carries 2,365 hold buffers (183 um2), 1,965 of them
 from the tree's stage and 400 from the route stage. They are most of the
-difference between 56.0% at the floorplan and 60.2% once routed. We sorted
-the hold endpoints by cause before any repair, fixed the causes, and rebuilt
-the tile to GDS and through sign-off. The figures come from commit ba808de
-with uncommitted changes to the flow, the tile constraints and
-``signoff/tile.toml``.
+difference between 56.0% at the floorplan and 60.2% once routed. The hold
+endpoints were sorted by cause before any repair, the causes were fixed, and
+the tile was rebuilt to GDS and through sign-off. The figures come from
+commit ba808de with uncommitted changes to the flow, the tile constraints
+and ``signoff/tile.toml``.
 
 Hold classes
 ------------

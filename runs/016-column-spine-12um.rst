@@ -3,12 +3,12 @@
 
 The outline frozen at RTL freeze allows the column at most 112.224 um of
 width, a 12 um spine beside the 96.192 um tile and the 4.032 um east strip.
-Run 012 had widened the spine to 23.04 um. Here we went back to the 11.52 um
-spine (20 steps of the 0.576 um grid) and tried the arrangements below,
-each judged at the global route of its placement with the router's own
-measure of what detailed routing can fill. The experiments ran from the
-synthesized column of commit ba808de, four threads a run,, on the routed tile's timing view of
-run 013. Attempts B1 to B5 read a copy of the tile's abstract whose M6 cover
+Run 012 had widened the spine to 23.04 um. This run went back to the
+11.52 um spine (20 steps of the 0.576 um grid) and tried the arrangements
+below, each judged at the global route of its placement with the router's
+own measure of what detailed routing can fill. The experiments ran from the
+synthesized column of commit ba808de, four threads a run, on the routed
+tile's timing view of run 013. Attempts B1 to B5 read a copy of the tile's abstract whose M6 cover
 was cut as a tile with a west band would have it, before such a tile was
 built. Each line of the congestion maps is a gcell edge over its capacity,
 horizontal in red and vertical in blue, drawn by ``scripts/congestion_map.py``

@@ -1,5 +1,5 @@
 020: the tile routed from M2, both levels signed off, and the release run
-========================================================================
+=========================================================================
 
 Run 019's column sign-off found one marker of ``V0.M1.AUX.3`` inside
 ``u_tile2``, as 019a's tile sign-off had found one in the tile: the router's

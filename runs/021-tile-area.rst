@@ -4,10 +4,11 @@
 Release 1.0 left the tile at 58.5% of its frozen core against the
 specification's 56% +/- 1. The outline stays as frozen, so the cells had to
 shrink. ``make area-tile`` (``scripts/area_tables.tcl``) now writes the
-area tables, and we attacked what they show. The tables of release 1.0 are
-``021-tile-area-before.rpt`` and those of this run ``021-tile-area.rpt``.
-The figures come from the working tree at commit 456925a, whose layout
-inputs are those of the release commit named in the README.
+area tables, and the changes below address what they show. The tables of
+release 1.0 are ``021-tile-area-before.rpt`` and those of this run
+``021-tile-area.rpt``. The figures come from the working tree at commit
+456925a, whose layout inputs are those of the release commit named in
+*Wastwater-MC releases*.
 
 Where the area went
 -------------------
@@ -37,8 +38,8 @@ size, so everything that the layout adds lands above the target. Release
   2,213 um2 of logic and registers). Synthesis for area alone had not
   changed that (run 015).
 
-What we changed
----------------
+Changes
+-------
 
 - Synthesis gates registers that share an enable over 16 bits or more, in
   place of their hold multiplexers. Trial syntheses put the least area at
@@ -153,8 +154,8 @@ two tables (the tree's stage and the route stage together):
      - 393, 29.7 um2
      - 288, 19.9 um2
 
-The bank pins take 53 more buffers than in release 1.0. We did not sort
-them by cause.
+The bank pins take 53 more buffers than in release 1.0. They were not
+sorted by cause.
 
 Sign-off of the tile
 --------------------
@@ -241,9 +242,9 @@ Review
 The change was reviewed from the requirements and the specification alone.
 Its seven findings are 17 to 23 of *Wastwater-MC design review*. The scan
 stage now stops on a clock gate without a test enable, on a gate left off
-``scan_en`` and on a gate in front of a synchronizer flop. We saw the first
-and the last fail on databases modified by hand (one test enable removed,
-one synchronizer flop moved behind a gate); the count was not seen failing
+``scan_en`` and on a gate in front of a synchronizer flop. The first and
+the last were seen to fail on databases modified by hand (one test enable
+removed, one synchronizer flop moved behind a gate); the count was not seen failing
 on its own, and none of these cases is committed.
 
 What was not checked
@@ -257,5 +258,6 @@ What was not checked
   once in a work copy and once as run 021, byte for byte the same layout.
 - The hold buffers that attempt 1 added were sorted by cause on the tree's
   database at FF only.
-- We did not try smaller port buffers, a planned ``scan_en`` tree or other
-  clock tree settings, which the second table puts at 38, 11 and 38 um2.
+- Smaller port buffers, a planned ``scan_en`` tree and other clock tree
+  settings, which the second table puts at 38, 11 and 38 um2, were not
+  tried.

@@ -22,8 +22,8 @@ Where the area went
 -------------------
 
 Run 021's additions after the floorplan were 138.6 um2, against 64.8 um2
-of room between the scan-sized netlist with its taps and 56.0%. We read
-each cause in the area tables and in the stage logs.
+of room between the scan-sized netlist with its taps and 56.0%. Each cause
+was read in the area tables and in the stage logs.
 
 - Hold repair on the tree's stage padded ends that met the 5 ps margin as
   well as those that missed it. On run 021's tree database, after its setup
@@ -52,8 +52,8 @@ each cause in the area tables and in the stage logs.
   response registers kept off clock gates, gave 4,945.9 um2 of cells and
   macros.
 
-What we changed
----------------
+Changes
+-------
 
 - The tree's stage repairs hold only at ends that miss the margin (the
   layout tool's own option, in its hook for the stage). The route stage did
@@ -396,6 +396,6 @@ What was not checked
 - Attempt 20 keeps 11.5 um2 under 56.0%. Any change of the tile's inputs,
   the constraints included, redraws the tree and the hold buffers, which
   moved the total by up to 11 um2 between neighbouring attempts.
-- The FF hold figures marked "own" come from a session of our own with the
-  flow's SPEF. On run 021 it read 8.9 ps below the sign-off's figure, so it
-  was used only to compare attempts.
+- The FF hold figures marked "own" come from a timing session outside the
+  sign-off, with the flow's SPEF. On run 021 it read 8.9 ps below the
+  sign-off's figure, so it was used only to compare attempts.

@@ -56,7 +56,7 @@ no path fails. The budgets were broken as a contract.
 Choices
 -------
 
-We weighed three fixes and counted the area of each.
+Three fixes were weighed, and the area of each was counted.
 
 - Move every clock in the column. A shift of the tiles' clocks against the
   column's moves the input minima at FF one for one, and several input rows
@@ -80,11 +80,11 @@ We weighed three fixes and counted the area of each.
   gives at SS. The column's flow repairs against the tile's views, not the
   budgets, so it would need a repair step of its own, and its legs move from
   build to build.
-- One minimum for both corners, the SS one. We rebuilt the tile from its
+- One minimum for both corners, the SS one. The tile was rebuilt from its
   placed database (``4_place``) with the SS minima in force for the flow, in
-  a copy of the tree, and compared the area tables (``make area-tile``) with
-  the same rebuild under the new constraints. The latter gave a layout byte
-  for byte equal to release 1.1.
+  a copy of the tree, and its area tables (``make area-tile``) were compared
+  with the same rebuild under the new constraints. The latter gave a layout
+  byte for byte equal to release 1.1.
 
 .. list-table::
    :header-rows: 1

@@ -6,7 +6,7 @@ The worst setup path of flat timing in ``func`` runs from
 column's own logic. On the release 1.1 layouts (run 022, commit 5871b2c)
 flat timing gives it +9.7 ps, while the column's sign-off gives +69.4 ps,
 its worst setup slack. Release 1.0 showed a gap of about 51 ps on the same
-kind of path. We timed the path both ways and then once more with the
+kind of path. The path was timed both ways, and then once more with the
 sign-off's timer on the flat netlists, to separate what each side reads
 from how each side computes.
 

@@ -1,5 +1,5 @@
 029: the hold cost of the gated input registers
-==============================================
+===============================================
 
 Release 1.3 left the tile at 56.08% of its frozen core (5,333.8 um2), 7.4 um2
 over 56.0%. Of its 184 hold buffers, 112 sat at the data inputs of the
@@ -164,7 +164,7 @@ taps and macros as the targets check does.
   hold buffers on the same loads (``g_load`` and ``u_fill`` data, 28 at one
   engine's registers at the tree's stage alone).
 
-We kept 2b alone. After the port swaps 60 ends remain under the margin at
+Only 2b was kept. After the port swaps 60 ends remain under the margin at
 the tree's stage, in place of 346:
 
 .. list-table::
@@ -307,7 +307,7 @@ Not done or not checked
 -----------------------
 
 - Fix 1a was not taken further, for example with a slower buffer from the
-  root's net. With 2b alone under 56.0%, we did not trade its setup for it.
+  root's net. With 2b alone under 56.0%, its setup was not traded for it.
 - The tile is at 55.99%, 1.1 um2 under the limit. A later tree that costs
   more hold at ends other than the ports can take it over again.
 - The tile's hold at FF is +2.3 ps, at an input whose port cell met the

@@ -369,7 +369,7 @@ The column's clock tree in release 1.5
 Release 1.5's column tree grew from 342 to 399 buffers (2.25 to 2.50 mW),
 its hold buffers at the tree stage from 1,421 to 1,786, and its setup at SS
 fell from +86.8 to +62.0 ps, on a tile with the same abstract. The column
-was not rebuilt in release 1.6. We rebuilt its tree stage from commit
+was not rebuilt in release 1.6. Its tree stage was rebuilt from commit
 fb42a64 with each release's tile views and placement swapped, on 2 threads.
 With release 1.4's views the flow of commit fb42a64 rebuilt release 1.4's
 ``synth.v`` and ``5_cts.def`` byte for byte, and with release 1.5's views
@@ -432,8 +432,8 @@ pins' hold requirement rose. The setup loss is on the path from
 is on: ``u_net_port`` was placed further east and the input's data path grew
 from 349.9 to 377.6 ps.
 
-For the column's next build we list two fixes, both tried at the tree stage
-only. Hold cells at the column's ports, as the tile's own port step makes
+Two fixes are listed for the column's next build, both tried at the tree
+stage only. Hold cells at the column's ports, as the tile's own port step makes
 them, left 191 hold buffers in place of 1,786 (17.2 um2 against 157.4 um2)
 with 728 port buffers swapped. Leaf clusters of 36 um, as the tile uses,
 left 331 tree buffers in place of 399, but setup at the tree stage fell from
