@@ -104,6 +104,16 @@ build/tile/tile_fast.lib build/tile/tile_fast_reference.txt &: build/tile/abstra
 
 TILE_VIEWS := build/tile/tile.lef build/tile/tile_slow.lib build/tile/tile_typical.lib build/tile/tile_fast.lib
 
+# The scan_en mode's views give scan_en its setup and hold arcs, which the
+# functional views leave out because func holds it at 0. The column's flow
+# never reads them, so they stay out of its hashes. The mode is private to
+# these targets, so that a layout stage that they wait for never sees it.
+TILE_SCAN_EN_VIEWS := build/tile/tile_scan_en_slow.lib build/tile/tile_scan_en_typical.lib build/tile/tile_scan_en_fast.lib
+
+$(TILE_SCAN_EN_VIEWS): private export VIEW_MODE = scan_en
+$(TILE_SCAN_EN_VIEWS): build/tile/tile_scan_en_%.lib: build/tile/abstract.hash
+	$(call layout,flow/tile/abstract.tcl,build/tile,$(abspath build/tile/8_final.odb),9_abstract_scan_en_$*,$(abspath constraints/tile_scan_en.sdc),,,$(LIBS_$*) $(MACRO_LIBS),$*)
+
 build/tile/cts.hash: build/tile/4_place.odb $(TILE_CONSTRAINTS) $(FLOW_COMMON) flow/cts.tcl flow/scan_stitch.tcl $(wildcard tools/hooks/*.tcl) FORCE
 	$(call hash_inputs)
 
@@ -161,7 +171,7 @@ build/tile/5_cts_clock_%.rpt: build/tile/5_cts.odb $(FLOW_COMMON) flow/clock_rep
 .PHONY: synth-tile place-tile views-tile cts-tile groute-tile route-tile final-tile
 synth-tile: build/tile/synth.v
 place-tile: build/tile/4_place.odb
-views-tile: $(TILE_VIEWS)
+views-tile: $(TILE_VIEWS) $(TILE_SCAN_EN_VIEWS)
 cts-tile: build/tile/5_cts.odb $(foreach corner,$(CORNERS),build/tile/5_cts_clock_$(corner).rpt)
 groute-tile: build/tile/6_groute.odb
 route-tile: build/tile/7_route.odb

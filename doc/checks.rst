@@ -384,6 +384,83 @@ with the view's figure, the own figure and the difference. ``make handoff``
 runs the check on the hand-off views of both levels, and the ``liberty``
 step of ``make signoff`` runs both targets.
 
+Views of the ``scan_en`` mode
+-----------------------------
+
+The functional views hold ``scan_en`` at 0, so they give it no arc. Each
+level therefore also has a view at SS, TT and FF written in the ``scan_en``
+mode, from that mode's constraints and without port drivers, one session a
+corner, on the same database and parasitics as its functional views. The
+tile's own are ``build/tile/tile_scan_en_CORNER.lib`` (``make views-tile``).
+The hand-off holds ``tile_scan_en_CORNER.lib`` and
+``column_scan_en_CORNER.lib``, and the column's view of each corner is
+written with the tiles read through the tile's ``scan_en`` view of that
+corner.
+
+``make liberty-check-tile-scan-en`` and ``make liberty-check-column-scan-en``
+compare these views with each level's own timing in the ``scan_en`` mode, as
+the functional check does, within the same 5 ps. Both run in the
+``liberty_scan_en`` step of ``make signoff``, and ``make handoff`` runs the
+same check on the hand-off's views with its own SPEF. A view fails as well when ``scan_en`` has no setup
+arc or no hold arc in it, which is what a functional view read in its place
+gives. Two things differ from the functional views:
+
+- ``scan_en`` reaches registers of both clocks, and the view has checks to
+  each. The own figure of each clock is taken from the worst path to that
+  clock's endpoints, because the port's own required time is the worst over
+  both.
+- With ``scan_mode`` high the reset synchronizers are bypassed, so ``rst_n``
+  reaches four tile outputs through logic alone and the view has
+  combinational arcs from it. They are listed apart, as the arcs of
+  ``rst_n`` itself are, because a maximum delay bounds it. An output that
+  such an arc reaches takes its clock-to-output from the clock's own paths.
+
+The column's ``scan_en`` run (``make scan-en-column``) reads the tile's
+``scan_en`` views, so the eight tile pins are timed endpoints with the
+tile's own setup and hold behind them. A tile pin without a check fails the
+run. ``make scan-en-column-case``, part of ``make scan-en-timing``, reads the
+functional views in their place and must fail on all eight pins.
+
+The budget generator derives the ``scan_en`` row of the shift budgets by a
+group of its own, from the flat run of the ``scan_en`` mode (``make
+scan-en-budget``), which alone times ``scan_en``. Every other group of the
+shift budgets takes the worse figure of the shift and ``scan_en`` runs,
+since both modes read these budgets, and the two runs must come from the
+same layouts. A row of bits that spans two groups gives its worst figure to
+both, as the joined hold row of chains 0 to 15 does in shift. The generator
+prints the ``scan_en`` row against the file's own, and the reason for each
+budget that moved. ``make scan-en-budget-row``, the ``scan_en_budget_row``
+step of ``make signoff``, runs it on a copy of the committed shift budgets
+and fails unless the row comes out as committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - case
+     - target
+     - fails because
+   * - ``liberty_scan_en_case.def`` and its view in the ``scan_en`` mode,
+       written at run time, moved with ``liberty_shift_arc.tcl``
+     - ``liberty-check-scan-en-cases``
+     - must pass with four ``scan_en`` arcs. Its setup 6 ps longer or its
+       hold 6 ps shorter fails on that arc alone, and the view written with
+       ``liberty_scan_en_case_func.sdc`` fails for want of ``scan_en``'s
+       arcs
+   * - the generator's case figures with the input renamed ``scan_en`` in
+       the ``scan_en`` run
+     - ``scan-en-budget-row-cases``
+     - the derived row (-max 210, -min 35) must pass the row check. A
+       committed -max of 90, which the figure of 96.1 ps breaks, fails it
+       and is reported with its reason. A ``scan_en`` run without
+       ``scan_en``, a shift derivation without a ``scan_en`` run and runs of
+       two layouts stop the generator
+   * - the column's final netlist with the tile's functional views
+     - ``scan-en-column-case``
+     - all eight tile pins have no check
+
+CI runs the first two. The third needs the routed layouts.
+
 Area tables
 -----------
 

@@ -446,6 +446,11 @@ after the commit that they were built from.
      - one timing view per corner: SS (0.63 V, 100 C), TT (0.70 V, 25 C),
        FF (0.77 V, 0 C), each written in a session of its own, without port
        drivers. The column's view reads the tile's view of the same corner
+   * - ``column/column_scan_en_slow.lib``, ``_typical.lib``,
+       ``_fast.lib``, and the same for ``tile``
+     - the same views in the ``scan_en`` mode, in which ``scan_en`` has setup
+       and hold arcs to ``clk`` and ``ring_clk``. The column's view reads the
+       tile's ``scan_en`` view of the same corner
    * - ``column/column.v``, ``tile/tile.v``
      - the routed netlists; the column's instantiates ``tile`` eight times
    * - ``column/column.spef``, ``tile/tile.spef``
@@ -453,7 +458,8 @@ after the commit that they were built from.
        so one file per level serves all three corners. For flat timing the
        tile's file is read once for each instance
    * - ``column/constraints/``, ``tile/constraints/``
-     - the constraints of each mode (``*_func.sdc``, ``*_shift.sdc``) and
+     - the constraints of each mode (``*_func.sdc``, ``*_shift.sdc``,
+       ``*_scan_en.sdc``) and
        the files that they source, with both revisions of the tile's port
        budgets (``tile_budget_rev1.sdc``, ``tile_budget_rev2.sdc`` and their
        shift pairs); revision 2 is in force
@@ -472,6 +478,25 @@ SDC writer is not used, because it drops the ``set_timing_derate`` lines.
 Before the hand-off is written, every port arc of the views of both levels
 is checked against that level's own timing within 5 ps (2,184 arcs a corner
 for the tile, 7,988 for the column, worst 1.37 ps).
+The ``scan_en`` views are checked the same way against the ``scan_en``
+mode's own timing (2,188 and 7,964 arcs, worst 1.37 ps, on release 1.6's
+layouts).
+
+A chip timer reads the functional views (``tile_slow.lib``) in the
+functional and shift modes, where ``scan_en`` is held by case analysis, as
+the column's own sign-off does. In a mode that times ``scan_en`` it reads
+the ``scan_en`` views (``tile_scan_en_slow.lib``) with the constraints of
+``*_scan_en.sdc``, which hold ``scan_mode`` at 1, run both clocks at 10 ns
+and give ``scan_en`` its input delay on ``clk``. Both views of a level name
+the same cell, so a session reads the views of one mode only.
+
+The ``scan_en`` views' arcs to ``ring_clk`` rest on the same assumption as
+the column's own timing, that both test clocks come from one source and in
+phase, so that ``scan_en``, launched on ``clk``, is timed against
+``ring_clk`` as a synchronous clock. The smallest ``scan_en`` hold, +19.0 ps at FF at the
+column's ``ring_clk`` register ``u_control.u_master.ring_out_valid`` in
+release 1.6, holds only under it. A tester that runs the two clocks from
+different sources must change ``scan_en`` while ``ring_clk`` is stopped.
 
 What the views rest on
 ----------------------

@@ -298,10 +298,14 @@ BUDGET_REV2_func := constraints/tile_budget_rev2.sdc
 BUDGET_REV2_shift := constraints/tile_shift_budget_rev2.sdc
 BUDGET_RUN ?=
 
+# The shift budgets hold scan_en's row, which the flat run of the scan_en
+# mode (make scan-en-budget) alone can derive.
+BUDGET_SCAN_EN_shift = $(SCAN_EN_OUT)/budget
+
 .PHONY: budget-rev2
 budget-rev2:
 	$(foreach mode,$(FLAT_MODES),BUDGET_RUN='$(BUDGET_RUN)' tclsh scripts/budget_rev2.tcl $(FLAT_OUT)/$(mode) \
-	  $(BUDGET_REV2_$(mode)) $(mode) &&) true
+	  $(BUDGET_REV2_$(mode)) $(mode) $(BUDGET_SCAN_EN_$(mode)) &&) true
 
 # Every case times the same eight tiles, each a path of forty inverters
 # between the column's registers. The bad case misses its 300 ps clock. The

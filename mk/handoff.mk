@@ -45,6 +45,25 @@ $(HANDOFF_TILE)/tile.gds: $(HANDOFF_TILE_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
+# SCAN_EN MODE
+# Both levels' views in the scan_en mode time the SPEF of the functional slow
+# session, one session a corner. The column's view of each corner reads the
+# tile's scan_en view of that corner. The mode is private to these targets,
+# so that the functional sessions they wait for never see it.
+HANDOFF_TILE_SCAN_EN_FILES := $(HANDOFF_CORNERS:%=$(HANDOFF_TILE)/tile_scan_en_%.lib)
+HANDOFF_COLUMN_SCAN_EN_FILES := $(HANDOFF_CORNERS:%=$(HANDOFF_COLUMN)/column_scan_en_%.lib)
+
+$(HANDOFF_TILE_SCAN_EN_FILES) $(HANDOFF_COLUMN_SCAN_EN_FILES): private export VIEW_MODE = scan_en
+
+$(HANDOFF_TILE_SCAN_EN_FILES): $(HANDOFF_TILE)/tile_scan_en_%.lib: \
+  $(HANDOFF_TILE)/tile.spef $(HANDOFF_TILE_DB) $(HANDOFF_TILE_SDC) $(HANDOFF_SCRIPTS)
+	$(call layout,flow/handoff_views.tcl,$(HANDOFF_LOGS),$(HANDOFF_TILE_DB),tile_scan_en_$*,$(abspath $(TILE_SCAN_EN_SDC)),,,$(LIBS_$*) $(MACRO_LIBS),$*)
+
+$(HANDOFF_COLUMN_SCAN_EN_FILES): $(HANDOFF_COLUMN)/column_scan_en_%.lib: \
+  $(HANDOFF_COLUMN)/column.spef $(HANDOFF_TILE)/tile.lef $(HANDOFF_TILE)/tile_scan_en_%.lib $(HANDOFF_COLUMN_DB) $(HANDOFF_COLUMN_SDC) $(HANDOFF_SCRIPTS)
+	$(call layout,flow/handoff_views.tcl,$(HANDOFF_LOGS),$(HANDOFF_COLUMN_DB),column_scan_en_$*,$(abspath $(COLUMN_SCAN_EN_SDC)),\
+	  $(abspath $(HANDOFF_TILE)/tile.lef),$(abspath $(HANDOFF_TILE)/tile_scan_en_$*.lib),$(LIBS_$*) $(MACRO_LIBS),$*)
+
 # COLUMN
 # Each corner's view of the column reads the tile's hand-off view of the same
 # corner.
@@ -68,8 +87,8 @@ $(HANDOFF_COLUMN)/column.gds: $(HANDOFF_COLUMN_GDS)
 # The constraint files are copied afresh each time, so none that has left
 # the repository stays behind, and the manifest lists every file that the
 # two folders hold.
-.PHONY: handoff handoff-tile handoff-column
-handoff: handoff-tile handoff-column
+.PHONY: handoff handoff-tile handoff-column handoff-tile-scan-en handoff-column-scan-en
+handoff: handoff-tile handoff-column handoff-tile-scan-en handoff-column-scan-en
 	{ echo "commit $$(git describe --always --dirty)"; \
 	  cd $(HANDOFF) && find tile column -type f | LC_ALL=C sort | while read -r file; do \
 	    echo "$$file $$(stat -c %s $$file) $$(sha256sum < $$file | cut -d ' ' -f 1)"; done; } > $(HANDOFF)/manifest.txt
@@ -86,6 +105,14 @@ handoff-column: $(HANDOFF_COLUMN_FILES)
 	cp $(HANDOFF_COLUMN_SDC) $(HANDOFF_COLUMN)/constraints/
 	$(call liberty_level,$(HANDOFF_COLUMN)/column,$(HANDOFF_COLUMN_DB),$(HANDOFF_COLUMN)/column.spef,$(abspath $(COLUMN_SDC)),$(LIBERTY_OUT)/handoff_column,\
 	  $(HANDOFF_TILE)/tile.lef,$(HANDOFF_TILE)/tile)
+
+handoff-tile-scan-en: $(HANDOFF_TILE_SCAN_EN_FILES)
+	$(call liberty_level,$(HANDOFF_TILE)/tile_scan_en,$(HANDOFF_TILE_DB),$(HANDOFF_TILE)/tile.spef,$(abspath $(TILE_SCAN_EN_SDC)),\
+	  $(LIBERTY_OUT)/handoff_scan_en,,,$(LIBERTY_SCAN_EN_REQUIRED))
+
+handoff-column-scan-en: $(HANDOFF_COLUMN_SCAN_EN_FILES)
+	$(call liberty_level,$(HANDOFF_COLUMN)/column_scan_en,$(HANDOFF_COLUMN_DB),$(HANDOFF_COLUMN)/column.spef,$(abspath $(COLUMN_SCAN_EN_SDC)),\
+	  $(LIBERTY_OUT)/handoff_column_scan_en,$(HANDOFF_TILE)/tile.lef,$(HANDOFF_TILE)/tile_scan_en,$(LIBERTY_SCAN_EN_REQUIRED))
 
 # LIBERTY VIEWS AGAINST THEIR LEVEL
 # Every port arc of a level's view at each corner, against the level's own
@@ -105,21 +132,21 @@ COLUMN_LIBERTY_SPEF ?= build/column/8_final.spef
 COLUMN_LIBERTY_BLOCK_LEF ?= $(HANDOFF_TILE)/tile.lef
 COLUMN_LIBERTY_BLOCK_PREFIX ?= $(HANDOFF_TILE)/tile
 
-# $(call liberty_run,view,database,parasitics,sdc,corner,folder,block lef,block view prefix)
+# $(call liberty_run,view,database,parasitics,sdc,corner,folder,block lef,block view prefix,required ports)
 liberty_run = PLATFORM_DIR='$(PLATFORM_DIR)' SLOW_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' CORNER_LIBS='$(LIBS_$(5)) $(MACRO_LIBS)' \
   HOLD_LIBS= EXTRA_LEFS='$(strip $(7))' EXTRA_LIBS='$(if $(strip $(8)),$(strip $(8))_$(5).lib)' \
-  LIBERTY_VIEW='$(1)' LIBERTY_DB='$(2)' LIBERTY_SPEF='$(3)' LIBERTY_SDC='$(4)' \
+  LIBERTY_VIEW='$(1)' LIBERTY_DB='$(2)' LIBERTY_SPEF='$(3)' LIBERTY_SDC='$(4)' LIBERTY_REQUIRED='$(strip $(9))' \
   LIBERTY_CORNER=$(5) LIBERTY_TOLERANCE=$(LIBERTY_TOLERANCE_PS) LIBERTY_OUT='$(abspath $(6))' \
   $(call check_timing,scripts/liberty_check.tcl,$(6)/liberty_$(5).log)
 
 # Every corner runs, whatever an earlier one found.
-# $(call liberty_level,view prefix,database,parasitics,sdc,folder,block lef,block view prefix)
+# $(call liberty_level,view prefix,database,parasitics,sdc,folder,block lef,block view prefix,required ports)
 define liberty_level
 	@rm -rf $(5) && mkdir -p $(5)
 	@failed=0; \
 	$(foreach corner,$(LIBERTY_CORNERS),\
 	  start=$$SECONDS; \
-	  if $(call liberty_run,$(1)_$(corner).lib,$(2),$(3),$(4),$(corner),$(5),$(6),$(7)); \
+	  if $(call liberty_run,$(1)_$(corner).lib,$(2),$(3),$(4),$(corner),$(5),$(6),$(7),$(8)); \
 	  then grep -h '^liberty check' $(5)/liberty_$(corner).log; \
 	  else failed=$$((failed + 1)); grep -h '^liberty check' $(5)/liberty_$(corner).log || tail -n 3 $(5)/liberty_$(corner).log; fi; \
 	  echo "  $(corner) in $$((SECONDS - start)) s"; ) \
@@ -142,14 +169,39 @@ liberty-check-column: $(LIBERTY_CORNERS:%=$(COLUMN_LIBERTY_PREFIX)_%.lib) $(LIBE
 	$(call liberty_level,$(COLUMN_LIBERTY_PREFIX),$(COLUMN_LIBERTY_DB),$(COLUMN_LIBERTY_SPEF),$(abspath $(COLUMN_SDC)),$(LIBERTY_OUT)/column,\
 	  $(COLUMN_LIBERTY_BLOCK_LEF),$(COLUMN_LIBERTY_BLOCK_PREFIX))
 
+# The scan_en mode's views against each level's own timing in that mode. A
+# view that gives scan_en no setup or no hold arc fails, as a functional view
+# read in its place would. The column is timed with the tiles' scan_en views.
+TILE_SCAN_EN_SDC := constraints/tile_scan_en.sdc
+COLUMN_SCAN_EN_SDC := constraints/column_scan_en.sdc
+LIBERTY_SCAN_EN_REQUIRED := scan_en
+TILE_SCAN_EN_LIBERTY_PREFIX ?= build/tile/tile_scan_en
+COLUMN_SCAN_EN_LIBERTY_PREFIX ?= $(HANDOFF_COLUMN)/column_scan_en
+COLUMN_SCAN_EN_LIBERTY_BLOCK_PREFIX ?= $(HANDOFF_TILE)/tile_scan_en
+
+.PHONY: liberty-check-tile-scan-en liberty-check-column-scan-en liberty-check-scan-en-cases
+liberty-check-tile-scan-en:
+	$(call need,$(TILE_LIBERTY_DB),final-tile)
+	$(call need,$(TILE_LIBERTY_SPEF),final-tile)
+	$(call liberty_level,$(TILE_SCAN_EN_LIBERTY_PREFIX),$(TILE_LIBERTY_DB),$(TILE_LIBERTY_SPEF),$(abspath $(TILE_SCAN_EN_SDC)),\
+	  $(LIBERTY_OUT)/tile_scan_en,,,$(LIBERTY_SCAN_EN_REQUIRED))
+
+liberty-check-column-scan-en: $(LIBERTY_CORNERS:%=$(COLUMN_SCAN_EN_LIBERTY_PREFIX)_%.lib) \
+  $(LIBERTY_CORNERS:%=$(COLUMN_SCAN_EN_LIBERTY_BLOCK_PREFIX)_%.lib)
+	$(call need,$(COLUMN_LIBERTY_DB),final-column)
+	$(call need,$(COLUMN_LIBERTY_SPEF),final-column)
+	$(call need,$(COLUMN_LIBERTY_BLOCK_LEF),handoff-tile)
+	$(call liberty_level,$(COLUMN_SCAN_EN_LIBERTY_PREFIX),$(COLUMN_LIBERTY_DB),$(COLUMN_LIBERTY_SPEF),$(abspath $(COLUMN_SCAN_EN_SDC)),\
+	  $(LIBERTY_OUT)/column_scan_en,$(COLUMN_LIBERTY_BLOCK_LEF),$(COLUMN_SCAN_EN_LIBERTY_BLOCK_PREFIX),$(LIBERTY_SCAN_EN_REQUIRED))
+
 # CASES
 LIBERTY_CASES_OUT = $(LIBERTY_OUT)/cases
 shift_arc = tclsh tests/cases/liberty_shift_arc.tcl
 
-# $(call liberty_case_fails,folder,view,database,parasitics,sdc,corner,pattern,over count,block lef,block view prefix)
+# $(call liberty_case_fails,folder,view,database,parasitics,sdc,corner,pattern,over count,block lef,block view prefix,required ports)
 define liberty_case_fails
 	@mkdir -p $(1)
-	@! { $(call liberty_run,$(2),$(3),$(4),$(5),$(6),$(1),$(9),$(10)); } \
+	@! { $(call liberty_run,$(2),$(3),$(4),$(5),$(6),$(1),$(9),$(10),$(11)); } \
 	  || { echo "liberty case $(notdir $(1)) passed where it should fail"; exit 1; }
 	@grep -qE '$(7)' $(1)/liberty_$(6).log \
 	  || { tail -n 3 $(1)/liberty_$(6).log; echo "liberty case $(notdir $(1)) failed, but not on '$(7)'"; exit 1; }
@@ -165,10 +217,12 @@ endef
 LIBERTY_CASE := tests/cases/liberty_case
 liberty_small_case = $(call liberty_case_fails,$(LIBERTY_CASES_OUT)/$(1),$(2),$(LIBERTY_CASE).def,$(LIBERTY_CASE).spef,$(LIBERTY_CASE).sdc,typical,$(3),$(4))
 
-# $(call liberty_case_view,view)
+# $(call liberty_case_view,view,case,sdc), where the case is the small
+# design above unless one is named.
 define liberty_case_view
 	@PLATFORM_DIR='$(PLATFORM_DIR)' SLOW_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' CORNER_LIBS='$(TYPICAL_LIBS) $(MACRO_LIBS)' CORNER=typical \
-	  HOLD_LIBS= EXTRA_LEFS= EXTRA_LIBS= CASE_DEF='$(LIBERTY_CASE).def' CASE_SDC='$(LIBERTY_CASE).sdc' CASE_SPEF='$(LIBERTY_CASE).spef' \
+	  HOLD_LIBS= EXTRA_LEFS= EXTRA_LIBS= CASE_DEF='$(or $(2),$(LIBERTY_CASE)).def' CASE_SDC='$(or $(3),$(LIBERTY_CASE).sdc)' \
+	  CASE_SPEF='$(or $(2),$(LIBERTY_CASE)).spef' \
 	  CASE_VIEW='$(abspath $(1))' $(call check_timing,$(LIBERTY_CASE)_view.tcl,$(basename $(1)).log) \
 	  || { tail -n 3 $(basename $(1)).log; echo "liberty case: $(1) was not written"; exit 1; }
 endef
@@ -185,6 +239,33 @@ liberty-check-cases:
 	$(call liberty_small_case,setup,$(LIBERTY_CASES_OUT)/setup/setup_typical.lib,over data_in +setup +clk +setup +rise,1)
 	$(call liberty_small_case,missing,$(LIBERTY_CASES_OUT)/missing/none_typical.lib,none_typical.lib is missing)
 	@echo "liberty check: the small view passes, its moved arcs and a missing view fail"
+
+# Two scan flops whose enable comes from scan_en, as the scan_en mode times
+# them. The view written in that mode must pass with a setup and a hold arc
+# at scan_en. Copies with scan_en's setup 6 ps longer or its hold 6 ps
+# shorter must fail on that arc alone. The view written in functional mode,
+# which holds scan_en low, must fail for want of scan_en's arcs when it is
+# read in place of the scan_en view.
+LIBERTY_SCAN_EN_CASE := tests/cases/liberty_scan_en_case
+LIBERTY_SCAN_EN_CASES_OUT = $(LIBERTY_OUT)/scan_en_cases
+liberty_scan_en_case_run = $(call liberty_run,$(1),$(LIBERTY_SCAN_EN_CASE).def,$(LIBERTY_SCAN_EN_CASE).spef,$(LIBERTY_SCAN_EN_CASE).sdc,typical,$(2),,,$(LIBERTY_SCAN_EN_REQUIRED))
+liberty_scan_en_case_fails = $(call liberty_case_fails,$(LIBERTY_SCAN_EN_CASES_OUT)/$(1),$(2),$(LIBERTY_SCAN_EN_CASE).def,$(LIBERTY_SCAN_EN_CASE).spef,$(LIBERTY_SCAN_EN_CASE).sdc,typical,$(3),$(4),,,$(LIBERTY_SCAN_EN_REQUIRED))
+
+liberty-check-scan-en-cases:
+	@rm -rf $(LIBERTY_SCAN_EN_CASES_OUT) && mkdir -p $(addprefix $(LIBERTY_SCAN_EN_CASES_OUT)/,good setup hold func)
+	$(call liberty_case_view,$(LIBERTY_SCAN_EN_CASES_OUT)/good/good_typical.lib,$(LIBERTY_SCAN_EN_CASE))
+	@$(call liberty_scan_en_case_run,$(LIBERTY_SCAN_EN_CASES_OUT)/good/good_typical.lib,$(LIBERTY_SCAN_EN_CASES_OUT)/good) \
+	  || { grep -h '^liberty check' $(LIBERTY_SCAN_EN_CASES_OUT)/good/liberty_typical.log; echo "liberty case good failed"; exit 1; }
+	@test $$(grep -cE '^scan_en +(setup|hold) ' $(LIBERTY_SCAN_EN_CASES_OUT)/good/liberty_typical.txt) -eq 4 \
+	  || { echo "liberty case good compares other than scan_en's four arcs"; exit 1; }
+	@echo "liberty case good passes as it should: $$(grep '^liberty check: PASS' $(LIBERTY_SCAN_EN_CASES_OUT)/good/liberty_typical.log)"
+	$(shift_arc) $(LIBERTY_SCAN_EN_CASES_OUT)/good/good_typical.lib $(LIBERTY_SCAN_EN_CASES_OUT)/setup/setup_typical.lib scan_en setup_rising any rise_constraint 6
+	$(call liberty_scan_en_case_fails,setup,$(LIBERTY_SCAN_EN_CASES_OUT)/setup/setup_typical.lib,over scan_en +setup +clk +setup +rise,1)
+	$(shift_arc) $(LIBERTY_SCAN_EN_CASES_OUT)/good/good_typical.lib $(LIBERTY_SCAN_EN_CASES_OUT)/hold/hold_typical.lib scan_en hold_rising any fall_constraint -6
+	$(call liberty_scan_en_case_fails,hold,$(LIBERTY_SCAN_EN_CASES_OUT)/hold/hold_typical.lib,over scan_en +hold +clk +hold +fall,1)
+	$(call liberty_case_view,$(LIBERTY_SCAN_EN_CASES_OUT)/func/func_typical.lib,$(LIBERTY_SCAN_EN_CASE),$(LIBERTY_SCAN_EN_CASE)_func.sdc)
+	$(call liberty_scan_en_case_fails,func,$(LIBERTY_SCAN_EN_CASES_OUT)/func/func_typical.lib,miss scan_en: the view has no setup arc)
+	@echo "liberty check: the small scan_en view passes, its moved scan_en arcs and the functional view fail"
 
 # Cases on the routed tile's slow view: its latest clk insertion 15 ps early
 # must fail on that arc alone, an output arc 4 ps late must pass, and the

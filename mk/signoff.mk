@@ -32,7 +32,9 @@ SIGNOFF_STEPS := \
   check_floorplan.tile:floorplan-final-tile \
   check_floorplan.column:floorplan-final-column \
   flat_timing:flat-timing \
+  scan_en_budget_row:scan-en-budget-row \
   liberty:liberty-check-tile,liberty-check-column,liberty-check-tile-cases,liberty-check-column-cases \
+  liberty_scan_en:liberty-check-tile-scan-en,liberty-check-column-scan-en \
   power_windows:power-windows \
   power_report:power-tile,power-column
 

@@ -1,8 +1,8 @@
-if {[llength $argv] ni {2 3}} {
-  puts stderr "usage: tclsh scripts/budget_rev2.tcl FLAT_FOLDER OUTPUT_SDC \[func|shift\]"
+if {[llength $argv] ni {2 3 4}} {
+  puts stderr "usage: tclsh scripts/budget_rev2.tcl FLAT_FOLDER OUTPUT_SDC \[func|shift \[SCAN_EN_FOLDER\]\]"
   exit 2
 }
-lassign $argv folder output mode
+lassign $argv folder output mode scan_en_folder
 if {$mode eq ""} {
   set mode func
 }
@@ -16,9 +16,12 @@ proc fail {message} {
   exit 1
 }
 
-proc read_session {file} {
+proc read_session {file {target ""}} {
+  if {$target eq ""} {
+    set target flat-timing-$::mode
+  }
   if {![file exists $file]} {
-    fail "$file is missing, run make flat-timing-$::mode first"
+    fail "$file is missing, run make $target first"
   }
   set channel [open $file]
   set data [read $channel]
@@ -54,6 +57,43 @@ if {[llength [dict get $slow revisions]] == 0} {
   fail "the flat run in $folder read no budget revisions, so it did not time the tile's $mode constraints"
 }
 
+# SCAN_EN MODE
+# The shift budgets are read in the scan_en mode too, which alone times
+# scan_en, since shift holds it at 1. Its flat run gives the scan_en group,
+# and every other group takes the worse figure of the two runs. Both runs
+# must time the same layouts.
+set scan_en_groups {scan_en}
+set runs [list $folder $slow $fast]
+if {$mode eq "shift"} {
+  if {$scan_en_folder eq ""} {
+    fail "the shift budgets hold scan_en, which only the scan_en mode times: name its flat run (make scan-en-budget)"
+  }
+  set scan_en_slow [read_session $scan_en_folder/flat_slow.dat scan-en-budget]
+  set scan_en_fast [read_session $scan_en_folder/flat_fast.dat scan-en-budget]
+  set scan_en_inputs [dict get $scan_en_slow inputs]
+  if {[dict get $scan_en_slow side] ne "max" || [dict get $scan_en_fast side] ne "min"
+      || ![dict exists $scan_en_slow hold rows] || $scan_en_inputs ne [dict get $scan_en_fast inputs]} {
+    fail "$scan_en_folder does not hold a slow and a fast session of one flat run"
+  }
+  if {[file mtime $scan_en_folder/flat_fast.dat] < [file mtime $scan_en_folder/flat_slow.dat]} {
+    fail "$scan_en_folder/flat_fast.dat is older than flat_slow.dat, so the run did not finish"
+  }
+  if {![regexp {_scan_en\.sdc$} [dict get $scan_en_inputs tile_sdc]]} {
+    fail "$scan_en_folder holds a run of [dict get $scan_en_inputs tile_sdc], not of the scan_en mode"
+  }
+  if {[llength [dict get $scan_en_slow revisions]] == 0} {
+    fail "the flat run in $scan_en_folder read no budget revisions"
+  }
+  foreach name {column_netlist tile_netlist column_spef tile_spef} {
+    if {[dict get $scan_en_inputs $name] ne [dict get $inputs $name]} {
+      fail "the shift and scan_en runs time different layouts ($name [dict get $inputs $name] and [dict get $scan_en_inputs $name])"
+    }
+  }
+  lappend runs $scan_en_folder $scan_en_slow $scan_en_fast
+} elseif {$scan_en_folder ne ""} {
+  fail "only the shift budgets take the scan_en mode's flat run"
+}
+
 # PORT GROUPS
 # One budget for each interface and direction serves all eight placements.
 # A row of the flat report joins the first group whose pattern matches its
@@ -62,7 +102,8 @@ if {[llength [dict get $slow revisions]] == 0} {
 # Scan chains 1 to 15 share one group of each direction on clk, and chain 16
 # has its own on ring_clk. A pattern may list several ports. The sign-off
 # binds the first entry that matches a port, so scan_in* and scan_out* come
-# after the entries of chains 0 and 16.
+# after the entries of chains 0 and 16. scan_en has no entry, because the
+# sign-off does not time the scan_en mode.
 set chains_on_clk {1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
 set groups [list \
   {ARRAY PORTS}  arr_*        arr_* \
@@ -76,12 +117,14 @@ set groups [list \
   {SCAN PORTS}   {scan_out[16]} {scan_*[16]} \
   {SCAN PORTS}   [join [lmap chain $chains_on_clk { set port "scan_in\[$chain\]" }]] scan_in* \
   {SCAN PORTS}   [join [lmap chain $chains_on_clk { set port "scan_out\[$chain\]" }]] scan_out* \
+  {SCAN ENABLE}  scan_en      {} \
 ]
 set clock_variables {clk core_clock ring_clk ring_clock}
 
-# A row of bits (bus[high:low]) belongs to a group only if every one of its
-# bits does.
-proc group_of {port} {
+# A row of bits (bus[high:low]) gives its figure, the worst over its bits, to
+# the group of each bit. Flat timing joins bits of equal budgets into one
+# row, and in shift it joins the hold rows of chain 0 and chains 1 to 15.
+proc groups_of {port} {
   regsub {\[[0-9:]+\]$} $port "" bus
   set names [list $port]
   if {[regexp {\[(\d+):(\d+)\]$} $port -> high low]} {
@@ -90,7 +133,7 @@ proc group_of {port} {
       lappend names "$bus\[$bit\]"
     }
   }
-  set found ""
+  set found {}
   foreach name $names {
     set group ""
     foreach {title pattern entry} $::groups {
@@ -103,10 +146,12 @@ proc group_of {port} {
       }
       if {$group ne ""} { break }
     }
-    if {$group eq "" || ($found ne "" && $group ne $found)} {
+    if {$group eq ""} {
       fail "no port group takes $port"
     }
-    set found $group
+    if {$group ni $found} {
+      lappend found $group
+    }
   }
   return $found
 }
@@ -127,6 +172,21 @@ proc unclocked_everywhere {session port} {
   return 1
 }
 
+# A port that the run holds by case analysis in every instance has no
+# figure there, as scan_en has none in shift.
+proc constant_everywhere {session port} {
+  set instances [lsearch -all -inline -not -exact [dict keys [dict get $session latency]] column]
+  if {[llength $instances] == 0} {
+    return 0
+  }
+  foreach instance $instances {
+    if {"$instance/$port" ni [dict get $session constant]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # WORST CONTEXT
 # Setup takes the largest outside delay that any instance needs at SS. Hold
 # takes, for each corner, the smallest one that any instance sees there,
@@ -134,26 +194,42 @@ proc unclocked_everywhere {session port} {
 # On the layouts of release 1.1 the column's capture registers lag the tile's
 # further at SS than at FF (fill_rsp_data -68.2 ps at SS, -37.6 ps at FF).
 set needs {}
-foreach session [list $slow [dict merge $slow [dict get $slow hold]] $fast] need {max slow fast} {
-  set side [dict get $session side]
-  foreach row [dict get $session rows] {
-    set port [dict get $row port]
-    set key [list [group_of $port] [dict get $row direction]]
-    set used [dict get $row used]
-    if {![string is double -strict $used] && [unclocked_everywhere $session $port]} {
-      continue
+foreach {run run_slow run_fast} $runs {
+  set sessions [list $run_slow [dict merge $run_slow [dict get $run_slow hold]] $run_fast]
+  foreach session $sessions need {max slow fast} {
+    set side [dict get $session side]
+    foreach row [dict get $session rows] {
+      set port [dict get $row port]
+      set used [dict get $row used]
+      foreach group [groups_of $port] {
+        set key [list $group [dict get $row direction]]
+        if {$group in $scan_en_groups && $run ne $scan_en_folder} {
+          continue
+        }
+        if {![string is double -strict $used]
+            && ([unclocked_everywhere $session $port] || [constant_everywhere $session $port])} {
+          continue
+        }
+        if {![string is double -strict $used]} {
+          fail "$port has no flat figure for $side delay in $run, so its group has no budget"
+        }
+        if {[dict exists $needs $key clock] && [dict get $needs $key clock] ne [dict get $row clock]} {
+          fail "the group of $port mixes the clocks [dict get $needs $key clock] and [dict get $row clock]"
+        }
+        dict set needs $key clock [dict get $row clock]
+        if {![dict exists $needs $key $need]
+            || ($side eq "max" && $used > [lindex [dict get $needs $key $need] 0])
+            || ($side eq "min" && $used < [lindex [dict get $needs $key $need] 0])} {
+          dict set needs $key $need [list $used [dict get $row context]]
+        }
+      }
     }
-    if {![string is double -strict $used]} {
-      fail "$port has no flat figure for $side delay, so its group has no budget"
-    }
-    if {[dict exists $needs $key clock] && [dict get $needs $key clock] ne [dict get $row clock]} {
-      fail "the group of $port mixes the clocks [dict get $needs $key clock] and [dict get $row clock]"
-    }
-    dict set needs $key clock [dict get $row clock]
-    if {![dict exists $needs $key $need]
-        || ($side eq "max" && $used > [lindex [dict get $needs $key $need] 0])
-        || ($side eq "min" && $used < [lindex [dict get $needs $key $need] 0])} {
-      dict set needs $key $need [list $used [dict get $row context]]
+  }
+}
+if {$mode eq "shift"} {
+  foreach group $scan_en_groups {
+    if {![dict exists $needs [list $group input]]} {
+      fail "the scan_en mode's flat run in $scan_en_folder has no figure for $group, so its group has no budget"
     }
   }
 }
@@ -235,23 +311,51 @@ set add_only [expr {[info exists env(BUDGET_ADD_ONLY)] && $env(BUDGET_ADD_ONLY) 
 set moved {}
 set kept {}
 set broken {}
-if {[file exists $output] && !([info exists env(BUDGET_FRESH)] && $env(BUDGET_FRESH) eq "1")} {
-  set channel [open $output]
-  set previous [read $channel]
-  close $channel
+
+# A row of a budget file as {pattern direction values}, where values maps
+# max, slow and fast to budgets, or "" for a line that is no such row.
+proc budget_row {line} {
   set number {-?[0-9.]+}
   set ports {\[get_ports (?:-filter "direction == (?:input|output)" (\S+)|\{([^\}]+)\})\]}
+  if {[regexp "^set_(input|output)_delay \\S+ -(max|min) ($number) $ports" $line -> direction side value star literal]} {
+    set values [expr {$side eq "max" ? [list max $value] : [list slow $value fast $value]}]
+  } elseif {[regexp "^set_(input|output)_delay \\S+ -min \\\[dict get \\{slow ($number) fast ($number)\\} \\\$budget_corner\\\] $ports" \
+              $line -> direction slow_value fast_value star literal]} {
+    set values [list slow $slow_value fast $fast_value]
+  } else {
+    return ""
+  }
+  return [list [expr {$star ne "" ? $star : $literal}] $direction $values]
+}
+
+# The file's own budgets, read before it is written, for the comparison
+# below. A line that is no row is left to the derivation to refuse.
+set before {}
+set before_text ""
+if {[file exists $output]} {
+  set channel [open $output]
+  set before_text [read $channel]
+  close $channel
+  foreach line [split $before_text "\n"] {
+    set row [budget_row $line]
+    if {$row ne ""} {
+      lassign $row pattern direction values
+      dict for {need value} $values {
+        dict set before [list $pattern $direction] $need $value
+      }
+    }
+  }
+}
+
+if {[file exists $output] && !([info exists env(BUDGET_FRESH)] && $env(BUDGET_FRESH) eq "1")} {
+  set previous $before_text
   foreach line [split $previous "\n"] {
     if {[string match "#*" $line] || [string trim $line] eq ""} { continue }
-    if {[regexp "^set_(input|output)_delay \\S+ -(max|min) ($number) $ports" $line -> direction side value star literal]} {
-      set values [expr {$side eq "max" ? [list max $value] : [list slow $value fast $value]}]
-    } elseif {[regexp "^set_(input|output)_delay \\S+ -min \\\[dict get \\{slow ($number) fast ($number)\\} \\\$budget_corner\\\] $ports" \
-                $line -> direction slow_value fast_value star literal]} {
-      set values [list slow $slow_value fast $fast_value]
-    } else {
+    set row [budget_row $line]
+    if {$row eq ""} {
       fail "$output: cannot read the line '$line'"
     }
-    set pattern [expr {$star ne "" ? $star : $literal}]
+    lassign $row pattern direction values
     set key [list $pattern $direction]
     if {![dict exists $budgets $key]} { continue }
     dict set kept $key 1
@@ -288,6 +392,10 @@ lappend lines "# Hold budgets are set for SS and for FF, each from that corner's
 lappend lines "# $hold_margin ps, and all are rounded outward to $step ps. A budget of the previous derivation stays unless"
 lappend lines "# its corner's flat figure breaks it. Without one, SS takes the FF hold budget unless its own"
 lappend lines "# figure breaks that. Regenerate rather than edit."
+if {$mode eq "shift"} {
+  lappend lines "# scan_en takes its figures from the flat timing of the scan_en mode, which alone times it,"
+  lappend lines "# and every other group the worse of the two modes' figures, since both read these budgets."
+}
 if {$add_only} {
   if {![info exists previous]} {
     fail "BUDGET_ADD_ONLY=1 keeps the rows of $output, which was not read"
@@ -334,7 +442,9 @@ foreach {title pattern entry} $groups {
       lappend lines "$command $reference -max $max $query ;# [dict get $notes max]"
       lappend lines "$command $reference -min $min $query ;# [dict get $notes slow], [dict get $notes fast]"
     }
-    dict set bounds $entry $direction [list [tcl::mathfunc::max $slow_min $fast_min] $max]
+    if {$entry ne ""} {
+      dict set bounds $entry $direction [list [tcl::mathfunc::max $slow_min $fast_min] $max]
+    }
   }
 }
 if {$add_only && !$added} {
@@ -343,7 +453,34 @@ if {$add_only && !$added} {
 set channel [open $output w]
 puts $channel [join $lines "\n"]
 close $channel
-puts "budget revision 2: wrote $output from $folder"
+puts "budget revision 2: wrote $output from $folder[expr {$scan_en_folder ne "" ? " and $scan_en_folder" : ""}]"
+
+# COMPARISON
+# Each budget that differs from the one that the file held before, and the
+# scan_en group's whether it differs or not, with the reason.
+set file_name [file tail $output]
+foreach {title pattern entry} $groups {
+  foreach direction {input output} {
+    set key [list $pattern $direction]
+    if {![dict exists $budgets $key]} { continue }
+    foreach need {max slow fast} {
+      set value [dict get $budgets $key $need]
+      lassign [dict get $needs $key $need] figure context
+      set label "$pattern ${direction}, [dict get $checks $need]"
+      if {![dict exists $before $key $need]} {
+        set reason "where $file_name had no row"
+      } elseif {[dict get $before $key $need] == $value} {
+        if {$pattern ni $scan_en_groups} { continue }
+        set reason "as in $file_name"
+      } elseif {[dict exists $moved $key $need]} {
+        set reason "where $file_name had [dict get $before $key $need], which the flat figure breaks"
+      } else {
+        set reason "where $file_name had [dict get $before $key $need], derived afresh from the flat figure"
+      }
+      puts "budget revision 2: $label: $value $reason (flat $figure at $context)"
+    }
+  }
+}
 foreach row $broken {
   puts "budget revision 2: a kept row is broken: $row"
 }

@@ -7,6 +7,10 @@ foreach name {LIBERTY_CORNER LIBERTY_DB LIBERTY_SPEF LIBERTY_SDC LIBERTY_VIEW LI
 set corner $::env(LIBERTY_CORNER)
 set view_file $::env(LIBERTY_VIEW)
 set tolerance $::env(LIBERTY_TOLERANCE)
+set required_ports {}
+if {[info exists ::env(LIBERTY_REQUIRED)]} {
+  set required_ports $::env(LIBERTY_REQUIRED)
+}
 if {$corner ni {slow typical fast}} {
   error "liberty check: LIBERTY_CORNER is $corner, not slow, typical or fast"
 }
@@ -300,6 +304,22 @@ foreach group $pin_groups {
           error "liberty check: the $type of $pin has no table"
         }
       }
+      combinational {
+        if {$direction ne "output"} {
+          error "liberty check: $pin has a combinational arc but is no output"
+        }
+        set side [expr {[attribute $text sdf_cond] ne "" ? "early" : "late"}]
+        set count [llength $arcs]
+        foreach {edge kind} {rise cell_rise fall cell_fall} {
+          set table [read_table $view $text $kind]
+          if {$table ne ""} {
+            lappend arcs [list $pin combinational $related $side $edge $table]
+          }
+        }
+        if {[llength $arcs] == $count} {
+          error "liberty check: the $side combinational arc of $pin from $related has no table"
+        }
+      }
       min_pulse_width -
       minimum_period {
         dict incr skipped_types $type
@@ -417,7 +437,49 @@ proc block_tree_delay {master pin side edge slew} {
 # insertion are measured with the derates taken off.
 set own {}
 set bounded_pins {}
+set bounded_arcs {}
 set missing {}
+
+# A port's own required time is the worst over every clock that captures
+# from it. Where the view gives a port checks to several clocks (scan_en
+# reaches the registers of both), each clock's required time is taken from
+# the worst path to each of its endpoints instead.
+set check_clocks {}
+foreach arc $arcs {
+  lassign $arc pin kind related
+  if {$kind in {setup hold} && (![dict exists $check_clocks $pin] || $related ni [dict get $check_clocks $pin])} {
+    dict lappend check_clocks $pin $related
+  }
+}
+set clock_required_times {}
+
+proc clock_required {port side edge clock} {
+  set key [list [get_full_name $port] $side $edge]
+  if {![dict exists $::clock_required_times $key]} {
+    set times {}
+    foreach path_end [find_timing_paths -${edge}_from $port -path_delay [expr {$side eq "setup" ? "max" : "min"}] \
+        -group_path_count 100000000 -endpoint_path_count 1] {
+      set capture [get_property $path_end endpoint_clock]
+      set slack [get_property $path_end slack]
+      if {$capture eq "" || ![is_time $slack]} { continue }
+      set start [get_property [lindex [get_property $path_end points] 0] arrival]
+      set required [expr {$side eq "setup" ? $start + $slack : $start - $slack}]
+      set name [get_name $capture]
+      if {![dict exists $times $name]
+          || ($side eq "setup" && $required < [dict get $times $name])
+          || ($side eq "hold" && $required > [dict get $times $name])} {
+        dict set times $name $required
+      }
+    }
+    dict set ::clock_required_times $key $times
+  }
+  set times [dict get $::clock_required_times $key]
+  if {![dict exists $times [get_name $clock]]} {
+    return ""
+  }
+  return [dict get $times [get_name $clock]]
+}
+
 foreach arc $arcs {
   lassign $arc pin kind related side edge table
   if {$kind ni {setup hold}} { continue }
@@ -431,16 +493,36 @@ foreach arc $arcs {
     continue
   }
   set clock [clock_of_port $related]
-  if {$side eq "setup"} {
+  if {[llength [dict get $check_clocks $pin]] > 1} {
+    set periods [lsort -unique [lmap name [dict get $check_clocks $pin] { get_property [clock_of_port $name] period }]]
+    if {[llength $periods] > 1} {
+      error "liberty check: $pin has checks to clocks of different periods, which this check does not compare"
+    }
+    set required [clock_required $port $side $edge $clock]
+  } elseif {$side eq "setup"} {
     set required [property_time $port required_max_$edge]
+  } else {
+    set required [property_time $port required_min_$edge]
+  }
+  if {$side eq "setup"} {
     set value [expr {$required eq "" ? "" : [get_property $clock period] - $required}]
   } else {
-    set value [property_time $port required_min_$edge]
+    set value $required
   }
   dict set own [lrange $arc 0 4] $value
 }
 
 unset_timing_derate
+
+# An output that an input also reaches through logic alone takes its
+# clock-to-output from the clock's own paths, because the port's arrival
+# holds the other input's too.
+set combinational_outputs {}
+foreach arc $arcs {
+  if {[lindex $arc 1] eq "combinational"} {
+    dict set combinational_outputs [lindex $arc 0] 1
+  }
+}
 
 foreach arc $arcs {
   lassign $arc pin kind related side edge table
@@ -450,12 +532,46 @@ foreach arc $arcs {
       lappend missing "$pin: no such port in the layout"
       continue
     }
+    if {[dict exists $combinational_outputs $pin]} {
+      set path_end [lindex [find_timing_paths -from [clock_of_port $related] -${edge}_to $port \
+        -path_delay [expr {$side eq "late" ? "max" : "min"}]] 0]
+      if {$path_end ne "" && [$path_end is_path_delay]} {
+        dict set bounded_pins $pin 1
+      } elseif {$path_end eq ""} {
+        dict set own [lrange $arc 0 4] ""
+      } else {
+        dict set own [lrange $arc 0 4] [property_time [lindex [get_property $path_end points] end] arrival]
+      }
+      continue
+    }
     if {[bounded $port output]} {
       dict set bounded_pins $pin 1
       continue
     }
     set property [expr {$side eq "late" ? "arrival_max_$edge" : "arrival_min_$edge"}]
     dict set own [lrange $arc 0 4] [property_time $port $property]
+  } elseif {$kind eq "combinational"} {
+    # An arc from an input that set_max_delay bounds (a reset, which the test
+    # modes pass around its synchronizer) is listed apart, as that input's
+    # own arcs are. Any other is the port-to-port delay at zero input slew.
+    set from [get_ports -quiet $related]
+    set port [get_ports -quiet $pin]
+    if {$from eq "" || $port eq ""} {
+      lappend missing "$related to $pin: no such ports in the layout"
+      continue
+    }
+    if {[bounded $from input]} {
+      dict set bounded_pins $related 1
+      dict incr bounded_arcs $related
+      continue
+    }
+    set path_end [lindex [find_timing_paths -from $from -${edge}_to $port -unconstrained \
+      -path_delay [expr {$side eq "late" ? "max" : "min"}]] 0]
+    if {$path_end eq ""} {
+      dict set own [lrange $arc 0 4] ""
+    } else {
+      dict set own [lrange $arc 0 4] [property_time [lindex [get_property $path_end points] end] arrival]
+    }
   } elseif {$kind eq "insertion"} {
     set clock [clock_of_port $pin]
     set clock_name [get_name $clock]
@@ -498,7 +614,7 @@ foreach arc $arcs {
     continue
   }
   set conditions [dict create input_net_transition 0.0 related_pin_transition 0.0 constrained_pin_transition 0.0]
-  if {$kind eq "output"} {
+  if {$kind in {output combinational}} {
     if {![dict exists $loads $pin] || ![dict exists $pin_caps $pin]} {
       lappend missing "$pin: no load in the constraints or no capacitance in the view"
       continue
@@ -515,6 +631,27 @@ foreach arc $arcs {
   }
   if {abs($difference) >= abs($worst)} {
     set worst $difference
+  }
+}
+
+# Ports that the mode exists to time must carry both checks in the view. A
+# view of another mode, which holds them by case analysis, has neither.
+foreach name $required_ports {
+  if {[get_ports -quiet $name] eq ""} {
+    lappend missing "$name: no such port in the layout"
+    continue
+  }
+  foreach side {setup hold} {
+    set found 0
+    foreach arc $arcs {
+      if {[lindex $arc 0] eq $name && [lindex $arc 1] eq $side} {
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      lappend missing "$name: the view has no $side arc"
+    }
   }
 }
 
@@ -552,6 +689,9 @@ foreach row $rows {
 }
 puts $channel ""
 puts $channel "bounded by set_max_delay, not compared: [lsort -dictionary [dict keys $bounded_pins]]"
+dict for {related count} $bounded_arcs {
+  puts $channel "not compared: $count combinational arcs from $related, which set_max_delay bounds"
+}
 dict for {type count} $skipped_types {
   puts $channel "not compared: $count arcs of type $type"
 }

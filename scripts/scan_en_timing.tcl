@@ -215,9 +215,9 @@ if {[sta::pin_sim_logic_value [lindex $loads 0]] in {0 1}} {
 
 # ENDPOINTS
 # Every pin with a check that scan_en reaches must be timed from it. At the
-# column a tile is its timing view, written in func with scan_en held at 0,
-# so the view has no check at its scan_en pin. Those pins are listed here and
-# timed by the flat run, which reads the tiles' netlists.
+# column a tile is its timing view of the scan_en mode, whose scan_en pin has
+# setup and hold checks. A tile pin without them means that a view of
+# another mode was read, which holds scan_en at a constant, and fails.
 proc endpoint_kind {pin} {
   if {[get_property $pin is_port]} {
     return "output port"
@@ -333,7 +333,7 @@ foreach side {max min} {
 }
 if {[llength $untimed_tile_pins] > 0} {
   puts $report ""
-  puts $report "Tile pins without a check in the tile's view, timed by the flat run: [join $untimed_tile_pins {, }]"
+  puts $report "Tile pins without a check in the tile's view: [join $untimed_tile_pins {, }]"
 }
 close $report
 foreach side {max min} {
@@ -362,8 +362,8 @@ foreach side {max min} {
   }
 }
 if {[llength $untimed_tile_pins] > 0} {
-  puts "scan_en timing: $level, $corner corner, [count [llength $untimed_tile_pins] {tile pin}] without a check in\
-    the tile's view, timed by the flat run"
+  lappend failures "[count [llength $untimed_tile_pins] {tile pin}] without a check in the tile's view\
+    [file tail $::env(SCAN_EN_TILE_LIB)], first [lindex $untimed_tile_pins 0]"
 }
 foreach failure $failures {
   puts "scan_en timing: FAIL, $failure"
