@@ -506,6 +506,77 @@ the clock pins of registers, SRAMs and tiles) is written with its cell, role,
 slews and limits to ``clocks_LEVEL_CORNER_MODE_pins.txt``, worst first, and
 every pin over its limit is listed in the run's report.
 
+Release 1.6's tile and column abstract
+--------------------------------------
+
+Release 1.7 keeps release 1.6's tile and the column's floorplan and pins, so
+two checks hold the build to release 1.6.
+
+The tile is built as in release 1.6, from release 1.5's base with the ECO.
+``flow/tile_release.sha256`` holds the checksum of the final tile DEF of
+release 1.6's release run (commit 3846524). With ``TILE_IMPLEMENTATION=eco``
+every view of the tile waits for ``build/tile/8_final.def`` to be checked
+against it, so a make that would write the tile's views stops when the DEF
+differs. ``make tile-release`` runs the same check, as the ``tile_release``
+step of ``make signoff`` does right after the tile is built. It fails on any
+other tile, one built from this tree's own flow included.
+``TILE_RELEASE_DEF`` and ``TILE_RELEASE_SUM`` point it at other files, and
+``make tile-release-checksum`` writes the checksum of the current build.
+
+The column's abstract may change only at the ``scan_out`` pins, which the
+second stitch places by their chains' ends. ``make base-column-lef`` writes
+release 1.6's column abstract from the base build's column database, as the
+hand-off writes the column's and with the tile's abstract, to
+``build/base/abstract/column.lef``. Written this way it is byte for byte the
+``column.lef`` of release 1.6's hand-off. ``make lef-compare`` reads it and
+the hand-off's ``column.lef`` (``LEF_COMPARE_OLD`` and ``LEF_COMPARE_NEW``
+name others) with ``scripts/lef_compare.py``, which compares:
+
+- the units and header, and each macro's name, class, size, origin and
+  foreign statement,
+- the set of pins,
+- each pin's direction, use and other statements, and the layer and
+  rectangle, polygon or via of every shape in each of its ports,
+- the obstructions, shape by shape.
+
+Every difference fails, except new shapes at a pin whose name matches
+``scan_out*``, which the report lists with the old and new shapes. A pin
+missing on either side fails whatever its name, and so does a ``scan_out``
+pin whose direction or use changes. A missing file, a statement that the
+reader does not know, a number it cannot read or a file without
+``END LIBRARY`` fails as unreadable. The report goes to
+``build/checks/lef_compare/report.txt``. The ``lef_compare`` step of
+``make signoff`` runs it after the hand-off views are written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - case
+     - target
+     - fails because
+   * - ``eco_changed.def`` with ``tile_release_case.sha256``, the same DEF
+       with one byte changed (written at run time), a DEF that does not
+       exist, and ``eco_list.txt`` read as the checksum file
+     - ``tile-release-cases``
+     - the first must pass. The changed byte fails as a different tile, and
+       the other two fail on the missing DEF and on a file without a
+       checksum
+   * - ``lef_column_good.lef``, cut from release 1.6's column abstract, and
+       ``lef_column_scan_out_good.lef``, with ``scan_out[0]`` moved
+     - ``lef-compare-cases``
+     - both must pass against the first, and the second must list the move
+   * - ``lef_column_moved_bad.lef``, ``lef_column_missing_bad.lef`` (read as
+       old and as new), ``lef_column_direction_bad.lef``,
+       ``lef_column_unparsed_bad.lef`` and ``lef_column_absent.lef``, which
+       does not exist
+     - ``lef-compare-cases``
+     - ``scan_in[0]`` moved, ``arr_ld0_valid[0]`` missing on either side,
+       ``scan_out[1]`` turned into an input, a rectangle of three numbers
+       and the missing file each fail on their own message
+
+CI runs both case groups.
+
 ``make signoff``
 ----------------
 

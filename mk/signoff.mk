@@ -16,6 +16,7 @@ FINAL_CHECKS := TILE_NETLIST=build/tile/8_final.v COLUMN_NETLIST=build/column/8_
 SIGNOFF_STEPS := \
   base:base \
   layout-tile:final-tile,views-tile,synth-tile \
+  tile_release:tile-release \
   eco_compare:eco-compare \
   eco_slack:eco-slack \
   layout-column:final-column,synth-column \
@@ -35,6 +36,7 @@ SIGNOFF_STEPS := \
   scan_en_budget_row:scan-en-budget-row \
   liberty:liberty-check-tile,liberty-check-column,liberty-check-tile-cases,liberty-check-column-cases \
   liberty_scan_en:liberty-check-tile-scan-en,liberty-check-column-scan-en \
+  lef_compare:lef-compare \
   power_windows:power-windows \
   power_report:power-tile,power-column
 
