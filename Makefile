@@ -114,7 +114,7 @@ $(TILE_SCAN_EN_VIEWS): private export VIEW_MODE = scan_en
 $(TILE_SCAN_EN_VIEWS): build/tile/tile_scan_en_%.lib: build/tile/abstract.hash
 	$(call layout,flow/tile/abstract.tcl,build/tile,$(abspath build/tile/8_final.odb),9_abstract_scan_en_$*,$(abspath constraints/tile_scan_en.sdc),,,$(LIBS_$*) $(MACRO_LIBS),$*)
 
-build/tile/cts.hash: build/tile/4_place.odb $(TILE_CONSTRAINTS) $(FLOW_COMMON) flow/cts.tcl flow/scan_stitch.tcl $(wildcard tools/hooks/*.tcl) FORCE
+build/tile/cts.hash: build/tile/4_place.odb $(TILE_CONSTRAINTS) $(FLOW_COMMON) flow/cts.tcl flow/hold_cells.tcl flow/scan_stitch.tcl $(wildcard tools/hooks/*.tcl) FORCE
 	$(call hash_inputs)
 
 # The tree's stage repairs hold at the fast corner as well.
@@ -250,7 +250,7 @@ $(COLUMN_STAGES): LAYOUT_THREADS = 8
 # views, each tile is then clocked against the column's registers by the
 # latency of its reference register, and hold is repaired at FF with the
 # tile's fast view.
-build/column/cts.hash: build/column/4_place.odb $(TILE_VIEWS) build/tile/tile_slow_reference.txt $(COLUMN_CONSTRAINTS) $(COLUMN_COMMON) flow/column/cts.tcl flow/scan_stitch.tcl $(wildcard tools/hooks/*.tcl) FORCE
+build/column/cts.hash: build/column/4_place.odb $(TILE_VIEWS) build/tile/tile_slow_reference.txt $(COLUMN_CONSTRAINTS) $(COLUMN_COMMON) flow/column/cts.tcl flow/hold_cells.tcl flow/scan_stitch.tcl $(wildcard tools/hooks/*.tcl) FORCE
 	$(call hash_inputs)
 
 build/column/5_cts.odb: build/column/cts.hash
@@ -347,12 +347,19 @@ runs/column_place.png: build/column/4_place.odb build/tile/tile.lef flow/picture
 	$(call picture,build/column/4_place_picture.def,build/column/4_place.png,$(PICTURE_LEFS) build/tile/tile.lef)
 	cp build/column/4_place.png $@
 
+# The column's registers at placement, coloured by unit.
+runs/column_units.png: export PICTURE_UNITS = u_control.* u_crossbar.* u_net_port.*
+runs/column_units.png: build/column/4_place.odb build/tile/tile.lef flow/picture.tcl
+	sed '/^BLOCKAGES/,/^END BLOCKAGES/d' build/column/4_place.def > build/column/4_place_picture.def
+	$(call picture,build/column/4_place_picture.def,build/column/4_place_units.png,$(PICTURE_LEFS) build/tile/tile.lef)
+	cp build/column/4_place_units.png $@
+
 runs/column_route.png: build/column/8_final.def build/tile/tile.lef flow/picture.tcl
 	$(call picture,build/column/8_final.def,build/column/8_final.png,$(PICTURE_LEFS) build/tile/tile.lef,1)
 	cp build/column/8_final.png $@
 
 .PHONY: pictures
-pictures: runs/tile_place.png runs/tile_route.png runs/column_place.png runs/column_route.png
+pictures: runs/tile_place.png runs/tile_route.png runs/column_place.png runs/column_route.png runs/column_units.png
 
 # CI
 # The tile is the main partition: CI takes it through global placement.

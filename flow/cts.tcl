@@ -160,75 +160,25 @@ if {[sta::worst_slack_cmd max] < 0} {
 # The registers that capture fill_req, gather_rsp and arr_st sit behind clock
 # gates, a gate's delay after the reference register of the input budgets,
 # so their bits miss hold at FF by an amount that moves with the tree. Where
-# a port misses, its port buffer becomes a hold cell instead of gaining one:
-# the largest hold cell no larger than the buffer first, since it gives the
-# most delay at no cost in area, and a larger one only where that is short.
-# A swap that would cost the port setup is not made.
-proc port_slack {port path_delay} {
-  if {[get_property $port direction] eq "input"} {
-    set paths [find_timing_paths -from $port -path_delay $path_delay]
-  } else {
-    set paths [find_timing_paths -to $port -path_delay $path_delay]
-  }
-  if {[llength $paths] == 0} { return "" }
-  return [expr {[[lindex $paths 0] slack] * 1e12}]
-}
-
-proc port_buffer {bterm} {
-  set net [$bterm getNet]
-  set buffer "NULL"
-  foreach iterm [$net getITerms] {
-    if {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
-      if {$buffer ne "NULL"} { return "NULL" }
-      set buffer [$iterm getInst]
-    }
-  }
-  if {$buffer eq "NULL" || ![regexp {^BUF} [[$buffer getMaster] getName]]} { return "NULL" }
-  return $buffer
-}
-
+# a port misses, its port buffer becomes a hold cell instead of gaining one.
+source [file join [file dirname [info script]] hold_cells.tcl]
 unset_dont_use [get_lib_cells $hold_cells]
-set delay_cells [lsort -real -index 1 [lmap cell [get_lib_cells $hold_cells] {
-  list [get_name $cell] [master_area [$db findMaster [get_name $cell]]]
-}]]
+set delay_cells [hold_cell_list]
 set swapped 0
 set swapped_area 0.0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
   set port [get_ports [$bterm getName]]
-  set hold [port_slack $port min]
+  set side [expr {[$bterm getIoType] eq "INPUT" ? "-from" : "-to"}]
+  set hold [end_slack $side $port min]
   if {$hold eq "" || $hold >= $hold_margin} { continue }
   set buffer [port_buffer $bterm]
   if {$buffer eq "NULL"} { continue }
-  set original [[$buffer getMaster] getName]
-  set original_area [master_area [$buffer getMaster]]
-  set within {}
-  set beyond {}
-  foreach cell $delay_cells {
-    if {[lindex $cell 1] <= $original_area + 1e-6} {
-      set within [linsert $within 0 $cell]
-    } else {
-      lappend beyond $cell
-    }
-  }
-  set best $original
-  set best_hold $hold
-  foreach cell [concat $within $beyond] {
-    replace_cell [$buffer getName] [lindex $cell 0]
-    set setup [port_slack $port max]
-    if {$setup ne "" && $setup < 0} { continue }
-    set new_hold [port_slack $port min]
-    if {$new_hold > $best_hold} {
-      set best [lindex $cell 0]
-      set best_hold $new_hold
-    }
-    if {$best_hold >= $hold_margin} { break }
-  }
-  replace_cell [$buffer getName] $best
-  if {$best ne $original} {
+  set added [make_hold_cell $buffer $side $port $delay_cells]
+  if {$added ne ""} {
     incr swapped
-    set swapped_area [expr {$swapped_area + [master_area [$db findMaster $best]] - $original_area}]
+    set swapped_area [expr {$swapped_area + $added}]
   }
 }
 set_dont_use [get_lib_cells $hold_cells]

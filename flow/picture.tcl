@@ -67,6 +67,28 @@ if {[info exists ::env(PICTURE_MARK)] && $::env(PICTURE_MARK) ne ""} {
   }
 }
 
+# REGISTERS BY UNIT
+# PICTURE_UNITS lists instance name patterns, and the registers that match
+# each are highlighted in a colour of their own, with a key above the die.
+set units {}
+if {[info exists ::env(PICTURE_UNITS)] && $::env(PICTURE_UNITS) ne ""} {
+  set group 2
+  foreach pattern $::env(PICTURE_UNITS) {
+    set members {}
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]] && [regexp {^(SDF|DFF|ASYNC)} [[$inst getMaster] getName]]} {
+        lappend members $inst
+      }
+    }
+    if {[llength $members] == 0} {
+      error "picture: no register matches $pattern"
+    }
+    lappend units [list $group $pattern $members]
+    incr group
+  }
+}
+set unit_colours {2 cyan 3 magenta 4 red 5 darkGreen 6 darkMagenta 7 blue}
+
 if {[$block getName] eq "column"} {
   # TILES
   set tiles_x0 $die_w
@@ -86,7 +108,14 @@ if {[$block getName] eq "column"} {
 
   # The column is drawn upright and 1600 pixels tall, so that the 4 um east
   # strip still shows several pixels wide.
-  set area [list -20 -28 [expr {$die_w + 28}] [expr {$die_h + 8}]]
+  set key_y [expr {$die_h + 4.0}]
+  foreach unit $units {
+    lassign $unit group pattern members
+    set colour [dict get $unit_colours $group]
+    lappend labels [list -19.0 $key_y "bottom left" $colour 10 "$pattern: [llength $members] registers"]
+    set key_y [expr {$key_y + 8.0}]
+  }
+  set area [list -20 -28 [expr {$die_w + 28}] [expr {$key_y + 4.0}]]
   set scale [list -resolution [expr {([lindex $area 3] - [lindex $area 1]) / 1600}]]
 } else {
   # BANKS
@@ -200,6 +229,12 @@ gui::show {
   }
   foreach inst $marked {
     gui::highlight_inst [$inst getName] 3
+  }
+  foreach unit $units {
+    lassign $unit group pattern members
+    foreach inst $members {
+      gui::highlight_inst [$inst getName] $group
+    }
   }
   foreach ruler $rulers {
     gui::add_ruler {*}$ruler

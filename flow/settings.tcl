@@ -105,7 +105,6 @@ set tile_clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_bank_buffer BUFx12f_ASAP7_75t_L
 set clock_sink_slew 60
 set clock_cluster_size 24
-set clock_cluster_diameter 24
 # In the tile, most leaves of 24 um held 12 to 16 sinks. At 36 um they fill
 # closer to the 24 that the slew allows, which took some 55 buffers (4 um2)
 # off the tile's tree in run 023.

@@ -25,14 +25,15 @@ estimate_parasitics -placement
 clock_tree_even
 
 # TILE CLOCKS
-# Revision 2 of the tile budgets was derived from a column whose own
-# registers were clocked 16.6 ps after the tiles' reference registers on
-# average at SS (run 022). The tree has put them 5.7 to 28.9 ps after in
-# the builds since, and each ps moves every row between a tile and the
-# column. So a tile whose reference register comes out more than
-# tile_clock_tolerance ahead of tile_clock_offset gets a clock buffer in
-# front of its clk pin, of the size that brings it nearest. A tile can only
-# be made later here, never earlier.
+# The outputs' hold budgets of revision 2 were derived with the tiles'
+# reference registers 16.6 ps ahead of the column's registers at SS (run
+# 022), and every ps of further lead takes a ps from each output row's hold
+# margin. Left as the tree builds them, the tiles led by 31 to 48 ps and 13
+# rows went over (run 034). The array inputs' hold requirement in the view
+# asks for the opposite, a lead of some 90 ps at FF, so those inputs take
+# hold cells below, and each tile's clock is brought nearest
+# tile_clock_offset by one buffer, or two alike, in front of its clk pin. A
+# tile can only be made later here, never earlier.
 proc column_register_arrival {clock} {
   set sum 0.0
   set count 0
@@ -48,35 +49,48 @@ proc tile_offset {tile latency} {
   return [expr {[column_register_arrival clk] - [get_property [get_pins $tile/clk] arrival_max_rise] - $latency}]
 }
 
-proc remove_tile_clock_buffer {tile} {
+proc remove_tile_clock_buffers {tile} {
   set block [ord::get_db_block]
-  set buffer [$block findInst clkbuf_tile_$tile]
-  if {$buffer eq "NULL"} { return }
   set pin [[$block findInst $tile] findITerm clk]
-  set trunk [[$buffer findITerm A] getNet]
-  set branch [[$buffer findITerm Y] getNet]
+  set first [$block findInst clkbuf_tile_${tile}_0]
+  if {$first eq "NULL"} { return }
+  set trunk [[$first findITerm A] getNet]
   $pin disconnect
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $branch
+  foreach index {0 1} {
+    set buffer [$block findInst clkbuf_tile_${tile}_$index]
+    if {$buffer eq "NULL"} { continue }
+    set branch [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $branch
+  }
   $pin connect $trunk
 }
 
-proc add_tile_clock_buffer {tile cell} {
+proc add_tile_clock_buffers {tile cells} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set pin [[$block findInst $tile] findITerm clk]
-  set trunk [$pin getNet]
-  set master [[ord::get_db] findMaster $cell]
-  set buffer [odb::dbInst_create $block $master clkbuf_tile_$tile]
+  set net [$pin getNet]
   lassign [$pin getAvgXY] found x y
-  $buffer setLocation [expr {$x - 3 * $dbu}] [expr {$y - [$master getHeight] / 2}]
-  $buffer setPlacementStatus PLACED
-  set branch [odb::dbNet_create $block clknet_tile_$tile]
-  $branch setSigType CLOCK
   $pin disconnect
-  [$buffer findITerm A] connect $trunk
-  [$buffer findITerm Y] connect $branch
-  $pin connect $branch
+  set index 0
+  foreach cell $cells {
+    set master [[ord::get_db] findMaster $cell]
+    set buffer [odb::dbInst_create $block $master clkbuf_tile_${tile}_$index]
+    $buffer setLocation [expr {$x - (3 + 2 * $index) * $dbu}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block clknet_tile_${tile}_$index]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    set net $branch
+    incr index
+  }
+  $pin connect $net
+}
+
+proc array_input_hold {tile} {
+  return [end_slack -to [get_pins -filter "direction == input" $tile/arr_*] min]
 }
 
 set reference_file [string map {.lib _reference.txt} [lindex $::env(EXTRA_LIBS) 0]]
@@ -89,31 +103,32 @@ close $channel
 if {![string is double -strict $latency]} {
   error "tile clocks: no latency of the reference register of clk in $reference_file"
 }
+source [file join [file dirname [info script]] .. hold_cells.tcl]
+set choices [concat [lmap cell $clock_buffers {list $cell}] [lmap cell $clock_buffers {list $cell $cell}]]
 estimate_parasitics -placement
 for {set k 0} {$k < $tile_count} {incr k} {
   set tile u_tile$k
   set offset [tile_offset $tile $latency]
-  set best none
+  set hold [array_input_hold $tile]
+  set best {}
   set best_gap [expr {abs($offset - $tile_clock_offset)}]
-  if {$offset > $tile_clock_offset + $tile_clock_tolerance} {
-    foreach cell $clock_buffers {
-      remove_tile_clock_buffer $tile
-      add_tile_clock_buffer $tile $cell
-      estimate_parasitics -placement
-      set gap [expr {abs([tile_offset $tile $latency] - $tile_clock_offset)}]
-      if {$gap < $best_gap} {
-        set best $cell
-        set best_gap $gap
-      }
-    }
-    remove_tile_clock_buffer $tile
-    if {$best ne "none"} {
-      add_tile_clock_buffer $tile $best
-    }
+  foreach cells $choices {
+    remove_tile_clock_buffers $tile
+    add_tile_clock_buffers $tile $cells
     estimate_parasitics -placement
+    set gap [expr {abs([tile_offset $tile $latency] - $tile_clock_offset)}]
+    if {$gap < $best_gap} {
+      set best $cells
+      set best_gap $gap
+    }
   }
-  puts [format "tile clocks: %s reference %.1f ps ahead of the column's registers, %.1f ps with %s" \
-    $tile $offset [tile_offset $tile $latency] $best]
+  remove_tile_clock_buffers $tile
+  if {[llength $best] > 0} {
+    add_tile_clock_buffers $tile $best
+  }
+  estimate_parasitics -placement
+  puts [format "tile clocks: %s reference %.1f ps ahead of the column's registers at SS, array input hold %.1f ps at FF; %.1f ps and %.1f ps with %s" \
+    $tile $offset $hold [tile_offset $tile $latency] [array_input_hold $tile] [expr {[llength $best] ? [join $best " + "] : "none"}]]
 }
 global_connect
 detailed_placement
@@ -153,6 +168,46 @@ puts "tile hops: $hops hold cells in front of the tiles' ring and scan inputs"
 
 estimate_parasitics -placement
 repair_timing -setup
+
+# HOLD CELLS
+# The tiles' inputs need more hold at FF than the column's registers, and
+# the ports' input delays count from those registers, so the ports' and the
+# tiles' inputs missed hold by 10 to 30 ps and took about 1,800 hold buffers
+# in release 1.5. The buffer that alone drives such a port or tile pin
+# becomes a hold cell first.
+unset_dont_use [get_lib_cells $hold_cells]
+set delay_cells [hold_cell_list]
+set swapped 0
+set swapped_area 0.0
+proc swap_where_short {buffer side end delay_cells} {
+  upvar swapped swapped swapped_area swapped_area
+  if {$buffer eq "NULL"} { return }
+  set hold [end_slack $side $end min]
+  if {$hold eq "" || $hold >= $::hold_margin} { return }
+  set added [make_hold_cell $buffer $side $end $delay_cells]
+  if {$added ne ""} {
+    incr swapped
+    set swapped_area [expr {$swapped_area + $added}]
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+  set side [expr {[$bterm getIoType] eq "INPUT" ? "-from" : "-to"}]
+  swap_where_short [port_buffer $bterm] $side [get_ports [$bterm getName]] $delay_cells
+}
+set port_swaps $swapped
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} { continue }
+    swap_where_short [pin_buffer $iterm] -to [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] $delay_cells
+  }
+}
+set_dont_use [get_lib_cells $hold_cells]
+puts [format "hold cells: %d port buffers and %d buffers at tile inputs made hold cells, %+.2f um2" \
+  $port_swaps [expr {$swapped - $port_swaps}] $swapped_area]
+
 repair_timing -hold -hold_margin $hold_margin
 
 # PORT BUFFERS
