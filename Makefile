@@ -233,7 +233,7 @@ build/column/scan.hash: build/column/2_pdn.odb $(COLUMN_COMMON) flow/scan_swap.t
 build/column/3_scan.odb: build/column/scan.hash
 	$(call layout,flow/scan_swap.tcl,build/column,$(abspath build/column/2_pdn.odb),3_scan,$(abspath $(COLUMN_SDC)),$(abspath build/tile/tile.lef),$(abspath build/tile/tile_slow.lib))
 
-build/column/place.hash: build/column/3_scan.odb $(COLUMN_CONSTRAINTS) $(COLUMN_COMMON) flow/place.tcl flow/tap_reach.tcl flow/scan_stitch.tcl FORCE
+build/column/place.hash: build/column/3_scan.odb $(COLUMN_CONSTRAINTS) $(COLUMN_COMMON) flow/place.tcl flow/tap_reach.tcl flow/scan_stitch.tcl flow/column/scan_en_tree.tcl FORCE
 	$(call hash_inputs)
 
 build/column/4_place.odb: build/column/place.hash

@@ -66,6 +66,12 @@ pass or a skip.
        tile, the column and flat, at SS and FF, every endpoint that
        ``scan_en`` reaches is timed, and the flat run keeps every row of
        revision 2
+   * - ``scan-en-tree``
+     - the final column netlist, the parasitics and tile views of
+       ``scan-en-timing`` and the ``scan_en`` mode's constraints
+     - every tile's ``scan_en`` pin is reached from the port at SS and FF,
+       and every line of the timer's paths is read; writes the insertion
+       table
    * - ``floorplan-final-tile``, ``floorplan-final-column``
      - each level's final DEF, and the tile's abstract for the column
      - the floorplan, pin and layer targets of the placement check hold on
@@ -506,6 +512,28 @@ the clock pins of registers, SRAMs and tiles) is written with its cell, role,
 slews and limits to ``clocks_LEVEL_CORNER_MODE_pins.txt``, worst first, and
 every pin over its limit is listed in the run's report.
 
+Scan enable insertion
+---------------------
+
+``make scan-en-tree`` gives the insertion delay of ``scan_en`` from the
+column's port to each tile's ``scan_en`` pin on the final column, at SS and
+FF, and its spread over the eight tiles. Each corner runs in a session of
+its own (``scripts/scan_en_insertion.tcl``) in the ``scan_en`` mode, with
+the tiles as their timing views of that corner. The timer writes the latest
+and the earliest path of each edge to every tile pin, each under a line
+that names it, and ``scripts/scan_en_insertion.py`` reads every line of
+both files. Insertion counts from the time at the port to the time at the
+tile's pin, so the tester's input delay and the clock latency that it
+counts from are left out. The report ``build/checks/scan_en_tree/insertion.rpt``
+gives for each tile the buffers on its latest path and the latest and
+earliest insertion at both corners, with the spread of each column.
+
+The check fails when a tile's pin has no path, when a path to it does not
+start at ``scan_en``, and on any line that is not a heading, a line of the
+timer's path report or blank. ``make runs/column_scan_en.png`` draws the
+final column with the cells and wires of the ``scan_en`` tree highlighted
+and no other wires.
+
 Release 1.6's tile and column abstract
 --------------------------------------
 
@@ -800,6 +828,12 @@ Bad inputs
      - ``tools-names-case``
      - each line that names a tool or holds its command, option or message
        id is listed, and a plain OpenROAD line is not
+   * - ``scan_en_tree_slow.rpt``, ``scan_en_tree_fast.rpt``,
+       ``scan_en_tree_unreached_bad.rpt``, ``scan_en_tree_garbled_bad.rpt``
+     - ``scan-en-tree-cases``
+     - the paths of a routed column at SS and FF must pass; the FF paths
+       with ``u_tile5`` left without a path and the SS paths with one line
+       that is not the timer's each fail on their own message
 
 Power by class and unit
 -----------------------

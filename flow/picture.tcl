@@ -29,9 +29,14 @@ set labels {} ;# x y anchor colour size text
 
 # MARKED CELLS
 # Instances whose names match PICTURE_MARK, such as an ECO's new cells, are
-# highlighted and each group of them near one spot is labelled. Without it
-# the picture is as before.
+# highlighted and each group of them near one spot is labelled with
+# PICTURE_MARK_LABEL, where %d stands for the count. An empty label leaves
+# the spots without text. Without PICTURE_MARK the picture is as before.
 set marked {}
+set mark_label "%d new cells"
+if {[info exists ::env(PICTURE_MARK_LABEL)]} {
+  set mark_label $::env(PICTURE_MARK_LABEL)
+}
 if {[info exists ::env(PICTURE_MARK)] && $::env(PICTURE_MARK) ne ""} {
   foreach inst [$block getInsts] {
     if {[string match $::env(PICTURE_MARK) [$inst getName]]} {
@@ -58,12 +63,30 @@ if {[info exists ::env(PICTURE_MARK)] && $::env(PICTURE_MARK) ne ""} {
       lset spots $found 2 [expr {[lindex $spots $found 2] + 1}]
     }
   }
+  if {$mark_label eq ""} {
+    set spots {}
+  }
   foreach spot $spots {
     lassign $spot x y count
     set west [expr {$x < $die_w / 2}]
     set anchor [expr {$west ? "left center" : "right center"}]
     set x [expr {$west ? $x + 2.0 : $x - 2.0}]
-    lappend labels [list $x $y $anchor yellow 10 "$count new cells"]
+    lappend labels [list $x $y $anchor yellow 10 [format $mark_label $count]]
+  }
+}
+
+# MARKED NETS
+# Nets whose names match PICTURE_MARK_NETS are highlighted and put in focus,
+# so that a routed picture draws their wires alone.
+set marked_nets {}
+if {[info exists ::env(PICTURE_MARK_NETS)] && $::env(PICTURE_MARK_NETS) ne ""} {
+  foreach net [$block getNets] {
+    if {[string match $::env(PICTURE_MARK_NETS) [$net getName]]} {
+      lappend marked_nets $net
+    }
+  }
+  if {[llength $marked_nets] == 0} {
+    error "picture: no net matches $::env(PICTURE_MARK_NETS)"
   }
 }
 
@@ -229,6 +252,10 @@ gui::show {
   }
   foreach inst $marked {
     gui::highlight_inst [$inst getName] 3
+  }
+  foreach net $marked_nets {
+    gui::focus_net $net
+    gui::highlight_net [$net getName] 3
   }
   foreach unit $units {
     lassign $unit group pattern members

@@ -100,6 +100,16 @@ if {[$block getName] ne "tile" || [sta::worst_slack_cmd max] < 0} {
   repair_timing -setup
 }
 detailed_placement
+
+# COLUMN SCAN ENABLE TREE
+# The column builds its tree on the legal placement. The second global
+# placement still moves registers by up to a tile pitch, and legalizing
+# moves those left over a tile into the channels or the east strip. The
+# script reads the column's settings, which then stand for the rest of this
+# stage, so the checks and reports below must read none that they change.
+if {[$block getName] eq "column"} {
+  source [file join [file dirname [info script]] column scan_en_tree.tcl]
+}
 check_placement
 
 # TAP REACH

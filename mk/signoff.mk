@@ -27,6 +27,7 @@ SIGNOFF_STEPS := \
   bank_shift:bank-shift-tile,bank-shift-base \
   bench_bound:bench-bound,scan-hold-base \
   scan_en_timing:scan-en-timing \
+  scan_en_tree:scan-en-tree \
   clocks:clocks-tile,clocks-column \
   check_targets.tile:targets-tile \
   check_targets.column:targets-column \
