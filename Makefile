@@ -262,7 +262,7 @@ build/column/groute.hash: build/column/5_cts.odb $(COLUMN_CONSTRAINTS) $(COLUMN_
 build/column/6_groute.odb: build/column/groute.hash
 	$(call layout,flow/groute.tcl,build/column,$(abspath build/column/5_cts.odb),6_groute,$(abspath $(COLUMN_SDC)),$(abspath build/tile/tile.lef),$(abspath build/tile/tile_slow.lib))
 
-build/column/route.hash: build/column/5_cts.odb $(TILE_VIEWS) $(COLUMN_CONSTRAINTS) $(COLUMN_COMMON) flow/column/route.tcl $(wildcard tools/hooks/*.tcl) FORCE
+build/column/route.hash: build/column/5_cts.odb $(TILE_VIEWS) $(COLUMN_CONSTRAINTS) $(COLUMN_COMMON) flow/column/route.tcl flow/hold_cells.tcl $(wildcard tools/hooks/*.tcl) FORCE
 	$(call hash_inputs)
 
 build/column/7_route.odb: build/column/route.hash
@@ -279,10 +279,10 @@ build/column/7_eco.odb: build/column/eco.hash
 build/column/final.hash: build/column/7_eco.odb $(COLUMN_CONSTRAINTS) $(COLUMN_COMMON) flow/final.tcl FORCE
 	$(call hash_inputs)
 
-# Release 1.6 keeps release 1.5's column layout, built against release 1.5's
-# tile views, and signs it off with the changed tile's views and GDS.
-# COLUMN_IMPLEMENTATION=flow builds it from this tree.
-COLUMN_IMPLEMENTATION ?= base
+# The column is built from this tree's flow on release 1.6's tile.
+# COLUMN_IMPLEMENTATION=base takes release 1.5's column layout instead, as
+# release 1.6 did.
+COLUMN_IMPLEMENTATION ?= flow
 
 ifeq ($(COLUMN_IMPLEMENTATION),flow)
 $(COLUMN_FINAL) &: build/column/final.hash

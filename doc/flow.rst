@@ -42,11 +42,12 @@ comes from.
      - ``flow``
      - this tree's own route of the tile (``7_route.odb``), as in CI
    * - ``COLUMN_IMPLEMENTATION``
-     - ``base`` (default)
-     - release 1.5's final column, copied from the rebuilt base
-   * -
-     - ``flow``
+     - ``flow`` (default)
      - this tree's own column flow, on the tile's views
+   * -
+     - ``base``
+     - release 1.5's final column, copied from the rebuilt base, as in
+       release 1.6
 
 ``make base`` rebuilds release 1.5 from commit fb42a64 under ``build/base``.
 It extracts that commit's tree by ``git archive``, so the commit must be in
@@ -80,11 +81,11 @@ routed layouts of both levels into ``runs/``.
      - the tile to GDS (release 1.5's with the ECO, or from this tree's flow
        with ``TILE_IMPLEMENTATION=flow``), and its LEF and corner views
    * - ``make final-column``
-     - the column to GDS (release 1.5's layout, or this tree's with
-       ``COLUMN_IMPLEMENTATION=flow``), with the tile's GDS merged
+     - the column to GDS from this tree's flow (or release 1.5's layout
+       with ``COLUMN_IMPLEMENTATION=base``), with the tile's GDS merged
    * - ``make signoff``
-     - release 1.5's base, the ECO, the sign-off command on each level, and
-       the project's own checks (outside CI, about 50 minutes)
+     - release 1.5's base, the ECO, the column's flow, the sign-off
+       command on each level, and the project's own checks (outside CI)
    * - ``make model``
      - the two Murphi models (needs the Debian package rumur)
    * - ``make checks``

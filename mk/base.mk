@@ -1,7 +1,8 @@
 # RELEASE 1.5 BASE
 # Release 1.6's tile is release 1.5's routed tile with an ECO applied, and
-# its column is release 1.5's layout. Both are rebuilt by the flow of that
-# commit, from its own sources, in a folder of their own. The layouts repeat
+# release 1.6's column was release 1.5's layout, which the column's abstract
+# is compared with. Both are rebuilt by the flow of that commit, from its own
+# sources, in a folder of their own. The layouts repeat
 # exactly at their pinned thread counts, so the final DEFs must match the
 # checksums in flow/base.sha256, which make base-checksums wrote from the
 # release run of commit fb42a64.

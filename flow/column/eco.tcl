@@ -13,6 +13,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set ::clock_tree_built 1
 open_stage $::env(IN_DB)
 set_propagated_clock [all_clocks]
+
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $column_signal_layers -clock $column_clock_layers
 
@@ -34,13 +35,19 @@ proc limit_violations {file} {
   return $count
 }
 
+# The sign-off's extraction read up to 2% more slew than the flow's (run
+# 034: 326.4 ps at u_crossbar.station_data[442]/D against the libraries'
+# 320 ps, where the flow's read less), so the repair aims 5% under the
+# limit, and only the limit itself must hold after it.
+set_max_transition [expr {0.95 * $column_data_slew_limit}] [current_design]
 set before [limit_violations $::env(OUT_DIR)/7_eco_before.rpt]
-puts "eco: $before pins over a slew or capacitance limit on the routed wires"
+puts "eco: $before pins over a slew or capacitance aim on the routed wires"
 if {$before > 0} {
   if {$eco_repair eq ""} {
     error "eco: no repair on the routed database is set for this layout tool"
   }
   {*}$eco_repair
+  set_max_transition $column_data_slew_limit [current_design]
   set after [limit_violations $::env(OUT_DIR)/7_eco_after.rpt]
   puts "eco: $after pins over a limit after the repair"
   if {$after > 0} {

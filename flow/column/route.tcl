@@ -36,8 +36,36 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
 }
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_buffer_removal
+repair_timing -setup -setup_margin $column_setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+
+# HOLD AT SS
+# The hold repair aims at the worse corner of each end, which is FF for
+# nearly all. A scan hop between two units with 60 ps of skew kept +17.0 ps
+# at SS in flat timing (run 034), where the column must keep 20. Each end
+# still short of column_slow_hold_aim at SS gets the smallest hold cell in
+# front of it that reaches the aim without breaking setup.
+source [file join [file dirname [info script]] .. hold_cells.tcl]
+unset_dont_use [get_lib_cells $hold_cells]
+set delay_cells [lmap cell [hold_cell_list] {lindex $cell 0}]
+set slow_holds 0
+foreach end [find_timing_paths -path_delay min -corner slow -group_path_count 200 -endpoint_path_count 1 \
+  -slack_max $column_slow_hold_aim] {
+  set pin [$end pin]
+  insert_buffer -load_pins $pin -buffer_cell [lindex $delay_cells 0] \
+    -buffer_name slow_hold_$slow_holds -net_name slow_hold_net_$slow_holds
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set buffer [get_full_name [get_property $driver instance]]
+  foreach cell $delay_cells {
+    replace_cell $buffer $cell
+    set hold [[lindex [find_timing_paths -to $pin -path_delay min -corner slow] 0] slack]
+    if {$hold >= $column_slow_hold_aim * 1e-12 || [end_slack -to $pin max] < 0} { break }
+  }
+  puts [format "hold at SS: %s from %.1f ps with %s" [get_full_name $pin] [expr {[$end slack] * 1e12}] $cell]
+  incr slow_holds
+}
+set_dont_use [get_lib_cells $hold_cells]
+puts "hold at SS: $slow_holds hold cells"
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -32,6 +32,7 @@ set tile_clock_offset 10.0 ;# ps at SS, the tiles' reference registers ahead of 
 # at u_tile3/arr_st_valid at FF), so the column repairs hold to a wider
 # margin than the tile.
 set hold_margin 10.0 ;# ps
+set column_slow_hold_aim 25.0 ;# ps at SS on the global route, for 20 ps on the routed wires
 
 # HOLD CELLS
 # A port buffer that becomes a hold cell delays every load of the port, so
@@ -48,6 +49,11 @@ set tile_hop_buffer HB4xp67_ASAP7_75t_L
 # count. A 15% cut on every layer spreads the lanes before detailed routing.
 set column_route_adjustment 0.15
 set column_route_time_limit 3600 ;# seconds
+# With the setup repair of the global route aiming at 0, one network port
+# output kept +27.0 ps to the end of the flow and flat timing read +34.7 ps
+# (run 034), against the 40 ps that flat timing must keep.
+set column_setup_margin 50.0 ;# ps
+set column_data_slew_limit 320.0 ;# ps at SS, the libraries' limit on data pins
 
 # SCAN ENABLE TREE
 set scan_en_trunk_buffer BUFx12f_ASAP7_75t_L
