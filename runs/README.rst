@@ -683,10 +683,37 @@ names the commit that its figures come from.
      - tile 55.81%, 12 cells added and nothing else changed; 0 of 121 and 0
        of 124 budget rows over; every own check passes; 48 minutes
 
+   * - `034 <034-column-rebuild.rst>`_ the column built again from its own
+       flow on release 1.6's tile, eleven builds
+     - column
+     - final layout, flat timing on the flow's extraction
+     - +69.3; flat +73.1
+     - 0
+     - +23.8 (SS); flat +22.0, +5.0 (FF)
+     - 0
+     - 0 by the router
+     - trees 366 buffers in place of 399, hold buffers 753 in place of
+       1,819; 0 budget rows over in func, shift and ``scan_en``; three
+       regions tried and dropped
+
+   * - `035 <035-release.rst>`_ release run, commit 20d073d: release 1.6's
+       tile and the column built from its own flow
+     - both
+     - sign-off with the release bars
+     - +40.5 tile, +91.2 column; flat +73.1
+     - 0
+     - +2.2, +8.2 (FF); flat +5.0 (FF), +22.0 (SS)
+     - 0
+     - 0 beyond the stock blocks' by the deck
+     - column 3,512.5 um2 of cells, 753 hold buffers; 0 of 121, 124 and 124
+       budget rows over; every own check passes; 54 minutes
+
 The pictures of the tile, ``tile_place.png`` and ``tile_route.png`` (800 px
 wide), outline and name the four banks, mark each bank's pin edge and the
 tile's 36 um west band, and label the port groups on each edge. Those of the
 column, ``column_place.png`` and ``column_route.png``, are drawn upright and
 1,600 px tall, with the eight tiles named and the widths of the spine and
 the east strip marked. Supply wires and fill are hidden, and the placed
-pictures hide the nets as well.
+pictures hide the nets as well. ``column_units.png`` colours the placed
+column's registers by unit, and ``column_scan_en.png`` shows the routed
+``scan_en`` tree's cells and wires alone.
