@@ -438,3 +438,25 @@ are named as the column bench selects them.
        were. Both shift budget revisions carry a ``scan_en`` row.
      - ``make scan-en-timing`` at the tile, the column and flat, at SS and
        FF, and ``scan-en-cases`` in CI (run 033)
+   * - 39
+     - The budgets of revision 2 were fitted to one column layout. A column
+       built again on the same tile repairs its legs against the tile's
+       views, not its budgets, and the unchanged flow on release 1.6's tile
+       left seven rows over.
+     - high
+     - The column aims each tile's clock at the lead that the budgets were
+       derived at, and pays the inputs' larger hold need with hold cells
+       instead of a later tile clock. Flat timing judges every row in all
+       three modes on every release.
+     - ``make flat-timing`` and ``make scan-en-budget`` on the rebuilt
+       column, 0 rows over in func, shift and ``scan_en`` (runs 034, 035)
+   * - 40
+     - A chip timer cannot time ``scan_en`` into the column from the
+       hand-off, because the functional views hold it constant and give it
+       no arc.
+     - medium
+     - Each level also writes views of the ``scan_en`` mode at every
+       corner, checked against its own timing like the functional views.
+     - ``liberty-check-tile-scan-en``, ``liberty-check-column-scan-en`` and
+       ``liberty-check-scan-en-cases`` in CI, with a moved and a missing
+       arc (run 035)
