@@ -85,7 +85,12 @@ routed layouts of both levels into ``runs/``.
        with ``COLUMN_IMPLEMENTATION=base``), with the tile's GDS merged
    * - ``make signoff``
      - release 1.5's base, the ECO, the column's flow, the sign-off
-       command on each level, and the project's own checks (outside CI)
+       command on each level, and the project's own checks (outside CI,
+       about an hour)
+   * - ``make scan-en-tree``, ``make lef-compare``, ``make tile-release``
+     - the column's ``scan_en`` insertion at each tile at SS and FF, its
+       abstract against release 1.6's, and the tile's final DEF against
+       release 1.6's checksum
    * - ``make model``
      - the two Murphi models (needs the Debian package rumur)
    * - ``make checks``
@@ -228,6 +233,25 @@ verification*.
      - ``scan_en`` too late for setup or too early for hold, held by case
        analysis, an unclocked flop, an unmatched constraint, an open net, a
        missing file
+     - CI
+   * - ``scan-en-tree-cases``
+     - a tile whose ``scan_en`` pin has no path, a line of the timer's paths
+       that cannot be read
+     - CI
+   * - ``liberty-check-scan-en-cases``
+     - a ``scan_en`` setup or hold arc moved by 6 ps, a functional view read
+       in place of the ``scan_en`` view
+     - CI
+   * - ``scan-en-budget-row-cases``
+     - a committed ``scan_en`` row short of the flat figure, a run without
+       ``scan_en``, no ``scan_en`` run, runs of different layouts
+     - CI
+   * - ``tile-release-cases``
+     - a tile DEF with one byte changed, a missing DEF, a checksum file
+       without a checksum
+     - CI
+   * - ``lef-compare-cases``
+     - a moved, missing or redirected pin, an unreadable or missing LEF
      - CI
    * - ``order-queue-case``, ``scan-hold-cases``,
        ``interface-checks-case``
