@@ -7,10 +7,9 @@ clock and ring ports sit on the west edge. It runs ``clk`` at 900 MHz and
 ``ring_clk`` at 200 MHz on one supply. This note lists what the column needs
 from the chip around it. The pins, protocols and registers are specified in
 *Wastwater-MC interface*, and the design in *Wastwater-MC specification*.
-Figures are from run 033 of the run records, the release run of release
-1.6, unless another run is given. The tables that name run 032 (release
-1.5) were measured there, and run 033 repeated their power, leakage and
-clock figures within 0.1%.
+Figures are from run 035 of the run records, the release run of release
+1.7, unless another run is given. The tile of release 1.7 is release 1.6's,
+so its figures repeat those of run 033.
 
 Placement and outline
 ---------------------
@@ -36,7 +35,7 @@ Placement and outline
    * - west edge, south end
      - ``ring_in_``, ``ring_out_``, ``scan_in``, ``scan_en``, ``scan_mode``,
        ``scan_out[16]``
-   * - west edge, 229.6 to 710.8 um
+   * - west edge, 217.2 to 698.1 um
      - ``scan_out[0]`` to ``[15]``, each beside its chain's last register
    * - signal layers inside
      - M2 to M7, all obstructed in the abstract, which covers M1 to M9
@@ -74,12 +73,12 @@ plus 3 mW, the assumption for a bank at full activity, so a tile carries
 12 mW and the column 96 mW that no simulation measured. The column counts
 each tile with the tile's own figure in the same window. Functional power is
 the sign-off's, on its workload of 14,825.7 ns (13,344 ``clk`` cycles) in
-run 032. Idle and scan shift power come from ``make power-windows`` in the
+run 035. Idle and scan shift power come from ``make power-windows`` in the
 same run: idle is 4,000 ``clk`` cycles with both clocks running, no stream
 configured and no traffic at any port, and shift is one chain length at
 100 MHz on all 17 chains with the scan check's pattern.
 
-.. list-table:: Power by window (mW, run 032)
+.. list-table:: Power by window (mW, run 035)
    :header-rows: 1
 
    * - level
@@ -91,15 +90,15 @@ configured and no traffic at any port, and shift is one chain length at
      - 23.14 (0.936 outside the banks)
      - 15.22 (3.22 without the 12 mW of the banks)
    * - column
-     - 195.45 (6.80 outside the tiles)
-     - 191.14 (6.05 outside the tiles)
-     - 125.27 (3.50 outside the tiles)
+     - 195.25 (6.59 outside the tiles)
+     - 190.95 (5.85 outside the tiles)
+     - 125.32 (3.59 outside the tiles)
 
 Neither level draws more in shift than in its functional window, so the
 static drop was not run again at the shift power. The functional power by
 class is:
 
-.. list-table:: Functional power by class (mW, run 032)
+.. list-table:: Functional power by class (mW, run 035)
    :header-rows: 1
 
    * - class
@@ -107,30 +106,30 @@ class is:
      - column, outside the tiles
    * - clock tree
      - 0.648
-     - 2.505
+     - 2.295
    * - register clock pins
      - 0.493
-     - 3.840
+     - 3.839
    * - other sequential
      - 0.057
-     - 0.026
+     - 0.027
    * - combinational
-     - 0.136
-     - 0.337
+     - 0.137
+     - 0.326
    * - leakage
      - 0.032
-     - 0.088
+     - 0.105
    * - SRAMs, Liberty and 3 mW each
      - 22.217
      - 
    * - tiles, each its own run
      - 
-     - 188.655
+     - 188.658
 
 Leakage, from ``make power-tile`` and ``make power-column`` on the same
 layouts, one timer session a corner, in uW:
 
-.. list-table:: Leakage (uW, run 032)
+.. list-table:: Leakage (uW, run 035)
    :header-rows: 1
 
    * - level
@@ -138,21 +137,21 @@ layouts, one timer session a corner, in uW:
      - TT
      - FF
    * - tile, standard cells
-     - 260.6
+     - 260.7
      - 31.5
      - 18.2
    * - tile, with its SRAMs
-     - 776.2
+     - 776.3
      - 547.1
      - 533.8
    * - column, its own cells
-     - 659.7
-     - 87.6
-     - 53.1
+     - 766.7
+     - 105.0
+     - 64.0
    * - column, with its tiles
-     - 6,868.9
-     - 4,464.5
-     - 4,323.6
+     - 6,976.9
+     - 4,482.0
+     - 4,334.6
 
 The SRAMs have a typical model only, so their 515.6 uW a tile is the same
 estimate at every corner. SLVT cells give 28.7%, 35.6% and 37.7% of the
@@ -171,7 +170,7 @@ Clocks
   column's own register clock, so the chip's tree must balance the array's
   port registers against the column's insertion.
 
-.. list-table:: Insertion delay from the column's pin, earliest to latest register (run 032)
+.. list-table:: Insertion delay from the column's pin, earliest to latest register (run 035)
    :header-rows: 1
 
    * - clock
@@ -179,13 +178,13 @@ Clocks
      - TT
      - FF
    * - ``clk``
-     - 385.4 to 492.7 ps
-     - 294.8 to 370.8 ps
-     - 243.1 to 306.0 ps
+     - 375.4 to 494.7 ps
+     - 287.9 to 372.4 ps
+     - 238.2 to 305.0 ps
    * - ``ring_clk``
-     - 329.3 to 408.1 ps
-     - 247.7 to 305.6 ps
-     - 200.2 to 251.7 ps
+     - 310.1 to 380.8 ps
+     - 233.7 to 288.4 ps
+     - 189.4 to 237.7 ps
 
 - Nothing in the column divides or gates a clock on the way out. No port
   carries a clock.
@@ -325,11 +324,80 @@ Each chain runs through ``u_tile0`` to ``u_tile7`` in order, and then
 through the column's own registers down the spine to its ``scan_out`` pin.
 The scan inputs sit at the south end of the west edge. Each ``clk`` chain's
 ``scan_out`` pin sits on the west edge beside the chain's last register,
-from 710.8 um (``scan_out[0]``) down to 229.6 um (``scan_out[15]``), and
-``scan_out[16]`` at 44.7 um, beside the ring master (*Wastwater-MC
-specification*, Floorplan). Each pin lies within 5.9 um of its chain's last
-register's height, and the pins lie in the order of their chains' ends. Within a tile and within the column, a chain
-visits the registers of one clock leaf after the other.
+from 698.1 um (``scan_out[0]``) down to 217.2 um (``scan_out[15]``), and
+``scan_out[16]`` at 45.5 um, beside the ring master (*Wastwater-MC
+specification*, Floorplan). Each pin lies within 4.91 um of its chain's last
+register's height, and the pins lie in the order of their chains' ends.
+Within a tile and within the column, a chain visits the registers of one
+clock leaf after the other.
+
+The chains are stitched after placement, so the ``scan_out`` pins move
+whenever the column is placed again. In release 1.7, 16 of the 17 pins
+moved along the west edge, on M4 as before. The abstract was compared with
+release 1.6's, and its outline, its obstructions and the other 1,987 pins
+are unchanged. The chip's scan routing must take the new heights:
+
+.. list-table:: ``scan_out`` pin heights above the column's south edge (um)
+   :header-rows: 1
+
+   * - pin
+     - release 1.6
+     - release 1.7
+   * - ``scan_out[0]``
+     - 710.8
+     - 698.1
+   * - ``scan_out[1]``
+     - 693.2
+     - 688.9
+   * - ``scan_out[2]``
+     - 688.1
+     - 674.1
+   * - ``scan_out[3]``
+     - 610.4
+     - 644.9
+   * - ``scan_out[4]``
+     - 582.2
+     - 582.2
+   * - ``scan_out[5]``
+     - 543.4
+     - 582.3
+   * - ``scan_out[6]``
+     - 489.9
+     - 569.7
+   * - ``scan_out[7]``
+     - 468.0
+     - 482.9
+   * - ``scan_out[8]``
+     - 467.9
+     - 453.7
+   * - ``scan_out[9]``
+     - 453.7
+     - 434.0
+   * - ``scan_out[10]``
+     - 369.8
+     - 368.7
+   * - ``scan_out[11]``
+     - 348.4
+     - 348.7
+   * - ``scan_out[12]``
+     - 346.3
+     - 341.1
+   * - ``scan_out[13]``
+     - 331.4
+     - 335.7
+   * - ``scan_out[14]``
+     - 281.2
+     - 279.9
+   * - ``scan_out[15]``
+     - 229.6
+     - 217.2
+   * - ``scan_out[16]``
+     - 44.7
+     - 45.5
+
+The end of chain 5 now lies 1.4 um above that of chain 4, so
+``scan_out[5]`` sits 0.1 um above ``scan_out[4]``, against the order of
+their indices.
 
 .. list-table::
    :header-rows: 1
@@ -366,8 +434,8 @@ One scan load takes 2,221 shift cycles, set by chains 8 to 12, so 22.2 us at
 tester may shift both clocks from one source, as the shift simulation does.
 
 The ASAP7 scan flop has only an inverted output, so the data inverts along
-a chain, and a chain of an odd length inverts end to end (chains 0 to 6 and
-8 to 15 here). The pattern tools must be given the chain order from the
+a chain, and a chain of an odd length inverts end to end (chains 8 to 15
+here). The pattern tools must be given the chain order from the
 routed netlist. In the RTL ``scan_out`` is tied to 0, because the chains are
 stitched during layout. Shift runs at 100 MHz, and ``make scan-column``
 shifts a pattern through all 17 chains of the routed netlist.
@@ -390,11 +458,12 @@ be stable from then to the next edge. It is timed in a mode of its own,
 with only ``scan_mode`` held, at the tile, at the column and flat over the
 eight tiles (``make scan-en-timing``). Its paths reach every scan flop's
 scan enable, every clock gate's test enable and the gates that hold the
-banks. The smallest hold margin is at a ``ring_clk`` register of the
-column, which holds only if the tester runs both clocks from one source or
-changes ``scan_en`` while ``ring_clk`` is stopped.
+banks. The smallest hold margin is at a ``clk`` register of the column.
+The paths to ``ring_clk`` registers hold only if the tester runs both
+clocks from one source or changes ``scan_en`` while ``ring_clk`` is
+stopped.
 
-.. list-table:: ``scan_en`` slack, worst of every path from the pin (ps, run 033)
+.. list-table:: ``scan_en`` slack, worst of every path from the pin (ps, run 035)
    :header-rows: 1
 
    * - level
@@ -408,15 +477,15 @@ changes ``scan_en`` while ``ring_clk`` is stopped.
      - +130.5
      - +105.2
    * - column, tiles as views
-     - +3,392.6
-     - +3,969.4
-     - +35.2
-     - +19.0
+     - +3,701.3
+     - +4,103.7
+     - +89.6
+     - +56.9
    * - flat, eight tiles
-     - +3,098.4
-     - +3,726.1
-     - +35.2
-     - +19.0
+     - +3,701.1
+     - +4,103.4
+     - +89.6
+     - +56.9
 
 Hand-off views
 --------------
@@ -477,10 +546,9 @@ what the tile's own flow does. The timer's own
 SDC writer is not used, because it drops the ``set_timing_derate`` lines.
 Before the hand-off is written, every port arc of the views of both levels
 is checked against that level's own timing within 5 ps (2,184 arcs a corner
-for the tile, 7,988 for the column, worst 1.37 ps).
-The ``scan_en`` views are checked the same way against the ``scan_en``
-mode's own timing (2,188 and 7,964 arcs, worst 1.37 ps, on release 1.6's
-layouts).
+for the tile, 7,988 for the column, worst 1.27 ps). The ``scan_en`` views
+are checked the same way against the ``scan_en`` mode's own timing (2,188
+and 7,964 arcs, worst 1.27 ps).
 
 A chip timer reads the functional views (``tile_slow.lib``) in the
 functional and shift modes, where ``scan_en`` is held by case analysis, as
@@ -493,10 +561,14 @@ the same cell, so a session reads the views of one mode only.
 The ``scan_en`` views' arcs to ``ring_clk`` rest on the same assumption as
 the column's own timing, that both test clocks come from one source and in
 phase, so that ``scan_en``, launched on ``clk``, is timed against
-``ring_clk`` as a synchronous clock. The smallest ``scan_en`` hold, +19.0 ps at FF at the
-column's ``ring_clk`` register ``u_control.u_master.ring_out_valid`` in
-release 1.6, holds only under it. A tester that runs the two clocks from
-different sources must change ``scan_en`` while ``ring_clk`` is stopped.
+``ring_clk`` as a synchronous clock. The smallest ``scan_en`` hold at a
+``ring_clk`` register, +84.1 ps at FF at
+``u_control.u_master.command_data[25]``, holds only under it. A tester that
+runs the two clocks from different sources must change ``scan_en`` while
+``ring_clk`` is stopped. The smallest ``scan_en`` hold of all, +56.9 ps at
+FF at the ``clk`` register ``u_control.u_regs.scratch[19]``, does not rest
+on it. In release 1.6 the smallest was +19.0 ps at FF, at the ``ring_clk``
+register ``u_control.u_master.ring_out_valid``.
 
 What the views rest on
 ----------------------
@@ -513,16 +585,21 @@ What the views rest on
 Known limits
 ------------
 
-- Tile utilization is 55.80% against the 56% of the requirements, 18.6 um2
-  under the outline frozen at 56.0% (run 031), after the order queue of the
-  gather port lost its write enables. The hold of the gated registers that
+- Tile utilization is 55.81% against the 56% of the requirements, 17.8 um2
+  under the outline frozen at 56.0%, after the order queue of the gather
+  port lost its write enables (run 031) and the banks' hold in scan shift
+  added twelve cells (run 033). The hold of the gated registers that
   capture ``fill_req``, ``gather_rsp`` and ``arr_st`` is paid by their port
   buffers, which became hold cells in run 029.
 - The column's flow repairs its legs against the tile's views, not against
-  the tile's port budgets. It clocks each tile against its own registers by
-  the tile's reference latency (run 029), which keeps the offset that
-  revision 2 was derived at only to within about 10 ps, so a column built
-  anew must be timed flat again against revision 2 (``make flat-timing``).
+  the tile's port budgets. It brings each tile's reference registers
+  nearest 10 ps ahead of the column's registers at SS, by one clock buffer
+  or two alike in front of the tile's ``clk`` pin, and repairs hold to
+  10 ps, because flat timing read the tiles' inputs up to 5 ps short of
+  their views (run 034). The budgets are therefore checked by flat timing
+  against revision 2 in every ``make signoff``. In run 035 it left 0 rows
+  over in the functional, shift and ``scan_en`` modes at SS and FF, and the
+  smallest margin was 3.8 ps, at ``gather_rsp_data`` hold at FF.
 - The tile's own flow holds SS and FF in one session and so repairs SS hold
   against the FF minima of revision 2. The tile meets the SS minima by its
   slower cells at SS, which its sign-off and flat timing check.
@@ -533,8 +610,8 @@ Known limits
   025). Flat timing takes the reference as a capture clock, and its figures
   are the ones to use for the outputs. The chip's timer should read the
   reference the same way.
-- Flat setup slack in ``func`` is +49.8 ps and flat hold at FF +5.0 ps.
-  The tile's own hold at FF is +2.1 ps, at ``arr_st_data[63]``, an input
+- Flat setup slack in ``func`` is +73.1 ps and flat hold at FF +5.0 ps.
+  The tile's own hold at FF is +2.2 ps, at ``arr_st_data[63]``, an input
   whose port buffer is a hold cell.
 - The power figures rest on the SRAM's Liberty, which charges every clock
   edge whether or not the bank is enabled (about 2.4 mW a bank at 900 MHz),

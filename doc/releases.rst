@@ -66,11 +66,20 @@ named in every table.
        1.5's routed tile, with release 1.5's column layout kept and
        ``scan_en`` timed in a mode of its own.
      - 48 minutes, CI not given in the record
+   * - 1.7
+     - 20d073d
+     - 035
+     - The column built again from its own flow on release 1.6's tile, with
+       its hold repair and clock trees fixed at their cause (run 034), a
+       planned ``scan_en`` tree and timing views of the ``scan_en`` mode at
+       both levels.
+     - 54 minutes, CI see run 035
 
 RTL freeze was declared at commit 206bc4d (run 014). Release 1.3 changed the
 RTL for test time (``SCAN_CHAINS`` = 17, commit f486c43, run 027), release
 1.5 for power (commit f8a46a6, run 031), and release 1.6 holds the banks in
-scan shift (commit bf54dd7, run 033).
+scan shift (commit bf54dd7, run 033). Release 1.7 keeps the RTL of release
+1.6.
 
 Figures by release
 ------------------
@@ -80,7 +89,10 @@ uncertainty, with hold also at FF. Power is at TT on the sign-off's
 workload. The SRAM has a typical view only, so every slack through a bank
 is an estimate, and each bank counts at 3 mW at full activity on top of its
 Liberty power. The column of release 1.6 is release 1.5's layout, so its
-figures are release 1.5's.
+figures are release 1.5's. Release 1.7 keeps release 1.6's tile, equal by
+checksum, and builds the column again from its own flow. The record of run
+035 sets that column beside release 1.6's, with its hold buffers, clock
+trees and ``scan_en`` insertion.
 
 .. list-table::
    :header-rows: 1
@@ -94,6 +106,7 @@ figures are release 1.5's.
      - 1.4 (run 030)
      - 1.5 (run 032)
      - 1.6 (run 033)
+     - 1.7 (run 035)
    * - tile setup, SS / TT / FF
      - +50.0 / +91.8 / +113.7
      - +53.6 / +97.4 / +119.0
@@ -101,6 +114,7 @@ figures are release 1.5's.
      - +59.6 / +105.5 / +127.5
      - +57.4 / +105.2 / +125.4
      - +40.3 / +101.6 / +122.3
+     - +40.5 / +101.5 / +122.4
      - +40.5 / +101.5 / +122.4
    * - tile hold, SS / FF
      - +13.6 / +4.9
@@ -110,6 +124,7 @@ figures are release 1.5's.
      - +8.4 / +2.3
      - +6.1 / +2.1
      - +5.9 / +2.2
+     - +5.9 / +2.2
    * - column setup, SS / TT / FF
      - +80.1 / +181.5 / +236.2
      - +69.4 / +199.5 / +265.7
@@ -118,6 +133,7 @@ figures are release 1.5's.
      - +86.8 / +208.1 / +266.8
      - +62.0 / +184.7 / +238.0
      - +62.0 / +184.7 / +238.0
+     - +91.2 / +195.5 / +254.7
    * - column hold, SS / FF
      - +18.3 / +5.3
      - +21.3 / +7.4
@@ -126,6 +142,7 @@ figures are release 1.5's.
      - +19.6 / +6.5
      - +19.9 / +6.8
      - +19.9 / +6.8
+     - +23.6 / +8.2
    * - flat, func setup / hold SS / hold FF
      - +29.2 / not timed / +5.6
      - +9.7 / +18.3 / +7.2
@@ -134,6 +151,7 @@ figures are release 1.5's.
      - +42.9 / +17.4 / +4.7
      - +49.8 / +20.0 / +5.0
      - +49.8 / +20.0 / +5.0
+     - +73.1 / +22.0 / +5.0
    * - flat, shift setup
      - +4,163.4
      - not given
@@ -142,6 +160,7 @@ figures are release 1.5's.
      - +4,186.0
      - +4,206.9
      - +4,206.9
+     - +4,158.9
    * - revision 2 rows over
      - 0 of 78 (SS hold not judged)
      - 5 of 117 in each mode, output minima at SS
@@ -150,6 +169,8 @@ figures are release 1.5's.
      - 0 of 121, smallest margin 6.5 ps
      - 0 of 121, smallest margin 6.7 ps
      - 0 of 121 in func and 0 of 124 in shift, smallest margin 6.0 ps
+     - 0 of 121 in func and 0 of 124 in shift and in ``scan_en``,
+       smallest margin 3.8 ps
    * - tile utilization, cells
      - 58.5%, 15,242
      - 56.8%, 14,204
@@ -157,6 +178,7 @@ figures are release 1.5's.
      - 56.08%, 13,516
      - 55.99%, 13,397
      - 55.80%, 13,253
+     - 55.81%, 13,265
      - 55.81%, 13,265
    * - clock tree slew at SS, tile / column
      - 59.1 / 62.9 ps
@@ -166,12 +188,14 @@ figures are release 1.5's.
      - 63.9 / 59.4 ps
      - 59.6 / 59.0 ps
      - 59.6 / 59.0 ps
+     - 59.6 / 60.3 ps
    * - IR drop and power, tile
      - 0.22% at 25.5 mW
      - 0.31% at 24.4 mW
      - 0.42% at 24.0 mW
      - 0.43% at 24.0 mW
      - 0.43% at 24.0 mW
+     - 0.40% at 23.6 mW
      - 0.40% at 23.6 mW
      - 0.40% at 23.6 mW
    * - IR drop and power, column
@@ -182,6 +206,7 @@ figures are release 1.5's.
      - 0.87% at 198.7 mW
      - 0.85% at 195.5 mW
      - 0.85% at 195.5 mW
+     - 0.85% at 195.2 mW
    * - SLVT share, tile / column / overall
      - 0.6% / 14.0% / 2.9%
      - 2.0% / 12.3% / 3.9%
@@ -190,6 +215,7 @@ figures are release 1.5's.
      - 7.4% / 10.3% / 7.9%
      - 8.0% / 10.1% / 8.4%
      - 8.0% / 10.1% / 8.4%
+     - 8.0% / 14.6% / 9.3%
    * - timing views, worst arc, tile / column
      - 0.64 ps / not checked
      - 0.37 / 1.37 ps
@@ -198,6 +224,7 @@ figures are release 1.5's.
      - 0.50 / 1.28 ps
      - 0.67 / 1.37 ps
      - 0.67 / 1.37 ps
+     - 0.67 / 1.27 ps
    * - longest scan chain
      - 35,584 flops, 356 us a load
      - 35,584 flops
@@ -206,11 +233,12 @@ figures are release 1.5's.
      - 2,228 flops, 22.3 us a load
      - 2,221 flops, 22.2 us a load
      - 2,221 flops, 22.2 us a load
+     - 2,221 flops, 22.2 us a load
 
 Release 1.6 beside release 1.5
 ------------------------------
 
-The rows below complete the table above for the last two releases. Every
+The rows below complete the table above for releases 1.5 and 1.6. Every
 row was met in release 1.6, and the power rows are recorded only.
 
 .. list-table::

@@ -32,7 +32,7 @@ Liberty power.
 | tile hold | 8 ps uncertainty, SS and FF | +5.9 ps SS, +2.2 ps FF | 035 |
 | column setup, func | 1.111 ns at SS | +91.2 ps SS, +195.5 ps TT, +254.7 ps FF | 035 |
 | column hold | 8 ps uncertainty, SS and FF | +23.6 ps SS, +8.2 ps FF | 035 |
-| flat timing, eight contexts | every target, SS and FF | func setup +73.1 ps, hold +22.0 ps SS and +5.0 ps FF, shift setup +4,158.9 ps, `scan_en` setup +3,709.5 ps | 035 |
+| flat timing, eight contexts | every target, SS and FF | func setup +73.1 ps, hold +22.0 ps SS and +5.0 ps FF, shift setup +4,158.9 ps | 035 |
 | port budgets, revision 2 | every row within budget | 0 of 121 rows over in func, 0 of 124 in shift and 0 of 124 in `scan_en`, at SS and FF, smallest margin 3.8 ps | 035 |
 | scan shift | 100 MHz | setup +4,108.3 ps tile, +4,484.4 ps column | 035 |
 | `scan_en` timing | setup and hold, SS and FF | setup +3,032.2 ps tile, +3,701.3 ps column, +3,701.1 ps flat, and hold at FF +105.2 ps tile, +56.9 ps column and flat | 035 |
