@@ -73,7 +73,7 @@ named in every table.
        its hold repair and clock trees fixed at their cause (run 034), a
        planned ``scan_en`` tree and timing views of the ``scan_en`` mode at
        both levels.
-     - 54 minutes, CI see run 035
+     - 54 minutes, CI 666 s at commit 986b994
 
 RTL freeze was declared at commit 206bc4d (run 014). Release 1.3 changed the
 RTL for test time (``SCAN_CHAINS`` = 17, commit f486c43, run 027), release
