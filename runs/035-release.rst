@@ -17,8 +17,8 @@ tile and signed off both levels with the release bars. It ran in 3,219 s
   SIGNOFF PASS column: 30 passed; not applicable: frozen, antenna, rebuilt, faults
   sign-off: 0 steps failed outside the pending list
 
-CI passed at commit 986b994, the release run's documents aside, in 666 s
-in a fresh clone. The tile is release 1.6's byte for byte, so its figures
+CI passed in 666 s in a fresh clone of commit 986b994, and the commits
+after it change documents only. The tile is release 1.6's byte for byte, so its figures
 are run 033's. The
 column was built as run 034's last build, and its final DEF equals that
 build's.
