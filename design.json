@@ -79,7 +79,7 @@
       "+test=indirect +seed=1",
       "+test=network +seed=1 +then=scan_hold",
       "+test=ring +seed=1",
-      "+test=core_reset +seed=1",
+      "+test=core_reset +seed=1 +then=fill_reset",
       "+test=ring_reset +seed=1 +then=reset_alone",
       "+test=both_reset +seed=1",
       "+test=restart +seed=1",

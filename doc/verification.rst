@@ -201,8 +201,20 @@ sequences listed there.
        ``APPLIED`` at 0, and one answered after it must be applied once. A
        read is reset in every second cycle the same way. Last, ``rst_n`` at a random phase six times
        while network fills and two store engines write: every word of the
-       region drained afterwards holds its earlier or its new value.
+       region drained afterwards holds its earlier or its new value. The
+       same run then goes on with ``+then=fill_reset``.
      - 6, 7, 8, 9, 16
+   * - ``fill_reset`` (after ``core_reset``)
+     - eight fill beats to tiles 0 and 1 in turn, accepted one every other
+       cycle over words of known data. ``rst_n`` falls in each of the 20
+       cycles after the one in which beat 0x34b (words 0x696 and 0x697 of
+       tile 1) is accepted, and then in each of the 36 cycles after it while
+       tiles 2 to 5 gather from tiles 0 and 1, so that the fill words wait
+       at their target's round robin. After every reset all eight beats are drained,
+       and each must hold both of its old words or both of its new ones. The
+       run checks this pairing itself, because the model's rule for a write
+       caught by a reset holds for each word alone.
+     -
    * - ``+test=ring_reset``
      - ``ring_rst_n`` alone at 40 ns with streams, network traffic and a ring
        command in flight: the array ports stay up, the network keeps taking
@@ -284,9 +296,9 @@ sequences listed there.
      -
 
 The sign-off runs the first twelve, which must stay under 40 seconds
-together. It takes no more than twelve runs, so ``scan_hold`` and
-``reset_alone`` follow two of them in the same simulation (``+then=``), and
-each can also run alone as a ``+test``. The long stream takes 1,048,944 cycles (1.17 ms of simulated time)
+together. It takes no more than twelve runs, so ``scan_hold``, ``reset_alone``
+and ``fill_reset`` follow three of them in the same simulation (``+then=``),
+and each can also run alone as a ``+test``. The long stream takes 1,048,944 cycles (1.17 ms of simulated time)
 from the start to its last word, so ``make long-stream`` runs it in the
 four-state simulator instead, in about 20 seconds on four threads (65 to 90
 seconds in Verilator). ``make long-stream-mutant`` runs it again on a copy of
@@ -324,6 +336,101 @@ column and so on all eight tiles. CI runs them with the failing cases.
      - a transfer starts while the crossing is busy, which the ring rules
        out
      - ``interface-checks-case`` with ``+start_busy``
+
+Fill beats across skewed resets
+-------------------------------
+
+The column and each tile enter core reset through their own synchronizers,
+so in silicon a tile can enter it a cycle before or after the column. In the
+RTL every synchronizer sees the same edges, and the column bench cannot show
+that case. ``make fill-pair-bench`` therefore runs ``tb/fill_pair_tb.sv`` on
+the network port, the gather crossbar and the eight fill ports alone. The
+column side has one synchronous core reset and every tile its own, and a
+behavioural bank model in each tile takes the fill port's accesses at the
+clock edge.
+
+In each trial the network offers 12 fill beats to one tile, back to back. A
+trial without reset first times the fifth beat's accept and word writes at
+every target. The column's reset (8 cycles) is then placed at every cycle
+from that accept to two cycles past the later write, with the tiles' resets
+1 cycle earlier, at the same edge and 1 cycle later. The sweep is run with
+the target free and with four tile requesters reading it on their credits.
+After each trial every bank word is read from the model:
+
+- a beat caught by the resets holds both old or both new words, as
+  *Wastwater-MC interface*, section Resets, requires
+- every other beat holds both new words
+- no word outside the stream changes, and no word is written twice
+
+Every even word write at a tile's fill pins must also be followed by the odd
+word of its beat in the next cycle, across the resets too. The run takes
+under a second, and in run 036 it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - tile reset
+     - resets
+     - beats caught
+     - whole
+     - dropped
+     - half
+   * - free
+     - 1 cycle before
+     - 9
+     - 31
+     - 9
+     - 22
+     - 0
+   * - free
+     - same edge
+     - 9
+     - 27
+     - 9
+     - 18
+     - 0
+   * - free
+     - 1 cycle after
+     - 9
+     - 27
+     - 14
+     - 13
+     - 0
+   * - contended
+     - 1 cycle before
+     - 21
+     - 67
+     - 8
+     - 59
+     - 0
+   * - contended
+     - same edge
+     - 21
+     - 63
+     - 7
+     - 56
+     - 0
+   * - contended
+     - 1 cycle after
+     - 21
+     - 63
+     - 10
+     - 53
+     - 0
+
+``make fill-pair-cases``, which CI runs, also runs the bench on the crossbar
+and fill port of commit 39dd1c8, kept in ``tests/cases`` as the unpaired
+case. It must fail with half beats and no other error. It leaves 60 half
+beats in 126 resets, at least 4 in every row, and 961 split pairs.
+
+``scan_mode`` is held at 0, so a reset in scan mode is not covered. The
+crossbar's rule that holds an even word until its odd word is behind it or
+entering the buffer never acts in these streams either: with the rule
+removed the bench gives the same figures, because the network port always
+sends the odd word in time. The make targets run the bench in the four-state
+simulator, and a build in Verilator gave the same figures on both sets of
+sources.
 
 Figures
 -------
@@ -510,7 +617,7 @@ Not covered
 - The gather and fill pins of a tile and the crossbar's credits are inside
   the column. The bench sees them only through latency, rate and data at the
   column's pins, so ``gather_credit_once`` cannot count credit pulses.
-- The ``CTRL`` stop of a store engine is not run. A stopped store engine
-  leaves its data words in the store FIFO, and the specification does not
-  say what becomes of them.
+- The ``CTRL`` stop of a store engine is not run. The interface keeps its
+  data words in the store FIFO for the next consumer, and no test checks
+  that.
 - The scan ports are held at 0. Scan shift is checked by its own simulation.

@@ -85,6 +85,7 @@ floorplan-cases:
 CI_CASES := floorplan-cases tools-names-case budget-rev2-cases scan-swap-cases \
   tap-reach-cases power-windows-cases power-tree-cases power-cases \
   xcheck-cases scan-cases targets-cases flat-timing-cases clocks-cases liberty-check-cases area-cases \
-  eco-compare-cases tile-release-cases lef-compare-cases bank-shift-cases scan-en-cases scan-en-tree-cases liberty-check-scan-en-cases scan-en-budget-row-cases
+  eco-compare-cases tile-release-cases lef-compare-cases bank-shift-cases scan-en-cases scan-en-tree-cases liberty-check-scan-en-cases scan-en-budget-row-cases \
+  fill-pair-cases
 
 ci-cases: tools-names $(CI_CASES)

@@ -106,6 +106,7 @@ module column
   gather_crossbar u_crossbar (
     .clk,
     .rst_n(core_rst_n),
+    .scan_mode,
     .gather_req_valid,
     .gather_req_addr,
     .net_word_write,

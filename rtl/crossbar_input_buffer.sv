@@ -15,6 +15,7 @@ module crossbar_input_buffer
   // HEAD
   output logic             head_valid,
   output logic [WIDTH-1:0] head_payload,
+  output logic             next_valid,   // an entry waits behind the head
   input  logic             pop
 );
 
@@ -46,6 +47,8 @@ module crossbar_input_buffer
       head_payload = head_payload | ({WIDTH{read_sel[i]}} & entry[i]);
     end
   end
+
+  assign next_valid = |({read_sel[DEPTH-2:0], read_sel[DEPTH-1]} & full);
 
   // POINTERS AND CREDIT
   // The credit is registered at the pop, so the requester can spend it again

@@ -2,6 +2,7 @@
 module fill_port (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_mode,
 
   // PINS
   input  logic            req_valid,
@@ -25,13 +26,18 @@ module fill_port (
   logic       read_q;
   logic [1:0] read_bank_q;
 
+  logic       pair_open;
+
   // INPUT REGISTER
+  // The two word writes of a fill beat arrive in consecutive cycles, even word
+  // first. An even write in the register opens the pair, and the odd word
+  // behind it is taken even in the cycle in which the core enters reset, so
+  // a reset keeps both words of a beat or neither. In scan mode a reset
+  // clears the register on its first edge.
+  assign pair_open = valid_q & write_q & !address_q[0] & !scan_mode;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid_q <= 1'b0;
-    end else begin
-      valid_q <= req_valid;
-    end
+    valid_q <= req_valid & (rst_n | pair_open);
   end
 
   always_ff @(posedge clk) begin

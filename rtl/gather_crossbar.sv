@@ -4,6 +4,7 @@ module gather_crossbar
 (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   scan_mode,
 
   // REQUESTERS
   input  logic [NUM_TILES:0]                     gather_req_valid,
@@ -46,6 +47,9 @@ module gather_crossbar
   logic [WORD_BITS-1:0]        write_data;
   logic [NUM_TILES-1:0]        station_valid;
   logic [NUM_TILES*WORD_BITS-1:0] station_data;
+  logic                        net_next_valid;
+  logic                        net_even_write;
+  logic [NUM_TILES-1:0]        pair_hold;
 
   // INPUT BUFFERS
   for (genvar r = 0; r < NUM_TILES; r++) begin : g_tile_buffer
@@ -59,6 +63,7 @@ module gather_crossbar
       .credit(gather_req_credit[r]),
       .head_valid(head_valid[r]),
       .head_payload(head_addr[r]),
+      .next_valid(),
       .pop(pop[r])
     );
   end
@@ -73,6 +78,7 @@ module gather_crossbar
     .credit(gather_req_credit[NET]),
     .head_valid(head_valid[NET]),
     .head_payload(net_head),
+    .next_valid(net_next_valid),
     .pop(pop[NET])
   );
 
@@ -80,12 +86,33 @@ module gather_crossbar
   assign head_data = net_head[COL_ADDR_BITS +: WORD_BITS];
   assign head_addr[NET] = net_head[COL_ADDR_BITS-1:0];
 
+  // FILL BEATS
+  // The two word writes of a fill beat reach their tile in consecutive
+  // cycles, so that a core reset, in the column or in the tile, takes both or
+  // neither. The network port's even write competes at its target only once
+  // the odd word waits behind it or enters the buffer, and its grant holds
+  // the target for the odd word in the next cycle. The pair counts as one
+  // turn of the round robin.
+  assign net_even_write = head_write & !head_addr[NET][0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_hold <= '0;
+    end else begin
+      for (int k = 0; k < NUM_TILES; k++) begin
+        pair_hold[k] <= grant[k][NET] & net_even_write;
+      end
+    end
+  end
+
   // TARGET ARBITERS
   always_comb begin
     for (int k = 0; k < NUM_TILES; k++) begin
-      for (int r = 0; r < REQUESTERS; r++) begin
-        request[k][r] = head_valid[r] & (head_addr[r][COL_ADDR_BITS-1:TILE_ADDR_BITS] == TARGET_BITS'(k));
+      for (int r = 0; r < NET; r++) begin
+        request[k][r] = head_valid[r] & (head_addr[r][COL_ADDR_BITS-1:TILE_ADDR_BITS] == TARGET_BITS'(k)) & !pair_hold[k];
       end
+      request[k][NET] = head_valid[NET] & (head_addr[NET][COL_ADDR_BITS-1:TILE_ADDR_BITS] == TARGET_BITS'(k))
+                        & !(net_even_write & !net_next_valid & !gather_req_valid[NET]);
     end
   end
 
@@ -118,13 +145,12 @@ module gather_crossbar
     end
   end
 
+  // The odd word of a pair is sent even in the cycle in which the core enters
+  // reset, since its even word has gone. In scan mode a reset clears the
+  // register on its first edge.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fill_req_valid <= '0;
-    end else begin
-      for (int k = 0; k < NUM_TILES; k++) begin
-        fill_req_valid[k] <= |grant[k];
-      end
+    for (int k = 0; k < NUM_TILES; k++) begin
+      fill_req_valid[k] <= (|grant[k]) & (rst_n | (pair_hold[k] & !scan_mode));
     end
   end
 

@@ -344,6 +344,7 @@ module tile
   fill_port u_fill (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_mode    (scan_mode),
     .req_valid    (fill_req_valid),
     .req_write    (fill_req_write),
     .req_address  (fill_req_addr),
