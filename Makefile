@@ -133,12 +133,13 @@ build/tile/route.hash: build/tile/5_cts.odb $(TILE_CONSTRAINTS) $(FLOW_COMMON) f
 build/tile/7_route.odb: build/tile/route.hash
 	$(call layout,flow/route.tcl,build/tile,$(abspath build/tile/5_cts.odb),7_route,$(abspath $(TILE_SDC)),,,,,$(FAST_LIBS) $(MACRO_LIBS))
 
-# Release 1.6's tile is release 1.5's routed tile with the ECO of
-# flow/tile/eco.tcl applied (mk/base.mk, mk/eco.mk). TILE_IMPLEMENTATION=flow
-# finishes the tile from this tree's own route instead, as CI does and as the
-# tile's next implementation will.
+# The tile is release 1.5's routed tile with two ECOs (mk/base.mk, mk/eco.mk):
+# the banks' hold in scan shift of flow/tile/eco.tcl, which made release 1.6,
+# and the fill pair of flow/tile/eco_pair.tcl on release 1.6's final tile.
+# TILE_IMPLEMENTATION=flow finishes the tile from this tree's own route
+# instead, as CI does and as the tile's next implementation will.
 TILE_IMPLEMENTATION ?= eco
-TILE_ROUTED := build/tile/$(if $(filter flow,$(TILE_IMPLEMENTATION)),7_route,7_eco).odb
+TILE_ROUTED := build/tile/$(if $(filter flow,$(TILE_IMPLEMENTATION)),7_route,7_eco_pair).odb
 
 build/tile/final.hash: $(TILE_ROUTED) $(TILE_CONSTRAINTS) $(FLOW_COMMON) flow/final.tcl FORCE
 	$(call hash_inputs)

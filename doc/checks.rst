@@ -49,9 +49,9 @@ pass or a skip.
      - every run of the bench's list passes with the bound checks, and the
        ``scan_hold`` run fails on release 1.5's RTL both at the ports and at
        the bound check
-   * - ``eco-compare``
-     - release 1.5's final tile DEF, the changed one, the ECO's list and the
-       cells' LEFs
+   * - ``eco-compare``, ``eco-pair-compare``
+     - release 1.5's final tile DEF and release 1.6's, or release 1.6's and
+       the final one, the ECO's list and the cells' LEFs
      - no instance is added, moved, resized or removed and no net's wiring
        changes unless the list names it; fillers are matched by place and
        master
@@ -537,19 +537,18 @@ and no other wires.
 Release 1.6's tile and column abstract
 --------------------------------------
 
-Release 1.7 keeps release 1.6's tile and the column's floorplan and pins, so
-two checks hold the build to release 1.6.
+The tile is built on release 1.6's tile and the column keeps release 1.6's
+floorplan and pins, so two checks hold the build to release 1.6.
 
-The tile is built as in release 1.6, from release 1.5's base with the ECO.
-``flow/tile_release.sha256`` holds the checksum of the final tile DEF of
-release 1.6's release run (commit 3846524). With ``TILE_IMPLEMENTATION=eco``
-every view of the tile waits for ``build/tile/8_final.def`` to be checked
-against it, so a make that would write the tile's views stops when the DEF
-differs. ``make tile-release`` runs the same check, as the ``tile_release``
-step of ``make signoff`` does right after the tile is built. It fails on any
-other tile, one built from this tree's own flow included.
-``TILE_RELEASE_DEF`` and ``TILE_RELEASE_SUM`` point it at other files, and
-``make tile-release-checksum`` writes the checksum of the current build.
+Release 1.6's tile is rebuilt from release 1.5's base with the first ECO and
+finished in ``build/tile16``. ``flow/tile_release.sha256`` holds the checksum
+of the final tile DEF of release 1.6's release run (commit 3846524). With
+``TILE_IMPLEMENTATION=eco`` the fill pair's ECO and every view of the tile
+wait for ``build/tile16/8_final.def`` to be checked against it, so a make
+that would change the tile stops when the DEF differs. ``make tile-release``
+runs the same check, as the ``tile_release`` step of ``make signoff`` does
+right after the tile is built. ``TILE_RELEASE_DEF`` and ``TILE_RELEASE_SUM``
+point it at other files.
 
 The column's abstract may change only at the ``scan_out`` pins, which the
 second stitch places by their chains' ends. ``make base-column-lef`` writes
@@ -691,6 +690,12 @@ Bad inputs
      - ``xcheck-cases``
      - the aligned reset never asserts, so valid, credit and ready outputs
        stay unknown
+   * - ``gather_crossbar_unpaired.sv`` and ``fill_port_unpaired.sv``, in
+       place of the crossbar and fill port
+     - ``fill-pair-cases``
+     - the two word writes of a beat are sent apart and each is cleared at
+       the first reset edge, so the resets leave half beats at every skew,
+       with the target free and contended
    * - ``scan_good.v``, ``scan_column_good.v``
      - ``scan-cases``
      - must trace and shift clean with three chains (0 and 1 on ``clk``, 2 on

@@ -37,7 +37,8 @@ comes from.
    * - ``TILE_IMPLEMENTATION``
      - ``eco`` (default)
      - release 1.5's routed tile with the ECO of ``flow/tile/eco.tcl``
-       applied (``7_eco.odb``)
+       (``7_eco.odb``, finished as release 1.6 in ``build/tile16``) and the
+       ECO of ``flow/tile/eco_pair.tcl`` on that (``7_eco_pair.odb``)
    * -
      - ``flow``
      - this tree's own route of the tile (``7_route.odb``), as in CI
@@ -75,22 +76,25 @@ routed layouts of both levels into ``runs/``.
      - release 1.5's tile and column rebuilt from commit fb42a64 under
        ``build/base``, checked against ``flow/base.sha256``
    * - ``make eco-tile``, ``make eco-compare``, ``make eco-slack``
-     - the ECO on release 1.5's routed tile, its compare with the base, and
-       the slack into the banks before and after
+     - the first ECO on release 1.5's routed tile, its compare with the
+       base, and the slack into the banks before and after
+   * - ``make build/tile/7_eco_pair.odb``, ``make eco-pair-compare``
+     - the fill pair's ECO on release 1.6's final tile, and its compare with
+       that tile
    * - ``make final-tile``, ``make views-tile``
-     - the tile to GDS (release 1.5's with the ECO, or from this tree's flow
+     - the tile to GDS (release 1.5's with both ECOs, or from this tree's flow
        with ``TILE_IMPLEMENTATION=flow``), and its LEF and corner views
    * - ``make final-column``
      - the column to GDS from this tree's flow (or release 1.5's layout
        with ``COLUMN_IMPLEMENTATION=base``), with the tile's GDS merged
    * - ``make signoff``
-     - release 1.5's base, the ECO, the column's flow, the sign-off
+     - release 1.5's base, the ECOs, the column's flow, the sign-off
        command on each level, and the project's own checks (outside CI,
        about an hour)
    * - ``make scan-en-tree``, ``make lef-compare``, ``make tile-release``
      - the column's ``scan_en`` insertion at each tile at SS and FF, its
-       abstract against release 1.6's, and the tile's final DEF against
-       release 1.6's checksum
+       abstract against release 1.6's, and release 1.6's tile, as rebuilt
+       in ``build/tile16``, against its checksum
    * - ``make model``
      - the two Murphi models (needs the Debian package rumur)
    * - ``make checks``
@@ -257,6 +261,10 @@ verification*.
        ``interface-checks-case``
      - 25 requests to the gather port, a bank with an enable ungated, a pop
        with nothing sent, a start while the crossing is busy
+     - CI
+   * - ``fill-pair-cases``
+     - a crossbar and fill port that let a core reset split the two word
+       writes of a fill beat
      - CI
    * - ``tools-names-case``, ``long-stream-mutant``
      - a tool's name or own words, an address counter that drops bit 20

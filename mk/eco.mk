@@ -14,19 +14,52 @@ build/tile/7_eco.odb build/tile/eco_list.txt &: build/tile/eco.hash
 
 build/tile/7_eco.odb build/tile/eco_list.txt: LAYOUT_THREADS = 4
 
+# RELEASE 1.6'S TILE
+# The first ECO's database is finished as release 1.6 was, in a folder of its
+# own, where its DEF is checked against release 1.6's checksum
+# (mk/tile_release.mk).
+TILE16 := build/tile16
+
+$(TILE16)/final.hash: build/tile/7_eco.odb $(wildcard constraints/tile*.sdc) flow/common.tcl flow/settings.tcl flow/final.tcl FORCE
+	$(call hash_inputs)
+
+$(addprefix $(TILE16)/8_final.,odb def v sdc spef) &: $(TILE16)/final.hash
+	$(call layout,flow/final.tcl,$(TILE16),$(abspath build/tile/7_eco.odb),8_final,$(abspath $(TILE_SDC)),,)
+
+$(addprefix $(TILE16)/8_final.,odb def v sdc spef): LAYOUT_THREADS = 4
+
+# FILL PAIR
+# Release 1.6's final tile gets the fill port's hold of a beat's odd word
+# through the first cycle of reset as a second ECO, once its DEF has passed
+# the release check.
+build/tile/eco_pair.hash: $(TILE16)/8_final.odb $(wildcard constraints/tile*.sdc) flow/common.tcl flow/settings.tcl \
+  flow/tile/eco_pair.tcl $(wildcard tools/hooks/*.tcl) FORCE | tile-release-views
+	$(call hash_inputs)
+
+build/tile/7_eco_pair.odb build/tile/eco_pair_list.txt &: build/tile/eco_pair.hash
+	$(call layout,flow/tile/eco_pair.tcl,build/tile,$(abspath $(TILE16)/8_final.odb),7_eco_pair,$(abspath $(TILE_SDC)),,,,,$(FAST_LIBS) $(MACRO_LIBS))
+
+build/tile/7_eco_pair.odb build/tile/eco_pair_list.txt: LAYOUT_THREADS = 4
+
 .PHONY: eco-tile
 eco-tile: build/tile/7_eco.odb
 
 # COMPARE
-# The changed tile's final DEF against the base's, with the stage's list.
+# Release 1.6's tile against the base's, with the first ECO's list.
 # Fillers are matched by place and master whatever their names, so a filler
 # that was taken out and put back on the same sites counts as unchanged.
 ECO_LEFS = $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 eco_compare = python3 scripts/eco_compare.py $(addprefix --lef ,$(ECO_LEFS))
 
 .PHONY: eco-compare eco-compare-cases
-eco-compare: build/tile/8_final.def build/tile/eco_list.txt
-	$(eco_compare) $(ECO_BASE_DEF) build/tile/8_final.def build/tile/eco_list.txt | tee build/tile/eco_compare.txt; \
+eco-compare: $(TILE16)/8_final.def build/tile/eco_list.txt
+	$(eco_compare) $(ECO_BASE_DEF) $(TILE16)/8_final.def build/tile/eco_list.txt | tee build/tile/eco_compare.txt; \
+	  exit $${PIPESTATUS[0]}
+
+# The fill pair's ECO against release 1.6's tile.
+.PHONY: eco-pair-compare
+eco-pair-compare: build/tile/8_final.def build/tile/eco_pair_list.txt
+	$(eco_compare) $(TILE16)/8_final.def build/tile/8_final.def build/tile/eco_pair_list.txt | tee build/tile/eco_pair_compare.txt; \
 	  exit $${PIPESTATUS[0]}
 
 # Cut from release 1.5's tile and its ECO around bank 0. The good pair must

@@ -18,6 +18,7 @@ SIGNOFF_STEPS := \
   layout-tile:final-tile,views-tile,synth-tile \
   tile_release:tile-release \
   eco_compare:eco-compare \
+  eco_pair_compare:eco-pair-compare \
   eco_slack:eco-slack \
   layout-column:final-column,synth-column \
   signoff-tile:signoff-run-tile \

@@ -1,10 +1,10 @@
 # TILE OF RELEASE 1.6
-# Release 1.7 keeps release 1.6's tile, built as release 1.5's base with the
-# ECO. Its final DEF must match flow/tile_release.sha256, which holds the
-# checksum of build/tile/8_final.def from the release run of commit 3846524.
-# TILE_RELEASE_DEF and TILE_RELEASE_SUM point the check at other files, as
-# its cases do.
-TILE_RELEASE_DEF ?= build/tile/8_final.def
+# The tile is built on release 1.6's, which is release 1.5's base with the
+# first ECO, finished in build/tile16. Its final DEF must match
+# flow/tile_release.sha256, which holds the checksum of build/tile/8_final.def
+# from the release run of commit 3846524. TILE_RELEASE_DEF and TILE_RELEASE_SUM
+# point the check at other files, as its cases do.
+TILE_RELEASE_DEF ?= build/tile16/8_final.def
 TILE_RELEASE_SUM ?= flow/tile_release.sha256
 
 # $(call tile_release_check,def,checksum file)
@@ -20,20 +20,17 @@ define tile_release_check
 endef
 
 # Only the build's own DEF is built before the check.
-.PHONY: tile-release tile-release-views tile-release-checksum tile-release-cases
-tile-release: $(filter build/tile/8_final.def,$(TILE_RELEASE_DEF))
+.PHONY: tile-release tile-release-views tile-release-cases
+tile-release: $(filter build/tile16/8_final.def,$(TILE_RELEASE_DEF))
 	$(call tile_release_check,$(TILE_RELEASE_DEF),$(TILE_RELEASE_SUM))
 
-# With the ECO build, every view of the tile waits for the check and is not
-# written from another tile. TILE_IMPLEMENTATION is read when the recipe
-# runs, because the Makefile sets its default after this file.
+# With the ECO build, the second ECO and every view of the tile wait for the
+# check. TILE_IMPLEMENTATION is read when the recipe runs, because the
+# Makefile sets its default after this file.
 build/tile/abstract.hash: | tile-release-views
 
-tile-release-views: build/tile/8_final.def
-	$(if $(filter eco,$(TILE_IMPLEMENTATION)),$(call tile_release_check,build/tile/8_final.def,flow/tile_release.sha256))
-
-tile-release-checksum: build/tile/8_final.def
-	cd build && sha256sum tile/8_final.def > $(abspath flow/tile_release.sha256)
+tile-release-views: $(if $(filter flow,$(TILE_IMPLEMENTATION)),,build/tile16/8_final.def)
+	$(if $(filter eco,$(TILE_IMPLEMENTATION)),$(call tile_release_check,build/tile16/8_final.def,flow/tile_release.sha256))
 
 # CASES
 # A cut of release 1.6's tile around bank 0 with its own checksum must pass.

@@ -168,12 +168,12 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan, the chains stitched by location after global placement and again along the clock leaves once the tree stands"
 
 # ECO
-# Release 1.6's tile is release 1.5's routed tile, built from commit fb42a64
-# under build/base, with the banks' scan hold added as an ECO.
+# The tile is release 1.5's routed tile, built from commit fb42a64 under
+# build/base, with the banks' scan hold and the fill pair added as ECOs.
 [frozen]
 start = "build/base/src/build/tile/8_final.def"
 keep = ["placement", "pins", "outline", "clock_tree"]
-reason = "the banks' hold in scan shift is an ECO of twelve cells on release 1.5's routed tile, and every other instance stays where it was"
+reason = "the tile is release 1.5's routed tile with two ECOs, twelve cells for the banks' hold in scan shift and three for the fill pair's hold through reset, and every other instance stays where it was"
 
 # LAYOUT
 [files]
