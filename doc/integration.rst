@@ -623,7 +623,8 @@ Known limits
   per cycle, and a fill port one access per cycle, so indirect loads slow
   down where many tiles read one tile.
 - The network port moves at most one beat every two cycles, because each beat
-  is two word accesses through one crossbar input.
+  is two word accesses through one crossbar input. Drains alone move at most
+  one beat every three cycles, limited by the 4-beat response buffer.
 - The ring takes one command at a time.
 - The column's locked limits carry no power entry for the tiles, so the
   column's drop check takes each tile's power from the tile's own run.

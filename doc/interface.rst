@@ -51,7 +51,9 @@ Per tile, the array side (east edge):
    * - ``arr_ld0_data``, ``arr_ld1_data``
      - out
      - 64
-     - the word; held at its last value while valid is low
+     - the word, held at its last value while valid is low, except in the
+       cycle after the link falls, when it shows a word that the fall wrote
+       off
    * - ``arr_ld0_credit``, ``arr_ld1_credit``
      - in
      - 1
@@ -157,7 +159,9 @@ Ring, scan, clocks and straps:
    * - ``clk``, ``ring_clk``
      - in
      - 1
-     - core clock (1.111 ns) and ring clock (5.0 ns), asynchronous
+     - core clock (1.111 ns) and ring clock (5.0 ns), asynchronous. Either
+       clock may run at any frequency up to its rated one, in any ratio and
+       phase to the other.
    * - ``rst_n``, ``ring_rst_n``
      - in
      - 1
@@ -223,7 +227,8 @@ meaning.
    * - ``net_rsp_valid``, ``net_rsp_ready``
      - out, in
      - 1
-     - drain data handshake
+     - drain data handshake. Valid and data hold until the network takes
+       the beat.
    * - ``net_rsp_data``
      - out
      - 128
@@ -300,7 +305,10 @@ Both clocks run during either reset. A reset of one domain alone:
   "core in reset" bit (``REG_RING_STATUS[0]``) is set from the moment the
   reset asserts until the ring side has seen its release. A handshake
   transfer in flight is either applied before the reset takes effect or
-  dropped; it is never applied twice or with mixed data.
+  dropped; it is never applied twice or with mixed data. A fill beat is
+  written to its banks whole or not at all, also when the column and the
+  target tile enter reset a cycle apart, which their separate synchronizers
+  allow.
 - ``ring_rst_n`` alone clears the ring nodes, the ring master and the
   request and acknowledge registers on both sides of every crossing.
   ``ring_in_ready`` is low from the cycle in which the ring logic enters
@@ -310,7 +318,10 @@ Both clocks run during either reset. A reset of one domain alone:
   configuration and its running streams. A transfer in flight is applied or
   dropped; ``REG_APPLIED`` tells which.
 
-No port accepts a transfer while the logic behind it is in reset.
+No port accepts a transfer while the logic behind it is in reset. The odd
+word that a fill port still takes in the cycle in which its core enters
+reset (section Fill port) is not a new transfer. It completes a fill beat
+that ``net_req`` accepted before the reset.
 
 Scan shift
 ----------
@@ -333,7 +344,8 @@ specification*, section Scan.
 In the RTL the chains do not exist and ``scan_out`` is 0. There ``scan_en``
 holds the banks and opens every clock gate, so the registers behind the
 gates load in every cycle while it is high, and a reset must follow before
-the design is used again. The words in the banks are kept.
+the design is used again. The words in the banks are kept while
+``scan_en`` is high.
 
 Array load ports
 ----------------
@@ -371,9 +383,9 @@ after the tile had written it off.
   ``arr_array_ready`` one cycle late, the word on the pins in the first
   cycle with ``arr_array_ready`` low, and the word loaded behind it into
   the east-edge output register at the end of that cycle (if any), also
-  count as sent and are lost. After the restart the stream therefore
-  resumes with the first or the second word after the last word on the
-  pins, never later. A credit already in the
+  count as sent and are lost. After the restart the stream resumes with
+  the word after the last one that appeared on ``arr_ldX_data``, with valid
+  high or low. A credit already in the
   east-edge credit register at the fall is used in the next cycle, before
   the slots are freed, so no slot is freed twice.
 - The array discards its receive buffer and the pop credits it owes when
@@ -399,8 +411,14 @@ into an 8-word store FIFO that keeps ``arr_st_index`` with each word.
   dropped.
 - The FIFO is in order. The word at its head goes to the store engine when
   ``arr_st_index`` was 0, and to the load engine whose index source is the
-  store port when it was 1. The head blocks the words behind it until its own
-  consumer takes it.
+  store port when it was 1. If both load engines read the store port's index
+  words and run, ``load0`` takes them. The head blocks the words behind it
+  until its own consumer takes it.
+- When the store engine takes its addresses from a load engine that reads
+  the store port, the array must send each access's index word before its
+  data word, and never more than ``LOAD_FIFO_DEPTH`` index words ahead of
+  the data words. A data word at the head otherwise waits for an address
+  whose index is behind it, and the tile hangs.
 
 Stream engines
 --------------
@@ -438,7 +456,9 @@ arrive in any order and the words leave in issue order. It issues only when a
 slot is free, and a remote read only with a gather credit. An index is taken
 from its source one cycle before its address register is loaded, and that
 take frees the source's slot at the end of the cycle, so the source can
-reuse the slot from the next cycle on.
+reuse the slot from the next cycle on. A stop drops the index that the
+engine has taken for its next access, if any. Every other word stays in the
+source for its next consumer.
 
 Each FIFO has one consumer. A load FIFO with ``CTRL.feeds_engine`` = 0 is
 consumed by the array; with 1, by the indirect engine whose source names it
@@ -476,6 +496,12 @@ stalls. A read seen at the pins in cycle t answers on ``fill_rsp`` in cycle
 t+3 exactly. A write is applied in cycle t+2 and answers nothing. A request
 wins its bank over every engine.
 
+A request in the cycle after the port took an even word's write (address
+bit 0 = 0) is taken even in the cycle in which the core enters reset. From
+the crossbar it is always the odd word of the same fill beat, so the two
+words of a beat are both applied or both dropped. With ``scan_mode`` high, a
+reset clears the port's input register at its first edge.
+
 Gather crossbar and network port (column)
 -----------------------------------------
 
@@ -500,6 +526,17 @@ port, targets 0 to 7 are the tiles' fill ports.
   accepts a drain request only when its 4-beat response buffer has room for
   that beat together with every beat still outstanding, because responses
   cannot be stalled. ``net_rsp`` beats come in drain-request order.
+- The network port's even word write (address bit 0 = 0) competes at its
+  target only once the odd word of its beat waits behind it in the input
+  buffer or enters the buffer in the same cycle. The port sends the odd word
+  in the cycle after the even one whenever it holds a credit, and the even
+  word is then granted at once. Its grant holds the target for the odd word
+  in the next cycle, so the two word writes of a fill beat reach the target
+  in consecutive cycles. The pair counts as one turn of the round
+  robin, and under contention a fill beat takes two consecutive grant cycles
+  of its target. Drain reads are granted word by word. With ``scan_mode``
+  low the odd word is sent even when the column's core enters reset in the
+  cycle of its grant.
 - ``net_req_ready`` is low during ``rst_n``, while ``NET_CTRL.enable`` is 0,
   and while the port cannot take the request. It is registered and does not
   look at ``net_req_write``, so it is also low for fills while the response
@@ -525,11 +562,14 @@ Outcomes where requests meet
        issue order
    * - a network fill and an engine on one bank
      - the fill's word write wins its cycle; the engine's access follows in a
-       later cycle and sees the written word if it is the same word
+       later cycle and sees the written word if it is the same word. The two
+       words of a beat reach their banks in consecutive cycles, so engine
+       reads between them can see the even word new and the odd word old.
    * - a remote gather and a local access on one bank
      - the remote read comes through the fill port and wins, as above
    * - two requesters to one target
-     - round robin at the target; order between requesters free, each
+     - round robin at the target, where a fill beat's two word writes take
+       one turn in consecutive cycles; order between requesters free, each
        requester's own requests in its order
    * - a network fill then a drain of the same beat
      - the drain returns the filled data (one input buffer, in order)
@@ -574,7 +614,9 @@ Tile registers
 
 Engine e (0, 1, 2) has its registers at 8*e plus the offset below. All are
 32 bits; unused bits read 0; writes to reserved addresses are counted as
-applied and change nothing; reads of reserved addresses return 0.
+applied and change nothing; reads of reserved addresses return 0. A write to
+a read-only register other than ``RING_STATUS`` changes nothing and is
+counted in ``APPLIED``.
 
 .. list-table::
    :header-rows: 1
@@ -638,6 +680,8 @@ applied and change nothing; reads of reserved addresses return 0.
 Column registers
 ----------------
 
+Reserved addresses and writes to read-only registers behave as in a tile.
+
 .. list-table::
    :header-rows: 1
 
@@ -656,7 +700,9 @@ Column registers
    * - 0x02
      - ``RING_STATUS``
      - [0]
-     - core in reset, as the master sees it (ring domain)
+     - core in reset, as the master sees it (ring domain). As a tile's, it
+       is answered during ``rst_n``, and a write is taken and ignored and is
+       not counted in ``APPLIED``.
    * - 0x03
      - ``NET_CTRL``
      - [0] enable

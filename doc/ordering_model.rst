@@ -335,7 +335,8 @@ What the models leave out
 - The messages model lets both sides see a ready edge in the same step. The
   one-cycle lag of the registered ready is checked only in the cycle model.
 - ``arr_tile_ready`` stays high. A core reset clears the tile and the column
-  together, so it is left to the reset tests of the column bench.
+  in the same cycle or a cycle apart, and is left to the reset tests of the
+  column bench.
 - Memory contents are not modelled. A word is the identity of its request,
   so a network fill followed by a drain of the same beat is not checked.
 - In the cycle model, gather latency is free (at least one cycle), bank

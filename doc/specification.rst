@@ -288,6 +288,18 @@ one tile, even word first, and a drain beat two word reads, whose data the
 port joins in its response buffer before ``net_rsp``. Both use the stations of
 the remote gather from the crossbar input buffer on.
 
+The two word writes of a fill beat are kept together, because a core reset
+clears this path at one edge, which could otherwise fall between them. The
+crossbar keeps a fill's even word in its input buffer until the odd word is
+behind it or entering it, and then grants the two in consecutive cycles. The crossbar's
+``fill_req`` register and the fill port's input register each pass the odd
+word of a pair whose even word they have passed, also in the cycle in which
+their core enters reset. A reset of the column, of the tile, or of both a
+cycle apart thus writes a beat whole or not at all. With ``scan_mode`` high
+both registers clear at the first reset edge, as every other register does.
+The rules at the pins are given in *Wastwater-MC interface*, sections Fill
+port and Gather crossbar and network port.
+
 Configuration ring
 ~~~~~~~~~~~~~~~~~~
 
@@ -716,7 +728,9 @@ A reset of one domain alone leaves the other running.
 
 - ``rst_n`` alone clears the engines, FIFO pointers and credits, the crossbar
   and the network port, in every tile and in the column. The banks keep their
-  contents, since no write enable can be active during reset. The ready
+  contents. After the edge at which the reset takes effect, the only bank
+  write is the odd word of a fill beat whose even word was written at that
+  edge, which completes the beat in the next cycle. The ready
   outputs fall with the reset, the ring side sets its "core in reset" bit at
   once and keeps it until it has seen the release, and ring frames for core
   registers pass on not taken.
