@@ -75,7 +75,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=stream +seed=1",
-      "+test=latency +seed=1",
+      "+test=latency +seed=1 +then=fairness",
       "+test=indirect +seed=1",
       "+test=network +seed=1 +then=scan_hold",
       "+test=ring +seed=1",

@@ -147,7 +147,24 @@ sequences listed there.
        ``gather_credit_once`` (12 back-to-back remote reads to one target in
        at most 14 cycles) and a hot target (all eight tiles gather 24 words
        from tile 3 at once, so every requester waits for its credits).
+       The same run then goes on with ``+then=fairness``.
      - 2, 3, 5, 12
+   * - ``fairness`` (after ``latency``)
+     - round robin at each target, seen at the pins, in nine phases of one
+       gather stream per tile. In each of the first eight phases the seven
+       other tiles gather from one tile on store-port indices, with the
+       arrays popping every cycle, and the network port drains beats from it
+       with ``net_rsp_ready`` high, so eight crossbar input buffers stay
+       full. After 100 cycles the words delivered to each requester are
+       counted over 480 cycles. Each of the n requesters must get one n-th
+       of them within 3 words, which is what the window's edges can cut (one
+       word for a tile, one beat for the network port), and the target must
+       deliver one word per cycle, less n + 1 for the edges. The last phase
+       has tiles 1, 3 and 7 and the network port share tile 6, a quarter
+       each. A copy of the RTL in which every target grants the
+       lowest-numbered head first fails all nine phases, and one in which
+       only tile 3's target does so fails the phase at tile 3.
+     -
    * - ``+test=indirect``
      - all tiles at once: ``index_from_fifo``, load1 indirect from load0's
        FIFO (``feeds_engine`` = 1, ``arr_ld0_valid`` never high), then
@@ -296,9 +313,9 @@ sequences listed there.
      -
 
 The sign-off runs the first twelve, which must stay under 40 seconds
-together. It takes no more than twelve runs, so ``scan_hold``, ``reset_alone``
-and ``fill_reset`` follow three of them in the same simulation (``+then=``),
-and each can also run alone as a ``+test``. The long stream takes 1,048,944 cycles (1.17 ms of simulated time)
+together. It takes no more than twelve runs, so ``scan_hold``,
+``reset_alone``, ``fill_reset`` and ``fairness`` follow four of them in the
+same simulation (``+then=``), and each can also run alone as a ``+test``. The long stream takes 1,048,944 cycles (1.17 ms of simulated time)
 from the start to its last word, so ``make long-stream`` runs it in the
 four-state simulator instead, in about 20 seconds on four threads (65 to 90
 seconds in Verilator). ``make long-stream-mutant`` runs it again on a copy of
