@@ -222,15 +222,17 @@ sequences listed there.
        same run then goes on with ``+then=fill_reset``.
      - 6, 7, 8, 9, 16
    * - ``fill_reset`` (after ``core_reset``)
-     - eight fill beats to tiles 0 and 1 in turn, accepted one every other
-       cycle over words of known data. ``rst_n`` falls in each of the 20
-       cycles after the one in which beat 0x34b (words 0x696 and 0x697 of
-       tile 1) is accepted, and then in each of the 36 cycles after it while
-       tiles 2 to 5 gather from tiles 0 and 1, so that the fill words wait
-       at their target's round robin. After every reset all eight beats are drained,
-       and each must hold both of its old words or both of its new ones. The
-       run checks this pairing itself, because the model's rule for a write
-       caught by a reset holds for each word alone.
+     - eight fill beats to the two tiles of a pair in turn, accepted one
+       every other cycle over words of known data, for the pairs 0 and 1, 2
+       and 3, 4 and 5, and 6 and 7. ``rst_n`` falls in each of the 20 cycles
+       after the one in which the fourth beat is accepted (in the first pair
+       beat 0x34b, words 0x696 and 0x697 of tile 1), and then in each of the
+       36 cycles after it while the four tiles after the pair gather from
+       it, so that the fill words wait at their target's round robin. After
+       every reset all eight beats are drained, and each must hold both of
+       its old words or both of its new ones. The run checks this pairing
+       itself, because the model's rule for a write caught by a reset holds
+       for each word alone.
      -
    * - ``+test=ring_reset``
      - ``ring_rst_n`` alone at 40 ns with streams, network traffic and a ring
