@@ -80,9 +80,9 @@
       "+test=indirect +seed=1",
       "+test=network +seed=1 +then=scan_hold",
       "+test=ring +seed=1",
-      "+test=core_reset +seed=1 +then=fill_reset",
+      "+test=core_reset +seed=1 +then=fill_reset_low",
       "+test=ring_reset +seed=1 +then=reset_alone",
-      "+test=both_reset +seed=1",
+      "+test=both_reset +seed=1 +then=fill_reset_high",
       "+test=restart +seed=1",
       "+test=stalls +seed=1",
       "+test=patterns +seed=1"

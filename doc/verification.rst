@@ -219,20 +219,22 @@ sequences listed there.
        read is reset in every second cycle the same way. Last, ``rst_n`` at a random phase six times
        while network fills and two store engines write: every word of the
        region drained afterwards holds its earlier or its new value. The
-       same run then goes on with ``+then=fill_reset``.
+       same run then goes on with ``+then=fill_reset_low``.
      - 6, 7, 8, 9, 16
-   * - ``fill_reset`` (after ``core_reset``)
-     - eight fill beats to the two tiles of a pair in turn, accepted one
-       every other cycle over words of known data, for the pairs 0 and 1, 2
-       and 3, 4 and 5, and 6 and 7. ``rst_n`` falls in each of the 20 cycles
-       after the one in which the fourth beat is accepted (in the first pair
-       beat 0x34b, words 0x696 and 0x697 of tile 1), and then in each of the
-       36 cycles after it while the four tiles after the pair gather from
-       it, so that the fill words wait at their target's round robin. After
-       every reset all eight beats are drained, and each must hold both of
-       its old words or both of its new ones. The run checks this pairing
-       itself, because the model's rule for a write caught by a reset holds
-       for each word alone.
+   * - ``fill_reset_low`` and ``fill_reset_high`` (after ``core_reset``
+       and ``both_reset``)
+     - eight fill beats to one tile, accepted one every other cycle over
+       words of known data, with each tile as the target in turn (tiles 0
+       to 3 in the first run, 4 to 7 in the second). ``rst_n`` falls in each
+       of the 20 cycles after the one in which the fourth beat is accepted
+       (in tile 1 beat 0x34b, words 0x696 and 0x697), and then in each of
+       the 12 cycles after it while the seven other tiles gather from the
+       target, so that the fill words wait at its round robin and every
+       other requester has a head there. After every reset all eight beats
+       are drained, and each must hold both of its old words or both of its
+       new ones. The run checks this pairing itself, because the model's
+       rule for a write caught by a reset holds for each word alone.
+       ``+test=fill_reset`` runs all eight targets.
      -
    * - ``+test=ring_reset``
      - ``ring_rst_n`` alone at 40 ns with streams, network traffic and a ring
@@ -262,7 +264,8 @@ sequences listed there.
        times at random offsets (once with the ring released after the core),
        then a ring command, a network fill and array transfers in the first
        cycle after both end. Both resets in every second cycle of a ring
-       write to tile 0 (24 offsets): the write leaves nothing behind.
+       write to tile 0 (24 offsets): the write leaves nothing behind. The
+       same run then goes on with ``+then=fill_reset_high``.
      - 6, 8, 9
    * - ``+test=restart``
      - first the link cases of the ordering models, one tile each:
@@ -316,8 +319,9 @@ sequences listed there.
 
 The sign-off runs the first twelve, which must stay under 40 seconds
 together. It takes no more than twelve runs, so ``scan_hold``,
-``reset_alone``, ``fill_reset`` and ``fairness`` follow four of them in the
-same simulation (``+then=``), and each can also run alone as a ``+test``. The long stream takes 1,048,944 cycles (1.17 ms of simulated time)
+``reset_alone``, the two halves of ``fill_reset`` and ``fairness`` follow
+five of them in the same simulation (``+then=``), and each can also run
+alone as a ``+test``. The long stream takes 1,048,944 cycles (1.17 ms of simulated time)
 from the start to its last word, so ``make long-stream`` runs it in the
 four-state simulator instead, in about 20 seconds on four threads (65 to 90
 seconds in Verilator). ``make long-stream-mutant`` runs it again on a copy of

@@ -5,19 +5,19 @@ column,bench_gather_port_words_per_cycle,0.925
 column,bench_gather_remote_cycles,11
 column,bench_gather_requests_per_cycle,1.052
 column,bench_stream_words_per_cycle,3
-column,cell_area_um2,3512.54
+column,cell_area_um2,3412.11
 column,core_area_um2,100730
 column,die_area_um2,102983
-column,excepted_endpoints,1414
+column,excepted_endpoints,1430
 column,exceptions,12
-column,hold_slack_ns,0.008218
+column,hold_slack_ns,0.008822
 column,max_delays_ns,11.111
 column,period_ns,1.111
-column,power_mw,195.25
-column,setup_slack_ns,0.091217
-column,synth_cells,12593
-column,timed_endpoints,20998
-column,wire_length_um,739775
+column,power_mw,195.263
+column,setup_slack_ns,0.119256
+column,synth_cells,12612
+column,timed_endpoints,21030
+column,wire_length_um,669013
 tile,bench_bilateral_words_per_cycle,2.547
 tile,bench_gather_local_cycles,4
 tile,bench_gather_port_words_per_cycle,0.925

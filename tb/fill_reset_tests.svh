@@ -2,32 +2,30 @@
   localparam int MARKED_BEAT = 3;
   localparam int CAUGHT_WORD = 'h290;
   localparam int CONTENDED_WORD = 'h40;
-  localparam int FIRST_CONTENDER = 2;
-  localparam int CONTENDERS = 4;
+  localparam int CONTENDERS = NUM_TILES - 1;
   localparam int CONTENDER_INDICES = 96;
   localparam int FREE_OFFSETS = 20;
-  localparam int CONTENDED_OFFSETS = 36;
-  localparam int PAIRS = NUM_TILES / 2;
+  localparam int CONTENDED_OFFSETS = 12;
 
-  // Beats go to the two tiles of a pair in turn, so that every tile is a target. In the
-  // first pair the marked beat is 0x34b (words 0x696 and 0x697, tile 1, banks 2 and 3).
-  function automatic int caught_beat(int pair, int n);
-    return column_address(2 * pair + n % 2, CAUGHT_WORD + 2 * n) / 2;
+  // Every tile is the target in turn. In tile 1 the marked beat is 0x34b (words 0x696 and
+  // 0x697, banks 2 and 3).
+  function automatic int caught_beat(int target, int n);
+    return column_address(target, CAUGHT_WORD + 2 * n) / 2;
   endfunction
 
-  // The four tiles after a pair gather from the pair's words that no fill touches.
-  function automatic int contender(int pair, int i);
-    return (2 * pair + FIRST_CONTENDER + i) % NUM_TILES;
+  // The seven other tiles gather from the target's words that no fill touches, so that each
+  // of them has a request at the target in every cycle.
+  function automatic int contender(int target, int i);
+    return (target + 1 + i) % NUM_TILES;
   endfunction
 
-  task automatic start_contenders(int pair);
+  task automatic start_contenders(int target);
     for (int i = 0; i < CONTENDERS; i++)
-      gather_from(contender(pair, i), CONTENDER_INDICES);
+      gather_from(contender(target, i), CONTENDER_INDICES);
     @(negedge clk);
     for (int i = 0; i < CONTENDERS; i++)
       for (int n = 0; n < CONTENDER_INDICES; n++)
-        arrays[contender(pair, i)].send(1, {48'h0, 16'(column_address(2 * pair + n % 2,
-                                                                     CONTENDED_WORD + ((7 * contender(pair, i) + n) & 63)))});
+        arrays[contender(target, i)].send(1, {48'h0, 16'(column_address(target, CONTENDED_WORD + ((7 * contender(target, i) + n) & 63)))});
     repeat (20) @(posedge clk);
   endtask
 
@@ -36,7 +34,7 @@
   // after the one in which the marked beat is accepted. Each beat is then drained and must
   // hold both words of its old data or both of its new data. The network model judges each
   // word alone, so the pairing is checked here.
-  task automatic fill_reset_once(int pair, int offset, bit contended, logic [15:0] salt, ref int landed, ref int dropped);
+  task automatic fill_reset_once(int target, int offset, bit contended, logic [15:0] salt, ref int landed, ref int dropped);
     logic [127:0] old_data [CAUGHT_BEATS];
     logic [127:0] new_data [CAUGHT_BEATS];
     logic [127:0] drained [$];
@@ -44,16 +42,16 @@
     int marked;
     bit collect;
 
-    where = $sformatf("tiles %0d and %0d %s", 2 * pair, 2 * pair + 1, contended ? "with contention" : "without contention");
+    where = $sformatf("tile %0d %s", target, contended ? "with contention" : "without contention");
     if (contended)
-      start_contenders(pair);
+      start_contenders(target);
 
     // FILLS
     marked = net_accepted + MARKED_BEAT + 1;
     for (int n = 0; n < CAUGHT_BEATS; n++) begin
-      old_data[n] = memory.read_beat(caught_beat(pair, n));
-      new_data[n] = {word_pattern(2 * caught_beat(pair, n) + 1, salt), word_pattern(2 * caught_beat(pair, n), salt)};
-      queue_beat(1, caught_beat(pair, n), new_data[n]);
+      old_data[n] = memory.read_beat(caught_beat(target, n));
+      new_data[n] = {word_pattern(2 * caught_beat(target, n) + 1, salt), word_pattern(2 * caught_beat(target, n), salt)};
+      queue_beat(1, caught_beat(target, n), new_data[n]);
     end
     do begin
       @(posedge clk);
@@ -61,9 +59,9 @@
     end while (net_accepted < marked);
     if (contended)
       for (int i = 0; i < CONTENDERS; i++)
-        if (arrays[contender(pair, i)].words[1] == 0 || arrays[contender(pair, i)].words[1] >= CONTENDER_INDICES)
+        if (arrays[contender(target, i)].words[1] == 0 || arrays[contender(target, i)].words[1] >= CONTENDER_INDICES)
           fail($sformatf("fill_reset: tile %0d was not gathering when beat %0h was accepted (%0d words)",
-                         contender(pair, i), caught_beat(pair, MARKED_BEAT), arrays[contender(pair, i)].words[1]));
+                         contender(target, i), caught_beat(target, MARKED_BEAT), arrays[contender(target, i)].words[1]));
 
     // RESET
     repeat (offset) @(posedge clk);
@@ -82,14 +80,14 @@
       end
       begin
         for (int n = 0; n < CAUGHT_BEATS; n++)
-          queue_beat(0, caught_beat(pair, n), 0);
+          queue_beat(0, caught_beat(target, n), 0);
         wait_network();
         collect = 0;
       end
     join
     if (drained.size() != CAUGHT_BEATS) begin
       fail($sformatf("fill_reset: %0d of %0d beats drained after rst_n in cycle %0d after beat %0h, %s",
-                     drained.size(), CAUGHT_BEATS, offset + 1, caught_beat(pair, MARKED_BEAT), where));
+                     drained.size(), CAUGHT_BEATS, offset + 1, caught_beat(target, MARKED_BEAT), where));
       return;
     end
     foreach (drained[n]) begin
@@ -99,12 +97,13 @@
         dropped++;
       else
         fail($sformatf("fill_reset: rst_n in cycle %0d after beat %0h was accepted, %s: beat %0h drained as %h, old %h, new %h",
-                       offset + 1, caught_beat(pair, MARKED_BEAT), where, caught_beat(pair, n), drained[n], old_data[n], new_data[n]));
-      memory.write_beat(caught_beat(pair, n), drained[n]);
+                       offset + 1, caught_beat(target, MARKED_BEAT), where, caught_beat(target, n), drained[n], old_data[n], new_data[n]));
+      memory.write_beat(caught_beat(target, n), drained[n]);
     end
   endtask
 
-  task automatic test_fill_reset();
+  // The sign-off's run list splits the targets between two runs.
+  task automatic test_fill_reset(int first = 0, int last = NUM_TILES - 1);
     int landed;
     int dropped;
 
@@ -113,28 +112,28 @@
     hold_arrays(0);
     for (int k = 0; k < NUM_TILES; k++)
       arrays[k].pop_percent = '{100, 100};
-    for (int k = 0; k < NUM_TILES; k++)
+    for (int k = first; k <= last; k++) begin
       queue_fill(column_address(k, CONTENDED_WORD), 64, 16'hf1c0 + 16'(k), 0);
-    for (int pair = 0; pair < PAIRS; pair++)
       for (int n = 0; n < CAUGHT_BEATS; n++)
-        fill_beat(caught_beat(pair, n), 16'hf1c7);
+        fill_beat(caught_beat(k, n), 16'hf1c7);
+    end
     wait_network();
 
-    for (int pair = 0; pair < PAIRS; pair++) begin
-      // TARGETS FREE
+    for (int target = first; target <= last; target++) begin
+      // TARGET FREE
       landed = 0;
       dropped = 0;
       for (int offset = 0; offset < FREE_OFFSETS; offset++)
-        fill_reset_once(pair, offset, 0, 16'hf200 + 16'(offset), landed, dropped);
-      note($sformatf("fill_reset at tiles %0d and %0d without contention: %0d beats landed, %0d dropped, over %0d resets",
-                     2 * pair, 2 * pair + 1, landed, dropped, FREE_OFFSETS));
+        fill_reset_once(target, offset, 0, 16'hf200 + 16'(offset), landed, dropped);
+      note($sformatf("fill_reset at tile %0d without contention: %0d beats landed, %0d dropped, over %0d resets",
+                     target, landed, dropped, FREE_OFFSETS));
 
-      // TARGETS CONTENDED
+      // TARGET CONTENDED
       landed = 0;
       dropped = 0;
       for (int offset = 0; offset < CONTENDED_OFFSETS; offset++)
-        fill_reset_once(pair, offset, 1, 16'hf300 + 16'(offset), landed, dropped);
-      note($sformatf("fill_reset at tiles %0d and %0d with contention: %0d beats landed, %0d dropped, over %0d resets",
-                     2 * pair, 2 * pair + 1, landed, dropped, CONTENDED_OFFSETS));
+        fill_reset_once(target, offset, 1, 16'hf300 + 16'(offset), landed, dropped);
+      note($sformatf("fill_reset at tile %0d with contention: %0d beats landed, %0d dropped, over %0d resets",
+                     target, landed, dropped, CONTENDED_OFFSETS));
     end
   endtask
