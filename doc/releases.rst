@@ -74,12 +74,22 @@ named in every table.
        planned ``scan_en`` tree and timing views of the ``scan_en`` mode at
        both levels.
      - 54 minutes, CI 666 s at commit 986b994
+   * - 1.8
+     - b533938
+     - 036
+     - A fill beat caught by ``rst_n`` lands whole or not at all: the
+       crossbar keeps a beat's two word writes together, and the column and
+       the tile finish a pair that has started. The tile took it as a second
+       ECO of three cells on release 1.6's routed tile, and the column was
+       built again from its own flow.
+     - 56 minutes
 
 RTL freeze was declared at commit 206bc4d (run 014). Release 1.3 changed the
 RTL for test time (``SCAN_CHAINS`` = 17, commit f486c43, run 027), release
 1.5 for power (commit f8a46a6, run 031), and release 1.6 holds the banks in
 scan shift (commit bf54dd7, run 033). Release 1.7 keeps the RTL of release
-1.6.
+1.6, and release 1.8 changes the crossbar and the fill port so that a fill
+beat caught by ``rst_n`` lands whole (commit c36c16c, run 036).
 
 Figures by release
 ------------------
@@ -92,7 +102,9 @@ Liberty power. The column of release 1.6 is release 1.5's layout, so its
 figures are release 1.5's. Release 1.7 keeps release 1.6's tile, equal by
 checksum, and builds the column again from its own flow. The record of run
 035 sets that column beside release 1.6's, with its hold buffers, clock
-trees and ``scan_en`` insertion.
+trees and ``scan_en`` insertion. Release 1.8's tile is release 1.6's with a
+second ECO of three cells, and its column is built again; the record of run
+036 sets that column beside release 1.7's.
 
 .. list-table::
    :header-rows: 1
@@ -107,6 +119,7 @@ trees and ``scan_en`` insertion.
      - 1.5 (run 032)
      - 1.6 (run 033)
      - 1.7 (run 035)
+     - 1.8 (run 036)
    * - tile setup, SS / TT / FF
      - +50.0 / +91.8 / +113.7
      - +53.6 / +97.4 / +119.0
@@ -116,6 +129,7 @@ trees and ``scan_en`` insertion.
      - +40.3 / +101.6 / +122.3
      - +40.5 / +101.5 / +122.4
      - +40.5 / +101.5 / +122.4
+     - +40.4 / +100.3 / +121.7
    * - tile hold, SS / FF
      - +13.6 / +4.9
      - +8.9 / +6.3
@@ -123,6 +137,7 @@ trees and ``scan_en`` insertion.
      - +13.3 / +4.1
      - +8.4 / +2.3
      - +6.1 / +2.1
+     - +5.9 / +2.2
      - +5.9 / +2.2
      - +5.9 / +2.2
    * - column setup, SS / TT / FF
@@ -134,6 +149,7 @@ trees and ``scan_en`` insertion.
      - +62.0 / +184.7 / +238.0
      - +62.0 / +184.7 / +238.0
      - +91.2 / +195.5 / +254.7
+     - +119.3 / +226.8 / +274.7
    * - column hold, SS / FF
      - +18.3 / +5.3
      - +21.3 / +7.4
@@ -143,6 +159,7 @@ trees and ``scan_en`` insertion.
      - +19.9 / +6.8
      - +19.9 / +6.8
      - +23.6 / +8.2
+     - +24.6 / +8.8
    * - flat, func setup / hold SS / hold FF
      - +29.2 / not timed / +5.6
      - +9.7 / +18.3 / +7.2
@@ -151,6 +168,7 @@ trees and ``scan_en`` insertion.
      - +42.9 / +17.4 / +4.7
      - +49.8 / +20.0 / +5.0
      - +49.8 / +20.0 / +5.0
+     - +73.1 / +22.0 / +5.0
      - +73.1 / +22.0 / +5.0
    * - flat, shift setup
      - +4,163.4
@@ -161,6 +179,7 @@ trees and ``scan_en`` insertion.
      - +4,206.9
      - +4,206.9
      - +4,158.9
+     - +4,142.3
    * - revision 2 rows over
      - 0 of 78 (SS hold not judged)
      - 5 of 117 in each mode, output minima at SS
@@ -171,6 +190,8 @@ trees and ``scan_en`` insertion.
      - 0 of 121 in func and 0 of 124 in shift, smallest margin 6.0 ps
      - 0 of 121 in func and 0 of 124 in shift and in ``scan_en``,
        smallest margin 3.8 ps
+     - 0 of 121 in func and 0 of 124 in shift and in ``scan_en``,
+       smallest margin 4.2 ps
    * - tile utilization, cells
      - 58.5%, 15,242
      - 56.8%, 14,204
@@ -180,6 +201,7 @@ trees and ``scan_en`` insertion.
      - 55.80%, 13,253
      - 55.81%, 13,265
      - 55.81%, 13,265
+     - 55.82%, 13,268
    * - clock tree slew at SS, tile / column
      - 59.1 / 62.9 ps
      - 59.9 / 60.1 ps
@@ -189,12 +211,14 @@ trees and ``scan_en`` insertion.
      - 59.6 / 59.0 ps
      - 59.6 / 59.0 ps
      - 59.6 / 60.3 ps
+     - 59.6 / 56.0 ps
    * - IR drop and power, tile
      - 0.22% at 25.5 mW
      - 0.31% at 24.4 mW
      - 0.42% at 24.0 mW
      - 0.43% at 24.0 mW
      - 0.43% at 24.0 mW
+     - 0.40% at 23.6 mW
      - 0.40% at 23.6 mW
      - 0.40% at 23.6 mW
      - 0.40% at 23.6 mW
@@ -207,6 +231,7 @@ trees and ``scan_en`` insertion.
      - 0.85% at 195.5 mW
      - 0.85% at 195.5 mW
      - 0.85% at 195.2 mW
+     - 0.85% at 195.3 mW
    * - SLVT share, tile / column / overall
      - 0.6% / 14.0% / 2.9%
      - 2.0% / 12.3% / 3.9%
@@ -216,6 +241,7 @@ trees and ``scan_en`` insertion.
      - 8.0% / 10.1% / 8.4%
      - 8.0% / 10.1% / 8.4%
      - 8.0% / 14.6% / 9.3%
+     - 8.0% / 12.3% / 8.8%
    * - timing views, worst arc, tile / column
      - 0.64 ps / not checked
      - 0.37 / 1.37 ps
@@ -225,12 +251,14 @@ trees and ``scan_en`` insertion.
      - 0.67 / 1.37 ps
      - 0.67 / 1.37 ps
      - 0.67 / 1.27 ps
+     - 0.66 / 1.20 ps
    * - longest scan chain
      - 35,584 flops, 356 us a load
      - 35,584 flops
      - 35,584 flops
      - 2,228 flops, 22.3 us a load
      - 2,228 flops, 22.3 us a load
+     - 2,221 flops, 22.2 us a load
      - 2,221 flops, 22.2 us a load
      - 2,221 flops, 22.2 us a load
      - 2,221 flops, 22.2 us a load

@@ -516,7 +516,7 @@ Coverage and mutants
 
 Sign-off measures coverage and mutants on the RTL with all twelve runs, and
 CI runs both at both levels. The figures below are from the sign-off runs of
-run 013 (seed 1).
+run 036 (seed 1).
 
 .. list-table::
    :header-rows: 1
@@ -527,50 +527,48 @@ run 013 (seed 1).
      - mutants, all
      - mutants, control
    * - column
-     - 100% (740 of 740)
-     - 100% (328 of 328)
-     - 26 of 30
-     - 19 of 20 (18 before the check below)
-   * - tile (through ``dut.u_tile0``)
-     - 100% (455 of 455)
-     - 100% (231 of 231)
-     - 26 of 30
+     - 100% (741 of 741)
+     - 100% (316 of 316)
+     - 27 of 30
      - 19 of 20
+   * - tile (through ``dut.u_tile0``)
+     - 100% (451 of 451)
+     - 100% (219 of 219)
+     - 26 of 30
+     - 20 of 20
 
-No code is excluded. Each surviving mutant of these draws was worked
-through. These change nothing that the pins can show, so no test reaches
-them:
+No code is excluded. The draw follows each expression's text, so a change of
+the RTL moves some mutants and renumbers others. The survivors of this draw
+change nothing that the pins can show, so no test reaches them. Each is
+listed in ``tb/pending`` with its reason:
 
 - The core-side crossing target of the column or a tile not cleared by
   ``rst_n`` (column 5, tile 2). Its strobe is gated by the core being up,
   and the ring side's request is cleared by the same reset, so nothing is
   left to capture.
-- The core side's view of ``ring_rst_n`` in one tile stuck released
-  (column 29), for the same reason on the other side.
-- A target arbiter's round-robin pointer without its reset (column 16). The
-  order between requesters is free, and from a start of zeros or ones it
-  grants as from its reset value.
-- The ring side's synchronizer of the core release stuck high or without its
-  reset (column 26, tile 22). The ring side then releases on its own
-  synchronizer, which at 5 ns per ring cycle is still later than the core's
-  release.
-- ``idle`` of a crossing source stuck high (column 110, tile 21). The ring
+- The core side's view of ``ring_rst_n`` without its reset or stuck
+  released in one tile (tile 22, column 27). The source's request is still
+  cleared when the ring logic enters reset.
+- The ring side's view of the core reset ended by its own synchronizer in
+  one tile (column 29), which at 5 ns per ring cycle is still later than
+  the core's release.
+- ``idle`` of a crossing source stuck high (column 110, tile 20). The ring
   node starts a transfer only while the crossing is idle, so the guard never
   acts.
 - ``sent != 0`` in the pop of a load FIFO forced true (tile 4). The array
   never pops a word that was not sent.
 
-One survivor had a pin-visible effect: with the ring master's answer
+In earlier draws one survivor had a pin-visible effect: with the ring master's answer
 condition inverted in the logic of ``ready`` (column 99), ``ring_in_ready``
 rose while a command was still going round the ring. The ring driver of the
 bench now fails any cycle in which ``ring_in_ready`` is high while its
 command is outstanding, and the mutant fails the ``network`` run.
 
-Bit 20 of load1's ``ISSUED`` stuck at 0 (tile 106,
+In run 013's draw, bit 20 of load1's ``ISSUED`` stuck at 0 (tile 106,
 ``g_load[1].u_engine.u_generator.issued[20]``) can be seen at the pins too,
 but only after more than 2^20 accesses in one stream. No run of the
-sign-off issues that many, so it still survives there, and the long stream
-run catches it. That run was built once against the sign-off's own mutated
+sign-off issues that many, so it survived there, and the long stream run
+catches it. That run was built once against the sign-off's own mutated
 tile. With this mutant on it fails with ``ld1 ISSUED reads 256 (00000100),
 expected 1048832 (00100100)``, and with none on it passes.
 
@@ -579,7 +577,12 @@ load0 gathers from the store port and from load1 in every tile, three-level
 store streams, indirect store streams from both sources, ``STATUS`` read
 during and after each stream in every tile, a load engine naming its own
 FIFO, spaced initial credits after a restart on every port, the reset sweep
-over every tile and the column, and a hot crossbar target.
+over every tile and the column, and a hot crossbar target. In run 036 the
+draw of the new fill-pair logic put mutants in single instances (``u_tile4``'s
+open pair, one requester at target 7 during a pair) and held target 3's
+round-robin pointer in reset; ``fill_reset`` and ``fairness`` were widened
+to every tile as a target, with every other tile contending, and now catch
+all three.
 
 Four-state simulation and fault injection
 -----------------------------------------

@@ -708,6 +708,19 @@ names the commit that its figures come from.
      - column 3,512.5 um2 of cells, 753 hold buffers; 0 of 121, 124 and 124
        budget rows over; every own check passes; 54 minutes
 
+   * - `036 <036-fill-pair.rst>`_ fill beats whole across ``rst_n``:
+       release 1.8, commit b533938, the tile's second ECO and the column
+       built again
+     - both
+     - sign-off with the release bars
+     - +40.4 tile, +119.3 column; flat +73.1
+     - 0
+     - +2.2, +8.8 (FF); flat +5.0 (FF), +22.0 (SS)
+     - 0
+     - 0 beyond the stock blocks' by the deck
+     - tile 55.82% (3 ECO cells), column 3,412.1 um2 of cells; 0 of 121,
+       124 and 124 budget rows over; every own check passes; 56 minutes
+
 The pictures of the tile, ``tile_place.png`` and ``tile_route.png`` (800 px
 wide), outline and name the four banks, mark each bank's pin edge and the
 tile's 36 um west band, and label the port groups on each edge. Those of the
