@@ -7,9 +7,11 @@ clock and ring ports sit on the west edge. It runs ``clk`` at 900 MHz and
 ``ring_clk`` at 200 MHz on one supply. This note lists what the column needs
 from the chip around it. The pins, protocols and registers are specified in
 *Wastwater-MC interface*, and the design in *Wastwater-MC specification*.
-Figures are from run 035 of the run records, the release run of release
-1.7, unless another run is given. The tile of release 1.7 is release 1.6's,
-so its figures repeat those of run 033.
+Figures are from run 036 of the run records, the release run of release
+1.8, unless another run is given. The tile of release 1.8 is release 1.6's
+with a second ECO of three cells, which holds a network fill beat together
+through a core reset, so many of its figures equal those of run 033. They
+are given here as run 036 measured them.
 
 Placement and outline
 ---------------------
@@ -35,7 +37,7 @@ Placement and outline
    * - west edge, south end
      - ``ring_in_``, ``ring_out_``, ``scan_in``, ``scan_en``, ``scan_mode``,
        ``scan_out[16]``
-   * - west edge, 217.2 to 698.1 um
+   * - west edge, 226.6 to 696.2 um
      - ``scan_out[0]`` to ``[15]``, each beside its chain's last register
    * - signal layers inside
      - M2 to M7, all obstructed in the abstract, which covers M1 to M9
@@ -73,12 +75,12 @@ plus 3 mW, the assumption for a bank at full activity, so a tile carries
 12 mW and the column 96 mW that no simulation measured. The column counts
 each tile with the tile's own figure in the same window. Functional power is
 the sign-off's, on its workload of 14,825.7 ns (13,344 ``clk`` cycles) in
-run 035. Idle and scan shift power come from ``make power-windows`` in the
+run 036. Idle and scan shift power come from ``make power-windows`` in the
 same run: idle is 4,000 ``clk`` cycles with both clocks running, no stream
 configured and no traffic at any port, and shift is one chain length at
 100 MHz on all 17 chains with the scan check's pattern.
 
-.. list-table:: Power by window (mW, run 035)
+.. list-table:: Power by window (mW, run 036)
    :header-rows: 1
 
    * - level
@@ -90,15 +92,15 @@ configured and no traffic at any port, and shift is one chain length at
      - 23.14 (0.936 outside the banks)
      - 15.22 (3.22 without the 12 mW of the banks)
    * - column
-     - 195.25 (6.59 outside the tiles)
-     - 190.95 (5.85 outside the tiles)
-     - 125.32 (3.59 outside the tiles)
+     - 195.26 (6.60 outside the tiles)
+     - 190.96 (5.87 outside the tiles)
+     - 125.16 (3.43 outside the tiles)
 
 Neither level draws more in shift than in its functional window, so the
 static drop was not run again at the shift power. The functional power by
 class is:
 
-.. list-table:: Functional power by class (mW, run 035)
+.. list-table:: Functional power by class (mW, run 036)
    :header-rows: 1
 
    * - class
@@ -106,30 +108,30 @@ class is:
      - column, outside the tiles
    * - clock tree
      - 0.648
-     - 2.295
+     - 2.321
    * - register clock pins
      - 0.493
-     - 3.839
+     - 3.840
    * - other sequential
      - 0.057
-     - 0.027
+     - 0.026
    * - combinational
      - 0.137
-     - 0.326
+     - 0.328
    * - leakage
      - 0.032
-     - 0.105
+     - 0.088
    * - SRAMs, Liberty and 3 mW each
      - 22.217
      - 
    * - tiles, each its own run
      - 
-     - 188.658
+     - 188.659
 
 Leakage, from ``make power-tile`` and ``make power-column`` on the same
 layouts, one timer session a corner, in uW:
 
-.. list-table:: Leakage (uW, run 035)
+.. list-table:: Leakage (uW, run 036)
    :header-rows: 1
 
    * - level
@@ -145,13 +147,13 @@ layouts, one timer session a corner, in uW:
      - 547.1
      - 533.8
    * - column, its own cells
-     - 766.7
-     - 105.0
-     - 64.0
+     - 667.5
+     - 88.2
+     - 53.1
    * - column, with its tiles
-     - 6,976.9
-     - 4,482.0
-     - 4,334.6
+     - 6,878.0
+     - 4,465.2
+     - 4,323.6
 
 The SRAMs have a typical model only, so their 515.6 uW a tile is the same
 estimate at every corner. SLVT cells give 28.7%, 35.6% and 37.7% of the
@@ -170,7 +172,7 @@ Clocks
   column's own register clock, so the chip's tree must balance the array's
   port registers against the column's insertion.
 
-.. list-table:: Insertion delay from the column's pin, earliest to latest register (run 035)
+.. list-table:: Insertion delay from the column's pin, earliest to latest register (run 036)
    :header-rows: 1
 
    * - clock
@@ -178,13 +180,13 @@ Clocks
      - TT
      - FF
    * - ``clk``
-     - 375.4 to 494.7 ps
-     - 287.9 to 372.4 ps
-     - 238.2 to 305.0 ps
+     - 387.4 to 494.2 ps
+     - 292.8 to 374.3 ps
+     - 238.0 to 308.6 ps
    * - ``ring_clk``
-     - 310.1 to 380.8 ps
-     - 233.7 to 288.4 ps
-     - 189.4 to 237.7 ps
+     - 313.4 to 382.9 ps
+     - 239.3 to 288.0 ps
+     - 195.6 to 234.3 ps
 
 - Nothing in the column divides or gates a clock on the way out. No port
   carries a clock.
@@ -270,8 +272,13 @@ The ``net_`` port is a 128-bit fill and drain port with a valid and ready
 handshake on each direction. A transfer happens in a cycle where both are
 high.
 
-- A fill beat is written as two word writes to one tile, even word first. A
-  drain returns one beat on ``net_rsp``, in drain-request order.
+- A fill beat is written as two word writes to one tile, even word first,
+  in consecutive cycles. A drain returns one beat on ``net_rsp``, in
+  drain-request order.
+- A fill beat that ``rst_n`` catches is written whole or not at all, also
+  when the column and the target tile enter reset a cycle apart. This holds
+  with ``scan_mode`` low. With ``scan_mode`` high a reset clears every
+  register at its first edge, and the two words are not held together.
 - The network may hold ``net_rsp_ready`` low. The column then stops
   accepting drain requests once its 4-beat response buffer is committed.
 - ``net_req_ready`` stays low during ``rst_n`` and while ``NET_CTRL.enable``
@@ -324,80 +331,81 @@ Each chain runs through ``u_tile0`` to ``u_tile7`` in order, and then
 through the column's own registers down the spine to its ``scan_out`` pin.
 The scan inputs sit at the south end of the west edge. Each ``clk`` chain's
 ``scan_out`` pin sits on the west edge beside the chain's last register,
-from 698.1 um (``scan_out[0]``) down to 217.2 um (``scan_out[15]``), and
-``scan_out[16]`` at 45.5 um, beside the ring master (*Wastwater-MC
-specification*, Floorplan). Each pin lies within 4.91 um of its chain's last
+from 696.2 um (``scan_out[0]``) down to 226.6 um (``scan_out[15]``), and
+``scan_out[16]`` at 47.1 um, beside the ring master (*Wastwater-MC
+specification*, Floorplan). Each pin lies within 5.45 um of its chain's last
 register's height, and the pins lie in the order of their chains' ends.
 Within a tile and within the column, a chain visits the registers of one
 clock leaf after the other.
 
 The chains are stitched after placement, so the ``scan_out`` pins move
-whenever the column is placed again. In release 1.7, 16 of the 17 pins
-moved along the west edge, on M4 as before. The abstract was compared with
-release 1.6's, and its outline, its obstructions and the other 1,987 pins
-are unchanged. The chip's scan routing must take the new heights:
+whenever the column is placed again. In release 1.8, 16 of the 17 pins
+moved along the west edge, on M4 as before, and ``scan_out[8]`` kept its
+height of release 1.7. The abstract was compared with release 1.6's, and its
+outline, its obstructions and the other 1,986 pins are unchanged. The chip's
+scan routing must take the new heights:
 
-.. list-table:: ``scan_out`` pin heights above the column's south edge (um)
+.. list-table:: ``scan_out`` pin heights above the column's south edge (um, run 036)
    :header-rows: 1
 
    * - pin
-     - release 1.6
      - release 1.7
+     - release 1.8
    * - ``scan_out[0]``
-     - 710.8
      - 698.1
+     - 696.2
    * - ``scan_out[1]``
-     - 693.2
      - 688.9
+     - 681.6
    * - ``scan_out[2]``
-     - 688.1
      - 674.1
+     - 668.1
    * - ``scan_out[3]``
-     - 610.4
      - 644.9
+     - 635.2
    * - ``scan_out[4]``
      - 582.2
-     - 582.2
-   * - ``scan_out[5]``
-     - 543.4
-     - 582.3
-   * - ``scan_out[6]``
-     - 489.9
      - 569.7
+   * - ``scan_out[5]``
+     - 582.3
+     - 522.0
+   * - ``scan_out[6]``
+     - 569.7
+     - 453.6
    * - ``scan_out[7]``
-     - 468.0
      - 482.9
-   * - ``scan_out[8]``
      - 467.9
+   * - ``scan_out[8]``
+     - 453.7
      - 453.7
    * - ``scan_out[9]``
-     - 453.7
      - 434.0
+     - 424.0
    * - ``scan_out[10]``
-     - 369.8
      - 368.7
+     - 388.4
    * - ``scan_out[11]``
-     - 348.4
      - 348.7
+     - 345.7
    * - ``scan_out[12]``
-     - 346.3
      - 341.1
+     - 344.1
    * - ``scan_out[13]``
-     - 331.4
      - 335.7
+     - 327.9
    * - ``scan_out[14]``
-     - 281.2
      - 279.9
+     - 268.3
    * - ``scan_out[15]``
-     - 229.6
      - 217.2
+     - 226.6
    * - ``scan_out[16]``
-     - 44.7
      - 45.5
+     - 47.1
 
-The end of chain 5 now lies 1.4 um above that of chain 4, so
-``scan_out[5]`` sits 0.1 um above ``scan_out[4]``, against the order of
-their indices.
+The end of chain 6 now lies below those of chains 7 and 8, so
+``scan_out[6]`` sits 14.3 um below ``scan_out[7]`` and 0.1 um below
+``scan_out[8]``, against the order of their indices.
 
 .. list-table::
    :header-rows: 1
@@ -407,12 +415,7 @@ their indices.
      - each tile
      - column's own
      - in all
-   * - 0 to 7
-     - ``clk``
-     - 252 flops
-     - 204 flops
-     - 2,220 flops
-   * - 8 to 12
+   * - 0 to 12
      - ``clk``
      - 252 flops
      - 205 flops
@@ -428,13 +431,13 @@ their indices.
      - 246 flops
      - 1,198 flops
 
-One scan load takes 2,221 shift cycles, set by chains 8 to 12, so 22.2 us at
+One scan load takes 2,221 shift cycles, set by chains 0 to 12, so 22.2 us at
 100 MHz, where one ``clk`` chain of 35,584 flops took 356 us before release
 1.3. Every chain stays on one clock, so no chain has a lockup latch. The
 tester may shift both clocks from one source, as the shift simulation does.
 
 The ASAP7 scan flop has only an inverted output, so the data inverts along
-a chain, and a chain of an odd length inverts end to end (chains 8 to 15
+a chain, and a chain of an odd length inverts end to end (chains 0 to 15
 here). The pattern tools must be given the chain order from the
 routed netlist. In the RTL ``scan_out`` is tied to 0, because the chains are
 stitched during layout. Shift runs at 100 MHz, and ``make scan-column``
@@ -463,7 +466,7 @@ The paths to ``ring_clk`` registers hold only if the tester runs both
 clocks from one source or changes ``scan_en`` while ``ring_clk`` is
 stopped.
 
-.. list-table:: ``scan_en`` slack, worst of every path from the pin (ps, run 035)
+.. list-table:: ``scan_en`` slack, worst of every path from the pin (ps, run 036)
    :header-rows: 1
 
    * - level
@@ -477,15 +480,15 @@ stopped.
      - +130.5
      - +105.2
    * - column, tiles as views
-     - +3,701.3
-     - +4,103.7
-     - +89.6
-     - +56.9
+     - +3,700.1
+     - +4,089.8
+     - +100.2
+     - +70.3
    * - flat, eight tiles
-     - +3,701.1
-     - +4,103.4
-     - +89.6
-     - +56.9
+     - +3,699.8
+     - +4,089.0
+     - +100.2
+     - +70.3
 
 Hand-off views
 --------------
@@ -546,9 +549,11 @@ what the tile's own flow does. The timer's own
 SDC writer is not used, because it drops the ``set_timing_derate`` lines.
 Before the hand-off is written, every port arc of the views of both levels
 is checked against that level's own timing within 5 ps (2,184 arcs a corner
-for the tile, 7,988 for the column, worst 1.27 ps). The ``scan_en`` views
+for the tile, 7,988 for the column, worst 1.20 ps). The ``scan_en`` views
 are checked the same way against the ``scan_en`` mode's own timing (2,188
-and 7,964 arcs, worst 1.27 ps).
+and 7,964 arcs). Their worst arcs, 4.45 ps at the tile's ``fill_req_valid``
+and 4.13 ps at the column's ``ring_in_valid``, both at SS, are hold checks
+that the views set higher than the level's own timing, on the safe side.
 
 A chip timer reads the functional views (``tile_slow.lib``) in the
 functional and shift modes, where ``scan_en`` is held by case analysis, as
@@ -562,11 +567,11 @@ The ``scan_en`` views' arcs to ``ring_clk`` rest on the same assumption as
 the column's own timing, that both test clocks come from one source and in
 phase, so that ``scan_en``, launched on ``clk``, is timed against
 ``ring_clk`` as a synchronous clock. The smallest ``scan_en`` hold at a
-``ring_clk`` register, +84.1 ps at FF at
-``u_control.u_master.command_data[25]``, holds only under it. A tester that
+``ring_clk`` register, +98.6 ps at FF at
+``u_control.u_master.frame_valid``, holds only under it. A tester that
 runs the two clocks from different sources must change ``scan_en`` while
-``ring_clk`` is stopped. The smallest ``scan_en`` hold of all, +56.9 ps at
-FF at the ``clk`` register ``u_control.u_regs.scratch[19]``, does not rest
+``ring_clk`` is stopped. The smallest ``scan_en`` hold of all, +70.3 ps at
+FF at the ``clk`` register ``u_control.u_regs.scratch[17]``, does not rest
 on it. In release 1.6 the smallest was +19.0 ps at FF, at the ``ring_clk``
 register ``u_control.u_master.ring_out_valid``.
 
@@ -585,10 +590,11 @@ What the views rest on
 Known limits
 ------------
 
-- Tile utilization is 55.81% against the 56% of the requirements, 17.8 um2
+- Tile utilization is 55.82% against the 56% of the requirements, 17.5 um2
   under the outline frozen at 56.0%, after the order queue of the gather
-  port lost its write enables (run 031) and the banks' hold in scan shift
-  added twelve cells (run 033). The hold of the gated registers that
+  port lost its write enables (run 031), the banks' hold in scan shift
+  added twelve cells (run 033) and the fill pair's hold through reset added
+  three (run 036). The hold of the gated registers that
   capture ``fill_req``, ``gather_rsp`` and ``arr_st`` is paid by their port
   buffers, which became hold cells in run 029.
 - The column's flow repairs its legs against the tile's views, not against
@@ -597,9 +603,9 @@ Known limits
   or two alike in front of the tile's ``clk`` pin, and repairs hold to
   10 ps, because flat timing read the tiles' inputs up to 5 ps short of
   their views (run 034). The budgets are therefore checked by flat timing
-  against revision 2 in every ``make signoff``. In run 035 it left 0 rows
+  against revision 2 in every ``make signoff``. In run 036 it left 0 rows
   over in the functional, shift and ``scan_en`` modes at SS and FF, and the
-  smallest margin was 3.8 ps, at ``gather_rsp_data`` hold at FF.
+  smallest margin was 4.2 ps, at ``gather_rsp_data`` hold at FF.
 - The tile's own flow holds SS and FF in one session and so repairs SS hold
   against the FF minima of revision 2. The tile meets the SS minima by its
   slower cells at SS, which its sign-off and flat timing check.

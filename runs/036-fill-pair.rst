@@ -80,9 +80,13 @@ netlist to the new RTL. ``runs/tile_eco.png`` marks both ECOs' cells; the
 fill pair's are the group at the west edge.
 
 The new path from ``fill_req_valid`` through the AO21 is the setup limit of
-the valid register (+59.1 ps at SS on the flow's extraction). The tile's
-figures moved by a tenth of a picosecond or less, except the ``scan_en``
-mode's timing view of ``fill_req_valid``: with ``scan_mode`` free in that
+the valid register (+59.1 ps at SS on the flow's extraction). The AO21 is
+one more load on the pin's buffer, whose other paths end at clock-gate
+enables, so the tile's setup fell from +40.5 to +40.4 ps at SS (an output),
+from +101.5 to +100.3 ps at TT and from +122.4 to +121.7 ps at FF. Hold is
+unchanged (+5.9 ps at SS, +2.2 ps at FF), and so are the tile's area within
+0.2 um2, its power and its IR drop. The one view that moved is the
+``scan_en`` mode's for ``fill_req_valid``: with ``scan_mode`` free in that
 mode, the view's hold requirement on the falling edge lies 4.45 ps above
 the tile's own timing (within the 5 ps of the Liberty check, and on the
 safe side). The functional views stay within 0.66 ps.

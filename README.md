@@ -47,7 +47,7 @@ Liberty power.
 | static IR drop | 3% per rail, tile 2.0%, column 1.0% | 0.40% tile, 0.85% column | 036 |
 | DRC, LVS | no class beyond a stock block's | 0 extra markers on the deck's windows, LVS clean | 036 |
 | timing views | within 5 ps of own timing | functional tile 0.66 ps, column 1.20 ps; `scan_en` mode tile 4.45 ps, column 4.13 ps | 036 |
-| tile power outside the banks | 10% under release 1.4's 1.815 mW | 1.366 mW (-24.8%) | 036 |
+| tile power outside the banks | 10% under release 1.4's 1.815 mW | 1.365 mW (-24.8%) | 036 |
 | power | recorded | tile 23.58 mW (22.22 mW banks), column 195.26 mW (6.60 mW outside the tiles) | 036 |
 | stream throughput | 2.97 words per tile per cycle | 3.000 | 036 |
 | bilateral filter | recorded | 2.547 words per tile per cycle | 036 |
