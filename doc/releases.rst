@@ -82,7 +82,7 @@ named in every table.
        the tile finish a pair that has started. The tile took it as a second
        ECO of three cells on release 1.6's routed tile, and the column was
        built again from its own flow.
-     - 56 minutes
+     - 56 minutes, CI 675 s at commit d56b1d7
 
 RTL freeze was declared at commit 206bc4d (run 014). Release 1.3 changed the
 RTL for test time (``SCAN_CHAINS`` = 17, commit f486c43, run 027), release

@@ -19,7 +19,9 @@ steps passed, the new ``eco_pair_compare`` among them::
 
 The clone had no lock folder beside it, so its lock check had nothing to
 compare. ``signoff lock`` passed in the working tree's sign-off runs of the
-same layouts, whose final DEFs equal the release run's byte for byte.
+same layouts, whose final DEFs equal the release run's byte for byte. CI
+passed in 675 s in a fresh clone of commit d56b1d7, and the commits after it
+change documents only.
 
 Cause
 -----
